@@ -1,0 +1,166 @@
+Pahang-KSF Design Review
+========================
+
+The plan was reviewed before design work by engineers who had no part in
+it and who had only the requirements and the plan. Each finding below comes
+with a concrete failing case. The fix is part of the specification, and the
+last column names the test or run that covers it. A second reading of the
+plan against the requirements gave the findings S1 to S6.
+
+The status column says what has been run. "Planned" means that the test is
+written into the test plan but has not yet passed on the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A tile slot was freed only by its record, after which the feeder read
+       and sent the next road, so a track held its slot for 132 to 168
+       cycles instead of 120, giving 8.25 to 10.5 cycles a seed.
+     - high
+     - Each tile holds SLOTS + 2 road buffers, each freed when its tenth
+       layer is read and reported as a pulse on the up chain. The feeder
+       counts free buffers. The collector holds 4 (SLOTS + 2) entries.
+     - Bench run ``workload`` (at least 1,000 seeds, prints
+       ``cycles_per_seed``, fails above 8.0). RTL assertion that a busy
+       slot never skips its issue.
+   * - R2
+     - Propagating both views takes 22 products, and with evenly spaced
+       slots stages 1 and 10 fall in one cycle, asking for 10 to 14
+       products from 8 multipliers.
+     - high
+     - Only the measured view is propagated and updated (18 products).
+       Normalization and the seed table share stage 4. One modulo
+       reservation table per supported ``MULTS``.
+     - RTL assertion that no multiplier takes two operand pairs in one
+       cycle, in every bench run. Unit bench of the layer-update loop
+       against the model.
+   * - R3
+     - A one-bit written map cannot tell a second hit from a third, and
+       two hits of one group in one beat both see the bit clear, so the
+       second whole-word write erases the first.
+     - high
+     - A 2-bit fill count per layer and group of the open slot. Lane 1
+       sees the count that lane 0 leaves. Same-group hits of one beat are
+       merged into one write.
+     - Bench run ``hit_groups``: three and four hits in a group, two
+       same-group hits in one beat at counts 0 and 1, candidates and
+       ``HIT_DROPS`` against the model.
+   * - R4
+     - A single ready record from a tile was lost when units left reset
+       cycles apart, leaving that tile idle for good.
+     - high
+     - Readiness is a level on the up chain, shifted one place per hop.
+       The feeder dispatches to a tile only after it sees the tile's bit.
+     - Project bench ``ksf_reset_skew_tb`` with the synchronizer releases
+       forced apart, every tile used.
+   * - R5
+     - A crossing that gives no seed was never released, so the ring
+       locked after 16 crossings.
+     - high
+     - The seed former releases a slot without seeds when its pairing
+       ends. The feeder releases a slot once the reads of its last road
+       have completed.
+     - Bench run ``empty_crossings``: 20 empty crossings, then 20 with
+       seeds.
+   * - R6
+     - With ``trk_ready`` registered at the pin, the collector cannot tell
+       whether its track was taken, so a track is sent twice after a stall.
+     - high
+     - ``trk_ready`` drives the load enable of the track output registers
+       directly.
+     - Bench run ``stalls`` with an exactly-once scoreboard and a check
+       that data holds while ``trk_valid`` waits. Timing report of the
+       ``trk_ready`` path.
+   * - R7
+     - A reciprocal turned back into 16-bit fixed point before its
+       products loses precision at both ends (an updated variance of -739
+       instead of 16).
+     - high
+     - The reciprocal stays a normalized mantissa with its exponent, the
+       operands that meet it are normalized, and one shift follows.
+     - Comparison of the model with a double-precision filter (*Pahang-KSF
+       Arithmetic*, section Accuracy). Bench run ``arith_limits``.
+   * - R8
+     - Reading all 16 H0 words of every slot took about 17 cycles a
+       crossing, so one muon a crossing gave a seed every 17 cycles.
+     - medium
+     - Only written layer-0 groups are read, and for each only the written
+       layer-11 groups in the window. One layer-0 entry is compared with
+       both entries of a layer-11 word per cycle.
+     - Bench runs ``workload`` (two muons a crossing) and ``single_muon``
+       (one muon), each printing cycles per seed.
+   * - R9
+     - Horizontal Metal5 straps over horizontal Metal1 rails join only the
+       rails directly under a strap, so most rails float.
+     - high
+     - Vertical Metal4 straps at a fixed pitch join every tile rail to the
+       Metal5 straps. TopMetal1 covers the whole top core.
+     - Unconnected-supply check at global placement in CI. Static IR drop
+       at both levels.
+   * - R10
+     - With the tile width set by the row, the planned die left about 30%
+       utilization at the top against 52%, while the west column would
+       overflow.
+     - high
+     - The die area follows from both utilizations, and the tile aspect is
+       chosen to fit the die's width. The collector sits in the central
+       channel.
+     - Floorplan check in CI (utilization of each level). Global-route
+       congestion at the west column.
+   * - S1
+     - The y road was one programmed group for every seed, so a muon
+       whose y hits lie in another group got no y measurement.
+     - high
+     - The y group of each slot is the group with hits on the most y
+       layers, taken from the written map. The programmed group serves
+       only when no y layer has a hit.
+     - Bench runs ``workload`` and ``random`` (muons in every y group)
+       against the model. Two muons of one crossing in different y groups
+       share one y group, which is a known limitation.
+   * - S2
+     - A saturated propagation product made a variance negative, and then
+       S was zero or negative and a negative increment passed the cut.
+     - high
+     - The propagation sums, c00' and S are kept wide until normalization,
+       and the stored variances and c00' are floored at zero, so S is at
+       least V, which is at least 1.
+     - Bench run ``arith_limits`` with a first y layer far from the seed.
+       Unit bench of the layer-update loop.
+   * - S3
+     - The feeder read only the group of the predicted position, but a
+       seed can be half a cell off, so a muon near a group boundary lost
+       its own hit.
+     - medium
+     - Within one wire pitch of a group boundary the neighbour group is
+       read too, and the two entries nearest the prediction are sent.
+     - Bench runs ``workload`` and ``random`` against the model.
+   * - S4
+     - ``hit_ready`` falls two edges after the beat that fills the ring,
+       so beats accepted meanwhile would open slots still in use.
+     - high
+     - An input buffer takes every beat that can arrive after the stop
+       decision, and the writer waits until the slot it needs is free.
+     - Bench run ``ring_full``.
+   * - S5
+     - Roads in one tile share a layer-constant table, so an APB write
+       during traffic changed tracks already in progress, depending on the
+       tile chosen.
+     - medium
+     - Constant registers are staged and committed only when no road is
+       in flight, with dispatch paused meanwhile.
+     - Bench run ``commit``: every track equals the model's track under
+       one of the two constant sets.
+   * - S6
+     - The 3.4 ns clock latency planned for the track output registers
+       left 0.1 ns for the clock-to-output delay and the output buffer.
+     - high
+     - The track registers' latency is budgeted at about 2.8 ns after
+       derating, and the tile and trunk insertion targets follow from it.
+     - Sign-off timing of the ``trk_`` outputs at the slow corner.

@@ -1,0 +1,403 @@
+Pahang-KSF Interface Specification
+==================================
+
+Pahang-KSF sits between the hit-link receiver and the track sorter of the
+sector trigger. It accepts drift-chamber hits on a 64-bit valid/ready
+stream, returns one 96-bit track for every accepted seed on a second
+valid/ready stream, and is programmed through an APB3 slave. This document
+specifies what is seen at the ports and in the registers. The arithmetic of
+the layer update and the number formats are specified in *Pahang-KSF
+Arithmetic*.
+
+Ports
+-----
+
+All ports of ``ksf_top`` are listed below. Every input is captured by a
+flip-flop next to its pin and every output is driven by a flip-flop, except
+``trk_ready``, which drives the load enable of the track output registers
+directly.
+
+================  ====  =====  ==========  =====  ===========================================
+Port              Dir   Width  Clock       Edge   Function
+================  ====  =====  ==========  =====  ===========================================
+core_clk          in    1      (clock)     west   core clock, 133 MHz
+core_rst_n        in    1      async       west   core reset, active low
+apb_clk           in    1      (clock)     west   APB clock, 50 MHz, asynchronous to core_clk
+apb_rst_n         in    1      async       west   APB reset, active low
+apb_sel           in    1      apb_clk     west   APB select
+apb_enable        in    1      apb_clk     west   APB access phase
+apb_write         in    1      apb_clk     west   APB write
+apb_addr          in    12     apb_clk     west   byte address
+apb_wdata         in    32     apb_clk     west   write data
+apb_rdata         out   32     apb_clk     west   read data
+apb_ready         out   1      apb_clk     west   transfer complete
+apb_slverr        out   1      apb_clk     west   transfer error
+hit_valid         in    1      core_clk    south  hit beat valid
+hit_ready         out   1      core_clk    south  hit beat accepted
+hit_data          in    64     core_clk    south  two hit lanes
+trk_valid         out   1      core_clk    south  track valid
+trk_ready         in    1      core_clk    south  track accepted
+trk_data          out   96     core_clk    south  track record
+scan_en           in    1      (static)    west   scan shift enable
+test_mode         in    1      (static)    west   test mode, bypasses reset synchronizers
+scan_in           in    33     core/apb    west   scan chain inputs
+scan_out          out   33     core/apb    west   scan chain outputs
+================  ====  =====  ==========  =====  ===========================================
+
+Pin order
+~~~~~~~~~
+
+The hit and track pins are placed on the south edge, from west to east, in
+the order of the receiver's and the sorter's bit numbering: ``hit_valid``,
+``hit_ready``, ``hit_data[0]`` to ``hit_data[63]``, then ``trk_valid``,
+``trk_ready``, ``trk_data[0]`` to ``trk_data[95]``. The pin placement script
+of the flow writes this order, and the floorplan check holds the placed
+design to it.
+
+Hit stream
+----------
+
+A beat is transferred on a rising edge of ``core_clk`` at which
+``hit_valid`` and ``hit_ready`` are both high. A beat carries two lanes.
+Lane 0 (``hit_data[31:0]``) is processed before lane 1
+(``hit_data[63:32]``).
+
+=======  ===========================================================
+Bits     Field
+=======  ===========================================================
+[1:0]    kind: 0 empty, 1 hit, 2 end of crossing, 3 illegal
+[5:2]    layer, 0 to 11
+[11:6]   wire, 0 to 63
+[23:12]  drift time, 12 bits
+[31:24]  bunch-crossing number (bx)
+=======  ===========================================================
+
+Crossings
+~~~~~~~~~
+
+Hits of one bunch crossing are stored in one slot of the hit store. At most
+one crossing is open at a time. Each lane is handled as follows.
+
+=====================================  =====================================================
+Lane                                   Effect
+=====================================  =====================================================
+kind 0                                 none
+kind 3, or a layer of 12 to 15         counted in ``ILLEGAL``, no other effect
+hit, no crossing open                  a slot is opened for its bx and the hit is stored
+hit, open crossing has the same bx     the hit is stored
+hit, open crossing has another bx      the open crossing is closed and counted in
+                                       ``MISSING_END``, a slot is opened for the new bx,
+                                       and the hit is stored
+end, open crossing has the same bx     the open crossing is closed
+end, open crossing has another bx      the open crossing is closed and counted in
+                                       ``MISSING_END``, then a slot is opened and closed
+                                       for the end's bx (an empty crossing)
+end, no crossing open                  a slot is opened and closed for its bx
+=====================================  =====================================================
+
+The wire and drift-time fields of an end lane are ignored.
+
+Hit store
+~~~~~~~~~
+
+A hit on layer L, wire n, with drift time t, belongs to wire group
+``n[5:3]``. Each layer and group of a slot holds at most two hits, as the
+two 16-bit entries of one word: bit 15 valid, bits 14 to 12 the wire within
+the group (``n[2:0]``), bits 11 to 0 the drift time. The first hit of a
+group is entry 0, the second is entry 1, and every further hit of that
+group in that crossing is dropped and counted in ``HIT_DROPS``. Lane 1 sees
+the hits that lane 0 of the same beat has stored.
+
+The store is six two-port macros of 256 words of 32 bits. Macro H0 holds
+layers 0 and 11, and macro Hk (k = 1 to 5) holds layers 2k-1 and 2k. The
+word address is {second layer of the pair, slot[3:0], group[2:0]}. Opening
+a slot clears its written map, so a reused slot never shows hits of an
+earlier crossing.
+
+Slot ring
+~~~~~~~~~
+
+The 16 slots are used in ring order. A slot is free, then open while its
+hits are written, then closed once its end has passed and its last write has
+left the write queues. The seed former pairs the hits of closed slots in
+ring order. A slot that gives no seed is released when its pairing ends.
+Otherwise the slot is released by the feeder once every read of the road of
+its last seed has completed. A slot is opened only when it is free, and only
+closed slots are read, so a read never meets a write on one address.
+
+Flow control
+~~~~~~~~~~~~
+
+``hit_ready`` is low while the core domain is in reset and while
+``CTRL.ENABLE`` is 0. It also falls when the input buffer has room only for
+the beats that can still arrive before the fall is seen. The hit writer
+takes a beat from the input buffer only when every slot that the beat needs
+is free, so an accepted beat is never lost and a slot in use is never
+reopened. A beat that needs a slot waits in the buffer until the slot is
+released.
+
+Seeds
+-----
+
+For each closed slot, the seed former reads the layer-0 groups that hold
+hits, in ascending order, and for each valid layer-0 entry (entry 0 first)
+it reads the layer-11 groups that hold hits and that contain a wire within
+the slope window, in ascending order. Every valid layer-11 entry with
+``abs(x11 - x0) <= WINDOW`` forms a seed, entry 0 before entry 1. Wire n of
+layer k lies at ``OFFSET_k + 128 n`` (positions are in units of 1/32 mm,
+so the wire pitch is 4.0 mm).
+
+======================  =============================================================
+Quantity                Rule
+======================  =============================================================
+x0                      ``OFFSET_0 + 128 n0`` (position of the layer-0 wire)
+x11                     ``OFFSET_11 + 128 n11``
+tx                      ``sat16(((x11 - x0) * INV_LEVER + 512) >>> 10)``
+======================  =============================================================
+
+Seeds wait in a queue of 256 entries. When the queue is full, the seed
+former waits. Seeds of one slot are dispatched in the order in which they
+were formed.
+
+Roads
+-----
+
+The feeder dispatches a seed when ``CTRL.ENABLE`` is 1, no commit is
+pending, fewer than 24 seeds are in flight, and a tile has signalled that it
+is out of reset and has a free road buffer. It chooses the tile with the
+most free road buffers, the lowest tile index on ties. It then reads the
+seed's road and sends it to that tile.
+
+The x layers are 0, 1, 2, 5, 6, 9, 10 and 11. The y layers are 3, 4, 7 and 8.
+
+On each x layer k among layers 1 to 10, the predicted position is
+``xp = x0 + ((tx * ZREL_k + 2048) >>> 12)``. With ``pw = xp - OFFSET_k``,
+the predicted wire is ``pw >>> 7`` limited to 0 to 63, and its group is the
+primary group ``gp``. The lower neighbour group is read as well when
+``gp > 0`` and ``pw - 1024 gp < 128``. The upper neighbour group is read as
+well when ``gp < 7`` and ``1024 (gp + 1) - pw <= 128``. A group whose
+written-map bit is clear gives no entries. Of the valid entries found, the
+two whose wire positions lie nearest ``xp`` become the candidates, the
+nearest as candidate 0. Ties go to the primary group, then to entry 0.
+
+On the y layers one group serves every seed of a slot. It is the group that
+holds hits on the largest number of y layers of that slot, the lowest group
+on ties, or ``Y_ROAD`` when no y layer holds a hit. The valid entries of
+that group become the candidates, entry 0 as candidate 0. The initial y of
+the track is ``sat18(Y0 + 1024 g)`` for that group g.
+
+The drift distance of a candidate is 0 when ``t < T0_k`` and otherwise
+``min(255, ((t - T0_k) * VDRIFT) >> 12)``. The tile tries both
+measurements, ``w + d`` and ``w - d``, where w is the wire position.
+
+Tracks
+------
+
+Every dispatched seed returns exactly one record, either a track or a drop.
+A record is a drop when its chi-square sum exceeds ``CHI2_MAX`` or when
+fewer than ``MIN_HITS`` hits (x and y together) were accepted. Drops are
+counted in ``DROPS`` and are not sent. Tracks are counted in ``TRACKS`` and
+are sent on ``trk_``.
+
+=======  ==============================================================
+Bits     Field
+=======  ==============================================================
+[17:0]   x at layer 10, signed, 1/32 mm
+[33:18]  tx, signed, 2^-12
+[51:34]  y at layer 8, signed, 1/32 mm
+[67:52]  ty, signed, 2^-12
+[79:68]  chi-square sum, unsigned, saturating (scale in *Pahang-KSF Arithmetic*)
+[82:80]  x hits accepted, 0 to 6
+[85:83]  y hits accepted, 0 to 4
+[93:86]  bx of the crossing
+[95:94]  tile that followed the track, 0 to 3
+=======  ==============================================================
+
+A track is offered with ``trk_valid`` high and is taken on a rising edge of
+``core_clk`` at which ``trk_ready`` is high. Once ``trk_valid`` is high, it
+stays high and ``trk_data`` stays constant until the track is taken.
+``trk_ready`` may change in any cycle. Tracks leave in the order in which
+they are completed, so the order between tracks is free and depends on the
+tile that followed each one. Field [95:94] depends on the same choice. The
+set of tracks, their other fields and the counters do not depend on the
+pacing of hits, on stalls of ``trk_ready`` or on the tile choice, because
+no unit drops data when it is stalled.
+
+Registers
+---------
+
+The APB3 slave has no wait-free path to the core registers. Each transfer
+crosses to the core domain through a four-phase request and acknowledge
+handshake and completes with ``apb_ready`` high for one cycle, about eight
+``apb_clk`` cycles after its setup phase. ``apb_ready`` is low in every
+other cycle. ``apb_slverr`` is high with ``apb_ready`` for an address that
+is not in the map or not a multiple of 4. Such a write changes nothing and
+such a read returns 0. Writes to read-only registers are ignored without an
+error. Unused bits read 0.
+
+Registers marked staged keep two copies. A write changes the staged copy
+and a read returns it. The logic uses the active copy, which is loaded from
+all staged registers at once by a commit. Every register resets to 0 with
+the core domain, except ``ID``.
+
+======================  ======  =======  ===========================================================
+Address                 Name    Access   Bits
+======================  ======  =======  ===========================================================
+0x000                   ID      RO       0x4B534601
+0x004                   CTRL    RW       [0] ENABLE. [1] COMMIT: writing 1 requests a commit, reads
+                                         1 while it is pending
+0x008                   STATUS  RO       [0] commit pending. [1] nothing in flight. [5:2] tile
+                                         ready bits seen by the feeder
+0x010                   HIT_DROPS RO     [15:0] hits dropped as third or later of a group, saturating
+0x014                   MISSING_END RO   [15:0] crossings closed without their end, saturating
+0x018                   ILLEGAL RO       [15:0] illegal lanes, saturating
+0x01C                   SEEDS   RO       [15:0] seeds queued, wrapping
+0x020                   TRACKS  RO       [15:0] track records received, wrapping
+0x024                   DROPS   RO       [15:0] drop records received, wrapping
+0x040                   WINDOW  staged   [17:0] slope window, unsigned, 1/32 mm
+0x044                   INV_LEVER staged [15:0] unsigned, 2^22 divided by the lever arm in 1/32 mm
+0x048                   VDRIFT  staged   [15:0] unsigned, 1/32 mm per drift-time count, times 2^12
+0x04C                   Y_ROAD  staged   [2:0] y group used when no y layer holds a hit
+0x050                   Y0      staged   [17:0] signed, y of the centre of group 0
+0x054                   TY0     staged   [15:0] signed, initial ty
+0x058 to 0x060          SEED_C00X, SEED_C01X, SEED_C11X  staged  [15:0] initial x covariance
+0x064 to 0x06C          SEED_C00Y, SEED_C01Y, SEED_C11Y  staged  [15:0] initial y covariance
+0x070                   CHI2_MAX staged  [11:0] largest chi-square sum of a track
+0x074                   MIN_HITS staged  [3:0] fewest accepted hits of a track
+0x100 + 0x20 k          OFFSET_k staged  [17:0] signed, position of wire 0 of layer k
+0x104 + 0x20 k          ZREL_k  staged   [15:0] unsigned, distance of layer k from layer 0
+0x108 + 0x20 k          DZ_k    staged   [15:0] unsigned, distance of layer k from the previous
+                                         layer of its view (from layer 0 for the first of each view)
+0x10C + 0x20 k          DZ2_k   staged   [15:0] DZ_k squared, in the format of *Pahang-KSF Arithmetic*
+0x110 + 0x20 k          VAR_k   staged   [15:0] measurement variance (0 is used as 1)
+0x114 + 0x20 k          CUT_k   staged   [11:0] cut on the chi-square increment
+0x118 + 0x20 k          T0_k    staged   [11:0] drift-time offset
+======================  ======  =======  ===========================================================
+
+The layer registers exist for k = 0 to 11. Of layers 0 and 11 only
+``OFFSET`` is used. Software must program ``DZ2_k`` consistently with
+``DZ_k``, since the hardware uses both as given.
+
+Commit
+~~~~~~
+
+Writing 1 to ``CTRL.COMMIT`` sets the commit pending. While it is pending
+the feeder dispatches no seed. Once no seed is in flight, that is, every
+dispatched seed has returned its record and the feeder holds no road, the
+active copy is loaded from the staged copy in one cycle and the pending bit
+clears. Every road is therefore followed with one set of constants, and a
+write during traffic never changes a track that is already in progress.
+Seeds that were queued before a commit keep the ``x0`` and ``tx`` that the
+seed former gave them. Their roads are read and followed with the
+constants active when they are dispatched. Programming at start-up is:
+write the constants, write ``CTRL`` = 0x2, poll until ``CTRL.COMMIT`` reads
+0, then write ``CTRL`` = 0x1.
+
+Resets
+------
+
+``core_rst_n`` and ``apb_rst_n`` are asserted asynchronously and released
+through a synchronizer in their own domain. Each tile has its own
+synchronizer, so units may leave reset a few cycles apart. While a domain is
+in reset no port behind it accepts a transfer.
+
+=========================  ====================================================================
+Event                      Effect
+=========================  ====================================================================
+core reset alone           Every core register returns to its reset value, including the
+                           constants, ``CTRL`` and the counters. Hits in the hit store, seeds,
+                           roads and tracks in flight are lost. ``hit_ready`` and ``trk_valid``
+                           are low from the assertion until the logic behind them is out of
+                           reset, and ``hit_ready`` stays low until ``CTRL.ENABLE`` is set
+                           again. An APB transfer in progress or started during the reset
+                           waits with ``apb_ready`` low and completes after the core leaves
+                           reset, on the reset register values.
+apb reset alone            The APB slave returns to idle. The core domain, its registers and
+                           the traffic are not affected. A transfer cut by the reset may or may
+                           not have taken effect in the core. The slave raises no new request
+                           until the core has dropped the acknowledge of the last one, so the
+                           next transfer is never merged with the cut one.
+first cycle after a reset  A transfer may start in the first cycle after either reset ends.
+                           An APB transfer then completes normally. A hit beat offered then
+                           waits for ``CTRL.ENABLE``.
+=========================  ====================================================================
+
+A tile that leaves reset later than the feeder receives no road until its
+ready bit reaches the feeder, because readiness travels as a level on the
+up chain.
+
+Requests that meet
+------------------
+
+==========================================  ===================================================
+Meeting                                     Outcome
+==========================================  ===================================================
+two lanes of one beat on one layer and      lane 0 is stored first, lane 1 sees its count, and
+group                                       both are written in one word write when the count
+                                            was 0
+hit writer and feeder on one hit macro      never on one address: only open slots are written
+                                            and only closed slots are read
+release of two slots in one cycle           both are released
+track records from several tiles            the up chain takes one a cycle, traffic already on
+                                            the chain first, so the order between tiles is free
+APB write and commit                        the commit copies the staged values present in the
+                                            cycle it happens
+APB access during core reset                waits, then completes after the reset
+seed dispatch and commit                    dispatch stops while a commit is pending
+==========================================  ===================================================
+
+Tile interface
+--------------
+
+The tile ``ksf_tile`` is hardened once and placed four times in a chain.
+Its ports carry the chain between neighbours. ``LANES`` is 2 for
+``MULTS`` of 6 or 8, and 3 for 10.
+
+=================  ====  ==============  =====  ===========================================
+Port               Dir   Width           Edge   Function
+=================  ====  ==============  =====  ===========================================
+core_clk           in    1               south  clock
+core_rst_n         in    1               south  reset, synchronized inside the tile
+test_mode          in    1               south  reset synchronizer bypass
+scan_en            in    1               south  scan shift enable
+scan_in            in    6               south  scan chain inputs
+scan_out           out   6               south  scan chain outputs
+down_in_valid      in    LANES           west   down-chain lane valid
+down_in_data       in    128 LANES       west   down-chain lanes
+down_out_valid     out   LANES           east   forwarded lane valid
+down_out_data      out   128 LANES       east   forwarded lanes
+up_in_valid        in    1               east   record valid from the east
+up_in_kind         in    1               east   0 track, 1 drop
+up_in_hop          in    2               east   hops travelled
+up_in_free         in    4               east   free-buffer pulses
+up_in_ready        in    4               east   out-of-reset bits
+up_in_data         in    96              east   record
+up_out_*           out   as up_in_*      west   the same fields towards the west
+=================  ====  ==============  =====  ===========================================
+
+Down lanes have a 2-bit hop count in bits [1:0] and an index in bits [5:2]:
+0 for the seed lane, 1 to 10 for the layer lanes and 11 for the init lane.
+A tile takes a valid lane with hop count 0 and forwards every other valid
+lane with the hop count lowered by one. The feeder sends a road as six
+consecutive beats of two lanes: {seed, init}, then {layer 1, layer 2} up to
+{layer 9, layer 10}.
+
+======  =================================================================================
+Lane    Fields
+======  =================================================================================
+seed    [23:6] x0, [39:24] tx, [47:40] bx, [63:48] c00, [79:64] c01, [95:80] c11
+init    [23:6] y0, [39:24] ty0, [55:40] c00, [71:56] c01, [87:72] c11, [99:88] chi-square
+        limit, [103:100] minimum hits
+layer   [6] view (0 x, 1 y), [7] candidate 0 valid, [25:8] its wire position, [33:26] its
+        drift distance, [34] candidate 1 valid, [52:35] its wire position, [60:53] its drift
+        distance, [76:61] dz, [92:77] dz squared, [108:93] variance, [120:109] cut
+======  =================================================================================
+
+Unused bits are 0. On the up chain a tile forwards a valid record from its
+east neighbour with the hop count raised by one. Otherwise it sends its own
+record with hop count 0, from a queue of two. The free field carries a
+one-cycle pulse each time a road buffer is freed, and the ready field
+carries a level that is 1 once the tile is out of reset. At each hop both
+fields are shifted up by one place and the tile inserts its own bit at
+place 0, so at the top bit k belongs to tile k and the hop count of a
+record is the index of its tile. Tile 3's ``up_in_`` inputs are tied to 0.
