@@ -1,0 +1,183 @@
+import math
+
+import ksf_arith
+import ksf_model as km
+
+# default geometry in position counts (1/32 mm): layers 20 mm apart, wire n
+# of every layer at 64 + 128 n, no stagger between layers
+LAYER_SPACING = 640
+WIRE_OFFSET = 64
+WIRE_PITCH = 128
+CHAMBER_WIDTH = 64 * WIRE_PITCH
+LEVER = 11 * LAYER_SPACING
+INV_LEVER = round(4096 * 1024 / LEVER)
+
+# drift: 400 time counts cover a half cell (64 counts) after t0 = 100
+T0 = 100
+HALF_CELL_TIME = 400
+VDRIFT = 655
+
+# muons from the interaction region stay within abs(tx) <= 0.2, and the
+# window passes pairs up to abs(tx) = 0.25, a quarter of the slope range
+# of abs(tx) <= 1 that the chamber accepts
+MAX_TX = 0.2
+MAX_TY = 0.1
+WINDOW = LEVER // 4
+
+# 0.2 mm resolution and 98% efficiency in every layer
+RESOLUTION = 6.4
+EFFICIENCY = 0.98
+
+Y0 = WIRE_OFFSET + (WIRE_PITCH * 7) // 2
+Y_ROAD = 3
+MIN_HITS = 6
+
+# seed x from the wire positions of layers 0 and 11, each uniform over a
+# cell; y starts at a group centre, up to about a group width off at layer 0
+X_SIGMA = WIRE_PITCH / math.sqrt(12)
+Y_SIGMA = 8 * WIRE_PITCH
+TY_SIGMA = MAX_TY
+
+# chi-square limits, loose enough that good muons are tracks
+LAYER_CHI2 = 25.0
+TRACK_CHI2 = 100.0
+
+
+def seed_constants():
+    x_variance = X_SIGMA ** 2
+    return {
+        'SEED_C00X': ksf_arith.c00_field(x_variance),
+        'SEED_C01X': ksf_arith.c01_field(-x_variance / LEVER),
+        'SEED_C11X': ksf_arith.c11_field(2 * x_variance / LEVER ** 2),
+        'SEED_C00Y': ksf_arith.c00_field(Y_SIGMA ** 2),
+        'SEED_C01Y': 0,
+        'SEED_C11Y': ksf_arith.c11_field(TY_SIGMA ** 2),
+        'CHI2_MAX': ksf_arith.chi2_field(TRACK_CHI2),
+    }
+
+
+def layer_z(k):
+    return LAYER_SPACING * k
+
+
+def previous_of_view(k):
+    view = km.Y_LAYERS if k in km.Y_LAYERS else km.X_LAYERS
+    earlier = [j for j in view if j < k]
+    return earlier[-1] if earlier else 0
+
+
+def layer_dz(k):
+    return layer_z(k) - layer_z(previous_of_view(k))
+
+
+class Muon:
+    def __init__(self, x0, tx, y0, ty):
+        self.x0 = x0
+        self.tx = tx
+        self.y0 = y0
+        self.ty = ty
+
+    def position(self, k):
+        z = layer_z(k)
+        if k in km.Y_LAYERS:
+            return self.y0 + self.ty * z
+        return self.x0 + self.tx * z
+
+    def __repr__(self):
+        return f'Muon(x0={self.x0:.1f}, tx={self.tx:.4f}, y0={self.y0:.1f}, ty={self.ty:.4f})'
+
+
+def random_muon(rng, max_tx=MAX_TX, max_ty=MAX_TY):
+    # the muon stays inside the outer wires on every layer
+    tx = rng.uniform(-max_tx, max_tx)
+    ty = rng.uniform(-max_ty, max_ty)
+    low = WIRE_OFFSET
+    high = CHAMBER_WIDTH - WIRE_OFFSET
+    x0 = rng.uniform(low + max(0.0, -tx * LEVER), high - max(0.0, tx * LEVER))
+    y0 = rng.uniform(low + max(0.0, -ty * LEVER), high - max(0.0, ty * LEVER))
+    return Muon(x0, tx, y0, ty)
+
+
+def drift_time(distance):
+    return T0 + distance * 4096 / VDRIFT
+
+
+def layer_hit(k, position, rng, resolution=RESOLUTION):
+    wire = round((position - WIRE_OFFSET) / WIRE_PITCH)
+    if wire < 0 or wire > 63:
+        return None
+    distance = abs(position - (WIRE_OFFSET + WIRE_PITCH * wire))
+    distance = max(0.0, distance + rng.gauss(0.0, resolution))
+    time = min(4095, round(drift_time(distance)))
+    return (k, wire, time)
+
+
+def muon_hits(muon, rng, efficiency=EFFICIENCY, layers=range(km.LAYERS), resolution=RESOLUTION):
+    hits = []
+    for k in layers:
+        if rng.random() >= efficiency:
+            continue
+        hit = layer_hit(k, muon.position(k), rng, resolution)
+        if hit is not None:
+            hits.append(hit)
+    return hits
+
+
+def noise_hits(rng, mean):
+    # poisson count by inversion, fine for small means
+    count = 0
+    limit = math.exp(-mean)
+    product = rng.random()
+    while product > limit:
+        count += 1
+        product *= rng.random()
+    return [(rng.randrange(km.LAYERS), rng.randrange(64), rng.randrange(T0, T0 + HALF_CELL_TIME)) for _ in range(count)]
+
+
+def crossing_lanes(bx, hits, end=True):
+    lanes = [km.encode_lane(km.KIND_HIT, k, wire, time, bx) for k, wire, time in hits]
+    if end:
+        lanes.append(km.encode_lane(km.KIND_END, 0, 0, 0, bx))
+    return lanes
+
+
+def default_constants():
+    constants = {
+        'WINDOW': WINDOW,
+        'INV_LEVER': INV_LEVER,
+        'VDRIFT': VDRIFT,
+        'Y_ROAD': Y_ROAD,
+        'Y0': Y0,
+        'TY0': 0,
+        'MIN_HITS': MIN_HITS,
+    }
+    constants.update(seed_constants())
+    for k in range(km.LAYERS):
+        constants['OFFSET', k] = WIRE_OFFSET
+        if k in km.FOLLOWED_LAYERS:
+            constants['ZREL', k] = layer_z(k)
+            constants['DZ', k] = layer_dz(k)
+            constants['DZ2', k] = ksf_arith.dz2_field(layer_dz(k))
+            constants['VAR', k] = ksf_arith.var_field(RESOLUTION)
+            constants['CUT', k] = ksf_arith.chi2_field(LAYER_CHI2)
+            constants['T0', k] = T0
+    return constants
+
+
+def config_writes(constants, base=None):
+    # against a base, only the registers that differ from it are written
+    base = base or {}
+    writes = []
+    for key, value in constants.items():
+        name, k = key if isinstance(key, tuple) else (key, None)
+        if value == base.get(key, 0):
+            continue
+        address = km.register_address(name, k)
+        width = km.STAGED[address][2]
+        writes.append((address, value & ((1 << width) - 1)))
+    for key in base:
+        if key not in constants and base[key] != 0:
+            name, k = key if isinstance(key, tuple) else (key, None)
+            writes.append((km.register_address(name, k), 0))
+    writes.append((km.ADDR_CTRL, km.CTRL_COMMIT))
+    return writes

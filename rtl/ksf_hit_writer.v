@@ -1,0 +1,530 @@
+module ksf_hit_writer (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         scan_en,
+  input  wire         enable,
+  input  wire         hit_valid,
+  output wire         hit_ready,
+  input  wire [63:0]  hit_data,
+  output reg  [15:0]  slot_closed,
+  input  wire         sf_take,
+  input  wire [3:0]   sf_slot,
+  output wire [15:0]  sf_map,
+  input  wire         sf_release,
+  input  wire [3:0]   sf_release_slot,
+  input  wire         fd_release,
+  input  wire [3:0]   fd_release_slot,
+  input  wire [3:0]   map_slot,
+  output wire [95:0]  map_bits,
+  output wire [127:0] slot_bx,
+  output reg  [1:0]   cnt_hit_drop,
+  output reg  [1:0]   cnt_missing_end,
+  output reg  [1:0]   cnt_illegal,
+  output wire [5:0]   h_a_en,
+  output wire [47:0]  h_a_addr,
+  output wire [191:0] h_a_wdata,
+  output wire [191:0] h_a_mask
+);
+
+  function [2:0] macro_of;
+    input [3:0] layer;
+    begin
+      if (layer == 4'd0 || layer == 4'd11) begin
+        macro_of = 3'd0;
+      end else begin
+        macro_of = layer[3:1] + {2'b00, layer[0]};
+      end
+    end
+  endfunction
+
+  function pair_of;
+    input [3:0] layer;
+    begin
+      if (layer == 4'd11) begin
+        pair_of = 1'b1;
+      end else if (layer == 4'd0) begin
+        pair_of = 1'b0;
+      end else begin
+        pair_of = ~layer[0];
+      end
+    end
+  endfunction
+
+  function [1:0] count_up;
+    input [1:0] count;
+    begin
+      count_up = (count == 2'd2) ? 2'd2 : count + 2'd1;
+    end
+  endfunction
+
+  genvar i;
+  genvar m;
+
+  // input buffer
+  wire        head_valid;
+  wire [63:0] head_data;
+  wire        head_pop;
+
+  ksf_hit_input u_input (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .enable     (enable),
+    .hit_valid  (hit_valid),
+    .hit_ready  (hit_ready),
+    .hit_data   (hit_data),
+    .head_valid (head_valid),
+    .head_data  (head_data),
+    .head_pop   (head_pop)
+  );
+
+  // crossing state
+  reg        open_valid;
+  reg [7:0]  open_bx;
+  reg [3:0]  open_slot;
+  reg [3:0]  ring_pointer;
+  reg        lane0_done;
+  reg [15:0] busy;
+  reg [15:0] ending;
+
+  // lane decode
+  wire [1:0]  kind0;
+  wire [3:0]  layer0;
+  wire [7:0]  bx0;
+  wire        active0;
+  wire        legal0;
+  wire        hit0;
+  wire        end0;
+  wire        illegal0;
+  wire [1:0]  kind1;
+  wire [3:0]  layer1;
+  wire [7:0]  bx1;
+  wire        legal1;
+  wire        hit1;
+  wire        end1;
+  wire        illegal1;
+
+  assign kind0 = head_data[1:0];
+  assign layer0 = head_data[5:2];
+  assign bx0 = head_data[31:24];
+  assign active0 = head_valid & ~lane0_done;
+  assign legal0 = active0 & (kind0 == 2'd1 || kind0 == 2'd2) & (layer0 < 4'd12);
+  assign hit0 = legal0 & (kind0 == 2'd1);
+  assign end0 = legal0 & (kind0 == 2'd2);
+  assign illegal0 = active0 & ~legal0 & (kind0 != 2'd0);
+
+  assign kind1 = head_data[33:32];
+  assign layer1 = head_data[37:34];
+  assign bx1 = head_data[63:56];
+  assign legal1 = head_valid & (kind1 == 2'd1 || kind1 == 2'd2) & (layer1 < 4'd12);
+  assign hit1 = legal1 & (kind1 == 2'd1);
+  assign end1 = legal1 & (kind1 == 2'd2);
+  assign illegal1 = head_valid & ~legal1 & (kind1 != 2'd0);
+
+  // crossing rules, lane 0
+  wire       match0;
+  wire       open0;
+  wire       close_open0;
+  wire       missing0;
+  wire       valid_after0;
+  wire [7:0] bx_after0;
+  wire [3:0] slot_after0;
+  wire [3:0] ring_after0;
+
+  assign match0 = open_valid & (open_bx == bx0);
+  assign open0 = legal0 & ~match0;
+  assign close_open0 = open_valid & (end0 | open0);
+  assign missing0 = open_valid & open0;
+  assign valid_after0 = hit0 | (open_valid & ~end0 & ~open0);
+  assign bx_after0 = open0 ? bx0 : open_bx;
+  assign slot_after0 = open0 ? ring_pointer : open_slot;
+  assign ring_after0 = ring_pointer + {3'b000, open0};
+
+  // crossing rules, lane 1 after lane 0
+  wire       match1;
+  wire       open1;
+  wire       close_open1;
+  wire       missing1;
+  wire       valid_after1;
+  wire [7:0] bx_after1;
+  wire [3:0] slot_after1;
+  wire [3:0] ring_after1;
+
+  assign match1 = valid_after0 & (open0 ? (bx0 == bx1) : (open_bx == bx1));
+  assign open1 = legal1 & ~match1;
+  assign close_open1 = valid_after0 & (end1 | open1);
+  assign missing1 = valid_after0 & open1;
+  assign valid_after1 = hit1 | (valid_after0 & ~end1 & ~open1);
+  assign bx_after1 = open1 ? bx1 : bx_after0;
+  assign slot_after1 = open1 ? ring_after0 : slot_after0;
+  assign ring_after1 = ring_after0 + {3'b000, open1};
+
+  // room in the write queues: a beat may go when every queue, after the
+  // beat now in stage B, still has room for two writes
+  wire       go;
+  wire       go1;
+  wire [2:0] macro0;
+  wire [2:0] macro1;
+  wire [2:0] queue_count [0:5];
+  wire [1:0] queue_pushes [0:5];
+  reg  [5:0] room;
+
+  assign macro0 = macro_of(layer0);
+  assign macro1 = macro_of(layer1);
+
+  generate
+    for (m = 0; m < 6; m = m + 1) begin : g_room
+      wire       target0;
+      wire       target1;
+      wire [3:0] count_next;
+      wire       fits_none;
+      wire       fits_one;
+      wire       fits_two;
+
+      assign target0 = go & hit0 & (macro0 == m);
+      assign target1 = go1 & hit1 & (macro1 == m);
+      assign count_next = {1'b0, queue_count[m]}
+                        + {2'b00, queue_pushes[m]}
+                        - {3'b000, queue_count[m] != 3'd0};
+      assign fits_none = (count_next <= 4'd2);
+      assign fits_one = (count_next <= 4'd1);
+      assign fits_two = (count_next == 4'd0);
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          room[m] <= 1'b0;
+        end else begin
+          room[m] <= (target0 & target1) ? fits_two :
+                     (target0 | target1) ? fits_one :
+                                           fits_none;
+        end
+      end
+    end
+  endgenerate
+
+  // step decision: one slot opens per cycle at most, so a beat whose lanes
+  // both open a slot takes two cycles, lane 0 first
+  wire slot_free;
+
+  assign slot_free = ~busy[ring_pointer];
+  assign go = head_valid & (&room) & ~(open0 & ~slot_free);
+  assign go1 = go & ~(open1 & (open0 | ~slot_free));
+  assign head_pop = go1;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane0_done <= 1'b0;
+      open_valid <= 1'b0;
+      open_slot <= 4'd0;
+      ring_pointer <= 4'd0;
+    end else begin
+      if (go1) begin
+        lane0_done <= 1'b0;
+        open_valid <= valid_after1;
+        open_slot <= slot_after1;
+        ring_pointer <= ring_after1;
+      end else if (go) begin
+        lane0_done <= 1'b1;
+        open_valid <= valid_after0;
+        open_slot <= slot_after0;
+        ring_pointer <= ring_after0;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (go1) begin
+      open_bx <= bx_after1;
+    end else if (go) begin
+      open_bx <= bx_after0;
+    end
+  end
+
+  // slot events of this step
+  wire [15:0] open_set;
+  wire [15:0] end_set;
+  wire        opened;
+  wire [3:0]  opened_slot;
+  wire [7:0]  opened_bx;
+
+  assign opened = (go & open0) | (go1 & open1);
+  assign opened_slot = open0 ? ring_pointer : ring_after0;
+  assign opened_bx = open0 ? bx0 : bx1;
+  assign open_set = opened ? (16'h0001 << opened_slot) : 16'h0000;
+  assign end_set = ((go & close_open0) ? (16'h0001 << open_slot) : 16'h0000)
+                 | ((go & open0 & end0) ? (16'h0001 << ring_pointer) : 16'h0000)
+                 | ((go1 & close_open1) ? (16'h0001 << slot_after0) : 16'h0000)
+                 | ((go1 & open1 & end1) ? (16'h0001 << ring_after0) : 16'h0000);
+
+  // bx of each slot
+  generate
+    for (i = 0; i < 16; i = i + 1) begin : g_bx
+      reg [7:0] bx;
+      always @(posedge clk) begin
+        if (opened && opened_slot == i) begin
+          bx <= opened_bx;
+        end
+      end
+      assign slot_bx[8*i+7:8*i] = bx;
+    end
+  endgenerate
+
+  // stage B registers
+  reg        stage_open;
+  reg        stage_open_between;
+  reg [3:0]  stage_open_slot;
+  reg        stage_store0;
+  reg        stage_store1;
+  reg [3:0]  stage_slot0;
+  reg [3:0]  stage_slot1;
+  reg [3:0]  stage_layer0;
+  reg [3:0]  stage_layer1;
+  reg [2:0]  stage_group0;
+  reg [2:0]  stage_group1;
+  reg [2:0]  stage_macro0;
+  reg [2:0]  stage_macro1;
+  reg [15:0] stage_entry0;
+  reg [15:0] stage_entry1;
+  reg [1:0]  stage_fill0;
+  reg [1:0]  stage_fill1;
+  wire [191:0] fill_next;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_open <= 1'b0;
+      stage_open_between <= 1'b0;
+      stage_open_slot <= 4'd0;
+      stage_store0 <= 1'b0;
+      stage_store1 <= 1'b0;
+      stage_slot0 <= 4'd0;
+      stage_slot1 <= 4'd0;
+    end else begin
+      stage_open <= opened;
+      stage_open_between <= ~(go & open0);
+      stage_open_slot <= opened_slot;
+      stage_store0 <= go & hit0;
+      stage_store1 <= go1 & hit1;
+      stage_slot0 <= slot_after0;
+      stage_slot1 <= slot_after1;
+    end
+  end
+
+  wire stage_clk;
+
+  ksf_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (go),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always @(posedge stage_clk) begin
+    stage_layer0 <= layer0;
+    stage_layer1 <= layer1;
+    stage_group0 <= head_data[11:9];
+    stage_group1 <= head_data[43:41];
+    stage_macro0 <= macro0;
+    stage_macro1 <= macro1;
+    stage_entry0 <= {1'b1, head_data[8:6], head_data[23:12]};
+    stage_entry1 <= {1'b1, head_data[40:38], head_data[55:44]};
+    stage_fill0 <= fill_next[2*{layer0, head_data[11:9]} +: 2];
+    stage_fill1 <= fill_next[2*{layer1, head_data[43:41]} +: 2];
+  end
+
+  // stage B: fill counts of the open slot
+  reg  [191:0] fill;
+  wire [6:0]   index0;
+  wire [6:0]   index1;
+  wire         open_before0;
+  wire         open_before1;
+  wire [1:0]   count0;
+  wire [1:0]   count1;
+  wire         same_word;
+  wire         write0;
+  wire         write1;
+  wire         drop0;
+  wire         drop1;
+  wire         merge;
+
+  assign index0 = {stage_layer0, stage_group0};
+  assign index1 = {stage_layer1, stage_group1};
+  assign open_before0 = stage_open & ~stage_open_between;
+  assign open_before1 = stage_open & stage_open_between;
+  assign same_word = stage_store0 & stage_store1 & (index0 == index1) & ~open_before1;
+  // the counts were read in stage A from the state that this step leaves
+  assign count0 = open_before0 ? 2'd0 : stage_fill0;
+  assign count1 = open_before1 ? 2'd0 :
+                  same_word    ? count_up(count0) :
+                  open_before0 ? 2'd0 :
+                                 stage_fill1;
+  assign write0 = stage_store0 & (count0 != 2'd2);
+  assign write1 = stage_store1 & (count1 != 2'd2);
+  assign drop0 = stage_store0 & (count0 == 2'd2);
+  assign drop1 = stage_store1 & (count1 == 2'd2);
+  assign merge = same_word & (count0 == 2'd0);
+
+  wire fill_clk;
+
+  ksf_clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (stage_open | stage_store0 | stage_store1),
+    .test_enable (scan_en),
+    .gated_clk   (fill_clk)
+  );
+
+  generate
+    for (i = 0; i < 96; i = i + 1) begin : g_fill
+      wire [1:0] base;
+      wire [1:0] after0;
+      wire [1:0] between;
+      wire [1:0] after1;
+
+      assign base = open_before0 ? 2'd0 : fill[2*i+1:2*i];
+      assign after0 = (stage_store0 && index0 == i) ? count_up(base) : base;
+      assign between = open_before1 ? 2'd0 : after0;
+      assign after1 = (stage_store1 && index1 == i) ? count_up(between) : between;
+      assign fill_next[2*i+1:2*i] = after1;
+
+      always @(posedge fill_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          fill[2*i+1:2*i] <= 2'd0;
+        end else begin
+          fill[2*i+1:2*i] <= after1;
+        end
+      end
+    end
+  endgenerate
+
+  // stage B: written map, one gated row per slot
+  wire [95:0] map_row [0:15];
+
+  generate
+    for (i = 0; i < 16; i = i + 1) begin : g_map
+      wire        clear;
+      wire        set0;
+      wire        set1;
+      wire        row_clk;
+      wire [95:0] row_next;
+      reg  [95:0] row;
+
+      assign clear = stage_open & (stage_open_slot == i);
+      assign set0 = stage_store0 & (stage_slot0 == i);
+      assign set1 = stage_store1 & (stage_slot1 == i);
+      assign row_next = (clear ? 96'd0 : row)
+                      | (set0 ? (96'd1 << index0) : 96'd0)
+                      | (set1 ? (96'd1 << index1) : 96'd0);
+
+      ksf_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (clear | set0 | set1),
+        .test_enable (scan_en),
+        .gated_clk   (row_clk)
+      );
+
+      always @(posedge row_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          row <= 96'd0;
+        end else begin
+          row <= row_next;
+        end
+      end
+
+      assign map_row[i] = row;
+    end
+  endgenerate
+
+  assign map_bits = map_row[map_slot];
+  assign sf_map = {map_row[sf_slot][95:88], map_row[sf_slot][7:0]};
+
+  // stage B: word writes
+  wire [41:0] word0;
+  wire [41:0] word1;
+  wire        push0;
+  wire        push1;
+
+  // the first hit of a word writes both halves so that the other half of a
+  // reused slot reads as empty
+  assign word0 = merge ?
+                   {2'b11, pair_of(stage_layer0), stage_slot0, stage_group0, stage_entry1, stage_entry0} :
+                 (count0 == 2'd0) ?
+                   {2'b11, pair_of(stage_layer0), stage_slot0, stage_group0, 16'h0000, stage_entry0} :
+                   {2'b10, pair_of(stage_layer0), stage_slot0, stage_group0, stage_entry0, stage_entry0};
+  assign word1 = (count1 == 2'd0) ?
+                   {2'b11, pair_of(stage_layer1), stage_slot1, stage_group1, 16'h0000, stage_entry1} :
+                   {2'b10, pair_of(stage_layer1), stage_slot1, stage_group1, stage_entry1, stage_entry1};
+  assign push0 = write0;
+  assign push1 = write1 & ~merge;
+
+  wire [15:0] queue_pending [0:5];
+
+  generate
+    for (m = 0; m < 6; m = m + 1) begin : g_queue
+      wire to0;
+      wire to1;
+
+      assign to0 = push0 & (stage_macro0 == m);
+      assign to1 = push1 & (stage_macro1 == m);
+      assign queue_pushes[m] = {1'b0, to0} + {1'b0, to1};
+
+      ksf_hit_write_queue u_queue (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .scan_en       (scan_en),
+        .push_first    (to0 | to1),
+        .data_first    (to0 ? word0 : word1),
+        .push_second   (to0 & to1),
+        .data_second   (word1),
+        .count         (queue_count[m]),
+        .pending_slots (queue_pending[m]),
+        .a_en          (h_a_en[m]),
+        .a_addr        (h_a_addr[8*m+7:8*m]),
+        .a_wdata       (h_a_wdata[32*m+31:32*m]),
+        .a_mask        (h_a_mask[32*m+31:32*m])
+      );
+    end
+  endgenerate
+
+  // slot ring
+  wire [15:0] stage_pending;
+  wire [15:0] pending;
+  wire [15:0] now_closed;
+  wire [15:0] release_mask;
+  wire [15:0] take_mask;
+
+  assign stage_pending = (stage_open ? (16'h0001 << stage_open_slot) : 16'h0000)
+                       | (stage_store0 ? (16'h0001 << stage_slot0) : 16'h0000)
+                       | (stage_store1 ? (16'h0001 << stage_slot1) : 16'h0000);
+  assign pending = stage_pending
+                 | queue_pending[0] | queue_pending[1] | queue_pending[2]
+                 | queue_pending[3] | queue_pending[4] | queue_pending[5];
+  assign now_closed = ending & ~pending;
+  assign release_mask = (sf_release ? (16'h0001 << sf_release_slot) : 16'h0000)
+                      | (fd_release ? (16'h0001 << fd_release_slot) : 16'h0000);
+  assign take_mask = sf_take ? (16'h0001 << sf_slot) : 16'h0000;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 16'h0000;
+      ending <= 16'h0000;
+      slot_closed <= 16'h0000;
+    end else begin
+      busy <= (busy & ~release_mask) | open_set;
+      ending <= (ending & ~now_closed) | end_set;
+      slot_closed <= (slot_closed & ~take_mask) | now_closed;
+    end
+  end
+
+  // counter increments
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cnt_hit_drop <= 2'd0;
+      cnt_missing_end <= 2'd0;
+      cnt_illegal <= 2'd0;
+    end else begin
+      cnt_hit_drop <= {1'b0, drop0} + {1'b0, drop1};
+      cnt_missing_end <= {1'b0, go & missing0} + {1'b0, go1 & missing1};
+      cnt_illegal <= {1'b0, go & illegal0} + {1'b0, go1 & illegal1};
+    end
+  end
+
+endmodule
