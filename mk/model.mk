@@ -7,12 +7,13 @@ MODEL_SCRATCH ?= $(MODEL_ROOT)/build/model
 cases:
 	$(MODEL_PYTHON) $(MODEL_ROOT)/model/gen_cases.py --out $(MODEL_ROOT)/tests/cases
 
-# the committed cases must be exactly what the generator writes today
+# the committed cases must be exactly what the generator writes today;
+# tests/cases/kf comes from model/gen_kf_vectors.py and is left out
 model-check:
 	rm -rf $(MODEL_SCRATCH)/cases
 	mkdir -p $(MODEL_SCRATCH)/cases
 	$(MODEL_PYTHON) $(MODEL_ROOT)/model/gen_cases.py --out $(MODEL_SCRATCH)/cases
-	diff -r -x README.rst $(MODEL_ROOT)/tests/cases $(MODEL_SCRATCH)/cases
+	diff -r -x README.rst -x kf $(MODEL_ROOT)/tests/cases $(MODEL_SCRATCH)/cases
 
 model-selftest:
 	$(MODEL_PYTHON) $(MODEL_ROOT)/model/check_model.py

@@ -25,12 +25,19 @@ def hit_writer(lanes):
     return writer
 
 
+# drift times of zero and of half a cell (64 counts)
+ON_WIRE = muons.T0
+HALF_CELL = muons.T0 + 401
+
+
 def centred_muon_lanes(bx):
-    # wire 10 + k on x layer k and wire 30 on every y layer, all at zero drift
+    # x = 1344 + 128 k on x layer k and y = 3904 on every y layer: the track
+    # passes wire 10 + k (x) or wire 30 (y) of each even layer and lies half
+    # a cell below the same wire of each odd layer
     lanes = []
     for k in range(km.LAYERS):
         wire = 30 if k in km.Y_LAYERS else 10 + k
-        lanes.append(lane(HIT, k, wire, muons.T0, bx))
+        lanes.append(lane(HIT, k, wire, HALF_CELL if k % 2 else ON_WIRE, bx))
     lanes.append(lane(END, bx=bx))
     return lanes
 
@@ -41,15 +48,23 @@ def check_centred_muon_road():
     assert len(writer.closed) == 1
     crossing = writer.closed[0]
     seeds = km.form_seeds(crossing, config)
-    assert seeds == [{'x0': 1344, 'tx': 820, 'bx': 5}], seeds
+
+    # wire 21 of layer 11 lies half a cell beyond the track, so the seed
+    # slope is 857 against 819
+    assert seeds == [{'x0': 1344, 'tx': 857, 'bx': 5}], seeds
 
     seed, init, layers = km.build_road(seeds[0], crossing, config)
     assert init['y0'] == muons.Y0 + 3 * 1024
+    assert init['c00'] == 28800 and init['c11'] == 23593, init
+    assert (seed['c00'], km.signed(seed['c01'], 16), seed['c11']) == (11, -50, 14), seed
     for k, layer in zip(km.FOLLOWED_LAYERS, layers):
         wire = 30 if k in km.Y_LAYERS else 10 + k
+        drift = 64 if k % 2 else 0
         assert layer['view'] == (1 if k in km.Y_LAYERS else 0)
-        assert layer['cand'] == [(1, 64 + 128 * wire, 0), (0, 0, 0)], (k, layer['cand'])
+        assert layer['cand'] == [(1, muons.wire_position(k, wire), drift), (0, 0, 0)], (k, layer['cand'])
         assert layer['dz'] == {1: 640, 2: 640, 3: 1920, 4: 640, 5: 1920, 6: 640, 7: 1920, 8: 640, 9: 1920, 10: 640}[k]
+        assert layer['dz2'] == round(layer['dz'] ** 2 / 2048)
+        assert layer['var'] == 41
 
 
 def check_centred_muon_track():
@@ -60,14 +75,20 @@ def check_centred_muon_track():
     tx = km.signed(track >> 18, 16)
     y = km.signed(track >> 34, 18)
     ty = km.signed(track >> 52, 16)
-    assert abs(x - (64 + 128 * 20)) <= 2, x
+    assert abs(x - (1344 + 128 * 10)) <= 2, x
     assert abs(tx - 819) <= 4, tx
-    assert abs(y - (64 + 128 * 30)) <= 2, y
+    assert abs(y - 3904) <= 2, y
     assert abs(ty) <= 4, ty
     assert track >> 80 & 7 == 6
     assert track >> 83 & 7 == 4
     assert track >> 86 & 0xFF == 5
     assert track >> 94 == 0
+
+
+def check_staggered_offsets():
+    config = default_config()
+    assert [config.offset(k) for k in range(km.LAYERS)] == [64, 128] * 6
+    assert muons.Y0 == 96 + 448
 
 
 def check_tx_rounding():
@@ -189,12 +210,13 @@ def check_empty_crossing():
 def check_window():
     config = default_config()
     window = config.get('WINDOW')
-    inside = window // 128
+    x0 = config.wire_position(0, 0)
+    inside = max(n for n in range(64) if config.wire_position(11, n) - x0 <= window)
     lanes = [lane(HIT, 0, 0, 100, 2), lane(HIT, 11, inside, 100, 2), lane(HIT, 11, inside + 1, 100, 2), lane(END, bx=2)]
     writer = hit_writer(lanes)
     seeds = km.form_seeds(writer.closed[0], config)
     assert [s['x0'] for s in seeds] == [64]
-    assert seeds[0]['tx'] == km.seed_tx(128 * inside, config.get('INV_LEVER'))
+    assert seeds[0]['tx'] == km.seed_tx(config.wire_position(11, inside) - x0, config.get('INV_LEVER'))
 
 
 def check_seed_order():
@@ -207,10 +229,11 @@ def check_seed_order():
     expected = []
     for w0 in (12, 13, 20):
         for w11 in (15, 14, 22):
-            x0 = 64 + 128 * w0
-            dx = 128 * (w11 - w0)
+            x0 = config.wire_position(0, w0)
+            dx = config.wire_position(11, w11) - x0
             if abs(dx) <= config.get('WINDOW'):
                 expected.append((x0, km.seed_tx(dx, config.get('INV_LEVER'))))
+    assert len(expected) == 9
     assert pairs == expected, pairs
 
 
@@ -244,15 +267,22 @@ def check_open_crossing_at_end():
 
 def check_neighbour_group():
     config = default_config()
-    # xp = 1064 on layer 1 lies 40 u above the group 1 boundary
-    lanes = [lane(HIT, 1, w, 100 + w, 0) for w in (7, 6, 8, 15)] + [lane(END, bx=0)]
+    # xp = 1064 on layer 2 (offset 64) gives pw = 1000, 24 u below the upper
+    # boundary of group 0, so group 1 is read too
+    lanes = [lane(HIT, 2, w, 100 + w, 0) for w in (7, 6, 8, 15)] + [lane(END, bx=0)]
     crossing = hit_writer(lanes).closed[0]
-    cands = km.x_candidates(crossing, config, 1, 1064, 0)
+    cands = km.x_candidates(crossing, config, 2, 1064, 0)
     assert cands == [
         (1, 64 + 128 * 8, km.drift_distance(108, 100, 655)),
         (1, 64 + 128 * 7, km.drift_distance(107, 100, 655)),
     ], cands
     assert km.road_groups(1000) == [0, 1]
+
+    # the same xp on layer 1 (offset 128) gives pw = 936, so wire 7 is nearest
+    lanes = [lane(HIT, 1, w, 100 + w, 0) for w in (7, 6, 8, 15)] + [lane(END, bx=0)]
+    crossing = hit_writer(lanes).closed[0]
+    cands = km.x_candidates(crossing, config, 1, 1064, 0)
+    assert [c[1] for c in cands] == [128 + 128 * 7, 128 + 128 * 8], cands
 
 
 def check_road_groups():
@@ -268,11 +298,12 @@ def check_road_groups():
 
 def check_tie_order():
     config = default_config()
-    # wires 8 and 7 lie 64 u either side of xp, so the primary group (wire 7) wins
-    lanes = [lane(HIT, 1, 8, 100, 0), lane(HIT, 1, 7, 100, 0), lane(END, bx=0)]
+    # wires 8 and 7 of layer 6 lie 64 u either side of xp, so the primary
+    # group (wire 7) wins
+    lanes = [lane(HIT, 6, 8, 100, 0), lane(HIT, 6, 7, 100, 0), lane(END, bx=0)]
     crossing = hit_writer(lanes).closed[0]
     assert km.road_groups(960) == [0, 1]
-    cands = km.x_candidates(crossing, config, 1, 1024, 0)
+    cands = km.x_candidates(crossing, config, 6, 1024, 0)
     assert [c[1] for c in cands] == [64 + 128 * 7, 64 + 128 * 8]
 
     # wires 7 and 5 lie 128 u either side of xp in one group, so entry 0 (wire 7) wins

@@ -93,12 +93,17 @@ def case_apb_reset(rng):
     return traffic(rng, 2, 100, 0.5)
 
 
+# records in flight are 4 (SLOTS + 2), at most 32 (MULTS = 10)
+SEED_QUEUE_DEPTH = 256
+MOST_IN_FLIGHT = 32
+
+
 def case_ring_full(rng):
     # bunches of four muons inside one window give up to 16 seeds a crossing,
-    # which fills the collector, the tile buffers and the seed queue; single
-    # muons after that hold all 16 slots
+    # enough to fill the tile buffers, the collector and then the seed queue
+    # at every MULTS; single muons after that hold all 16 slots
     writes, stream = base_case(muons.default_constants())
-    while stream.seeds < 320:
+    while stream.seeds < SEED_QUEUE_DEPTH + MOST_IN_FLIGHT + 32:
         centre = rng.uniform(2000, 6000)
         hits = []
         for i in range(4):
@@ -259,6 +264,7 @@ def case_commit(rng):
 
 
 LIMIT_SPACING = 64
+LIMIT_X_OFFSET = 64
 LIMIT_Y_OFFSET = 131071 - 35 * 128 - 64
 LIMIT_Y_WIRES = 36
 
@@ -287,8 +293,7 @@ def limits_constants():
     variance = {1: 0, 2: 1, 3: 0, 4: 255, 5: 41, 6: 255, 7: 1, 8: 65535, 9: 32767, 10: 65535}
     cut = {1: 4095, 2: 4095, 3: 2000, 4: 200, 5: 400, 6: 0, 7: 0, 8: 4095, 9: 4095, 10: 4095}
     for k in range(km.LAYERS):
-        if k in km.Y_LAYERS:
-            constants['OFFSET', k] = LIMIT_Y_OFFSET
+        constants['OFFSET', k] = LIMIT_Y_OFFSET if k in km.Y_LAYERS else LIMIT_X_OFFSET
         if k in km.FOLLOWED_LAYERS:
             dz = LIMIT_SPACING * (k - muons.previous_of_view(k))
             constants['ZREL', k] = LIMIT_SPACING * k
@@ -424,7 +429,8 @@ def generate(name, out):
     write_file(os.path.join(folder, 'hits.hex'), case['beats'], 16)
     result = km.run(case['writes'], case['beats'])
     write_result(folder, '', case['writes'], result)
-    summary = f'{name}: {len(case["beats"])} beats, {result.counts()[3]} seeds, {len(result.tracks)} tracks'
+    counts = dict(zip(km.COUNTER_NAMES, result.counts()))
+    summary = f'{name}: {len(case["beats"])} beats, {counts["SEEDS"]} seeds, {counts["TRACKS"]} tracks, {counts["DROPS"]} drops'
     if 'writes_b' in case:
         result_b = km.run(case['writes'] + case['writes_b'], case['beats'])
         kinds = [kind for kind, _ in result.records]

@@ -4,13 +4,17 @@ import ksf_arith
 import ksf_model as km
 
 # default geometry in position counts (1/32 mm): layers 20 mm apart, wire n
-# of every layer at 64 + 128 n, no stagger between layers
+# of layer k at OFFSET_k + 128 n
+COUNTS_PER_MM = 32
 LAYER_SPACING = 640
-WIRE_OFFSET = 64
 WIRE_PITCH = 128
-CHAMBER_WIDTH = 64 * WIRE_PITCH
 LEVER = 11 * LAYER_SPACING
 INV_LEVER = round(4096 * 1024 / LEVER)
+
+# odd layers are shifted by half a cell, so the mirror image of a track on
+# the wrong side of its wires does not line up from layer to layer
+EVEN_OFFSET = 64
+ODD_OFFSET = EVEN_OFFSET + WIRE_PITCH // 2
 
 # drift: 400 time counts cover a half cell (64 counts) after t0 = 100
 T0 = 100
@@ -25,18 +29,17 @@ MAX_TY = 0.1
 WINDOW = LEVER // 4
 
 # 0.2 mm resolution and 98% efficiency in every layer
-RESOLUTION = 6.4
+RESOLUTION = 0.2 * COUNTS_PER_MM
 EFFICIENCY = 0.98
 
-Y0 = WIRE_OFFSET + (WIRE_PITCH * 7) // 2
 Y_ROAD = 3
 MIN_HITS = 6
 
 # seed x from the wire positions of layers 0 and 11, each uniform over a
-# cell; y starts at a group centre, up to about a group width off at layer 0
+# 4 mm cell; y starts at a group centre with a wide programmed covariance
 X_SIGMA = WIRE_PITCH / math.sqrt(12)
-Y_SIGMA = 8 * WIRE_PITCH
-TY_SIGMA = MAX_TY
+Y_SIGMA = 60 * COUNTS_PER_MM
+TY_SIGMA = 0.3
 
 # chi-square limits, loose enough that good muons are tracks
 LAYER_CHI2 = 25.0
@@ -54,6 +57,22 @@ def seed_constants():
         'SEED_C11Y': ksf_arith.c11_field(TY_SIGMA ** 2),
         'CHI2_MAX': ksf_arith.chi2_field(TRACK_CHI2),
     }
+
+
+def wire_offset(k):
+    return ODD_OFFSET if k % 2 else EVEN_OFFSET
+
+
+def wire_position(k, wire):
+    return wire_offset(k) + WIRE_PITCH * wire
+
+
+# y of the centre of group 0, averaged over the y layers
+Y0 = sum(wire_offset(k) for k in km.Y_LAYERS) // len(km.Y_LAYERS) + (WIRE_PITCH * 7) // 2
+
+# the outermost wires of every layer bound the chamber
+CHAMBER_LOW = max(wire_offset(k) for k in range(km.LAYERS))
+CHAMBER_HIGH = min(wire_position(k, 63) for k in range(km.LAYERS))
 
 
 def layer_z(k):
@@ -91,8 +110,8 @@ def random_muon(rng, max_tx=MAX_TX, max_ty=MAX_TY):
     # the muon stays inside the outer wires on every layer
     tx = rng.uniform(-max_tx, max_tx)
     ty = rng.uniform(-max_ty, max_ty)
-    low = WIRE_OFFSET
-    high = CHAMBER_WIDTH - WIRE_OFFSET
+    low = CHAMBER_LOW
+    high = CHAMBER_HIGH
     x0 = rng.uniform(low + max(0.0, -tx * LEVER), high - max(0.0, tx * LEVER))
     y0 = rng.uniform(low + max(0.0, -ty * LEVER), high - max(0.0, ty * LEVER))
     return Muon(x0, tx, y0, ty)
@@ -103,10 +122,10 @@ def drift_time(distance):
 
 
 def layer_hit(k, position, rng, resolution=RESOLUTION):
-    wire = round((position - WIRE_OFFSET) / WIRE_PITCH)
+    wire = round((position - wire_offset(k)) / WIRE_PITCH)
     if wire < 0 or wire > 63:
         return None
-    distance = abs(position - (WIRE_OFFSET + WIRE_PITCH * wire))
+    distance = abs(position - wire_position(k, wire))
     distance = max(0.0, distance + rng.gauss(0.0, resolution))
     time = min(4095, round(drift_time(distance)))
     return (k, wire, time)
@@ -153,7 +172,7 @@ def default_constants():
     }
     constants.update(seed_constants())
     for k in range(km.LAYERS):
-        constants['OFFSET', k] = WIRE_OFFSET
+        constants['OFFSET', k] = wire_offset(k)
         if k in km.FOLLOWED_LAYERS:
             constants['ZREL', k] = layer_z(k)
             constants['DZ', k] = layer_dz(k)

@@ -1,5 +1,5 @@
 module ksf_tile #(
-  parameter MULTS = 8
+  parameter MULTS = 6
 ) (
   input  wire                                   core_clk,
   input  wire                                   core_rst_n,

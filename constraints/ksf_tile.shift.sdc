@@ -1,0 +1,31 @@
+# core clock
+create_clock -name core_clk -period 40.0 [get_ports core_clk]
+set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# shift holds scan enable and test mode high
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+# the reset is inactive for the whole shift
+set_case_analysis 1 [get_ports core_rst_n]
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+
+# every port, 40% of the period each way
+set data_inputs [get_ports {scan_in* down_in_* up_in_*}]
+set data_outputs [all_outputs]
+set_input_delay {*}$core -max 16.0 $data_inputs
+set_input_delay {*}$core -min 0.0 $data_inputs
+set_output_delay {*}$core -max 16.0 $data_outputs
+set_output_delay {*}$core -min 0.0 $data_outputs

@@ -1,0 +1,88 @@
+# clocks
+create_clock -name core_clk -period 7.5 [get_ports core_clk]
+create_clock -name apb_clk -period 20.0 [get_ports apb_clk]
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Scan enable is held low in functional mode. The flow sets ::ksf_scan_free to
+# leave it free, so that placement and repair see the shift paths at speed.
+if {![info exists ::ksf_scan_free] || !$::ksf_scan_free} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+# test mode only selects the reset synchronizer bypass, which is for shift
+set_case_analysis 0 [get_ports test_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_load 0.020 [get_ports {trk_valid trk_data*}]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set apb [at_mean_arrival apb_clk]
+
+# hit stream, the receiver abuts
+set_input_delay {*}$core -max 3.0 [get_ports {hit_valid hit_data*}]
+set_input_delay {*}$core -min 0.0 [get_ports {hit_valid hit_data*}]
+set_output_delay {*}$core -max 3.0 [get_ports hit_ready]
+set_output_delay {*}$core -min 0.0 [get_ports hit_ready]
+
+# track stream, the sorter sits farther off
+set_input_delay {*}$core -max 3.75 [get_ports trk_ready]
+set_input_delay {*}$core -min 0.0 [get_ports trk_ready]
+set_output_delay {*}$core -max 3.75 [get_ports {trk_valid trk_data*}]
+set_output_delay {*}$core -min 0.0 [get_ports {trk_valid trk_data*}]
+
+# apb
+set apb_inputs [get_ports {apb_sel apb_enable apb_write apb_addr* apb_wdata*}]
+set apb_outputs [get_ports {apb_rdata* apb_ready apb_slverr}]
+set_input_delay {*}$apb -max 8.0 $apb_inputs
+set_input_delay {*}$apb -min 0.0 $apb_inputs
+set_output_delay {*}$apb -max 8.0 $apb_outputs
+set_output_delay {*}$apb -min 0.0 $apb_outputs
+
+# scan ports, 40% of the period as in shift; chain 32 shifts on apb_clk
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 32} {incr chain} {
+  lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core -max 3.0 $core_scan_inputs
+set_input_delay {*}$core -min 0.0 $core_scan_inputs
+set_output_delay {*}$core -max 3.0 $core_scan_outputs
+set_output_delay {*}$core -min 0.0 $core_scan_outputs
+set_input_delay {*}$apb -max 8.0 [get_ports {scan_in[32]}]
+set_input_delay {*}$apb -min 0.0 [get_ports {scan_in[32]}]
+set_output_delay {*}$apb -max 8.0 [get_ports {scan_out[32]}]
+set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[32]}]
+if {[info exists ::ksf_scan_free] && $::ksf_scan_free} {
+  set_input_delay {*}$core -max 3.0 [get_ports scan_en]
+  set_input_delay {*}$core -min 0.0 [get_ports scan_en]
+}
+
+# Both resets assert asynchronously. Their paths to the reset synchronizers,
+# the tiles' ones included, are bounded to one core period instead of timed
+# against a clock, and need no hold check. The tile's timing model gives its
+# reset pin a setup check, which the timer counts as unconstrained unless the
+# arrival has a clock, so core_rst_n starts on core_clk under the same bound.
+set_input_delay {*}$core 0.0 [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency 7.5 -from [get_ports {core_rst_n apb_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
+
+# The APB slave and the core register file exchange a four-phase request and
+# acknowledge through two-flop synchronizers, and the address, write data and
+# read data are held stable while the request or acknowledge is up. One core
+# period bounds every path between the domains, so held data settles before
+# the synchronized strobe that qualifies it. Hold is not checked between
+# asynchronous clocks.
+set_max_delay -ignore_clock_latency 7.5 -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency 7.5 -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
