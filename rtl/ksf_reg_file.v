@@ -1,0 +1,549 @@
+module ksf_reg_file (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         scan_en,
+
+  input  wire         access,
+  input  wire         access_write,
+  input  wire [11:0]  access_addr,
+  input  wire [31:0]  access_wdata,
+  output reg  [31:0]  read_data,
+  output wire         read_err,
+
+  input  wire [1:0]   cnt_hit_drop,
+  input  wire [1:0]   cnt_missing_end,
+  input  wire [1:0]   cnt_illegal,
+  input  wire         cnt_seed,
+  input  wire         cnt_track,
+  input  wire         cnt_drop,
+  input  wire         dispatch_idle,
+  input  wire [3:0]   tiles_seen,
+
+  output reg          enable,
+  output reg          commit_pending,
+  output reg  [17:0]  window,
+  output reg  [15:0]  inv_lever,
+  output reg  [15:0]  vdrift,
+  output reg  [2:0]   y_road,
+  output reg  [17:0]  y0,
+  output reg  [15:0]  ty0,
+  output reg  [15:0]  seed_c00x,
+  output reg  [15:0]  seed_c01x,
+  output reg  [15:0]  seed_c11x,
+  output reg  [15:0]  seed_c00y,
+  output reg  [15:0]  seed_c01y,
+  output reg  [15:0]  seed_c11y,
+  output reg  [11:0]  chi2_max,
+  output reg  [3:0]   min_hits,
+  output wire [215:0] layer_offset,
+  output wire [191:0] layer_zrel,
+  output wire [191:0] layer_dz,
+  output wire [191:0] layer_dz2,
+  output wire [191:0] layer_var,
+  output wire [143:0] layer_cut,
+  output wire [143:0] layer_t0
+);
+
+  localparam [31:0] ID_VALUE = 32'h4B534601;
+
+  // address decode
+  wire [9:0] word;
+  wire       aligned;
+  wire       layer_space;
+  wire [4:0] layer_row;
+  wire [3:0] layer;
+  wire [2:0] field;
+  wire       layer_hit;
+  wire       write_access;
+
+  assign word = access_addr[11:2];
+  assign aligned = (access_addr[1:0] == 2'b00);
+  assign layer_space = (access_addr[11:8] == 4'h1) || (access_addr[11:7] == 5'b00100);
+  assign layer_row = access_addr[9:5] - 5'd8;
+  assign layer = layer_row[3:0];
+  assign field = access_addr[4:2];
+  assign layer_hit = layer_space && (field != 3'd7);
+  assign write_access = access && access_write && aligned;
+
+  reg global_hit;
+
+  always @(*) begin
+    case (word)
+      10'd0, 10'd1, 10'd2,
+      10'd4, 10'd5, 10'd6, 10'd7, 10'd8, 10'd9,
+      10'd16, 10'd17, 10'd18, 10'd19, 10'd20, 10'd21, 10'd22,
+      10'd23, 10'd24, 10'd25, 10'd26, 10'd27, 10'd28, 10'd29: global_hit = 1'b1;
+      default: global_hit = 1'b0;
+    endcase
+  end
+
+  assign read_err = !aligned || !(global_hit || layer_hit);
+
+  // staged global registers
+  wire [17:0] staged_window;
+  wire [15:0] staged_inv_lever;
+  wire [15:0] staged_vdrift;
+  wire [2:0]  staged_y_road;
+  wire [17:0] staged_y0;
+  wire [15:0] staged_ty0;
+  wire [15:0] staged_c00x;
+  wire [15:0] staged_c01x;
+  wire [15:0] staged_c11x;
+  wire [15:0] staged_c00y;
+  wire [15:0] staged_c01y;
+  wire [15:0] staged_c11y;
+  wire [11:0] staged_chi2_max;
+  wire [3:0]  staged_min_hits;
+
+  ksf_reg_bank #(.WIDTH(18)) u_window (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (write_access && word == 10'd16),
+    .d       (access_wdata[17:0]),
+    .q       (staged_window)
+  );
+
+  ksf_reg_bank #(.WIDTH(16)) u_inv_lever (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (write_access && word == 10'd17),
+    .d       (access_wdata[15:0]),
+    .q       (staged_inv_lever)
+  );
+
+  ksf_reg_bank #(.WIDTH(16)) u_vdrift (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (write_access && word == 10'd18),
+    .d       (access_wdata[15:0]),
+    .q       (staged_vdrift)
+  );
+
+  ksf_reg_bank #(.WIDTH(3)) u_y_road (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (write_access && word == 10'd19),
+    .d       (access_wdata[2:0]),
+    .q       (staged_y_road)
+  );
+
+  ksf_reg_bank #(.WIDTH(18)) u_y0 (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (write_access && word == 10'd20),
+    .d       (access_wdata[17:0]),
+    .q       (staged_y0)
+  );
+
+  ksf_reg_bank #(.WIDTH(16)) u_ty0 (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (write_access && word == 10'd21),
+    .d       (access_wdata[15:0]),
+    .q       (staged_ty0)
+  );
+
+  ksf_reg_bank #(.WIDTH(16)) u_c00x (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (write_access && word == 10'd22),
+    .d       (access_wdata[15:0]),
+    .q       (staged_c00x)
+  );
+
+  ksf_reg_bank #(.WIDTH(16)) u_c01x (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (write_access && word == 10'd23),
+    .d       (access_wdata[15:0]),
+    .q       (staged_c01x)
+  );
+
+  ksf_reg_bank #(.WIDTH(16)) u_c11x (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (write_access && word == 10'd24),
+    .d       (access_wdata[15:0]),
+    .q       (staged_c11x)
+  );
+
+  ksf_reg_bank #(.WIDTH(16)) u_c00y (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (write_access && word == 10'd25),
+    .d       (access_wdata[15:0]),
+    .q       (staged_c00y)
+  );
+
+  ksf_reg_bank #(.WIDTH(16)) u_c01y (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (write_access && word == 10'd26),
+    .d       (access_wdata[15:0]),
+    .q       (staged_c01y)
+  );
+
+  ksf_reg_bank #(.WIDTH(16)) u_c11y (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (write_access && word == 10'd27),
+    .d       (access_wdata[15:0]),
+    .q       (staged_c11y)
+  );
+
+  ksf_reg_bank #(.WIDTH(12)) u_chi2_max (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (write_access && word == 10'd28),
+    .d       (access_wdata[11:0]),
+    .q       (staged_chi2_max)
+  );
+
+  ksf_reg_bank #(.WIDTH(4)) u_min_hits (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (write_access && word == 10'd29),
+    .d       (access_wdata[3:0]),
+    .q       (staged_min_hits)
+  );
+
+  // staged layer registers
+  wire [215:0] staged_offset;
+  wire [191:0] staged_zrel;
+  wire [191:0] staged_dz;
+  wire [191:0] staged_dz2;
+  wire [191:0] staged_var;
+  wire [143:0] staged_cut;
+  wire [143:0] staged_t0;
+
+  genvar k;
+
+  generate
+    for (k = 0; k < 12; k = k + 1) begin : staged_layer
+      wire layer_write;
+
+      assign layer_write = write_access && layer_hit && (layer_row == k);
+
+      ksf_reg_bank #(.WIDTH(18)) u_offset (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .load    (layer_write && field == 3'd0),
+        .d       (access_wdata[17:0]),
+        .q       (staged_offset[18*k +: 18])
+      );
+
+      ksf_reg_bank #(.WIDTH(16)) u_zrel (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .load    (layer_write && field == 3'd1),
+        .d       (access_wdata[15:0]),
+        .q       (staged_zrel[16*k +: 16])
+      );
+
+      ksf_reg_bank #(.WIDTH(16)) u_dz (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .load    (layer_write && field == 3'd2),
+        .d       (access_wdata[15:0]),
+        .q       (staged_dz[16*k +: 16])
+      );
+
+      ksf_reg_bank #(.WIDTH(16)) u_dz2 (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .load    (layer_write && field == 3'd3),
+        .d       (access_wdata[15:0]),
+        .q       (staged_dz2[16*k +: 16])
+      );
+
+      ksf_reg_bank #(.WIDTH(16)) u_var (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .load    (layer_write && field == 3'd4),
+        .d       (access_wdata[15:0]),
+        .q       (staged_var[16*k +: 16])
+      );
+
+      ksf_reg_bank #(.WIDTH(12)) u_cut (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .load    (layer_write && field == 3'd5),
+        .d       (access_wdata[11:0]),
+        .q       (staged_cut[12*k +: 12])
+      );
+
+      ksf_reg_bank #(.WIDTH(12)) u_t0 (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .load    (layer_write && field == 3'd6),
+        .d       (access_wdata[11:0]),
+        .q       (staged_t0[12*k +: 12])
+      );
+    end
+  endgenerate
+
+  // control and commit
+  wire ctrl_write;
+  wire commit_now;
+
+  assign ctrl_write = write_access && word == 10'd1;
+  assign commit_now = commit_pending && dispatch_idle;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable <= 1'b0;
+      commit_pending <= 1'b0;
+    end else begin
+      if (ctrl_write) begin
+        enable <= access_wdata[0];
+      end
+      if (ctrl_write && access_wdata[1]) begin
+        commit_pending <= 1'b1;
+      end else if (commit_now) begin
+        commit_pending <= 1'b0;
+      end
+    end
+  end
+
+  // active copy, loaded from every staged register at once
+  wire commit_clk;
+
+  ksf_clock_gate u_commit_gate (
+    .clk         (clk),
+    .enable      (commit_now),
+    .test_enable (scan_en),
+    .gated_clk   (commit_clk)
+  );
+
+  always @(posedge commit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window <= 18'd0;
+      inv_lever <= 16'd0;
+      vdrift <= 16'd0;
+      y_road <= 3'd0;
+      y0 <= 18'd0;
+      ty0 <= 16'd0;
+      seed_c00x <= 16'd0;
+      seed_c01x <= 16'd0;
+      seed_c11x <= 16'd0;
+      seed_c00y <= 16'd0;
+      seed_c01y <= 16'd0;
+      seed_c11y <= 16'd0;
+      chi2_max <= 12'd0;
+      min_hits <= 4'd0;
+    end else begin
+      window <= staged_window;
+      inv_lever <= staged_inv_lever;
+      vdrift <= staged_vdrift;
+      y_road <= staged_y_road;
+      y0 <= staged_y0;
+      ty0 <= staged_ty0;
+      seed_c00x <= staged_c00x;
+      seed_c01x <= staged_c01x;
+      seed_c11x <= staged_c11x;
+      seed_c00y <= staged_c00y;
+      seed_c01y <= staged_c01y;
+      seed_c11y <= staged_c11y;
+      chi2_max <= staged_chi2_max;
+      min_hits <= staged_min_hits;
+    end
+  end
+
+  // only OFFSET is used on the seed layers 0 and 11
+  generate
+    for (k = 0; k < 12; k = k + 1) begin : active_layer
+      reg [17:0] offset;
+
+      always @(posedge commit_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          offset <= 18'd0;
+        end else begin
+          offset <= staged_offset[18*k +: 18];
+        end
+      end
+
+      assign layer_offset[18*k +: 18] = offset;
+
+      if (k >= 1 && k <= 10) begin : followed
+        reg [15:0] zrel;
+        reg [15:0] dz;
+        reg [15:0] dz2;
+        reg [15:0] variance;
+        reg [11:0] cut;
+        reg [11:0] t0;
+
+        always @(posedge commit_clk or negedge rst_n) begin
+          if (!rst_n) begin
+            zrel <= 16'd0;
+            dz <= 16'd0;
+            dz2 <= 16'd0;
+            variance <= 16'd0;
+            cut <= 12'd0;
+            t0 <= 12'd0;
+          end else begin
+            zrel <= staged_zrel[16*k +: 16];
+            dz <= staged_dz[16*k +: 16];
+            dz2 <= staged_dz2[16*k +: 16];
+            variance <= staged_var[16*k +: 16];
+            cut <= staged_cut[12*k +: 12];
+            t0 <= staged_t0[12*k +: 12];
+          end
+        end
+
+        assign layer_zrel[16*k +: 16] = zrel;
+        assign layer_dz[16*k +: 16] = dz;
+        assign layer_dz2[16*k +: 16] = dz2;
+        assign layer_var[16*k +: 16] = variance;
+        assign layer_cut[12*k +: 12] = cut;
+        assign layer_t0[12*k +: 12] = t0;
+      end else begin : seed_layer
+        assign layer_zrel[16*k +: 16] = 16'd0;
+        assign layer_dz[16*k +: 16] = 16'd0;
+        assign layer_dz2[16*k +: 16] = 16'd0;
+        assign layer_var[16*k +: 16] = 16'd0;
+        assign layer_cut[12*k +: 12] = 12'd0;
+        assign layer_t0[12*k +: 12] = 12'd0;
+      end
+    end
+  endgenerate
+
+  // counters
+  wire [15:0] count_hit_drops;
+  wire [15:0] count_missing_end;
+  wire [15:0] count_illegal;
+  wire [15:0] count_seeds;
+  wire [15:0] count_tracks;
+  wire [15:0] count_drops;
+
+  ksf_reg_counter #(.SATURATE(1)) u_hit_drops (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .increment (cnt_hit_drop),
+    .count     (count_hit_drops)
+  );
+
+  ksf_reg_counter #(.SATURATE(1)) u_missing_end (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .increment (cnt_missing_end),
+    .count     (count_missing_end)
+  );
+
+  ksf_reg_counter #(.SATURATE(1)) u_illegal (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .increment (cnt_illegal),
+    .count     (count_illegal)
+  );
+
+  ksf_reg_counter #(.SATURATE(0)) u_seeds (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .increment ({1'b0, cnt_seed}),
+    .count     (count_seeds)
+  );
+
+  ksf_reg_counter #(.SATURATE(0)) u_tracks (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .increment ({1'b0, cnt_track}),
+    .count     (count_tracks)
+  );
+
+  ksf_reg_counter #(.SATURATE(0)) u_drops (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .increment ({1'b0, cnt_drop}),
+    .count     (count_drops)
+  );
+
+  // read multiplexer
+  reg [31:0] global_data;
+  reg [31:0] layer_data;
+  integer i;
+
+  always @(*) begin
+    case (word)
+      10'd0: global_data = ID_VALUE;
+      10'd1: global_data = {30'd0, commit_pending, enable};
+      10'd2: global_data = {26'd0, tiles_seen, dispatch_idle, commit_pending};
+      10'd4: global_data = {16'd0, count_hit_drops};
+      10'd5: global_data = {16'd0, count_missing_end};
+      10'd6: global_data = {16'd0, count_illegal};
+      10'd7: global_data = {16'd0, count_seeds};
+      10'd8: global_data = {16'd0, count_tracks};
+      10'd9: global_data = {16'd0, count_drops};
+      10'd16: global_data = {14'd0, staged_window};
+      10'd17: global_data = {16'd0, staged_inv_lever};
+      10'd18: global_data = {16'd0, staged_vdrift};
+      10'd19: global_data = {29'd0, staged_y_road};
+      10'd20: global_data = {14'd0, staged_y0};
+      10'd21: global_data = {16'd0, staged_ty0};
+      10'd22: global_data = {16'd0, staged_c00x};
+      10'd23: global_data = {16'd0, staged_c01x};
+      10'd24: global_data = {16'd0, staged_c11x};
+      10'd25: global_data = {16'd0, staged_c00y};
+      10'd26: global_data = {16'd0, staged_c01y};
+      10'd27: global_data = {16'd0, staged_c11y};
+      10'd28: global_data = {20'd0, staged_chi2_max};
+      10'd29: global_data = {28'd0, staged_min_hits};
+      default: global_data = 32'd0;
+    endcase
+  end
+
+  always @(*) begin
+    layer_data = 32'd0;
+    for (i = 0; i < 12; i = i + 1) begin
+      if (layer == i[3:0]) begin
+        case (field)
+          3'd0: layer_data = {14'd0, staged_offset[18*i +: 18]};
+          3'd1: layer_data = {16'd0, staged_zrel[16*i +: 16]};
+          3'd2: layer_data = {16'd0, staged_dz[16*i +: 16]};
+          3'd3: layer_data = {16'd0, staged_dz2[16*i +: 16]};
+          3'd4: layer_data = {16'd0, staged_var[16*i +: 16]};
+          3'd5: layer_data = {20'd0, staged_cut[12*i +: 12]};
+          3'd6: layer_data = {20'd0, staged_t0[12*i +: 12]};
+          default: layer_data = 32'd0;
+        endcase
+      end
+    end
+  end
+
+  always @(*) begin
+    if (read_err || access_write) begin
+      read_data = 32'd0;
+    end else if (layer_space) begin
+      read_data = layer_data;
+    end else begin
+      read_data = global_data;
+    end
+  end
+
+endmodule
