@@ -37,7 +37,10 @@ foreach module $keep_modules {
 # Case tables become ROMs, and -nordff keeps their address registers out of the
 # read port. Merged, such a register would hold table data under a new name,
 # on the far side of the APB crossing.
-set synth_args [list -top $top -flatten -booth -nordff -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+set synth_args [list -top $top -flatten -nordff]
+if {$fast_arithmetic} {
+  lappend synth_args -booth -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+}
 synth {*}$synth_args -run :fine
 synth {*}$synth_args -noabc -run fine:check
 opt -purge
@@ -55,7 +58,11 @@ set handle [open $constraints w]
 puts $handle "set_driving_cell sg13g2_buf_4"
 puts $handle "set_load 0.006"
 close $handle
-abc -script flow/synth/abc.script -liberty $cell_lib {*}$dont_use -D $::env(ABC_DELAY_PS) -constr $constraints
+set abc_args [list -liberty $cell_lib {*}$dont_use -D $::env(ABC_DELAY_PS) -constr $constraints]
+if {$fast_arithmetic} {
+  lappend abc_args -script flow/synth/abc.script
+}
+abc {*}$abc_args
 setattr -mod -unset keep_hierarchy
 flatten
 opt_clean -purge
