@@ -1,0 +1,1113 @@
+`timescale 1ns/1ps
+
+module ksf_tb;
+
+  localparam [31:0] ID_VALUE = 32'h4B534601;
+  localparam real APB_PERIOD = 20.0;
+  localparam integer CONFIG_DEPTH = 4096;
+  localparam integer HIT_DEPTH = 65536;
+  localparam integer TRACK_DEPTH = 16384;
+  localparam integer APB_TIMEOUT = 2000;
+  localparam longint PROGRESS_TIMEOUT = 30000;
+  localparam integer QUIET_CYCLES = 1500;
+  localparam longint STALL_LOW_CYCLES = 4000;
+  localparam longint STALL_TOGGLE_CYCLES = 3000;
+  localparam integer RING_FULL_CYCLES = 500;
+
+  localparam [11:0] ADDR_ID = 12'h000;
+  localparam [11:0] ADDR_CTRL = 12'h004;
+  localparam [11:0] ADDR_STATUS = 12'h008;
+  localparam [11:0] ADDR_HIT_DROPS = 12'h010;
+  localparam [11:0] ADDR_SEEDS = 12'h01C;
+  localparam [11:0] ADDR_TRACKS = 12'h020;
+  localparam [11:0] ADDR_DROPS = 12'h024;
+  localparam [11:0] ADDR_WINDOW = 12'h040;
+
+  // clocks and resets
+  real core_period;
+  reg core_clk;
+  reg apb_clk;
+  reg core_rst_n;
+  reg apb_rst_n;
+
+  // ports
+  reg apb_sel;
+  reg apb_enable;
+  reg apb_write;
+  reg [11:0] apb_addr;
+  reg [31:0] apb_wdata;
+  wire [31:0] apb_rdata;
+  wire apb_ready;
+  wire apb_slverr;
+  reg hit_valid;
+  wire hit_ready;
+  reg [63:0] hit_data;
+  wire trk_valid;
+  reg trk_ready;
+  wire [95:0] trk_data;
+  wire [32:0] scan_out;
+
+  ksf_top dut (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .apb_clk    (apb_clk),
+    .apb_rst_n  (apb_rst_n),
+    .apb_sel    (apb_sel),
+    .apb_enable (apb_enable),
+    .apb_write  (apb_write),
+    .apb_addr   (apb_addr),
+    .apb_wdata  (apb_wdata),
+    .apb_rdata  (apb_rdata),
+    .apb_ready  (apb_ready),
+    .apb_slverr (apb_slverr),
+    .hit_valid  (hit_valid),
+    .hit_ready  (hit_ready),
+    .hit_data   (hit_data),
+    .trk_valid  (trk_valid),
+    .trk_ready  (trk_ready),
+    .trk_data   (trk_data),
+    .scan_en    (1'b0),
+    .test_mode  (1'b0),
+    .scan_in    (33'd0),
+    .scan_out   (scan_out)
+  );
+
+  // case data, entry 0 of each array is the count line
+  string test_name;
+  string case_dir;
+  reg [43:0] config_mem [0:CONFIG_DEPTH];
+  reg [43:0] config_b_mem [0:CONFIG_DEPTH];
+  reg [63:0] hit_mem [0:HIT_DEPTH];
+  reg [95:0] track_mem [0:TRACK_DEPTH];
+  reg [95:0] track_b_mem [0:TRACK_DEPTH];
+  reg [31:0] count_mem [0:6];
+  integer config_total;
+  integer config_b_total;
+  integer hit_total;
+  integer track_total;
+  integer track_b_total;
+
+  // scoreboard
+  int unsigned expected_left [bit [95:0]];
+  int unsigned expected_b_left [bit [95:0]];
+  bit [31:0] staged_shadow [bit [11:0]];
+  integer track_phase;
+  integer tracks_received;
+  integer tracks_a;
+  integer tracks_b;
+  reg [3:0] tiles_seen;
+
+  // run state
+  integer errors;
+  longint cycle;
+  longint first_beat_cycle;
+  longint last_track_cycle;
+  longint last_progress_cycle;
+  bit first_beat_seen;
+  integer beats_accepted;
+  integer hit_next;
+  bit hits_active;
+  integer hit_valid_percent;
+  integer trk_mode;
+  integer trk_ready_percent;
+  bit stall_pending;
+  reg [95:0] stall_data;
+  integer hit_blocked_run;
+  bit enable_requested;
+  bit reset_checks_on;
+  bit core_checks_on;
+  bit apb_checks_on;
+  bit [31:0] random_state;
+  longint watchdog_cycles;
+
+  // apb master results
+  reg [31:0] apb_result_data;
+  bit apb_result_error;
+  bit apb_result_aborted;
+  bit apb_busy;
+
+  // reporting
+  task automatic fail(input string message);
+    errors = errors + 1;
+    if (errors <= 25) begin
+      $display("BENCH FAIL at %0.1f ns: %s", $realtime, message);
+    end
+  endtask
+
+  task automatic finish_run;
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors in test %s", errors, test_name);
+    end
+    $finish;
+    #1;
+  endtask
+
+  task automatic abort_run(input string message);
+    fail(message);
+    finish_run();
+  endtask
+
+  function automatic int unsigned random_below(input int unsigned limit);
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state % limit;
+  endfunction
+
+  // clocks
+  initial begin
+    core_clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      core_period = 7.5;
+    end
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    apb_clk = 1'b0;
+    #(3.1);
+    forever begin
+      #(APB_PERIOD / 2.0);
+      apb_clk = ~apb_clk;
+    end
+  end
+
+  // case files
+  function automatic integer count_entries(input string path);
+    integer fd;
+    integer lines;
+    integer position;
+    string line;
+    string text;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      return -1;
+    end
+    lines = 0;
+    while (!$feof(fd)) begin
+      line = "";
+      if ($fgets(line, fd) == 0) begin
+        break;
+      end
+      text = line;
+      for (position = 0; position + 1 < line.len(); position++) begin
+        if (line.substr(position, position + 1) == "//") begin
+          text = line.substr(0, position - 1);
+          break;
+        end
+      end
+      for (position = 0; position < text.len(); position++) begin
+        if (text[position] != " " && text[position] != "\t" && text[position] != "\n" && text[position] != "\r") begin
+          lines = lines + 1;
+          break;
+        end
+      end
+    end
+    $fclose(fd);
+    return lines;
+  endfunction
+
+  task automatic check_count(input string path, input integer entries, input integer total, input integer depth);
+    if (entries < 0) begin
+      abort_run($sformatf("case file %s is missing", path));
+    end
+    if (entries == 0) begin
+      abort_run($sformatf("case file %s has no count line", path));
+    end
+    if (total != entries - 1) begin
+      abort_run($sformatf("case file %s: count line says %0d entries, the file holds %0d", path, total, entries - 1));
+    end
+    if (total > depth) begin
+      abort_run($sformatf("case file %s: %0d entries exceed the bench's %0d", path, total, depth));
+    end
+  endtask
+
+  task automatic load_case(input bit with_b);
+    string path;
+    integer entries;
+    integer index;
+
+    path = {case_dir, "/", test_name, "/config.hex"};
+    entries = count_entries(path);
+    config_total = 0;
+    if (entries > 0) begin
+      $readmemh(path, config_mem);
+      config_total = integer'(config_mem[0][31:0]);
+    end
+    check_count(path, entries, config_total, CONFIG_DEPTH);
+
+    path = {case_dir, "/", test_name, "/hits.hex"};
+    entries = count_entries(path);
+    hit_total = 0;
+    if (entries > 0) begin
+      $readmemh(path, hit_mem);
+      hit_total = integer'(hit_mem[0][31:0]);
+    end
+    check_count(path, entries, hit_total, HIT_DEPTH);
+
+    path = {case_dir, "/", test_name, "/tracks.hex"};
+    entries = count_entries(path);
+    track_total = 0;
+    if (entries > 0) begin
+      $readmemh(path, track_mem);
+      track_total = integer'(track_mem[0][31:0]);
+    end
+    check_count(path, entries, track_total, TRACK_DEPTH);
+
+    path = {case_dir, "/", test_name, "/counts.hex"};
+    entries = count_entries(path);
+    if (entries > 0) begin
+      $readmemh(path, count_mem);
+    end
+    check_count(path, entries, (entries > 0) ? count_mem[0] : 0, 6);
+    if (count_mem[0] != 6) begin
+      abort_run($sformatf("case file %s must hold six counters", path));
+    end
+    if (count_mem[5] != track_total) begin
+      fail($sformatf("case files disagree: TRACKS %0d, tracks.hex %0d", count_mem[5], track_total));
+      finish_run();
+    end
+
+    config_b_total = 0;
+    track_b_total = 0;
+    if (with_b) begin
+      path = {case_dir, "/", test_name, "/config_b.hex"};
+      entries = count_entries(path);
+      if (entries > 0) begin
+        $readmemh(path, config_b_mem);
+        config_b_total = integer'(config_b_mem[0][31:0]);
+      end
+      check_count(path, entries, config_b_total, CONFIG_DEPTH);
+      path = {case_dir, "/", test_name, "/tracks_b.hex"};
+      entries = count_entries(path);
+      if (entries > 0) begin
+        $readmemh(path, track_b_mem);
+        track_b_total = integer'(track_b_mem[0][31:0]);
+      end
+      check_count(path, entries, track_b_total, TRACK_DEPTH);
+    end
+
+    for (index = 1; index <= track_total; index++) begin
+      if (track_mem[index][95:94] != 2'b00) begin
+        fail($sformatf("tracks.hex entry %0d has its tile field set", index));
+      end
+    end
+    $display("case %s/%s: %0d writes, %0d beats, %0d tracks, %0d seeds", case_dir, test_name,
+             config_total, hit_total, track_total, count_mem[4]);
+  endtask
+
+  task automatic reset_scoreboard;
+    integer index;
+    bit [95:0] key;
+    expected_left.delete();
+    expected_b_left.delete();
+    for (index = 1; index <= track_total; index++) begin
+      key = track_mem[index];
+      if (expected_left.exists(key)) begin
+        expected_left[key] = expected_left[key] + 1;
+      end else begin
+        expected_left[key] = 1;
+      end
+    end
+    for (index = 1; index <= track_b_total; index++) begin
+      key = track_b_mem[index];
+      if (expected_b_left.exists(key)) begin
+        expected_b_left[key] = expected_b_left[key] + 1;
+      end else begin
+        expected_b_left[key] = 1;
+      end
+    end
+    tracks_received = 0;
+    tracks_a = 0;
+    tracks_b = 0;
+    tiles_seen = 4'b0000;
+    first_beat_seen = 1'b0;
+    beats_accepted = 0;
+  endtask
+
+  // track phase 0 takes set A only, 1 either set, 2 set B only
+  function automatic bit take_expected(input bit [95:0] key, input bit from_b);
+    if (from_b) begin
+      if (expected_b_left.exists(key) && expected_b_left[key] > 0) begin
+        expected_b_left[key] = expected_b_left[key] - 1;
+        tracks_b = tracks_b + 1;
+        return 1;
+      end
+    end else begin
+      if (expected_left.exists(key) && expected_left[key] > 0) begin
+        expected_left[key] = expected_left[key] - 1;
+        tracks_a = tracks_a + 1;
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic receive_track(input [95:0] data);
+    bit [95:0] key;
+    bit taken;
+    key = {2'b00, data[93:0]};
+    tracks_received = tracks_received + 1;
+    last_track_cycle = cycle;
+    last_progress_cycle = cycle;
+    tiles_seen[data[95:94]] = 1'b1;
+    taken = 1'b0;
+    if (track_phase != 2) begin
+      taken = take_expected(key, 1'b0);
+    end
+    if (!taken && track_phase != 0) begin
+      taken = take_expected(key, 1'b1);
+    end
+    if (!taken) begin
+      if (track_phase == 0 && expected_b_left.exists(key)) begin
+        fail($sformatf("track %h of the second configuration arrived before its commit was written", key));
+      end else if (track_phase == 2 && expected_left.exists(key)) begin
+        fail($sformatf("track %h of the first configuration arrived after the commit completed", key));
+      end else if (expected_left.exists(key) || expected_b_left.exists(key)) begin
+        fail($sformatf("track %h (tile %0d) arrived more often than expected", key, data[95:94]));
+      end else begin
+        fail($sformatf("unexpected track %h (tile %0d)", key, data[95:94]));
+      end
+    end
+  endtask
+
+  // core-domain monitor, hit source and track sink
+  always @(posedge core_clk) begin
+    bit transferred;
+    cycle = cycle + 1;
+    transferred = 1'b0;
+
+    if (core_rst_n !== 1'b1) begin
+      if (reset_checks_on && hit_ready !== 1'b0) begin
+        fail("hit_ready is not low during core reset");
+      end
+      if (reset_checks_on && trk_valid !== 1'b0) begin
+        fail("trk_valid is not low during core reset");
+      end
+      stall_pending = 1'b0;
+      hit_blocked_run = 0;
+    end else begin
+      if (core_checks_on && ($isunknown(hit_ready) || $isunknown(trk_valid))) begin
+        fail($sformatf("unknown value after reset: hit_ready %b trk_valid %b", hit_ready, trk_valid));
+      end
+      if (trk_valid === 1'b1 && $isunknown(trk_data)) begin
+        fail($sformatf("trk_data unknown while trk_valid: %h", trk_data));
+      end
+      if (!enable_requested && hit_ready === 1'b1) begin
+        fail("hit_ready is high while CTRL.ENABLE is 0");
+      end
+
+      // track sink checks
+      if (stall_pending) begin
+        if (trk_valid !== 1'b1) begin
+          fail("trk_valid fell while trk_ready was low");
+        end else if (trk_data !== stall_data) begin
+          fail($sformatf("trk_data changed while trk_ready was low: %h became %h", stall_data, trk_data));
+        end
+      end
+      if (trk_valid === 1'b1 && trk_ready) begin
+        receive_track(trk_data);
+      end
+      stall_pending = (trk_valid === 1'b1) && !trk_ready;
+      stall_data = trk_data;
+
+      // hit source accounting
+      if (hit_valid && hit_ready === 1'b1) begin
+        transferred = 1'b1;
+        beats_accepted = beats_accepted + 1;
+        last_progress_cycle = cycle;
+        if (!first_beat_seen) begin
+          first_beat_seen = 1'b1;
+          first_beat_cycle = cycle;
+        end
+        hit_next = hit_next + 1;
+      end
+      if (hit_valid && hit_ready !== 1'b1) begin
+        hit_blocked_run = hit_blocked_run + 1;
+      end else begin
+        hit_blocked_run = 0;
+      end
+    end
+
+    // next beat, held until taken
+    if (!hits_active || hit_next > hit_total) begin
+      hit_valid <= 1'b0;
+    end else if (hit_valid && !transferred) begin
+      hit_valid <= 1'b1;
+    end else if (hit_valid_percent >= 100 || random_below(100) < hit_valid_percent) begin
+      hit_valid <= 1'b1;
+      hit_data <= hit_mem[hit_next];
+    end else begin
+      hit_valid <= 1'b0;
+    end
+
+    // track sink pacing
+    case (trk_mode)
+      1: begin
+        if (!first_beat_seen || cycle - first_beat_cycle < STALL_LOW_CYCLES) begin
+          trk_ready <= 1'b0;
+        end else if (cycle - first_beat_cycle < STALL_LOW_CYCLES + STALL_TOGGLE_CYCLES) begin
+          trk_ready <= ~trk_ready;
+        end else begin
+          trk_ready <= random_below(100) < 50;
+        end
+      end
+      2: trk_ready <= random_below(100) < trk_ready_percent;
+      3: trk_ready <= 1'b0;
+      default: trk_ready <= 1'b1;
+    endcase
+  end
+
+  // apb-domain monitor
+  always @(posedge apb_clk) begin
+    if (apb_rst_n !== 1'b1) begin
+      if (reset_checks_on && apb_ready !== 1'b0) begin
+        fail("apb_ready is not low during APB reset");
+      end
+    end else begin
+      if (apb_checks_on && $isunknown(apb_ready)) begin
+        fail("apb_ready unknown after reset");
+      end
+      if (apb_ready === 1'b1 && !(apb_sel && apb_enable)) begin
+        fail($sformatf("apb_ready high outside an access phase (sel %b enable %b)", apb_sel, apb_enable));
+      end
+    end
+    if (reset_checks_on && core_rst_n !== 1'b1 && apb_ready !== 1'b0) begin
+      fail("apb_ready is not low during core reset");
+    end
+  end
+
+  // apb master, APB3 timing
+  function automatic string access_name(input bit write);
+    if (write) begin
+      return "write";
+    end
+    return "read";
+  endfunction
+
+  // inputs change 1 ns after the rising edge and apb_ready is sampled at the
+  // falling edge, so the bench never races the design at an edge
+  task automatic apb_transfer(input bit write, input [11:0] address, input [31:0] data, input bit immediate);
+    integer waited;
+    apb_busy = 1'b1;
+    apb_result_aborted = 1'b0;
+    apb_result_error = 1'b0;
+    apb_result_data = 32'd0;
+    if (!immediate) begin
+      @(posedge apb_clk);
+      #(1.0);
+    end
+
+    // setup phase
+    apb_sel = 1'b1;
+    apb_enable = 1'b0;
+    apb_write = write;
+    apb_addr = address;
+    apb_wdata = write ? data : 32'd0;
+    @(posedge apb_clk);
+    #(1.0);
+
+    // access phase
+    apb_enable = 1'b1;
+    waited = 0;
+    forever begin
+      @(negedge apb_clk);
+      if (apb_rst_n !== 1'b1) begin
+        apb_result_aborted = 1'b1;
+        break;
+      end
+      if (apb_ready === 1'b1) begin
+        apb_result_data = apb_rdata;
+        apb_result_error = apb_slverr;
+        @(posedge apb_clk);
+        #(1.0);
+        break;
+      end
+      waited = waited + 1;
+      if (waited > APB_TIMEOUT) begin
+        abort_run($sformatf("APB %s of 0x%03h never completed", access_name(write), address));
+      end
+    end
+    apb_sel = 1'b0;
+    apb_enable = 1'b0;
+    apb_write = 1'b0;
+    apb_busy = 1'b0;
+  endtask
+
+  task automatic apb_write_register(input [11:0] address, input [31:0] data);
+    apb_transfer(1'b1, address, data, 1'b0);
+    if (apb_result_error) begin
+      fail($sformatf("APB write of 0x%08h to 0x%03h returned an error", data, address));
+    end
+  endtask
+
+  task automatic apb_read_register(input [11:0] address, output [31:0] data);
+    apb_transfer(1'b0, address, 32'd0, 1'b0);
+    if (apb_result_error) begin
+      fail($sformatf("APB read of 0x%03h returned an error", address));
+    end
+    data = apb_result_data;
+  endtask
+
+  task automatic apb_expect(input [11:0] address, input [31:0] expected, input string what);
+    reg [31:0] value;
+    apb_read_register(address, value);
+    if (value !== expected) begin
+      fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", what, address, value, expected));
+    end
+  endtask
+
+  task automatic apb_expect_error(input bit write, input [11:0] address);
+    apb_transfer(write, address, 32'h0003_FFFF, 1'b0);
+    if (!apb_result_error) begin
+      fail($sformatf("APB %s of 0x%03h gave no error", access_name(write), address));
+    end
+    if (!write && apb_result_data !== 32'd0) begin
+      fail($sformatf("APB read of 0x%03h with error returned 0x%08h", address, apb_result_data));
+    end
+  endtask
+
+  // writable bits of a staged register, 0 for any other address
+  function automatic [31:0] staged_mask(input [11:0] address);
+    if (address >= 12'h100 && address < 12'h280) begin
+      case (address[4:0])
+        5'h00: return 32'h0003_FFFF;
+        5'h04, 5'h08, 5'h0C, 5'h10: return 32'h0000_FFFF;
+        5'h14, 5'h18: return 32'h0000_0FFF;
+        default: return 32'd0;
+      endcase
+    end
+    case (address)
+      12'h040, 12'h050: return 32'h0003_FFFF;
+      12'h044, 12'h048, 12'h054, 12'h058, 12'h05C, 12'h060, 12'h064, 12'h068, 12'h06C: return 32'h0000_FFFF;
+      12'h04C: return 32'h0000_0007;
+      12'h070: return 32'h0000_0FFF;
+      12'h074: return 32'h0000_000F;
+      default: return 32'd0;
+    endcase
+  endfunction
+
+  // apply the writes of a configuration file, CTRL writes only when asked
+  task automatic write_config(input bit use_b, input bit with_ctrl, output bit committed);
+    integer index;
+    integer total;
+    reg [43:0] entry;
+    reg [11:0] address;
+    reg [31:0] data;
+
+    total = use_b ? config_b_total : config_total;
+    committed = 1'b0;
+    for (index = 1; index <= total; index++) begin
+      entry = use_b ? config_b_mem[index] : config_mem[index];
+      address = entry[43:32];
+      data = entry[31:0];
+      if (address == ADDR_CTRL) begin
+        if (!with_ctrl) begin
+          continue;
+        end
+        if (data[1]) begin
+          committed = 1'b1;
+        end
+      end
+      apb_write_register(address, data);
+      if (staged_mask(address) != 32'd0) begin
+        staged_shadow[address] = data & staged_mask(address);
+      end
+    end
+  endtask
+
+  task automatic wait_commit;
+    reg [31:0] value;
+    integer polls;
+    polls = 0;
+    forever begin
+      apb_read_register(ADDR_CTRL, value);
+      if (!value[1]) begin
+        break;
+      end
+      polls = polls + 1;
+      if (polls > 2000) begin
+        abort_run("CTRL.COMMIT never cleared");
+      end
+    end
+    apb_read_register(ADDR_STATUS, value);
+    if (value[0]) begin
+      fail($sformatf("STATUS 0x%08h shows a commit pending after CTRL.COMMIT cleared", value));
+    end
+  endtask
+
+  // every staged register, unwritten ones still at their reset value
+  task automatic read_back_staged;
+    reg [11:0] address;
+    for (address = 12'h040; address < 12'h280; address = address + 12'd4) begin
+      if (staged_mask(address) != 32'd0) begin
+        apb_expect(address, staged_shadow.exists(address) ? staged_shadow[address] : 32'd0, "staged value read back");
+      end
+    end
+  endtask
+
+  // program the case's configuration from reset values, commit it and read it back
+  task automatic program_config;
+    bit committed;
+    staged_shadow.delete();
+    write_config(1'b0, 1'b1, committed);
+    if (!committed) begin
+      fail("the configuration does not end with a commit");
+      apb_write_register(ADDR_CTRL, 32'd2);
+    end
+    wait_commit();
+    read_back_staged();
+  endtask
+
+  task automatic enable_core;
+    enable_requested = 1'b1;
+    apb_write_register(ADDR_CTRL, 32'd1);
+    apb_expect(ADDR_CTRL, 32'd1, "CTRL after enable");
+  endtask
+
+  task automatic register_checks;
+    reg [31:0] value;
+    apb_expect(ADDR_ID, ID_VALUE, "ID");
+    apb_expect(ADDR_CTRL, 32'd0, "CTRL after reset");
+    apb_read_register(ADDR_STATUS, value);
+    if (value[5:0] !== 6'b111110) begin
+      fail($sformatf("STATUS after reset reads 0x%08h, expected every tile ready, idle, no commit", value));
+    end
+    apb_expect_error(1'b0, 12'h00C);
+    apb_expect_error(1'b1, 12'h00C);
+    apb_expect_error(1'b1, 12'h041);
+    apb_expect_error(1'b0, 12'h042);
+    apb_expect_error(1'b1, 12'h11C);
+    apb_expect_error(1'b0, 12'h280);
+    apb_expect_error(1'b1, 12'hFFC);
+    apb_expect(ADDR_WINDOW, 32'd0, "WINDOW after a rejected write");
+    apb_write_register(ADDR_SEEDS, 32'h0000_1234);
+    apb_expect(ADDR_SEEDS, 32'd0, "SEEDS after a write to a read-only register");
+    apb_write_register(ADDR_ID, 32'd0);
+    apb_expect(ADDR_ID, ID_VALUE, "ID after a write");
+  endtask
+
+  // sequencer helpers, run at the falling core edge
+  task automatic start_hits(input integer percent);
+    @(negedge core_clk);
+    hit_valid_percent = percent;
+    hit_next = 1;
+    hits_active = 1'b1;
+  endtask
+
+  task automatic wait_cycles(input integer count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic check_progress(input string what);
+    reg [31:0] seeds;
+    reg [31:0] tracks;
+    reg [31:0] drops;
+    reg [31:0] status;
+    if (cycle - last_progress_cycle > PROGRESS_TIMEOUT) begin
+      apb_read_register(ADDR_SEEDS, seeds);
+      apb_read_register(ADDR_TRACKS, tracks);
+      apb_read_register(ADDR_DROPS, drops);
+      apb_read_register(ADDR_STATUS, status);
+      $display("stalled with SEEDS %0d, TRACKS %0d, DROPS %0d, STATUS 0x%08h", seeds, tracks, drops, status);
+      abort_run($sformatf("no progress for %0d cycles while waiting for %s (beats %0d of %0d, tracks %0d of %0d, hit_ready %b, trk_valid %b)",
+                          PROGRESS_TIMEOUT, what, beats_accepted, hit_total, tracks_received, track_total, hit_ready, trk_valid));
+    end
+  endtask
+
+  task automatic wait_beats(input integer count);
+    last_progress_cycle = cycle;
+    while (beats_accepted < count) begin
+      @(negedge core_clk);
+      check_progress("hit beats");
+    end
+  endtask
+
+  task automatic wait_tracks(input integer count);
+    last_progress_cycle = cycle;
+    while (tracks_received < count) begin
+      @(negedge core_clk);
+      check_progress("tracks");
+    end
+  endtask
+
+  // wait for the case to finish, then compare the counters and the scoreboard
+  task automatic drain_and_check(input string figure, input real limit);
+    reg [31:0] seeds;
+    reg [31:0] tracks;
+    reg [31:0] drops;
+    reg [31:0] status;
+    reg [31:0] value;
+    integer index;
+    integer missing;
+    longint idle_start;
+    real per_seed;
+
+    wait_beats(hit_total);
+    if (track_phase == 0) begin
+      wait_tracks(track_total);
+    end
+
+    idle_start = cycle;
+    forever begin
+      apb_read_register(ADDR_SEEDS, seeds);
+      apb_read_register(ADDR_TRACKS, tracks);
+      apb_read_register(ADDR_DROPS, drops);
+      apb_read_register(ADDR_STATUS, status);
+      if (status[1] && seeds == count_mem[4] && ((tracks + drops) & 32'hFFFF) == seeds) begin
+        break;
+      end
+      if (cycle - idle_start > PROGRESS_TIMEOUT) begin
+        abort_run($sformatf("core never went idle: SEEDS %0d (expected %0d), TRACKS %0d, DROPS %0d, STATUS 0x%08h, tracks received %0d",
+                            seeds, count_mem[4], tracks, drops, status, tracks_received));
+      end
+    end
+    wait_cycles(QUIET_CYCLES);
+    apb_expect(ADDR_STATUS, 32'h0000_003E, "STATUS at the end");
+    apb_expect(ADDR_CTRL, 32'd1, "CTRL at the end");
+
+    for (index = 0; index < 6; index++) begin
+      apb_expect(ADDR_HIT_DROPS + 12'(4 * index), count_mem[index + 1], "counter");
+    end
+    apb_read_register(ADDR_TRACKS, value);
+    if (value != (tracks_received & 32'hFFFF)) begin
+      fail($sformatf("TRACKS reads %0d, %0d tracks were received", value, tracks_received));
+    end
+    if (tracks_received != track_total) begin
+      fail($sformatf("%0d tracks received, %0d expected", tracks_received, track_total));
+    end
+    if (track_phase == 0) begin
+      missing = 0;
+      foreach (expected_left[key]) begin
+        if (expected_left[key] != 0) begin
+          missing = missing + expected_left[key];
+          if (missing <= 5) begin
+            fail($sformatf("expected track %h never arrived", key));
+          end
+        end
+      end
+      if (missing > 0) begin
+        fail($sformatf("%0d expected tracks missing", missing));
+      end
+    end
+
+    if (figure != "") begin
+      if (!first_beat_seen || tracks_received == 0 || seeds == 0) begin
+        fail($sformatf("%s cannot be measured: no beat, track or seed", figure));
+      end else begin
+        per_seed = real'(last_track_cycle - first_beat_cycle) / real'(seeds);
+        $display("FIGURE %s %0.3f", figure, per_seed);
+        if (limit > 0.0 && per_seed > limit) begin
+          fail($sformatf("%s %0.3f is above %0.3f", figure, per_seed, limit));
+        end
+      end
+    end
+    $display("%0d beats, %0d tracks received from tiles %b, %0d seeds, cycle %0d", beats_accepted, tracks_received,
+             tiles_seen, seeds, cycle);
+  endtask
+
+  // resets are released away from the clock edges
+  task automatic assert_core_reset;
+    @(posedge core_clk);
+    #(1.3);
+    core_rst_n = 1'b0;
+    enable_requested = 1'b0;
+  endtask
+
+  task automatic release_core_reset;
+    @(posedge core_clk);
+    #(1.3);
+    core_rst_n = 1'b1;
+  endtask
+
+  // test flows
+  task automatic run_standard(input string figure, input real limit);
+    program_config();
+    enable_core();
+    start_hits(hit_valid_percent);
+    drain_and_check(figure, limit);
+  endtask
+
+  task automatic run_ring_full;
+    reg [31:0] seeds;
+    trk_mode = 3;
+    program_config();
+    enable_core();
+    start_hits(100);
+    last_progress_cycle = cycle;
+    while (hit_blocked_run < RING_FULL_CYCLES) begin
+      @(negedge core_clk);
+      if (hit_next > hit_total) begin
+        abort_run("every beat was taken before hit_ready stayed low: the case does not fill the ring");
+      end
+      check_progress("the ring to fill");
+    end
+    apb_read_register(ADDR_SEEDS, seeds);
+    $display("hit_ready low for %0d cycles after %0d of %0d beats, %0d seeds queued, %0d tracks", hit_blocked_run,
+             beats_accepted, hit_total, seeds, tracks_received);
+    if (tracks_received != 0) begin
+      fail("a track was taken while trk_ready was low");
+    end
+    @(negedge core_clk);
+    trk_mode = 0;
+    drain_and_check("", 0.0);
+  endtask
+
+  task automatic run_core_reset;
+    integer index;
+
+    program_config();
+    enable_core();
+    start_hits(100);
+    wait_beats((hit_total + 1) / 2);
+
+    // core reset in mid-traffic during an APB write
+    fork
+      apb_transfer(1'b1, ADDR_WINDOW, 32'h0000_0155, 1'b0);
+    join_none
+    wait (apb_enable === 1'b1);
+    assert_core_reset();
+    $display("core reset after %0d beats and %0d tracks", beats_accepted, tracks_received);
+    if (!apb_busy) begin
+      fail("the APB write completed before the core reset");
+    end
+    if (beats_accepted >= hit_total) begin
+      fail("traffic had ended before the core reset");
+    end
+    repeat (16) @(posedge core_clk);
+    release_core_reset();
+    wait (apb_busy == 1'b0);
+    if (apb_result_error || apb_result_aborted) begin
+      fail("APB write during core reset did not complete cleanly");
+    end
+    apb_expect(ADDR_WINDOW, 32'h0000_0155, "write held over core reset");
+    apb_expect(ADDR_CTRL, 32'd0, "CTRL after core reset");
+    for (index = 0; index < 6; index++) begin
+      apb_expect(ADDR_HIT_DROPS + 12'(4 * index), 32'd0, "counter after core reset");
+    end
+    apb_expect(12'h100 + 12'h20 * 5 + 12'h10, 32'd0, "VAR_5 after core reset");
+    if (trk_valid !== 1'b0) begin
+      fail("trk_valid high after core reset with traffic stopped");
+    end
+
+    // second reset with a beat and an APB access waiting for its end
+    assert_core_reset();
+    @(negedge core_clk);
+    track_phase = 0;
+    reset_scoreboard();
+    hit_next = 1;
+    hit_data = hit_mem[1];
+    hit_valid = (hit_total > 0);
+    hit_valid_percent = 100;
+    hits_active = 1'b1;
+    repeat (8) @(posedge core_clk);
+    release_core_reset();
+    apb_transfer(1'b1, ADDR_WINDOW, 32'h0000_02AA, 1'b1);
+    if (apb_result_error || apb_result_aborted) begin
+      fail("APB write in the first cycle after core reset did not complete cleanly");
+    end
+    apb_expect(ADDR_WINDOW, 32'h0000_02AA, "write in the first cycle after core reset");
+    if (beats_accepted != 0) begin
+      fail("a beat was taken before CTRL.ENABLE was set");
+    end
+
+    // replay the whole case
+    program_config();
+    enable_core();
+    drain_and_check("", 0.0);
+  endtask
+
+  task automatic run_apb_reset;
+    reg [11:0] address;
+    reg [31:0] data;
+
+    program_config();
+    enable_core();
+    start_hits(100);
+    wait_tracks(track_total >= 8 ? track_total / 8 : 1);
+
+    // APB reset during a write of the value the register already holds
+    address = ADDR_WINDOW;
+    data = staged_shadow.exists(ADDR_WINDOW) ? staged_shadow[ADDR_WINDOW] : 32'd0;
+    fork
+      apb_transfer(1'b1, address, data, 1'b0);
+    join_none
+    wait (apb_enable === 1'b1);
+    @(posedge apb_clk);
+    #(1.3);
+    apb_rst_n = 1'b0;
+    $display("APB reset after %0d beats and %0d tracks", beats_accepted, tracks_received);
+    if (beats_accepted >= hit_total) begin
+      fail("traffic had ended before the APB reset");
+    end
+    wait (apb_busy == 1'b0);
+    if (!apb_result_aborted) begin
+      fail("the APB write completed although the APB reset cut it");
+    end
+    repeat (6) @(posedge apb_clk);
+    #(1.3);
+    apb_rst_n = 1'b1;
+    apb_transfer(1'b0, ADDR_ID, 32'd0, 1'b1);
+    if (apb_result_error || apb_result_aborted || apb_result_data !== ID_VALUE) begin
+      fail($sformatf("APB read of ID in the first cycle after APB reset returned 0x%08h, error %b", apb_result_data,
+                     apb_result_error));
+    end
+    apb_expect(address, data, "staged value after APB reset");
+    drain_and_check("", 0.0);
+  endtask
+
+  // the second configuration is staged before traffic and committed with tracks in flight
+  task automatic run_commit;
+    bit committed;
+    program_config();
+    write_config(1'b1, 1'b0, committed);
+    enable_core();
+    start_hits(100);
+    wait_tracks((track_total + 3) / 4 > 0 ? (track_total + 3) / 4 : 1);
+    @(negedge core_clk);
+    track_phase = 1;
+    $display("commit of the second configuration after %0d beats and %0d tracks", beats_accepted, tracks_received);
+    apb_write_register(ADDR_CTRL, 32'd3);
+    wait_commit();
+
+    // tracks of the first configuration may still leave the collector queue
+    wait_cycles(64);
+    track_phase = 2;
+    $display("commit complete after %0d tracks (%0d of the first configuration)", tracks_received, tracks_a);
+    read_back_staged();
+    drain_and_check("", 0.0);
+    if (tracks_b == 0) begin
+      fail("no track of the second configuration arrived");
+    end
+    $display("%0d tracks of the first configuration, %0d of the second", tracks_a, tracks_b);
+  endtask
+
+  task automatic watchdog;
+    #(1.0);
+    #(real'(watchdog_cycles) * core_period);
+    abort_run($sformatf("watchdog expired after %0d cycles", watchdog_cycles));
+  endtask
+
+  // main sequence
+  initial begin
+    real limit;
+    integer seed;
+    longint cycles;
+
+    errors = 0;
+    cycle = 0;
+    watchdog_cycles = 0;
+    reset_checks_on = 1'b0;
+    core_rst_n = 1'b1;
+    apb_rst_n = 1'b1;
+    apb_sel = 1'b0;
+    apb_enable = 1'b0;
+    apb_write = 1'b0;
+    apb_addr = 12'd0;
+    apb_wdata = 32'd0;
+    apb_busy = 1'b0;
+    hit_valid = 1'b0;
+    hit_data = 64'd0;
+    trk_ready = 1'b1;
+    trk_mode = 0;
+    trk_ready_percent = 100;
+    hits_active = 1'b0;
+    hit_next = 1;
+    hit_valid_percent = 100;
+    hit_blocked_run = 0;
+    stall_pending = 1'b0;
+    stall_data = 96'd0;
+    enable_requested = 1'b0;
+    core_checks_on = 1'b0;
+    apb_checks_on = 1'b0;
+    first_beat_cycle = 0;
+    last_track_cycle = 0;
+    last_progress_cycle = 0;
+    track_phase = 0;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("cases=%s", case_dir)) begin
+      case_dir = "tests/cases";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    random_state = 32'h9E37_79B9 ^ seed;
+    if (random_state == 0) begin
+      random_state = 32'h1;
+    end
+
+    load_case(test_name == "commit");
+    reset_scoreboard();
+    if ($value$plusargs("watchdog_cycles=%d", cycles)) begin
+      watchdog_cycles = cycles;
+    end else begin
+      watchdog_cycles = 60000 + 20 * hit_total + 40 * count_mem[4];
+    end
+    fork
+      watchdog();
+    join_none
+
+    // power-on reset of both domains, asserted with an edge so that every
+    // asynchronous reset acts before the first clock edge
+    #(1.0);
+    core_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    repeat (3) @(posedge apb_clk);
+    reset_checks_on = 1'b1;
+    repeat (4) @(posedge core_clk);
+    release_core_reset();
+    @(posedge apb_clk);
+    #(1.3);
+    apb_rst_n = 1'b1;
+    repeat (4) @(posedge core_clk);
+    core_checks_on = 1'b1;
+    apb_checks_on = 1'b1;
+
+    register_checks();
+
+    case (test_name)
+      "workload": begin
+        if (!$value$plusargs("max_cycles_per_seed=%f", limit)) begin
+          limit = 8.0;
+        end
+        run_standard("cycles_per_seed", limit);
+      end
+      "single_muon": begin
+        if (!$value$plusargs("max_cycles_per_seed=%f", limit)) begin
+          limit = 0.0;
+        end
+        run_standard("cycles_per_seed_single", limit);
+      end
+      "stalls": begin
+        trk_mode = 1;
+        run_standard("", 0.0);
+      end
+      "ring_full": run_ring_full();
+      "core_reset": run_core_reset();
+      "apb_reset": run_apb_reset();
+      "commit": run_commit();
+      "random": begin
+        hit_valid_percent = 60;
+        trk_ready_percent = 70;
+        trk_mode = 2;
+        run_standard("", 0.0);
+      end
+      default: run_standard("", 0.0);
+    endcase
+
+    if ($test$plusargs("require_all_tiles") && tiles_seen != 4'b1111) begin
+      fail($sformatf("tracks came only from tiles %b", tiles_seen));
+    end
+    finish_run();
+  end
+
+endmodule
