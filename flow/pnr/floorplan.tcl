@@ -1,0 +1,48 @@
+source [file join [file dirname [info script]] load.tcl]
+source $flow_dir/sizes.tcl
+
+read_verilog $build_dir/$level/synth.v
+link_design $level
+set block [ord::get_db_block]
+read_constraints
+
+# outline
+set sizes [floorplan_sizes $build_dir]
+if {$level eq "ksf_tile"} {
+  set die_width [dict get $sizes tile_width]
+  set die_height [dict get $sizes tile_height]
+} else {
+  set die_width [dict get $sizes die_width]
+  set die_height [dict get $sizes die_height]
+  set tile_master [[ord::get_db] findMaster $macros(tile_master)]
+  set lef_width [expr {[$tile_master getWidth] / 1000.0}]
+  set lef_height [expr {[$tile_master getHeight] / 1000.0}]
+  if {abs($lef_width - [dict get $sizes tile_width]) > 0.01 || abs($lef_height - [dict get $sizes tile_height]) > 0.01} {
+    error "tile abstract is $lef_width x $lef_height um but the netlists give\
+      [dict get $sizes tile_width] x [dict get $sizes tile_height] um: rebuild ksf_tile first"
+  }
+}
+set core_area [list $floorplan(core_margin_x) $floorplan(core_margin_y) \
+  [expr {$die_width - $floorplan(core_margin_x)}] [expr {$die_height - $floorplan(core_margin_y)}]]
+initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] -core_area $core_area
+
+# tracks on the cell grid: 0.48 um across the sites, 0.42 um across the rows
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# report
+set report [open $report_dir/1_floorplan.rpt w]
+puts $report [format "tile cell area with scan flip-flops  %10.0f um2" [dict get $sizes tile_cell_area]]
+puts $report [format "top cell area with scan flip-flops   %10.0f um2" [dict get $sizes top_cell_area]]
+puts $report [format "tile outline                        %8.2f x %8.2f um" [dict get $sizes tile_width] [dict get $sizes tile_height]]
+puts $report [format "top die                             %8.2f x %8.2f um (aspect %.3f)" \
+  [dict get $sizes die_width] [dict get $sizes die_height] [expr {[dict get $sizes die_width] / [dict get $sizes die_height]}]]
+puts $report [format "top central channel                 %8.2f um" [dict get $sizes central_channel]]
+puts $report [format "%s die %.2f x %.2f um, core %s" $level $die_width $die_height $core_area]
+puts $report "instances [llength [$block getInsts]]"
+close $report
+
+write_db $::env(OUTPUT)

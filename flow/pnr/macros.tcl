@@ -1,0 +1,122 @@
+source [file join [file dirname [info script]] load.tcl]
+
+set core [$block getCoreArea]
+set core_y0 [expr {[$core yMin] / 1000.0}]
+set core_y1 [expr {[$core yMax] / 1000.0}]
+set row 3.78
+set site 0.48
+
+# tiles in a row along the north edge of the core
+set tile_master [[ord::get_db] findMaster $macros(tile_master)]
+set tile_width [expr {[$tile_master getWidth] / 1000.0}]
+set tile_height [expr {[$tile_master getHeight] / 1000.0}]
+set tile_y [expr {$core_y1 - $tile_height}]
+set x [expr {ceil($floorplan(west_column) / $site) * $site}]
+foreach name $macros(tiles) {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $macros(tile_master)} {
+    error "no $macros(tile_master) instance named $name"
+  }
+  place_macro -macro_name $name -location [list $x $tile_y] -orientation R0
+  set x [expr {$x + $tile_width + $floorplan(tile_channel)}]
+}
+
+# no top cell in the channels between tiles
+foreach left [lrange $macros(tiles) 0 end-1] right [lrange $macros(tiles) 1 end] {
+  set left_box [[$block findInst $left] getBBox]
+  set right_box [[$block findInst $right] getBBox]
+  create_blockage -region [list [expr {[$left_box xMax] / 1000.0}] [expr {[$left_box yMin] / 1000.0}] \
+    [expr {[$right_box xMin] / 1000.0}] [expr {[$right_box yMax] / 1000.0}]]
+}
+
+# SRAM rows, found by master and hierarchy, west to east in the order of the patterns
+proc find_srams {patterns} {
+  set found {}
+  foreach pattern $patterns {
+    set matches {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] eq $::macros(sram_master) && [string match $pattern [$inst getName]]} {
+        lappend matches [$inst getName]
+      }
+    }
+    if {[llength $matches] == 0} {
+      error "no $::macros(sram_master) instance matches $pattern"
+    }
+    lappend found {*}[lsort -dictionary $matches]
+  }
+  return $found
+}
+
+set sram_cell [[ord::get_db] findMaster $macros(sram_master)]
+set sram_width [expr {[$sram_cell getWidth] / 1000.0}]
+set sram_height [expr {[$sram_cell getHeight] / 1000.0}]
+set north_row [find_srams $macros(north_row)]
+set south_row [find_srams $macros(south_row)]
+set sram_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $macros(sram_master)} { incr sram_count }
+}
+if {[llength [lsort -unique [concat $north_row $south_row]]] != $sram_count || [llength $north_row] + [llength $south_row] != $sram_count} {
+  error "the row patterns place [concat $north_row $south_row], not each of the $sram_count SRAMs once"
+}
+
+# north row hangs below the north band with its pins facing south, south row sits on the core edge facing north
+set north_y [expr {$tile_y - $floorplan(north_band) - $sram_height}]
+set north_y [expr {$core_y0 + floor(($north_y - $core_y0) / $row) * $row}]
+foreach {names y orient} [list $north_row $north_y R0 $south_row $core_y0 MX] {
+  set x $macros(row_start)
+  foreach name $names {
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient
+    set x [expr {ceil(($x + $sram_width + $macros(sram_gap)) / $site) * $site}]
+  }
+}
+cut_rows -halo_width_x $macros(halo) -halo_width_y $macros(halo)
+
+# The east margin beside the last tile keeps no rows: no TopMetal1 strap pair crosses a sliver
+# this narrow, so its rails would float, and global placement overfills it. The tie cells of the
+# east tile's up_in_ inputs are placed in the north band below it.
+set east_box [[$block findInst [lindex $macros(tiles) end]] getBBox]
+foreach site_row [$block getRows] {
+  set box [$site_row getBBox]
+  if {[$box xMin] >= [$east_box xMax] && [$box yMin] >= [$east_box yMin] - round($macros(halo) * 1000)} {
+    odb::dbRow_destroy $site_row
+  }
+}
+
+# legal macro placement: on the grid, inside the core, no overlap
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set blocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend blocks $inst }
+}
+foreach inst $blocks {
+  set box [$inst getBBox]
+  foreach value [list [$box xMin] [$box yMin]] {
+    if {$value % $grid != 0} { error "[$inst getName] is off the manufacturing grid" }
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "[$inst getName] lies outside the core"
+  }
+  $inst setPlacementStatus FIRM
+}
+foreach first $blocks {
+  foreach second [lrange $blocks [expr {[lsearch $blocks $first] + 1}] end] {
+    set a [$first getBBox]
+    set b [$second getBBox]
+    if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+      error "[$first getName] overlaps [$second getName]"
+    }
+  }
+}
+
+# report
+set report [open $report_dir/2_macros.rpt w]
+foreach inst $blocks {
+  set box [$inst getBBox]
+  puts $report [format "%-40s %-8s %10.2f %10.2f %10.2f %10.2f" [$inst getName] [$inst getOrient] \
+    [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] [expr {[$box xMax] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
+}
+puts $report [format "central channel %.2f um" [expr {$north_y - $core_y0 - $sram_height}]]
+close $report
+
+write_db $::env(OUTPUT)

@@ -1,0 +1,36 @@
+# floorplan
+set floorplan(utilization) 0.60
+set floorplan(core_margin_x) 4.80
+set floorplan(core_margin_y) 3.78
+
+# pins
+set pins(chain_layer) Metal3
+set pins(chain_pitch) 1.26
+set pins(chain_offset) 20.0
+set pins(south_layer) Metal2
+set pins(west) {down_in_valid down_in_data up_out_valid up_out_kind up_out_hop up_out_free up_out_ready up_out_data}
+set pins(east) {down_out_valid down_out_data up_in_valid up_in_kind up_in_hop up_in_free up_in_ready up_in_data}
+set pins(south) {core_clk core_rst_n test_mode scan_en}
+
+# power grid
+set pdn(script) pdn_tile.tcl
+set pdn(rail_width) 0.44
+set pdn(strap_layer) Metal4
+set pdn(strap_width) 1.20
+set pdn(strap_pitch) 40.32
+set pdn(pin_layer) Metal5
+set pdn(pin_width) 2.40
+set pdn(pin_pitch) 30.24
+
+# placement
+set place(density) 0.70
+
+# scan
+set scan(clocks) {core_clk {0 1 2 3 4 5}}
+set scan(pin_edge) south
+set scan(max_length) 1500
+set scan(first_stage) {*.stage1$* *.stage1\\\[*}
+
+# routing
+set route(signal_layers) {Metal2 Metal4}
+set route(adjustment) {Metal2 0.65 Metal3 0.15 Metal4 0.15}

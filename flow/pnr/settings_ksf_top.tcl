@@ -1,0 +1,54 @@
+# floorplan
+set floorplan(utilization) 0.52
+set floorplan(aspect) 2.3
+set floorplan(core_margin_x) 9.60
+set floorplan(core_margin_y) 7.56
+set floorplan(west_column) 150.0
+set floorplan(tile_channel) 14.40
+set floorplan(east_margin) 30.0
+set floorplan(north_band) 40.0
+set floorplan(min_central_channel) 100.0
+
+# macros
+set macros(tile_master) ksf_tile
+set macros(tiles) {u_tile0 u_tile1 u_tile2 u_tile3}
+set macros(sram_master) RM_IHPSG13_2P_256x32_c2_bm_bist
+set macros(north_row) {*u_hit2[./]* *u_hit3[./]* *u_hit4[./]* *u_hit5[./]*}
+set macros(south_row) {*u_hit0[./]* *seed_queue[./]* *u_hit1[./]*}
+set macros(row_start) 200.0
+set macros(sram_gap) 60.0
+set macros(halo) 10.0
+
+# pins
+set pins(west_layer) Metal3
+set pins(south_layer) Metal2
+set pins(south_pitch) 0.96
+set pins(south_order) {hit_valid hit_ready hit_data trk_valid trk_ready trk_data}
+set pins(west_order) {apb_clk apb_rst_n apb_sel apb_enable apb_write apb_addr apb_wdata apb_rdata apb_ready apb_slverr scan_in scan_out scan_en test_mode core_rst_n core_clk}
+
+# power grid
+set pdn(script) pdn_top.tcl
+set pdn(rail_width) 0.44
+set pdn(top1_width) 2.20
+set pdn(top1_pitch) 75.60
+set pdn(top1_offset) 13.60
+set pdn(top2_width) 2.20
+set pdn(top2_pitch) 75.60
+set pdn(top2_offset) 13.60
+set pdn(sram_strap_width) 2.00
+set pdn(sram_strap_pitch) 20.00
+set pdn(sram_strap_offset) 10.00
+set pdn(sram_pin_band) 47.045
+
+# placement
+set place(density) 0.62
+
+# scan
+set scan(clocks) {core_clk {24 25 26 27 28 29 30 31} apb_clk {32}}
+set scan(pin_edge) west
+set scan(max_length) 1500
+set scan(first_stage) {*.stage1$* *.stage1\\\[*}
+
+# routing
+set route(signal_layers) {Metal2 Metal5}
+set route(adjustment) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
