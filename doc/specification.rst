@@ -1,0 +1,246 @@
+Pahang-KSF Specification
+========================
+
+Pahang-KSF is the Kalman-filter segment follower of the muon drift-chamber
+sector trigger. It takes hits from the hit-link receiver, forms seeds on the
+two outermost axial layers, follows each seed through the other ten layers
+with a straight-line Kalman filter, and returns one 96-bit track for each
+accepted seed to the track sorter. It is built on IHP SG13G2 for a
+133 MHz core clock, in two levels. The top level ``ksf_top`` holds the hit
+store, the seed path, the feeder, the collector, the APB registers and eight
+SRAM macros. The tile ``ksf_tile`` is hardened once and placed four times
+(``u_tile0`` to ``u_tile3``, west to east).
+
+The ports, formats and registers are specified in *Pahang-KSF Interface
+Specification*. The number formats and the layer update are specified in
+*Pahang-KSF Arithmetic*.
+
+Data flow
+---------
+
+Hits enter at the south-west corner, two per beat. The hit writer stores
+them in six two-port SRAM macros, two layers per macro, addressed by
+bunch-crossing slot and wire group. When a crossing closes, the seed former
+pairs its hits on layers 0 and 11 within the slope window and pushes seeds
+into a queue of two more macros. The feeder pops a seed when a tile has a
+free road buffer and a collector entry is free, reads the seed's road
+through the ten remaining layers, converts drift time to distance, and
+sends the road down the tile chain as six beats of two 128-bit lanes. Each
+tile follows several tracks at once through the layer-update loop. Records
+return on the up chain to the collector, which sends tracks to the sorter.
+
+======================  =====  ===============================================================
+Unit                    Level  Function
+======================  =====  ===============================================================
+ksf_hit_writer          top    pin registers, input buffer, crossing rules, slot ring, written
+                               map, fill counts, write queues of the six hit macros
+ksf_seed_former         top    pairs layer-0 and layer-11 hits of each closed slot
+ksf_seed_queue          top    256-entry seed FIFO in two macros
+ksf_feeder              top    dispatch, road reads, drift conversion, lane building
+ksf_collector           top    up-chain records, track queue, ``trk_`` port registers
+ksf_apb_regs            top    APB slave, handshake to the core register file, counters
+ksf_tile_link           tile   one registered hop per direction, lane take, record merge
+ksf_road_buffer         tile   SLOTS + 2 road buffers and the layer-constant table
+ksf_kf_pipe             tile   the layer-update loop with ``MULTS`` multipliers and one
+                               reciprocal
+ksf_sram_2p             both   SRAM macro wrapper with the read-data register
+ksf_clock_gate          both   scan clock gate (sg13g2_slgcp_1)
+ksf_sync                both   two-flop synchronizer
+ksf_reset_sync          both   reset synchronizer with test bypass
+======================  =====  ===============================================================
+
+Layer-update loop
+-----------------
+
+Each tile carries a four-parameter straight-line state (x, tx, y, ty) for
+every track it follows. Each layer measures only x or only y, so the
+covariance is two symmetric 2x2 blocks. Only the block of the view that a
+layer measures is propagated and updated at that layer. The other block is
+propagated over the whole distance when its view is next measured, which is
+why each layer's ``DZ`` counts from the last layer of the same view.
+
+The loop from a state register back to the same state register is 12
+cycles. With ``MULTS`` multipliers the issue interval is ``II`` = 4, 3 or 2
+cycles for ``MULTS`` = 6, 8 or 10, and the tile interleaves
+``SLOTS`` = 12 / ``II`` tracks (3, 4 or 6). Each slot issues at a fixed
+offset of the 12-cycle frame. A layer update needs 18 products. The modulo
+reservation table that binds every product to a multiplier and a cycle is
+given in *Pahang-KSF Arithmetic*.
+
+======  ===================================================================
+Stage   Step
+======  ===================================================================
+1-2     propagation products
+3       x', c00', c01', S = c00' + V, residuals for both candidates and signs
+4       smallest residual, normalization of S, seed table
+5-8     products that need r and c', Newton step
+9-11    products by the reciprocal
+12      sums, rounding, saturation, chi-square cut, state write
+======  ===================================================================
+
+A track needs ten issues of its slot, and the next road is already in a
+buffer, so a tile finishes ``SLOTS`` tracks every 120 cycles. The array of
+four tiles finishes one seed every 10, 7.5 or 5 cycles at ``MULTS`` = 6, 8
+or 10.
+
+``MULTS`` is 6. The first synthesis counted the tile at each supported
+value, and 6 comes nearest the planned 17,500 cells, although every value
+lands well above it. The layer-update loop alone is 21,111, 23,746 and
+27,770 cells at 6, 8 and 10 multipliers, and the road buffers, constant
+table and chain hops add 7,046, 7,792 and 9,627 (Yosys with the slow
+library, default mapping, no scan). The throughput target follows, at one
+seed every 10 cycles. The top never overrides ``MULTS``. It holds its own
+copy of the value to size the feeder's count of road buffers per tile
+(``SLOTS + 2`` = 5) and the collector (4 (``SLOTS + 2``) = 20 entries),
+and the copy must change with the tile's default.
+
+Road buffers keep only what differs between roads: x0, tx, bx, the initial
+y and the candidates, with each wire position stored without its low seven
+bits, which equal those of the layer's ``OFFSET``. The constants that
+change only at a commit (seed and init covariances, ``TY0``, the chi-square
+limits and every layer's ``DZ``, ``DZ2``, ``VAR``, ``CUT`` and view) are
+held once per tile and rewritten by every road. This is exact because a
+commit waits until no road is in flight.
+
+Memories
+--------
+
+All eight macros are RM_IHPSG13_2P_256x32_c2_bm_bist (702.83 x 136.97 um).
+
+=========  =========================  =====================  ============================
+Macro      Contents                   Port A                 Port B
+=========  =========================  =====================  ============================
+H0         layers 0 and 11            hit writer             seed former
+H1 to H5   layers 2k-1 and 2k         hit writer             feeder
+Q0, Q1     seed queue, low and high   seed former (push)     feeder (pop)
+           32 bits
+=========  =========================  =====================  ============================
+
+The read access is 5.3 to 5.5 ns at the slow corner, so the read data is
+captured by a register beside the macro with no logic in between, and every
+macro input comes straight from a flip-flop. The BIST inputs are tied
+inactive and ``A_DLY`` and ``B_DLY`` are tied to 1. The macros are not
+scanned.
+
+Clocks and resets
+-----------------
+
+``core_clk`` clocks all core logic, the SRAMs and the tiles. ``apb_clk``
+clocks only the APB slave, which reaches the core register file through a
+four-phase request and acknowledge handshake with two-flop synchronizers in
+both directions and held address and data. A level handshake is used
+because a toggle pair would see a false request when only one side is
+reset. The two clocks are asynchronous.
+
+==========  ========  ========  =================================================
+Mode        core_clk  apb_clk   Held by case analysis
+==========  ========  ========  =================================================
+func        7.5 ns    20 ns     scan_en = 0, test_mode = 0
+shift       40 ns     40 ns     scan_en = 1, test_mode = 1, resets inactive
+==========  ========  ========  =================================================
+
+The clock uncertainty is 0.25 ns for setup and 50 ps for hold. Setup is met
+at the slow corner (1.08 V, 125 C) and hold at the slow and fast corners,
+with 5% on-chip variation. The insertion delay is at most 4.6 ns and the
+skew at most 0.7 ns over every register of both levels.
+
+Each domain and each tile has its own reset synchronizer, so units leave
+reset up to a few cycles apart. ``test_mode`` bypasses the synchronizers
+during shift.
+
+Test
+----
+
+Every flip-flop is a scan flip-flop, and every clock gate is a
+``ksf_clock_gate`` with its test enable on ``scan_en``. Chains hold at most
+1,500 flip-flops and never mix clocks. Each tile has six chains, wholly
+inside it, on ``scan_in[6k+5:6k]`` and ``scan_out[6k+5:6k]`` of the top.
+The top's core-clock chains use bits 31 to 24, and its APB chain uses bit
+32.
+
+I/O budgets
+-----------
+
+Port budgets count from the mean clock arrival at the port registers.
+Minimum delays are 0 ns. Drivers are sg13g2_buf_4, and loads are 10 fF, or
+20 fF on the ``trk_`` outputs.
+
+=========  ========================  =========================================
+Ports      Budget in func            Note
+=========  ========================  =========================================
+hit_*      3.0 ns input and output   the receiver abuts
+trk_*      3.75 ns input and output  the sorter sits farther off
+apb_*      8 ns input and output     on apb_clk
+every      40% of the shift period   tester
+port in
+shift
+=========  ========================  =========================================
+
+The track outputs leave 7.5 - 3.75 - 0.25 = 3.5 ns for the clock-to-output
+delay, the output buffer and the wire to the pin. ``trk_ready`` has the
+same 3.5 ns to reach the load enable of the 97 track output registers.
+
+Floorplan
+---------
+
+Both outlines are computed by the flow from the synthesized netlists, with
+every flip-flop counted as its scan flip-flop. The tile's core holds its
+cells at 60% utilization. Its width follows from the row of four tiles
+across the top, which also carries the west column of 150 um, three
+channels of 14.4 um and an east margin of about 30 um. The top's die is
+then a rectangle of aspect 2.3 whose area open to top cells, the core less
+the tiles, the SRAM rows and their keep-outs, holds the top's own cells at
+52%.
+
+==========================  =============================  ===========================
+Quantity                    ksf_tile                       ksf_top
+==========================  =============================  ===========================
+cell area with scan flops   794,147 um2                    1,131,400 um2
+outline                     1060.32 x 1266.30 um           4464.48 x 1942.92 um
+utilization after scan      60.0%                          52.1%
+central channel                                            346.9 um
+==========================  =============================  ===========================
+
+These figures come from the placement run recorded in *Pahang-KSF Run
+Records*. The cell areas are 1.5 and 1.7 times the plan's estimates, so the
+die is 8.7 mm2 instead of the planned 5.8 mm2.
+
+=====================  ==================================================================
+Region                 Contents
+=====================  ==================================================================
+north row              ``u_tile0`` to ``u_tile3`` in R0, tile 0 150.24 um from the west
+                       edge, channels of 14.4 um under placement blockages
+west column (150 um)   APB, clock, reset and scan pins, the chain head and the buses into
+                       tile 0
+north SRAM row         ``u_hit2`` to ``u_hit5`` in R0, pins facing south
+central channel        both ports of the macros with their registers, the hit writer,
+                       seed former, feeder and collector
+south SRAM row         ``u_hit0``, the two seed-queue macros and ``u_hit1`` in MX, pins
+                       facing north, from 200.24 um east of the west edge
+south-west corner      ``hit_`` and ``trk_`` pins in bit order, 19.68 um to 176.16 um
+=====================  ==================================================================
+
+The tile's chain pins lie on its west and east edges at matching offsets
+on Metal3, near its south end, so each neighbour net is a straight run
+across a channel. Its clock, reset and scan pins are on its south edge.
+
+Power grid
+----------
+
+The tile routes signals on Metal1 to Metal4. Its Metal1 rails are joined by
+narrow vertical Metal4 straps at a fixed pitch to horizontal Metal5 straps,
+which are the tile's supply pins. The top routes signals on Metal1 to
+Metal5. A TopMetal1 and TopMetal2 mesh covers the whole core, reaches the
+top's rails through via stacks and crosses the tiles' Metal5 straps. Metal5
+straps over each SRAM cross its Metal4 supply pins. The static IR-drop
+limit of 3% is shared out as 2% in the tile and 1% at the top, since the
+drops add.
+
+Scan chains
+-----------
+
+Each tile has six chains of 1,190 flip-flops. The top has eight core-clock
+chains of 1,431 or 1,432 flip-flops and one APB chain of 63. No chain mixes
+clocks or ends on the first stage of a synchronizer. The top's chains are
+at 95% of the 1,500 limit, so any growth of the top needs another chain
+declared in the RTL.
