@@ -1,0 +1,54 @@
+Pahang-KSF Run Records
+======================
+
+Each run below was made from the commit named in its row, with the flow's
+own make targets and four threads. Slack is the worst setup slack at the
+slow corner in the func mode with ideal clocks, as the placement report
+gives it. Hold, DRC and routed figures wait for the clock tree and routing.
+
+=====  ========  ==============  ==========  =========  ========  ======  ========  =====  ===============
+Run    Level     Stage reached   WNS (ns)    TNS (ns)   Hold      GR      DRC       Util   Cell area (um2)
+                                                                  overfl.
+=====  ========  ==============  ==========  =========  ========  ======  ========  =====  ===============
+P1     ksf_tile  detail place    -5.620      -2180.7    not run   0       not run   62.6%  827,934
+P1     ksf_top   detail place    -9.246      -11928.9   not run   48,212  not run   55.4%  1,203,579
+=====  ========  ==============  ==========  =========  ========  ======  ========  =====  ===============
+
+P1: first placement of both levels
+----------------------------------
+
+Netlists from commit 124e642 (tile at ``MULTS`` = 6), flow from commit
+c7dbed9, ``make ksf_tile-place ksf_top-place``. Both levels were placed on
+their computed floorplans, repaired for fan-out and slew with
+``repair_design``, legalized and globally routed for the report.
+``repair_timing`` was not run.
+
+The tile routes globally without overflow. Its worst paths run from the
+multiplier operand selects of the layer-update loop through chains of
+fan-out buffers into the first multiplier stage::
+
+   0.30    0.30 ^ u_kf_pipe.read_a[1]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+   0.87    1.17 ^ fanout3082/X (sg13g2_buf_1)
+   ...
+   1.85    8.45 ^ _51757_/Y (sg13g2_o21ai_1)
+   1.95   10.40 v _51760_/Y (sg13g2_nand3_1)
+          -7.27   slack (VIOLATED)
+
+The select registers drive the operand multiplexers of every multiplier,
+and ``repair_design`` builds their fan-out from ``sg13g2_buf_1`` only. The
+fix is in the RTL (operand selects decoded one cycle earlier and
+registered per multiplier) and in the flow (``repair_timing`` after
+placement).
+
+The top overflows in global routing, 48,212 in total, mostly in the west
+column. The layout picture (``ksf_top_placed.png``) shows why: the
+collector's 20-entry queue (green) spreads up the 150 um west column
+instead of staying at the west end of the central channel, and the hit
+writer (red) settles at the east end of the channel, far from the hit pins
+in the south-west corner, because the area beside the SRAM rows is free
+there. A first chain-pin position spread up the tile edge gave 63,329.
+Moving the chain pins to the tile's south end brought it to 48,212. A
+scratch run with a 250 um west column gave 28,000 to 32,000, but that
+changes the plan's column width and was not adopted.
+
+Not checked in this run: clock tree, hold, routing, DRC, IR drop, power.
