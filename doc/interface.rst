@@ -309,9 +309,10 @@ core reset alone           Every core register returns to its reset value, inclu
                            roads and tracks in flight are lost. ``hit_ready`` and ``trk_valid``
                            are low from the assertion until the logic behind them is out of
                            reset, and ``hit_ready`` stays low until ``CTRL.ENABLE`` is set
-                           again. An APB transfer in progress or started during the reset
-                           waits with ``apb_ready`` low and completes after the core leaves
-                           reset, on the reset register values.
+                           again. The APB slave is held in reset with the core, so an APB
+                           transfer in progress or started during the reset waits with
+                           ``apb_ready`` low and completes after the core leaves reset, on
+                           the reset register values.
 apb reset alone            The APB slave returns to idle. The core domain, its registers and
                            the traffic are not affected. A transfer cut by the reset may or may
                            not have taken effect in the core. The slave raises no new request
