@@ -17,7 +17,7 @@ KF_SOURCES := \
 	$(KF_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
 KF_VERILATOR = verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-SPECIFYIGN -Wno-lint -Wno-style
 
-.PHONY: kf-unit kf-vectors
+.PHONY: kf-unit kf-icarus kf-vectors
 
 kf-vectors:
 	$(KF_PYTHON) $(KF_ROOT)/model/gen_kf_vectors.py --out $(KF_ROOT)/tests/cases/kf
@@ -34,5 +34,20 @@ kf-unit: kf-vectors
 	  last=$$(grep -v '^- ' $$log | tail -n 1); \
 	  echo "kf-unit MULTS=$$mults: $$last $$(grep '^FIGURE' $$log)"; \
 	  if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL\|%Error\|Assertion failed' $$log; then status=1; fi; \
+	done; \
+	exit $$status
+
+# the same bench under Icarus
+kf-icarus: kf-vectors
+	@mkdir -p $(KF_BUILD)
+	@status=0; \
+	for mults in $(KF_MULTS); do \
+	  log=$(KF_BUILD)/icarus$$mults.log; \
+	  iverilog -g2012 -P ksf_kf_pipe_tb.MULTS=$$mults -s ksf_kf_pipe_tb -o $(KF_BUILD)/icarus$$mults.vvp $(KF_SOURCES) > $(KF_BUILD)/icarus$$mults.build.log 2>&1 \
+	    || { tail -n 30 $(KF_BUILD)/icarus$$mults.build.log; status=1; continue; }; \
+	  vvp -n $(KF_BUILD)/icarus$$mults.vvp +vectors=$(KF_VECTORS) > $$log 2>&1 || status=1; \
+	  last=$$(grep -v '^- \|\$$finish called' $$log | tail -n 1); \
+	  echo "kf-icarus MULTS=$$mults: $$last $$(grep '^FIGURE' $$log)"; \
+	  if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL\|ERROR\|Assertion failed\|assertion' $$log; then status=1; fi; \
 	done; \
 	exit $$status

@@ -212,6 +212,7 @@ module ksf_kf_pipe #(
   // pipeline control
   reg       s0_valid;
   reg [2:0] s0_slot;
+  reg [SLOTS-1:0] s0_slot_select;
   reg [3:0] s0_layer;
   reg [12:1] valid_q;
   reg [2:0]  slot_q [1:12];
@@ -232,9 +233,13 @@ module ksf_kf_pipe #(
   end
 
   integer stage;
+  integer slot_index;
 
   always @(posedge core_clk) begin
     s0_slot <= read_slot_q;
+    for (slot_index = 0; slot_index < SLOTS; slot_index = slot_index + 1) begin
+      s0_slot_select[slot_index] <= (read_slot_q == slot_index);
+    end
     s0_layer <= rd_layer;
     slot_q[1] <= s0_slot;
     layer_q[1] <= s0_layer;
@@ -259,9 +264,20 @@ module ksf_kf_pipe #(
   wire [24*SLOTS-1:0]   bank_limits;
 
   // block read for the layer in cycles 1 and 2
-  // the view bit comes late from the road buffer, so it selects last
-  wire [47:0] block_x1 = {bank_t[16*(2*s0_slot) +: 16], bank_c01[16*(2*s0_slot) +: 16], bank_c11[16*(2*s0_slot) +: 16]};
-  wire [47:0] block_y1 = {bank_t[16*(2*s0_slot+1) +: 16], bank_c01[16*(2*s0_slot+1) +: 16], bank_c11[16*(2*s0_slot+1) +: 16]};
+  // the slot selects one-hot from a register and the view bit, which comes
+  // late from the road buffer, selects last
+  reg [47:0] block_x1;
+  reg [47:0] block_y1;
+  integer    block_index;
+
+  always @* begin
+    block_x1 = 48'd0;
+    block_y1 = 48'd0;
+    for (block_index = 0; block_index < SLOTS; block_index = block_index + 1) begin
+      block_x1 = block_x1 | ({48{s0_slot_select[block_index]}} & {bank_t[16*(2*block_index) +: 16], bank_c01[16*(2*block_index) +: 16], bank_c11[16*(2*block_index) +: 16]});
+      block_y1 = block_y1 | ({48{s0_slot_select[block_index]}} & {bank_t[16*(2*block_index+1) +: 16], bank_c01[16*(2*block_index+1) +: 16], bank_c11[16*(2*block_index+1) +: 16]});
+    end
+  end
   wire [15:0] t1;
   wire [15:0] c01_1;
   wire [15:0] c11_1;
@@ -825,12 +841,13 @@ module ksf_kf_pipe #(
     .scaled  (h6)
   );
 
-  // t and c11 are read again from the bank, which only this layer writes
-  // between its cycles 1 and 12
+  // t, c11 and the score are read again from the bank, which only this layer
+  // writes between its cycles 1 and 12
   wire [3:0] read11 = {slot_q[10], view_q[10]};
 
   reg [15:0] s11_t;
   reg [15:0] s11_c11;
+  reg [17:0] s11_score;
   reg [16:0] s11_h2;
   reg [12:0] s11_h3;
   reg [16:0] s11_h5;
@@ -839,6 +856,7 @@ module ksf_kf_pipe #(
   always @(posedge core_clk) begin
     s11_t <= bank_t[16*read11 +: 16];
     s11_c11 <= bank_c11[16*read11 +: 16];
+    s11_score <= bank_score[18*slot_q[10] +: 18];
     s11_h2 <= h2;
     s11_h3 <= h3;
     s11_h5 <= h5;
@@ -851,7 +869,7 @@ module ksf_kf_pipe #(
   wire [15:0] t12 = s11_t;
   wire [15:0] c11_12 = s11_c11;
   wire        valid12 = valid_q[11];
-  wire [17:0] score12 = bank_score[18*slot12 +: 18];
+  wire [17:0] score12 = s11_score;
   wire [11:0] chi2_old = score12[17:6];
   wire [2:0]  x_hits_old = score12[5:3];
   wire [2:0]  y_hits_old = score12[2:0];
@@ -1031,30 +1049,44 @@ module ksf_kf_pipe #(
   endgenerate
 
   // slot control
-  always @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      busy_q <= {SLOTS{1'b0}};
-      done_q <= {SLOTS{1'b0}};
-      next_layer_q <= {(4*SLOTS){1'b0}};
-      road_id_q <= {(3*SLOTS){1'b0}};
-    end else begin
-      if (start) begin
-        busy_q[next_slot] <= 1'b1;
-        next_layer_q[4*next_slot +: 4] <= 4'd2;
-        road_id_q[3*next_slot +: 3] <= road_head;
-      end else if (finishing) begin
-        busy_q[next_slot] <= 1'b0;
-      end else if (continuing) begin
-        next_layer_q[4*next_slot +: 4] <= next_layer + 4'd1;
+  // each slot's registers are written under a compare with its own index,
+  // because an indexed part-select with a variable base reads back out of
+  // range in Verilator once the design has passed through Yosys
+  generate
+    for (k = 0; k < SLOTS; k = k + 1) begin : g_slot_control
+      wire here_next = (next_slot == k);
+      wire here_done = (done_slot == k);
+      wire here_final = (slot13 == k);
+
+      always @(posedge core_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          busy_q[k] <= 1'b0;
+          next_layer_q[4*k +: 4] <= 4'd0;
+          road_id_q[3*k +: 3] <= 3'd0;
+        end else if (here_next) begin
+          if (start) begin
+            busy_q[k] <= 1'b1;
+            next_layer_q[4*k +: 4] <= 4'd2;
+            road_id_q[3*k +: 3] <= road_head;
+          end else if (finishing) begin
+            busy_q[k] <= 1'b0;
+          end else if (continuing) begin
+            next_layer_q[4*k +: 4] <= next_layer + 4'd1;
+          end
+        end
       end
-      if (final13 & ~s12_direct) begin
-        done_q[slot13] <= 1'b1;
-      end
-      if (bank_load) begin
-        done_q[done_slot] <= 1'b0;
+
+      always @(posedge core_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          done_q[k] <= 1'b0;
+        end else if (bank_load & here_done) begin
+          done_q[k] <= 1'b0;
+        end else if (final13 & ~s12_direct & here_final) begin
+          done_q[k] <= 1'b1;
+        end
       end
     end
-  end
+  endgenerate
 
   always @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
