@@ -181,15 +181,17 @@ Cycle  Step
 3      x', residuals, c00', c01', S (floored at V 2^7)
 4      residual choice and r16, normalization of S, seed table,
        normalization of c00' and c01', propagated-only values
-5-6    N1, P products
-7      err, N2
-8      normalization of the P products
-9      y, B products of the first group
+5-6    N1, P products, Newton error registered at the end of 6
+7      N2 from the registered error
+8      normalization of the P products, reciprocal registered
+9      B products of the first group from the registered reciprocal
 10     B1 and B4 where scheduled late
-11     shift back of B2, B3, B5, B6 with saturation
+11     shift back of B2, B3, B5, B6 with saturation, residual score
+       read again and registered
 12     sums, rounding, cut, write of t, c01, c11, chi2 and hit counts
        (t and c11 read again from the bank); shift back of B1 and B4
-13     x and c00 sums and write, record of layer 10
+13     x and c00 sums and write, record kind from registered fields,
+       record of layer 10
 =====  ==================================================================
 
 A slot issues at a fixed offset of the 12-cycle frame. A product of entry
@@ -279,7 +281,10 @@ Slots and records
 A frame counter runs through the 12 cycles. Each slot reads its next layer
 from the road buffer (``rd_en``, ``rd_id``, ``rd_layer``) in the cycle before
 its issue cycle and issues the layer in the next cycle, when ``rd_data``
-holds it. A busy slot reads and issues in every one of its frame cycles until
+holds it. The read is decided one cycle earlier still, so that ``rd_en``,
+``rd_id``, ``rd_layer`` and ``road_take`` come straight from flip-flops.
+The decision stays valid because only the loop takes roads and its reads
+are at least two cycles apart. A busy slot reads and issues in every one of its frame cycles until
 its layer 10 has issued, so it finishes a road every 120 cycles. A slot
 without a road takes ``road_head`` (``road_take``) in its read cycle when
 ``road_ready`` is set, loads the seed and init fields into its state bank in
@@ -294,6 +299,13 @@ keeps its final state, is marked done and starts nothing. Its record is
 loaded from the bank as soon as the register is free, and the slot starts a
 road at its next read cycle after that. ``rec_valid``, ``rec_kind`` and
 ``rec_data`` stay constant while ``rec_valid`` is high and ``rec_ready`` low.
+
+The direct record is decided with the read, a cycle before the record
+register is known to be free. This is exact because the link lowers
+``rec_ready`` only in the cycle after it has taken a record, when its
+two-entry queue becomes full. A link that lowered ``rec_ready`` at any
+other time would corrupt a record, and the RTL asserts that a direct record
+always finds the register free.
 
 ================  ====  =====  ===============================================
 Port              Dir   Width  Use
