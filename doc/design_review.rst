@@ -7,8 +7,12 @@ with a concrete failing case. The fix is part of the specification, and the
 last column names the test or run that covers it. A second reading of the
 plan against the requirements gave the findings S1 to S6.
 
-The status column says what has been run. "Planned" means that the test is
-written into the test plan but has not yet passed on the design.
+Every bench run, unit bench and RTL assertion named below passes on the
+RTL of commit 52e4103 (``make bench``, ``make reset-skew``, ``make
+kf-unit``). The layout checks that are named (static IR drop, global-route
+congestion at the west column, timing of the ``trk_`` ports) have not yet
+run on a routed layout. The floorplan check and the unconnected-supply
+check run in CI on the placed databases.
 
 .. list-table::
    :header-rows: 1
