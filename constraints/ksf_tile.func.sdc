@@ -25,18 +25,20 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 # Chain hop budgets. Each hop register sits at the edge where its lanes enter,
-# so the launching tile carries the long route across itself and the capturing
-# tile has only a short route from its pin. Of the 7.5 ns the capturing side
-# gets 2.5 ns (its route, the fan-out of the valid bits and setup, plus the
-# 150 ps clock arrival difference and the channel), so the neighbour's output
-# arrives 5.0 ns after its clock edge and leaves 4.75 ns for its own path. For
+# so the launching tile carries the long route across itself (2.7 ns after
+# placement, clock to pin) and the capturing tile has a short route from its
+# pin into the 97-bit select of the up hop, whose fan-out needs about 2 ns. Of
+# the 7.5 ns the launching side gets 3.25 ns, so its output is seen 4.0 ns
+# before the next edge, and the capturing side gets 3.75 ns after the input
+# arrives 3.5 ns after the edge. The two delays add to 7.5 ns, which covers
+# the uncertainty, the 150 ps clock arrival difference and the channel. For
 # hold, every output keeps at least 0.3 ns after the clock edge, which the
 # neighbour sees no earlier than 0.3 - 0.15 = 0.15 ns after its own edge.
 set chain_inputs [get_ports {down_in_* up_in_*}]
 set chain_outputs [get_ports {down_out_* up_out_*}]
-set_input_delay {*}$core -max 5.0 $chain_inputs
+set_input_delay {*}$core -max 3.5 $chain_inputs
 set_input_delay {*}$core -min 0.15 $chain_inputs
-set_output_delay {*}$core -max 2.5 $chain_outputs
+set_output_delay {*}$core -max 4.0 $chain_outputs
 set_output_delay {*}$core -min -0.3 $chain_outputs
 
 # scan ports, 40% of the period as in shift

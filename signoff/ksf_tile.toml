@@ -26,14 +26,14 @@ sdc = ["constraints/ksf_tile.shift.sdc"]
 [[timing.port]]
 name = ["down_in_*", "up_in_*"]
 modes = ["func"]
-input_ns = [0.15, 5.0]
+input_ns = [0.15, 3.5]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
 
 [[timing.port]]
 name = ["down_out_*", "up_out_*"]
 modes = ["func"]
-output_ns = [-0.3, 2.5]
+output_ns = [-0.3, 4.0]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
 

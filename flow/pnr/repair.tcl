@@ -8,6 +8,10 @@ estimate_parasitics -placement
 set before [llength [$block getInsts]]
 repair_design
 
+# a first setup repair on the worst paths, so that the placed slack judges the
+# RTL rather than the fan-out trees that repair_design builds from buf_1.
+repair_timing -setup -repair_tns 0
+
 set report [open $report_dir/8_repair.rpt w]
 puts $report "instances before $before, after [llength [$block getInsts]]"
 close $report
