@@ -12,6 +12,8 @@ Run    Level     Stage reached   WNS (ns)    TNS (ns)   Hold      GR      DRC   
 =====  ========  ==============  ==========  =========  ========  ======  ========  =====  ===============
 P1     ksf_tile  detail place    -5.620      -2180.7    not run   0       not run   62.6%  827,934
 P1     ksf_top   detail place    -9.246      -11928.9   not run   48,212  not run   55.4%  1,203,579
+P2     ksf_tile  detail place    -0.594      -19.1      not run   0       not run   62.9%  848,221
+P2     ksf_top   detail place    -8.464      -8334.9    not run   53,197  not run   55.5%  1,208,028
 =====  ========  ==============  ==========  =========  ========  ======  ========  =====  ===============
 
 P1: first placement of both levels
@@ -50,5 +52,42 @@ there. A first chain-pin position spread up the tile edge gave 63,329.
 Moving the chain pins to the tile's south end brought it to 48,212. A
 scratch run with a 250 um west column gave 28,000 to 32,000, but that
 changes the plan's column width and was not adopted.
+
+Not checked in this run: clock tree, hold, routing, DRC, IR drop, power.
+
+P2: registered road-buffer reads, timing repair and the chain hop budget
+------------------------------------------------------------------------
+
+RTL of commit 52e4103 (the layer-update loop drives its road-buffer read
+request from flip-flops), flow and constraints of commit 096ea3b (a first
+``repair_timing -setup -repair_tns 0`` after ``repair_design``, and the
+tile's chain budget split 3.25 ns launch, 3.75 ns capture), ``make pnr``.
+
+With the registered read alone, the tile's placed slack went from -7.27 to
+-5.47 ns, and the worst path moved to the road-buffer read. The timing
+repair then took the tile to -1.20 ns in 40 s. The 40 worst endpoints after
+it all ran from ``up_in_valid`` into the 97-bit select of the up hop, which
+had 2.25 ns after the old 5.0 ns input delay. The launching side used only
+2.7 ns of its 4.75 ns, so the split moved to 3.25 ns and 3.75 ns, and the
+tile came to -0.594 ns (TNS -19.1 ns). Its worst paths are now the
+road-buffer read multiplexer::
+
+   -0.59 rd_layer[3]$_DFF_PN0_/Q -> rd_data[27]$_DFF_P_/D
+   -0.52 rd_layer[3]$_DFF_PN0_/Q -> rd_data[42]$_DFF_P_/D
+   -0.35 rd_id[0]$_DFF_PN0_/Q -> rd_data[44]$_DFF_P_/D
+
+The select bits fan out to the whole 60-entry read multiplexer. The next
+fix is a registered one-hot select decoded in the cycle of the read
+decision, so that no select bit drives more than one buffer's entries.
+
+At the top, the slack figures are dominated by the scan feed-through ports
+(``scan_in`` into tile 3 at -8.46 ns, and ``scan_en`` into every tile at
+-11.02 ns when the flow leaves it free), which the func constraints time at
+7.5 ns although scan data is captured only in shift. Among register paths
+the worst are ``u_feeder.u_read1.predict_b`` to the seed queue's read
+pointer (-5.81 ns), a path across the central channel, and the APB read
+multiplexer from the held address to the core-side read data (-3.07 ns
+against the 7.5 ns crossing bound). Global-route overflow is 53,197, still
+mostly in the west column, where the collector's queue spreads.
 
 Not checked in this run: clock tree, hold, routing, DRC, IR drop, power.

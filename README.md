@@ -21,7 +21,7 @@ The design is not signed off. It has been placed, not routed.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, setup | 7.5 ns, WNS >= 0 | tile -5.62 ns, top -9.25 ns after placement, ideal clocks, no timing repair | run P1 |
+| Core clock, slow corner, setup | 7.5 ns, WNS >= 0 | tile -0.594 ns, top -8.46 ns after placement and a first timing repair, ideal clocks | run P2 |
 | Throughput | one seed every 10 cycles at `MULTS` = 6 (the locked goal, 8.0, is the `MULTS` = 8 figure) | 10.000 cycles a seed sustained, 10.144 end to end | bench run `workload`, commit 4b4cfdd |
 | Tile size | about 17,500 cells | 47,208 cells, 40,214 without buffers and ties | synthesis, commit 124e642 |
 | Top size | at most 42,000 logic cells (1.5 times 28,000) | 51,625 cells, 40,870 without buffers and ties | synthesis, commit 124e642 |
@@ -29,7 +29,7 @@ The design is not signed off. It has been placed, not routed.
 | Outline | near 2.3:1 | 4464.48 x 1942.92 um, 2.298:1 | run P1 |
 | Channels between tiles | at most 20 um | 14.4 um | run P1 |
 | Scan chains | at most 1,500 flops | tile 6 x 1,190, top 8 x 1,432 and 1 x 63 | run P1 |
-| Global-route overflow | 0 | tile 0, top 48,212 | run P1 |
+| Global-route overflow | 0 | tile 0, top 53,197 | run P2 |
 | Insertion delay, skew | 4.6 ns, 0.7 ns | not built yet | |
 | Static IR drop | 2% tile, 1% top | not run yet | |
 | Tile-to-tile nets | under 30 um | not routed yet | |
@@ -79,7 +79,12 @@ floorplan check, and ends with a line of passed and failed steps.
 ## Open items
 
 Every item that `signoff` cannot pass yet is listed in `signoff/pending`
-with its reason. The main open work is timing closure of the layer-update
-loop and of the top, congestion in the top's west column, the clock trees,
-routing, and everything measured on a routed layout. Mutant testing and
-coverage are not yet part of CI.
+with its reason. The main open work is timing closure of the tile's
+road-buffer read and of the top, congestion in the top's west column, the
+clock trees, routing, and everything measured on a routed layout. Coverage
+runs in CI and passes at both levels. The mutant check catches enough
+mutants over all modules but 13 of 20 in control logic against the bar of
+14, so it is listed as pending and is not yet in CI. The locked throughput
+goal of 8.0 cycles a seed is the figure for `MULTS` = 8. The tile was
+counted at every supported value and built at 6, the value nearest the
+planned size, whose target is 10 cycles a seed, so that goal stays pending.
