@@ -99,15 +99,15 @@ MOST_IN_FLIGHT = 32
 
 
 def case_ring_full(rng):
-    # bunches of four muons inside one window give up to 16 seeds a crossing,
-    # enough to fill the tile buffers, the collector and then the seed queue
-    # at every MULTS; single muons after that hold all 16 slots
+    # bunches of five muons inside one window give up to 25 seeds a crossing,
+    # so the seed queue fills before the queued seeds hold all 16 slots of
+    # the ring; single muons after that hold the remaining slots
     writes, stream = base_case(muons.default_constants())
     while stream.seeds < SEED_QUEUE_DEPTH + MOST_IN_FLIGHT + 32:
         centre = rng.uniform(2000, 6000)
         hits = []
-        for i in range(4):
-            start = centre + 450 * (i - 1.5)
+        for i in range(5):
+            start = centre + 450 * (i - 2)
             tx = rng.uniform(-0.02, 0.02)
             muon = muons.Muon(start, tx, rng.uniform(1000, 7000), rng.uniform(-0.05, 0.05))
             hits.extend(muons.muon_hits(muon, rng))

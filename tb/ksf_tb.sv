@@ -14,6 +14,7 @@ module ksf_tb;
   localparam longint STALL_LOW_CYCLES = 4000;
   localparam longint STALL_TOGGLE_CYCLES = 3000;
   localparam integer RING_FULL_CYCLES = 500;
+  localparam integer SEED_QUEUE_DEPTH = 256;
 
   localparam [11:0] ADDR_ID = 12'h000;
   localparam [11:0] ADDR_CTRL = 12'h004;
@@ -873,6 +874,7 @@ module ksf_tb;
 
   task automatic run_ring_full;
     reg [31:0] seeds;
+    reg [31:0] previous;
     trk_mode = 3;
     program_config();
     enable_core();
@@ -888,9 +890,32 @@ module ksf_tb;
     apb_read_register(ADDR_SEEDS, seeds);
     $display("hit_ready low for %0d cycles after %0d of %0d beats, %0d seeds queued, %0d tracks", hit_blocked_run,
              beats_accepted, hit_total, seeds, tracks_received);
+
+    // the seed former goes on until the seed queue is full and then holds
+    // its pairs and items while the ring stays full
+    do begin
+      previous = seeds;
+      wait_cycles(RING_FULL_CYCLES);
+      apb_read_register(ADDR_SEEDS, seeds);
+    end while (seeds != previous);
+    $display("seed count settled at %0d of %0d with hit_ready %b after %0d beats", seeds, count_mem[4], hit_ready,
+             beats_accepted);
+    if (seeds < SEED_QUEUE_DEPTH || seeds >= count_mem[4]) begin
+      fail($sformatf("%0d of %0d seeds formed while trk_ready was low: the case does not fill the seed queue", seeds,
+                     count_mem[4]));
+    end
+    if (hit_ready !== 1'b0 || hit_next > hit_total) begin
+      fail("hit_ready rose while the seed queue was full and trk_ready low");
+    end
     if (tracks_received != 0) begin
       fail("a track was taken while trk_ready was low");
     end
+
+    // drain in short bursts, so that the records of several tiles meet on the up chain
+    @(negedge core_clk);
+    trk_ready_percent = 30;
+    trk_mode = 2;
+    wait_tracks(track_total / 2);
     @(negedge core_clk);
     trk_mode = 0;
     drain_and_check("", 0.0);
