@@ -72,7 +72,7 @@ project's sign-off. Only `SIGNOFF PASS` counts as signed off.
 | `make signoff` | meant to rebuild every level to GDS and run `signoff`; the stages after placement do not exist yet, so it stops there |
 
 The test command for CI is `bash .ci/run`. It runs
-`signoff run --only lock,design,bench` on both levels, the tile through
+`signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile through
 placement, the top's synthesis, `signoff run --early` on both levels and the
 floorplan check, and ends with a line of passed and failed steps.
 
@@ -82,9 +82,10 @@ Every item that `signoff` cannot pass yet is listed in `signoff/pending`
 with its reason. The main open work is timing closure of the tile's
 road-buffer read and of the top, congestion in the top's west column, the
 clock trees, routing, and everything measured on a routed layout. Coverage
-runs in CI and passes at both levels. The mutant check catches enough
-mutants over all modules but 13 of 20 in control logic against the bar of
-14, so it is listed as pending and is not yet in CI. The locked throughput
+and mutants run in CI. At the top the bench catches 28 of 30 mutants over
+all modules and 14 of 20 in control logic, which meets both bars. At the
+tile it catches 17 of 30 over all modules against 26, so that item is
+pending. The locked throughput
 goal of 8.0 cycles a seed is the figure for `MULTS` = 8. The tile was
 counted at every supported value and built at 6, the value nearest the
 planned size, whose target is 10 cycles a seed, so that goal stays pending.
