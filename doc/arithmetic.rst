@@ -284,7 +284,11 @@ its issue cycle and issues the layer in the next cycle, when ``rd_data``
 holds it. The read is decided one cycle earlier still, so that ``rd_en``,
 ``rd_id``, ``rd_layer`` and ``road_take`` come straight from flip-flops.
 The decision stays valid because only the loop takes roads and its reads
-are at least two cycles apart. A busy slot reads and issues in every one of its frame cycles until
+are at least two cycles apart. The decided request also leaves the loop
+unregistered (``rd_next_id``, ``rd_next_layer``), and the road buffer
+decodes it into one registered select per buffer entry for its read
+multiplexer.
+A busy slot reads and issues in every one of its frame cycles until
 its layer 10 has issued, so it finishes a road every 120 cycles. A slot
 without a road takes ``road_head`` (``road_take``) in its read cycle when
 ``road_ready`` is set, loads the seed and init fields into its state bank in
@@ -321,6 +325,8 @@ road_take         out   1      the road at ``road_head`` is started
 rd_en             out   1      layer read
 rd_id             out   3      buffer of the read
 rd_layer          out   4      layer of the read, 1 to 10
+rd_next_id        out   3      ``rd_id`` of the next cycle, from logic
+rd_next_layer     out   4      ``rd_layer`` of the next cycle, from logic
 rd_data           in    115    layer lane bits [120:6], the cycle after rd_en
 rec_valid         out   1      record valid
 rec_kind          out   1      0 track, 1 drop

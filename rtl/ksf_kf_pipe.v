@@ -14,6 +14,8 @@ module ksf_kf_pipe #(
   output wire         rd_en,
   output wire [2:0]   rd_id,
   output wire [3:0]   rd_layer,
+  output wire [2:0]   rd_next_id,
+  output wire [3:0]   rd_next_layer,
   input  wire [114:0] rd_data,
 
   output wire         rec_valid,
@@ -158,6 +160,8 @@ module ksf_kf_pipe #(
   wire direct = finishing & record_free_next;
   wire start = next_any & road_ready & (finishing ? record_free_next : ~next_busy & ~next_done);
   wire issue = continuing | start;
+  wire [2:0] read_id = start ? road_head : road_id_q[3*next_slot +: 3];
+  wire [3:0] read_layer = start ? 4'd1 : next_layer;
 
   // read request, from flops
   reg       rd_en_q;
@@ -183,8 +187,8 @@ module ksf_kf_pipe #(
       direct_q <= direct;
       finishing_q <= finishing;
       read_slot_q <= next_slot;
-      rd_id_q <= start ? road_head : road_id_q[3*next_slot +: 3];
-      rd_layer_q <= start ? 4'd1 : next_layer;
+      rd_id_q <= read_id;
+      rd_layer_q <= read_layer;
     end
   end
 
@@ -192,6 +196,8 @@ module ksf_kf_pipe #(
   assign rd_en = rd_en_q;
   assign rd_id = rd_id_q;
   assign rd_layer = rd_layer_q;
+  assign rd_next_id = read_id;
+  assign rd_next_layer = read_layer;
 
   // record from the bank of a slot that finished while the record port was busy
   reg [2:0] done_slot;

@@ -18,6 +18,8 @@ module ksf_road_buffer #(
   input  wire                 rd_en,
   input  wire [2:0]           rd_id,
   input  wire [3:0]           rd_layer,
+  input  wire [2:0]           rd_next_id,
+  input  wire [3:0]           rd_next_layer,
   output wire [114:0]         rd_data,
 
   output wire                 own_free
@@ -328,6 +330,39 @@ module ksf_road_buffer #(
   assign road_seed = {seed_const_q, head_seed};
   assign road_init = {init_const_q, head_init};
 
+  // the read is decoded a cycle early into one select flop per buffer entry,
+  // so that no select drives more than one buffer. the selects load the same
+  // request as rd_id and rd_layer in every cycle and always match them
+  wire [NBUF-1:0] next_buffer_select;
+  wire [9:0]      next_layer_select;
+
+  generate
+    for (b = 0; b < NBUF; b = b + 1) begin : g_next_select
+      localparam [2:0] ID = b;
+      assign next_buffer_select[b] = (rd_next_id == ID);
+    end
+    for (k = 1; k <= 10; k = k + 1) begin : g_next_layer_select
+      localparam [3:0] LAYER = k;
+      assign next_layer_select[k-1] = (rd_next_layer == LAYER);
+    end
+  endgenerate
+
+  reg [10*NBUF-1:0] entry_select_q;
+  reg [9:0]         table_select_q;
+
+  always @(posedge clk or negedge rst_n) begin : read_select_regs
+    integer n;
+    if (!rst_n) begin
+      entry_select_q <= {(10*NBUF){1'b0}};
+      table_select_q <= 10'd0;
+    end else begin
+      for (n = 0; n < NBUF; n = n + 1) begin
+        entry_select_q[10*n +: 10] <= next_layer_select & {10{next_buffer_select[n]}};
+      end
+      table_select_q <= next_layer_select;
+    end
+  end
+
   // layer read
   reg [39:0] read_layer;
   reg [60:0] read_table;
@@ -339,7 +374,7 @@ module ksf_road_buffer #(
     read_layer = 40'd0;
     for (n = 0; n < NBUF; n = n + 1) begin
       for (m = 0; m < 10; m = m + 1) begin
-        read_layer = read_layer | (layer_fields[400*n + 40*m +: 40] & {40{read_select[n] & layer_select[m]}});
+        read_layer = read_layer | (layer_fields[400*n + 40*m +: 40] & {40{entry_select_q[10*n+m]}});
       end
     end
   end
@@ -349,8 +384,8 @@ module ksf_road_buffer #(
     read_table = 61'd0;
     read_wire_low = 7'd0;
     for (m = 0; m < 10; m = m + 1) begin
-      read_table = read_table | (table_fields[61*m +: 61] & {61{layer_select[m]}});
-      read_wire_low = read_wire_low | (wire_low_fields[7*m +: 7] & {7{layer_select[m]}});
+      read_table = read_table | (table_fields[61*m +: 61] & {61{table_select_q[m]}});
+      read_wire_low = read_wire_low | (wire_low_fields[7*m +: 7] & {7{table_select_q[m]}});
     end
   end
 

@@ -91,48 +91,54 @@ module ksf_tile #(
   wire         rd_en;
   wire [2:0]   rd_id;
   wire [3:0]   rd_layer;
+  wire [2:0]   rd_next_id;
+  wire [3:0]   rd_next_layer;
   wire [114:0] rd_data;
 
   ksf_road_buffer #(
     .LANES (LANES),
     .NBUF  (NBUF)
   ) u_road_buffer (
-    .clk        (core_clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .take_valid (take_valid),
-    .take_data  (take_data),
-    .road_ready (road_ready),
-    .road_head  (road_head),
-    .road_seed  (road_seed),
-    .road_init  (road_init),
-    .road_take  (road_take),
-    .rd_en      (rd_en),
-    .rd_id      (rd_id),
-    .rd_layer   (rd_layer),
-    .rd_data    (rd_data),
-    .own_free   (own_free)
+    .clk           (core_clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .take_valid    (take_valid),
+    .take_data     (take_data),
+    .road_ready    (road_ready),
+    .road_head     (road_head),
+    .road_seed     (road_seed),
+    .road_init     (road_init),
+    .road_take     (road_take),
+    .rd_en         (rd_en),
+    .rd_id         (rd_id),
+    .rd_layer      (rd_layer),
+    .rd_next_id    (rd_next_id),
+    .rd_next_layer (rd_next_layer),
+    .rd_data       (rd_data),
+    .own_free      (own_free)
   );
 
   ksf_kf_pipe #(
     .MULTS (MULTS)
   ) u_kf_pipe (
-    .core_clk   (core_clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .road_ready (road_ready),
-    .road_head  (road_head),
-    .road_seed  (road_seed),
-    .road_init  (road_init),
-    .road_take  (road_take),
-    .rd_en      (rd_en),
-    .rd_id      (rd_id),
-    .rd_layer   (rd_layer),
-    .rd_data    (rd_data),
-    .rec_valid  (rec_valid),
-    .rec_kind   (rec_kind),
-    .rec_data   (rec_data),
-    .rec_ready  (rec_ready)
+    .core_clk      (core_clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .road_ready    (road_ready),
+    .road_head     (road_head),
+    .road_seed     (road_seed),
+    .road_init     (road_init),
+    .road_take     (road_take),
+    .rd_en         (rd_en),
+    .rd_id         (rd_id),
+    .rd_layer      (rd_layer),
+    .rd_next_id    (rd_next_id),
+    .rd_next_layer (rd_next_layer),
+    .rd_data       (rd_data),
+    .rec_valid     (rec_valid),
+    .rec_kind      (rec_kind),
+    .rec_data      (rec_data),
+    .rec_ready     (rec_ready)
   );
 
 endmodule
