@@ -65,7 +65,35 @@ set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[32]}]
 if {[info exists ::ksf_scan_free] && $::ksf_scan_free} {
   set_input_delay {*}$core -max 3.0 [get_ports scan_en]
   set_input_delay {*}$core -min 0.0 [get_ports scan_en]
+
+  # Scan enable changes only between shift and capture, and shift runs at 40 ns.
+  # The flow leaves it free for hold repair on the chains, so its setup gets the
+  # five core periods that one shift period spans.
+  set_multicycle_path 5 -setup -from [get_ports scan_en]
+  set_multicycle_path 4 -hold -from [get_ports scan_en]
 }
+
+# The tiles' chains run straight from their scan_in ports to the tile pins,
+# across the die to tile 3. Each such port drives only the scan input of the
+# first flip-flop of a tile chain, which captures it only while scan_en is 1,
+# in shift at 40 ns. These paths therefore get the five core periods of one
+# shift period, as in the shift constraints.
+set tile_scan_inputs {}
+for {set chain 0} {$chain < 24} {incr chain} {
+  lappend tile_scan_inputs [get_ports "scan_in\[$chain\]"]
+}
+set_multicycle_path 5 -setup -from $tile_scan_inputs
+set_multicycle_path 4 -hold -from $tile_scan_inputs
+
+# The tiles' chain outputs run from the tile pins straight to their scan_out
+# ports. Each such port is driven only by the last flip-flop of a tile chain,
+# and only the tester reads it, in shift. The same five periods apply.
+set tile_scan_outputs {}
+for {set chain 0} {$chain < 24} {incr chain} {
+  lappend tile_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_multicycle_path 5 -setup -to $tile_scan_outputs
+set_multicycle_path 4 -hold -to $tile_scan_outputs
 
 # Both resets assert asynchronously. Their paths to the reset synchronizers,
 # the tiles' ones included, are bounded to one core period instead of timed

@@ -13,13 +13,26 @@ set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set tile_lef $build_dir/ksf_tile/ksf_tile.lef
-set tile_lib $build_dir/ksf_tile/ksf_tile_slow.lib
 
-# slow corner only, with ideal clocks up to global placement
-read_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-if {$level eq "ksf_top"} {
-  read_liberty $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib
-  read_liberty $tile_lib
+# Up to global placement only the slow corner is loaded, with ideal clocks. The clock
+# tree and routing stages name theirs in CORNERS (slow, typ, fast), and each timing
+# view is written in a session with its own corner alone.
+set corners slow
+if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
+  set corners $::env(CORNERS)
+}
+set cell_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set sram_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  read_liberty {*}$scene $platform_dir/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
+  if {$level eq "ksf_top"} {
+    read_liberty {*}$scene $sram_dir/lib/${sram_master}_[dict get $sram_corners $corner].lib
+    read_liberty {*}$scene $build_dir/ksf_tile/ksf_tile_$corner.lib
+  }
 }
 
 if {$::env(INPUT) eq ""} {
@@ -53,5 +66,39 @@ proc read_constraints {} {
   set findings [utl::teeStringEnd]
   if {!$clean} {
     error "check_setup found unconstrained endpoints, unclocked registers or loops in $::env(SDC):\n[join [lrange [split $findings \n] 0 20] \n]"
+  }
+}
+
+# global-route layers and capacity, the west column at the top excepted
+proc set_route_adjustments {} {
+  global route macros floorplan
+  set_routing_layers -signal [join $route(signal_layers) -]
+  foreach {layer adjustment} $route(adjustment) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  if {![info exists route(column_adjustment)]} {
+    return
+  }
+
+  # The column above the north band holds no cells, so its lower layers need no
+  # room for pin access.
+  set block [ord::get_db_block]
+  set tile [$block findInst [lindex $macros(tiles) 0]]
+  set tile_box [$tile getBBox]
+  set die [$block getDieArea]
+  set region [list 0 [expr {[$tile_box yMin] / 1000.0 - $floorplan(north_band)}] \
+    [expr {[$tile_box xMin] / 1000.0}] [expr {[$die yMax] / 1000.0}]]
+  foreach {layer adjustment} $route(column_adjustment) {
+    set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
+  }
+}
+
+# worst setup, total negative and worst hold slack at each loaded corner
+proc report_corner_slack {file} {
+  foreach corner $::corners {
+    set scene [expr {[llength $::corners] > 1 ? [list -corner $corner] : {}}]
+    puts $file [format "%-5s setup %7.3f ns  TNS %9.3f ns  hold %7.3f ns  hold TNS %9.3f ns" $corner \
+      [sta::worst_slack {*}$scene -max] [sta::total_negative_slack {*}$scene -max] \
+      [sta::worst_slack {*}$scene -min] [sta::total_negative_slack {*}$scene -min]]
   }
 }

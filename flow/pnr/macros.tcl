@@ -29,6 +29,14 @@ foreach left [lrange $macros(tiles) 0 end-1] right [lrange $macros(tiles) 1 end]
     [expr {[$right_box xMin] / 1000.0}] [expr {[$right_box yMax] / 1000.0}]]
 }
 
+# The west column beside tile 0 carries the chain buses up to the tile's west pins,
+# about 370 wires across 150 um, which fills its vertical tracks. It takes no cells
+# from the north band up.
+set first_box [[$block findInst [lindex $macros(tiles) 0]] getBBox]
+set column_box [list [expr {[$core xMin] / 1000.0}] [expr {$tile_y - $floorplan(north_band)}] \
+  [expr {[$first_box xMin] / 1000.0}] $core_y1]
+create_blockage -region $column_box
+
 # SRAM rows, found by master and hierarchy, west to east in the order of the patterns
 proc find_srams {patterns} {
   set found {}
@@ -83,6 +91,40 @@ foreach site_row [$block getRows] {
   }
 }
 
+# The east tile's up_in_ inputs are tied inactive, one tie cell a bit after synthesis.
+# Their 112 nets would all climb the narrow east margin, so neighbouring pins of one
+# value share a tie cell, eight pins at most, the library's fan-out limit.
+set last_tile [$block findInst [lindex $macros(tiles) end]]
+set tied {}
+foreach iterm [$last_tile getITerms] {
+  if {![string match up_in_* [[$iterm getMTerm] getName]]} { continue }
+  set net [$iterm getNet]
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  if {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]] || [$net getITermCount] != 2} {
+    error "[$last_tile getName]/[[$iterm getMTerm] getName] is not driven by a tie cell of its own"
+  }
+  lappend tied [list [[$iterm getBBox] yMin] $iterm [$driver getInst] [[[$driver getInst] getMaster] getName]]
+}
+set shared 0
+set group_master ""
+set group_count 0
+foreach entry [lsort -integer -index 0 $tied] {
+  lassign $entry y iterm tie master
+  if {$master ne $group_master || $group_count == 8} {
+    set group_master $master
+    set group_net [$iterm getNet]
+    set group_count 1
+    continue
+  }
+  set old_net [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $group_net
+  odb::dbInst_destroy $tie
+  odb::dbNet_destroy $old_net
+  incr group_count
+  incr shared
+}
+
 # legal macro placement: on the grid, inside the core, no overlap
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set blocks {}
@@ -117,6 +159,7 @@ foreach inst $blocks {
     [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] [expr {[$box xMax] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
 }
 puts $report [format "central channel %.2f um" [expr {$north_y - $core_y0 - $sram_height}]]
+puts $report "tie cells removed from [$last_tile getName] by sharing: $shared"
 close $report
 
 write_db $::env(OUTPUT)

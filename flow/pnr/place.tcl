@@ -1,9 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 
-set_routing_layers -signal [join $route(signal_layers) -]
-foreach {layer adjustment} $route(adjustment) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+set_route_adjustments
 
 global_placement -routability_driven -density $place(density)
 

@@ -16,10 +16,7 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 
 # global route for the overflow estimate, with few repair rounds to bound its run time
-set_routing_layers -signal [join $route(signal_layers) -]
-foreach {layer adjustment} $route(adjustment) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+set_route_adjustments
 utl::teeStringBegin
 global_route -allow_congestion -congestion_iterations 10 -verbose -congestion_report_file $report_dir/place_congestion.rpt
 set route_log [utl::teeStringEnd]

@@ -51,4 +51,23 @@ set scan(first_stage) {*.stage1$* *.stage1\\\[*}
 
 # routing
 set route(signal_layers) {Metal2 Metal5}
-set route(adjustment) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route(adjustment) {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+set route(column_adjustment) {Metal2 0.15 Metal3 0.15}
+
+# clock tree
+set cts(cluster_size) 8
+set cts(cluster_diameter) 60
+set cts(buffer_distance) 100
+set cts(ndr) root_only
+set cts(hold_margin) 0.05
+set cts(dont_use) {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# routing
+set route(diode) sg13g2_antennanp
+set route(antenna_iterations) 5
+set route(antenna_margin) 30
+set route(antenna_rounds) 3
+set route(block_diodes) {ksf_tile}
+
+# fill
+set fill(cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -62,7 +62,8 @@ proc outline {width tile_core_area} {
   set tiles [expr {(4 * $tile_width + 3 * $top(tile_channel) + 2 * $halo) * ($tile_height + [{*}$rows_of $halo $row])}]
   set north [expr {4 * ($sram_width + 2 * $halo) * ([{*}$rows_of $halo $row] + [{*}$rows_of [expr {$sram_height + $halo}] $row])}]
   set south [expr {4 * ($sram_width + 2 * $halo) * [{*}$rows_of [expr {$sram_height + $halo}] $row]}]
-  set free [expr {$core_width * $core_height - $tiles - $north - $south}]
+  set column [expr {($top(west_column) - $top(core_margin_x)) * ($tile_height + $top(north_band))}]
+  set free [expr {$core_width * $core_height - $tiles - $north - $south - $column}]
   set central [expr {$core_height - $tile_height - $top(north_band) - 2 * $sram_height}]
 
   return [dict create tile_width $tile_width tile_height $tile_height \
