@@ -47,10 +47,10 @@ set_input_delay {*}$apb -min 0.0 $apb_inputs
 set_output_delay {*}$apb -max 8.0 $apb_outputs
 set_output_delay {*}$apb -min 0.0 $apb_outputs
 
-# scan ports, 40% of the period as in shift; chain 32 shifts on apb_clk
+# scan ports, 40% of the period as in shift; chain 33 shifts on apb_clk
 set core_scan_inputs {}
 set core_scan_outputs {}
-for {set chain 0} {$chain < 32} {incr chain} {
+for {set chain 0} {$chain < 33} {incr chain} {
   lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
   lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
@@ -58,10 +58,10 @@ set_input_delay {*}$core -max 3.0 $core_scan_inputs
 set_input_delay {*}$core -min 0.0 $core_scan_inputs
 set_output_delay {*}$core -max 3.0 $core_scan_outputs
 set_output_delay {*}$core -min 0.0 $core_scan_outputs
-set_input_delay {*}$apb -max 8.0 [get_ports {scan_in[32]}]
-set_input_delay {*}$apb -min 0.0 [get_ports {scan_in[32]}]
-set_output_delay {*}$apb -max 8.0 [get_ports {scan_out[32]}]
-set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[32]}]
+set_input_delay {*}$apb -max 8.0 [get_ports {scan_in[33]}]
+set_input_delay {*}$apb -min 0.0 [get_ports {scan_in[33]}]
+set_output_delay {*}$apb -max 8.0 [get_ports {scan_out[33]}]
+set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[33]}]
 if {[info exists ::ksf_scan_free] && $::ksf_scan_free} {
   set_input_delay {*}$core -max 3.0 [get_ports scan_en]
   set_input_delay {*}$core -min 0.0 [get_ports scan_en]

@@ -26,15 +26,15 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set apb [at_mean_arrival apb_clk]
 
-# every port, 40% of the period each way; chain 32 and the apb ports on apb_clk
+# every port, 40% of the period each way; chain 33 and the apb ports on apb_clk
 set core_inputs [get_ports {hit_valid hit_data* trk_ready}]
 set core_outputs [get_ports {hit_ready trk_valid trk_data*}]
-for {set chain 0} {$chain < 32} {incr chain} {
+for {set chain 0} {$chain < 33} {incr chain} {
   lappend core_inputs [get_ports "scan_in\[$chain\]"]
   lappend core_outputs [get_ports "scan_out\[$chain\]"]
 }
-set apb_inputs [get_ports {apb_sel apb_enable apb_write apb_addr* apb_wdata* scan_in[32]}]
-set apb_outputs [get_ports {apb_rdata* apb_ready apb_slverr scan_out[32]}]
+set apb_inputs [get_ports {apb_sel apb_enable apb_write apb_addr* apb_wdata* scan_in[33]}]
+set apb_outputs [get_ports {apb_rdata* apb_ready apb_slverr scan_out[33]}]
 set_input_delay {*}$core -max 16.0 $core_inputs
 set_input_delay {*}$core -min 0.0 $core_inputs
 set_output_delay {*}$core -max 16.0 $core_outputs

@@ -61,7 +61,15 @@ Test
 
 ``test_mode`` and ``scan_en`` must be 0 in functional operation. In shift
 mode both are 1, the resets are inactive, and both clocks run at 25 MHz.
-There are 33 chains: ``scan_in[6k+5:6k]`` and ``scan_out[6k+5:6k]`` belong
-to tile k, bits 31 to 24 to the top's core-clock chains and bit 32 to the
+There are 34 chains: ``scan_in[6k+5:6k]`` and ``scan_out[6k+5:6k]`` belong
+to tile k, bits 32 to 24 to the top's core-clock chains and bit 33 to the
 APB chain, which shifts on ``apb_clk``. The SRAM macros are not scanned and
 their BIST ports are tied off inside the block.
+
+The tile chains' ports (bits 23 to 0) run straight between the top's pins
+and the tiles, up to 4.4 mm to tile 3, with no register on the way. Each
+``scan_in`` bit drives only the scan input of the first flip-flop of its
+tile chain, and each ``scan_out`` bit is driven only by the last one. Scan
+data moves only in shift, at 40 ns, so the functional constraints give
+these paths five core periods, one shift period, and the shift constraints
+time them at 40 ns.

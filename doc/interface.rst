@@ -40,8 +40,8 @@ trk_ready         in    1      core_clk    south  track accepted
 trk_data          out   96     core_clk    south  track record
 scan_en           in    1      (static)    west   scan shift enable
 test_mode         in    1      (static)    west   test mode, bypasses reset synchronizers
-scan_in           in    33     core/apb    west   scan chain inputs
-scan_out          out   33     core/apb    west   scan chain outputs
+scan_in           in    34     core/apb    west   scan chain inputs
+scan_out          out   34     core/apb    west   scan chain outputs
 ================  ====  =====  ==========  =====  ===========================================
 
 Pin order

@@ -155,8 +155,8 @@ Every flip-flop is a scan flip-flop, and every clock gate is a
 ``ksf_clock_gate`` with its test enable on ``scan_en``. Chains hold at most
 1,500 flip-flops and never mix clocks. Each tile has six chains, wholly
 inside it, on ``scan_in[6k+5:6k]`` and ``scan_out[6k+5:6k]`` of the top.
-The top's core-clock chains use bits 31 to 24, and its APB chain uses bit
-32.
+The top's core-clock chains use bits 32 to 24, and its APB chain uses bit
+33.
 
 I/O budgets
 -----------
@@ -239,8 +239,8 @@ drops add.
 Scan chains
 -----------
 
-Each tile has six chains of 1,190 flip-flops. The top has eight core-clock
-chains of 1,431 or 1,432 flip-flops and one APB chain of 63. No chain mixes
-clocks or ends on the first stage of a synchronizer. The top's chains are
-at 95% of the 1,500 limit, so any growth of the top needs another chain
-declared in the RTL.
+Each tile has six chains and the top nine core-clock chains and one APB
+chain, cut by location after global placement. No chain mixes clocks or
+ends on the first stage of a synchronizer. The top had eight core-clock
+chains at 95% of the 1,500 limit until its pipelining added about 600
+flip-flops, so a ninth was declared in the RTL.

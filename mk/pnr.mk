@@ -37,10 +37,9 @@ $(eval $(call pnr_stage,ksf_top,7_scan_chains,6_global_place,scan_chains))
 $(eval $(call pnr_stage,ksf_top,8_repair,7_scan_chains,repair))
 $(eval $(call pnr_stage,ksf_top,9_detail_place,8_repair,detail_place))
 
-# both floorplans take their sizes from both netlists; the top places the tile's abstract
-PNR_NETLISTS := $(PNR_BUILD)/ksf_tile/synth.v $(PNR_BUILD)/ksf_top/synth.v
-$(PNR_BUILD)/ksf_tile/1_floorplan.odb $(PNR_BUILD)/ksf_top/1_floorplan.odb: $(PNR_NETLISTS) $(PNR_FLOW)/sizes.tcl \
-  $(PNR_FLOW)/settings_ksf_tile.tcl $(PNR_FLOW)/settings_ksf_top.tcl
+# each floorplan takes its size from its own netlist; the top's also from the tile's abstract
+$(PNR_BUILD)/ksf_tile/1_floorplan.odb: $(PNR_BUILD)/ksf_tile/synth.v $(PNR_FLOW)/sizes.tcl
+$(PNR_BUILD)/ksf_top/1_floorplan.odb: $(PNR_BUILD)/ksf_top/synth.v $(PNR_FLOW)/sizes.tcl
 $(PNR_BUILD)/ksf_tile/1_floorplan.odb: $(PNR_CONSTRAINTS)/ksf_tile.$(PNR_MODE).sdc
 $(PNR_BUILD)/ksf_top/1_floorplan.odb: $(PNR_CONSTRAINTS)/ksf_top.$(PNR_MODE).sdc \
   $(PNR_BUILD)/ksf_tile/ksf_tile.lef $(PNR_BUILD)/ksf_tile/ksf_tile_slow.lib

@@ -19,8 +19,8 @@ module ksf_top (
   output wire [95:0] trk_data,
   input  wire        scan_en,
   input  wire        test_mode,
-  input  wire [32:0] scan_in,
-  output wire [32:0] scan_out
+  input  wire [33:0] scan_in,
+  output wire [33:0] scan_out
 );
 
   // the top does not override the tile's MULTS, so this copy must equal the tile's default
@@ -494,6 +494,6 @@ module ksf_top (
   );
 
   // the top's own chains are stitched by the flow
-  assign scan_out[32:24] = 9'd0;
+  assign scan_out[33:24] = 10'd0;
 
 endmodule

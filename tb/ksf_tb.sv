@@ -47,7 +47,7 @@ module ksf_tb;
   wire trk_valid;
   reg trk_ready;
   wire [95:0] trk_data;
-  wire [32:0] scan_out;
+  wire [33:0] scan_out;
 
   ksf_top dut (
     .core_clk   (core_clk),
@@ -70,7 +70,7 @@ module ksf_tb;
     .trk_data   (trk_data),
     .scan_en    (1'b0),
     .test_mode  (1'b0),
-    .scan_in    (33'd0),
+    .scan_in    (34'd0),
     .scan_out   (scan_out)
   );
 

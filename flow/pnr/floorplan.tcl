@@ -7,19 +7,19 @@ set block [ord::get_db_block]
 read_constraints
 
 # outline
-set sizes [floorplan_sizes $build_dir]
 if {$level eq "ksf_tile"} {
+  set sizes [tile_outline $build_dir]
   set die_width [dict get $sizes tile_width]
   set die_height [dict get $sizes tile_height]
 } else {
+  set tile_master [[ord::get_db] findMaster $macros(tile_master)]
+  set sizes [top_outline $build_dir [expr {[$tile_master getWidth] / 1000.0}] [expr {[$tile_master getHeight] / 1000.0}]]
   set die_width [dict get $sizes die_width]
   set die_height [dict get $sizes die_height]
-  set tile_master [[ord::get_db] findMaster $macros(tile_master)]
-  set lef_width [expr {[$tile_master getWidth] / 1000.0}]
-  set lef_height [expr {[$tile_master getHeight] / 1000.0}]
-  if {abs($lef_width - [dict get $sizes tile_width]) > 0.01 || abs($lef_height - [dict get $sizes tile_height]) > 0.01} {
-    error "tile abstract is $lef_width x $lef_height um but the netlists give\
-      [dict get $sizes tile_width] x [dict get $sizes tile_height] um: rebuild ksf_tile first"
+  set aspect [expr {$die_width / $die_height}]
+  if {abs($aspect / $floorplan(aspect) - 1.0) > 0.05} {
+    error [format "die %.1f x %.1f um has an aspect of %.3f, more than 5%% from %.2f" \
+      $die_width $die_height $aspect $floorplan(aspect)]
   }
 }
 set core_area [list $floorplan(core_margin_x) $floorplan(core_margin_y) \
@@ -35,12 +35,15 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # report
 set report [open $report_dir/1_floorplan.rpt w]
-puts $report [format "tile cell area with scan flip-flops  %10.0f um2" [dict get $sizes tile_cell_area]]
-puts $report [format "top cell area with scan flip-flops   %10.0f um2" [dict get $sizes top_cell_area]]
-puts $report [format "tile outline                        %8.2f x %8.2f um" [dict get $sizes tile_width] [dict get $sizes tile_height]]
-puts $report [format "top die                             %8.2f x %8.2f um (aspect %.3f)" \
-  [dict get $sizes die_width] [dict get $sizes die_height] [expr {[dict get $sizes die_width] / [dict get $sizes die_height]}]]
-puts $report [format "top central channel                 %8.2f um" [dict get $sizes central_channel]]
+if {$level eq "ksf_tile"} {
+  puts $report [format "tile cell area with scan flip-flops  %10.0f um2" [dict get $sizes tile_cell_area]]
+  puts $report [format "tile outline                        %8.2f x %8.2f um" $die_width $die_height]
+} else {
+  puts $report [format "top cell area with scan flip-flops   %10.0f um2" [dict get $sizes top_cell_area]]
+  puts $report [format "tile outline                        %8.2f x %8.2f um" [dict get $sizes tile_width] [dict get $sizes tile_height]]
+  puts $report [format "top die                             %8.2f x %8.2f um (aspect %.3f)" $die_width $die_height $aspect]
+  puts $report [format "top central channel                 %8.2f um" [dict get $sizes central_channel]]
+}
 puts $report [format "%s die %.2f x %.2f um, core %s" $level $die_width $die_height $core_area]
 puts $report "instances [llength [$block getInsts]]"
 close $report

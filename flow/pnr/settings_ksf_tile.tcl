@@ -1,5 +1,6 @@
 # floorplan
 set floorplan(utilization) 0.60
+set floorplan(width) 1080.00
 set floorplan(core_margin_x) 4.80
 set floorplan(core_margin_y) 3.78
 
@@ -37,8 +38,10 @@ set route(adjustment) {Metal2 0.65 Metal3 0.15 Metal4 0.15}
 
 # clock tree
 set cts(cluster_size) 8
-set cts(cluster_diameter) 60
-set cts(buffer_distance) 100
+set cts(buffer_distance) 200
+set cts(buffers) {sg13g2_buf_4 sg13g2_buf_8}
+set cts(root_buffer) sg13g2_buf_16
+set cts(sink_buffer) sg13g2_buf_4
 set cts(ndr) root_only
 set cts(hold_margin) 0.05
 set cts(dont_use) {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}

@@ -44,7 +44,7 @@ set pdn(sram_pin_band) 47.045
 set place(density) 0.62
 
 # scan
-set scan(clocks) {core_clk {24 25 26 27 28 29 30 31} apb_clk {32}}
+set scan(clocks) {core_clk {24 25 26 27 28 29 30 31 32} apb_clk {33}}
 set scan(pin_edge) west
 set scan(max_length) 1500
 set scan(first_stage) {*.stage1$* *.stage1\\\[*}
@@ -56,8 +56,10 @@ set route(column_adjustment) {Metal2 0.15 Metal3 0.15}
 
 # clock tree
 set cts(cluster_size) 8
-set cts(cluster_diameter) 60
-set cts(buffer_distance) 100
+set cts(buffer_distance) 200
+set cts(buffers) {sg13g2_buf_4 sg13g2_buf_8}
+set cts(root_buffer) sg13g2_buf_16
+set cts(sink_buffer) sg13g2_buf_4
 set cts(ndr) root_only
 set cts(hold_margin) 0.05
 set cts(dont_use) {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}

@@ -1,6 +1,6 @@
-# Both levels take their sizes from here, from the two synthesized netlists, so that
-# the tile outline and the top die always agree. Every flip-flop is counted as the
-# scan flip-flop that replaces it, since utilization is held after scan replacement.
+# Both levels take their sizes from here, from their synthesized netlists. Every
+# flip-flop is counted as the scan flip-flop that replaces it, since utilization is
+# held after scan replacement.
 
 proc snap {value grid {direction nearest}} {
   set steps [expr {$value / $grid}]
@@ -39,69 +39,74 @@ proc netlist_cell_area {netlist} {
   return $area
 }
 
-# Outline of the tile and the top for a die width: the tile width follows from the row of
-# tiles across the die, its height from its core area. The area open to top cells is the
-# core less the rows that the tiles, SRAMs and their keep-outs cut, as cut_rows does it.
-proc outline {width tile_core_area} {
-  upvar tile tile top top macros macros
+# Area open to top cells: the core less the rows that the tiles, SRAMs and their
+# keep-outs cut, as cut_rows does it, and less the west column beside the tiles.
+proc free_area {core_width core_height tile_width tile_height} {
+  upvar top top macros macros
   set row 3.78
-  set site 0.48
   set sram_width 702.83
   set sram_height 136.97
   set halo $macros(halo)
   set rows_of [list apply {{length row} {expr {ceil($length / $row - 1e-9) * $row}}}]
 
-  set tile_width [snap [expr {($width - $top(west_column) - 3 * $top(tile_channel) - $top(east_margin)) / 4}] $site down]
-  set tile_core_width [expr {$tile_width - 2 * $tile(core_margin_x)}]
-  set tile_core_height [snap [expr {$tile_core_area / $tile_core_width}] $row nearest]
-  set tile_height [expr {$tile_core_height + 2 * $tile(core_margin_y)}]
-  set die_width [snap [expr {4 * $tile_width + $top(west_column) + 3 * $top(tile_channel) + $top(east_margin)}] $site up]
-  set core_width [expr {$die_width - 2 * $top(core_margin_x)}]
-  set core_height [snap [expr {$die_width / $top(aspect) - 2 * $top(core_margin_y)}] $row nearest]
-
   set tiles [expr {(4 * $tile_width + 3 * $top(tile_channel) + 2 * $halo) * ($tile_height + [{*}$rows_of $halo $row])}]
   set north [expr {4 * ($sram_width + 2 * $halo) * ([{*}$rows_of $halo $row] + [{*}$rows_of [expr {$sram_height + $halo}] $row])}]
   set south [expr {4 * ($sram_width + 2 * $halo) * [{*}$rows_of [expr {$sram_height + $halo}] $row]}]
   set column [expr {($top(west_column) - $top(core_margin_x)) * ($tile_height + $top(north_band))}]
-  set free [expr {$core_width * $core_height - $tiles - $north - $south - $column}]
-  set central [expr {$core_height - $tile_height - $top(north_band) - 2 * $sram_height}]
+  return [expr {$core_width * $core_height - $tiles - $north - $south - $column}]
+}
 
+# Outline of the top around a tile that is already built: the row of tiles fixes the
+# die width, and the die height gives the top cells their utilization.
+proc outline_for_tile {tile_width tile_height top_cells} {
+  upvar top top macros macros
+  set row 3.78
+  set site 0.48
+  set sram_height 136.97
+  set die_width [snap [expr {4 * $tile_width + $top(west_column) + 3 * $top(tile_channel) + $top(east_margin)}] $site up]
+  set core_width [expr {$die_width - 2 * $top(core_margin_x)}]
+  set core_height [snap [expr {$tile_height + $top(north_band) + 2 * $sram_height}] $row up]
+  while {[free_area $core_width $core_height $tile_width $tile_height] * $top(utilization) < $top_cells} {
+    set core_height [expr {$core_height + $row}]
+  }
+  set free [free_area $core_width $core_height $tile_width $tile_height]
+  set central [expr {$core_height - $tile_height - $top(north_band) - 2 * $sram_height}]
   return [dict create tile_width $tile_width tile_height $tile_height \
-    tile_core_width $tile_core_width tile_core_height $tile_core_height \
     die_width $die_width die_height [expr {$core_height + 2 * $top(core_margin_y)}] \
     core_width $core_width core_height $core_height free_area $free central_channel $central]
 }
 
-proc floorplan_sizes {build_dir} {
-  foreach level {ksf_tile ksf_top} {
-    array unset floorplan
-    source [file join $::flow_dir settings_$level.tcl]
-    if {[info exists ::env(SETTINGS_OVERRIDE)] && $::env(SETTINGS_OVERRIDE) ne ""} {
-      source $::env(SETTINGS_OVERRIDE)
-    }
-    array set [expr {$level eq "ksf_tile" ? "tile" : "top"}] [array get floorplan]
+# The tile width is a setting, chosen so that the row of tiles, the west column,
+# the channels and the east margin span a die near its aspect ratio. The tile
+# height follows from the tile's cells, and the top's height from the top's.
+proc tile_outline {build_dir} {
+  array set floorplan {}
+  source [file join $::flow_dir settings_ksf_tile.tcl]
+  if {[info exists ::env(SETTINGS_OVERRIDE)] && $::env(SETTINGS_OVERRIDE) ne ""} {
+    source $::env(SETTINGS_OVERRIDE)
   }
+  set row 3.78
+  set cells [netlist_cell_area $build_dir/ksf_tile/synth.v]
+  set core_width [expr {$floorplan(width) - 2 * $floorplan(core_margin_x)}]
+  set core_height [snap [expr {$cells / $floorplan(utilization) / $core_width}] $row nearest]
+  return [dict create tile_width $floorplan(width) tile_height [expr {$core_height + 2 * $floorplan(core_margin_y)}] \
+    tile_cell_area $cells]
+}
 
-  set tile_cells [netlist_cell_area $build_dir/ksf_tile/synth.v]
-  set top_cells [netlist_cell_area $build_dir/ksf_top/synth.v]
-  set tile_core_area [expr {$tile_cells / $tile(utilization)}]
-
-  # smallest die width that leaves the top cells their utilization
-  set low [expr {$top(west_column) + 3 * $top(tile_channel) + $top(east_margin) + 400.0}]
-  set high 20000.0
-  while {$high - $low > 0.48} {
-    set width [expr {($low + $high) / 2}]
-    set free [dict get [outline $width $tile_core_area] free_area]
-    if {$free * $top(utilization) < $top_cells} { set low $width } else { set high $width }
+proc top_outline {build_dir tile_width tile_height} {
+  array set floorplan {}
+  source [file join $::flow_dir settings_ksf_top.tcl]
+  if {[info exists ::env(SETTINGS_OVERRIDE)] && $::env(SETTINGS_OVERRIDE) ne ""} {
+    source $::env(SETTINGS_OVERRIDE)
   }
-  set sizes [outline $high $tile_core_area]
-
+  array set top [array get floorplan]
+  set cells [netlist_cell_area $build_dir/ksf_top/synth.v]
+  set sizes [outline_for_tile $tile_width $tile_height $cells]
   if {[dict get $sizes central_channel] < $top(min_central_channel)} {
     error [format "die %.1f x %.1f um leaves a central channel of %.1f um, under the %.1f um needed" \
       [dict get $sizes die_width] [dict get $sizes die_height] [dict get $sizes central_channel] $top(min_central_channel)]
   }
-  dict set sizes tile_cell_area $tile_cells
-  dict set sizes top_cell_area $top_cells
+  dict set sizes top_cell_area $cells
   return $sizes
 }
 
