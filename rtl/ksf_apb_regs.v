@@ -56,6 +56,9 @@ module ksf_apb_regs (
   wire [31:0] read_data;
   wire        read_err;
   wire        access;
+  wire        access_write;
+  wire [11:0] access_addr;
+  wire [17:0] access_wdata;
   wire [31:0] file_data;
   wire        file_err;
 
@@ -81,16 +84,22 @@ module ksf_apb_regs (
   );
 
   ksf_reg_port u_port (
-    .clk       (core_clk),
-    .rst_n     (core_rst_n),
-    .scan_en   (scan_en),
-    .req       (req),
-    .file_data (file_data),
-    .file_err  (file_err),
-    .access    (access),
-    .ack_n     (ack_n),
-    .read_data (read_data),
-    .read_err  (read_err)
+    .clk          (core_clk),
+    .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .req          (req),
+    .held_write   (held_write),
+    .held_addr    (held_addr),
+    .held_wdata   (held_wdata[17:0]),
+    .file_data    (file_data),
+    .file_err     (file_err),
+    .access       (access),
+    .access_write (access_write),
+    .access_addr  (access_addr),
+    .access_wdata (access_wdata),
+    .ack_n        (ack_n),
+    .read_data    (read_data),
+    .read_err     (read_err)
   );
 
   ksf_reg_file u_file (
@@ -98,9 +107,9 @@ module ksf_apb_regs (
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
     .access          (access),
-    .access_write    (held_write),
-    .access_addr     (held_addr),
-    .access_wdata    (held_wdata),
+    .access_write    (access_write),
+    .access_addr     (access_addr),
+    .access_wdata    (access_wdata),
     .read_data       (file_data),
     .read_err        (file_err),
     .cnt_hit_drop    (cnt_hit_drop),

@@ -55,34 +55,52 @@ module ksf_feeder #(
 );
 
   // phase[k] is high k cycles after a seed is taken
-  reg  [15:0] phase;
+  reg  [20:0] phase;
   wire        pop;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase <= 16'd0;
+      phase <= 21'd0;
     end else begin
-      phase <= {phase[14:0], pop};
+      phase <= {phase[19:0], pop};
     end
   end
 
-  // free road buffers per tile, counted once its ready bit is seen
+  // Free road buffers per tile, counted once its ready bit is seen. The
+  // choice of tile is made from the counts of the next cycle and registered,
+  // so a pop starts from the registered choice.
   reg  [3:0] free_count [0:3];
+  reg  [3:0] free_next [0:3];
   reg  [3:0] seen;
   reg        best_valid;
   reg  [1:0] best_tile;
-  reg  [3:0] best_count;
+  reg        next_valid;
+  reg  [1:0] next_tile;
+  reg  [3:0] next_count;
+  wire [3:0] seen_next;
   integer    k;
 
+  assign seen_next = seen | tile_ready;
+
   always @(*) begin
-    best_valid = 1'b0;
-    best_tile = 2'd0;
-    best_count = 4'd0;
     for (k = 0; k < 4; k = k + 1) begin
-      if (seen[k] && free_count[k] != 4'd0 && (!best_valid || free_count[k] > best_count)) begin
-        best_valid = 1'b1;
-        best_tile = k[1:0];
-        best_count = free_count[k];
+      if (!seen[k]) begin
+        free_next[k] = tile_ready[k] ? NBUF : 4'd0;
+      end else begin
+        free_next[k] = free_count[k] + {3'd0, tile_free[k]} - {3'd0, pop && best_tile == k[1:0]};
+      end
+    end
+  end
+
+  always @(*) begin
+    next_valid = 1'b0;
+    next_tile = 2'd0;
+    next_count = 4'd0;
+    for (k = 0; k < 4; k = k + 1) begin
+      if (seen_next[k] && free_next[k] != 4'd0 && (!next_valid || free_next[k] > next_count)) begin
+        next_valid = 1'b1;
+        next_tile = k[1:0];
+        next_count = free_next[k];
       end
     end
   end
@@ -90,19 +108,17 @@ module ksf_feeder #(
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seen <= 4'd0;
+      best_valid <= 1'b0;
+      best_tile <= 2'd0;
       for (k = 0; k < 4; k = k + 1) begin
         free_count[k] <= 4'd0;
       end
     end else begin
-      seen <= seen | tile_ready;
+      seen <= seen_next;
+      best_valid <= next_valid;
+      best_tile <= next_tile;
       for (k = 0; k < 4; k = k + 1) begin
-        if (!seen[k]) begin
-          if (tile_ready[k]) begin
-            free_count[k] <= NBUF;
-          end
-        end else begin
-          free_count[k] <= free_count[k] + {3'd0, tile_free[k]} - {3'd0, pop && best_tile == k[1:0]};
-        end
+        free_count[k] <= free_next[k];
       end
     end
   end
@@ -123,14 +139,31 @@ module ksf_feeder #(
     end
   end
 
+  // The queue's head_valid is seen one cycle late and the pop reaches the
+  // queue from a register. A pop is six cycles after the last one at the
+  // earliest, by which time head_valid has fallen and risen again, so the
+  // late copy never shows a head that was already taken.
+  reg head_seen;
+  reg take;
+  reg quiet;
+
   // one road every six cycles, the length of its beat train
-  assign pop = head_valid && enable && !commit_pending && (reserved < ENTRIES)
-            && (phase[4:0] == 5'd0) && best_valid;
-  assign head_take = pop;
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_seen <= 1'b0;
+      take <= 1'b0;
+      quiet <= 1'b1;
+    end else begin
+      head_seen <= head_valid;
+      take <= pop;
+      quiet <= !pop && (phase[3:0] == 4'd0);
+    end
+  end
 
-  reg  [4:0] d1_beat;
+  assign pop = head_seen && enable && !commit_pending && (reserved < ENTRIES) && quiet && best_valid;
+  assign head_take = take;
 
-  assign dispatch_idle = (outstanding == 6'd0) && (phase == 16'd0) && (d1_beat == 5'd0);
+  assign dispatch_idle = (outstanding == 6'd0) && (phase == 21'd0);
 
   // seed of the road in its first six cycles
   reg  [17:0] road_x0;
@@ -182,14 +215,13 @@ module ksf_feeder #(
   ksf_feeder_ygroup u_ygroup (
     .clk    (clk),
     .rst_n  (rst_n),
-    .load   (phase[3]),
+    .load   (phase[4]),
     .map    ({map[63:56], map[55:48], map[31:24], map[23:16]}),
     .y_road (y_road),
     .group  (y_group)
   );
 
-  // x road prediction, one layer a cycle
-  wire [5:0]  predicted;
+  // x road prediction, one layer a cycle, four cycles from issue to position
   wire [14:0] position;
   wire [2:0]  group;
   wire        lower;
@@ -197,20 +229,20 @@ module ksf_feeder #(
 
   ksf_feeder_predict u_predict (
     .clk          (clk),
-    .rst_n        (rst_n),
     .issue        (phase[5:0]),
     .x0           (road_x0),
     .tx           (road_tx),
     .layer_offset (layer_offset),
     .layer_zrel   (layer_zrel),
-    .done         (predicted),
     .position     (position),
     .group        (group),
     .lower        (lower),
     .upper        (upper)
   );
 
-  // reads of H1 to H5, macro Hj serving beat j
+  // reads of H1 to H5, macro Hj serving beat j. An x read starts when the
+  // position of its first layer leaves the prediction, and the read of H5
+  // takes its road a cycle earlier, before the map register moves on.
   wire [37:0] result_a [1:5];
   wire [37:0] result_b [1:5];
 
@@ -218,11 +250,10 @@ module ksf_feeder #(
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .start     (phase[2]),
+    .load      (phase[4]),
+    .start     (phase[4]),
     .slot      (map_road_slot),
     .map       (map[15:0]),
-    .predict_a (predicted[0]),
-    .predict_b (predicted[1]),
     .position  (position),
     .group     (group),
     .lower     (lower),
@@ -240,7 +271,7 @@ module ksf_feeder #(
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .start     (phase[4]),
+    .start     (phase[5]),
     .slot      (map_road_slot),
     .map       (map[31:16]),
     .group     (y_group),
@@ -257,11 +288,10 @@ module ksf_feeder #(
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .start     (phase[4]),
+    .load      (phase[6]),
+    .start     (phase[6]),
     .slot      (map_road_slot),
     .map       (map[47:32]),
-    .predict_a (predicted[2]),
-    .predict_b (predicted[3]),
     .position  (position),
     .group     (group),
     .lower     (lower),
@@ -279,7 +309,7 @@ module ksf_feeder #(
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .start     (phase[5]),
+    .start     (phase[7]),
     .slot      (map_road_slot),
     .map       (map[63:48]),
     .group     (y_group),
@@ -296,11 +326,10 @@ module ksf_feeder #(
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .start     (phase[6]),
+    .load      (phase[7]),
+    .start     (phase[8]),
     .slot      (map_road_slot),
     .map       (map[79:64]),
-    .predict_a (predicted[4]),
-    .predict_b (predicted[5]),
     .position  (position),
     .group     (group),
     .lower     (lower),
@@ -314,7 +343,7 @@ module ksf_feeder #(
     .result_b  (result_b[5])
   );
 
-  // seed of the road from cycle 6 to its first beat
+  // seed of the road from cycle 6, and from cycle 12 to its last beat
   reg  [17:0] beat_x0;
   reg  [15:0] beat_tx;
   reg  [7:0]  beat_bx;
@@ -322,7 +351,15 @@ module ksf_feeder #(
   reg         beat_last;
   reg  [1:0]  beat_tile;
   reg  [2:0]  beat_y_group;
+  reg  [17:0] out_x0;
+  reg  [15:0] out_tx;
+  reg  [7:0]  out_bx;
+  reg  [3:0]  out_slot;
+  reg         out_last;
+  reg  [1:0]  out_tile;
+  reg  [2:0]  out_y_group;
   wire        beat_clk;
+  wire        out_seed_clk;
 
   ksf_clock_gate u_beat_gate (
     .clk         (clk),
@@ -341,80 +378,134 @@ module ksf_feeder #(
     beat_y_group <= y_group;
   end
 
-  // the last read of the road was sampled in cycle 11
+  ksf_clock_gate u_out_seed_gate (
+    .clk         (clk),
+    .enable      (phase[11]),
+    .test_enable (scan_en),
+    .gated_clk   (out_seed_clk)
+  );
+
+  always @(posedge out_seed_clk) begin
+    out_x0 <= beat_x0;
+    out_tx <= beat_tx;
+    out_bx <= beat_bx;
+    out_slot <= beat_slot;
+    out_last <= beat_last;
+    out_tile <= beat_tile;
+    out_y_group <= beat_y_group;
+  end
+
+  // the last read of the road was sampled in cycle 14
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fd_release <= 1'b0;
       fd_release_slot <= 4'd0;
     end else begin
-      fd_release <= phase[11] && beat_last;
-      fd_release_slot <= beat_slot;
+      fd_release <= phase[13] && out_last;
+      fd_release_slot <= out_slot;
     end
   end
 
-  // beat j takes the results of macro Hj into the drift stage in cycle 10 + j
+  // Beat j of the layers takes the results of macro Hj in cycle 13 + j,
+  // converts drift time in the next two cycles, places the wires in the
+  // second of them, and leaves one cycle later. The seed and init beat
+  // leaves in cycle 16.
+  wire [5:1] lane_beat;
+  wire [5:1] place_beat;
+  wire [5:1] out_beat;
+
+  assign lane_beat = phase[17:13];
+  assign place_beat = phase[19:15];
+  assign out_beat = phase[20:16];
+
   reg  [37:0] lane0_result;
   reg  [37:0] lane1_result;
+  reg  [37:0] lane0_next;
+  reg  [37:0] lane1_next;
   integer     j;
 
   always @(*) begin
-    lane0_result = 38'd0;
-    lane1_result = 38'd0;
+    lane0_next = 38'd0;
+    lane1_next = 38'd0;
     for (j = 1; j <= 5; j = j + 1) begin
-      lane0_result = lane0_result | (result_a[j] & {38{phase[10 + j]}});
-      lane1_result = lane1_result | (result_b[j] & {38{phase[10 + j]}});
+      lane0_next = lane0_next | (result_a[j] & {38{lane_beat[j]}});
+      lane1_next = lane1_next | (result_b[j] & {38{lane_beat[j]}});
     end
   end
 
-  wire [7:0] distance [0:3];
-  reg  [6:0] d1_candidate [0:3];
-
-  ksf_feeder_drift u_drift0 (
-    .clk      (clk),
-    .dt       (lane0_result[11:0]),
-    .vdrift   (vdrift),
-    .distance (distance[0])
-  );
-
-  ksf_feeder_drift u_drift1 (
-    .clk      (clk),
-    .dt       (lane0_result[30:19]),
-    .vdrift   (vdrift),
-    .distance (distance[1])
-  );
-
-  ksf_feeder_drift u_drift2 (
-    .clk      (clk),
-    .dt       (lane1_result[11:0]),
-    .vdrift   (vdrift),
-    .distance (distance[2])
-  );
-
-  ksf_feeder_drift u_drift3 (
-    .clk      (clk),
-    .dt       (lane1_result[30:19]),
-    .vdrift   (vdrift),
-    .distance (distance[3])
-  );
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      d1_beat <= 5'd0;
-      for (k = 0; k < 4; k = k + 1) begin
-        d1_candidate[k] <= 7'd0;
-      end
-    end else begin
-      d1_beat <= phase[15:11];
-      d1_candidate[0] <= lane0_result[18:12];
-      d1_candidate[1] <= lane0_result[37:31];
-      d1_candidate[2] <= lane1_result[18:12];
-      d1_candidate[3] <= lane1_result[37:31];
-    end
+  always @(posedge clk) begin
+    lane0_result <= lane0_next;
+    lane1_result <= lane1_next;
   end
 
-  // layer constants of the beat in the drift stage
+  // three times VDRIFT for the radix-4 rows, settled long before a road
+  // follows a commit
+  reg  [17:0] vdrift_three;
+
+  always @(posedge clk) begin
+    vdrift_three <= {2'b00, vdrift} + {1'b0, vdrift, 1'b0};
+  end
+
+  wire [7:0]  distance [0:3];
+  wire [11:0] dt [0:3];
+
+  assign dt[0] = lane0_result[11:0];
+  assign dt[1] = lane0_result[30:19];
+  assign dt[2] = lane1_result[11:0];
+  assign dt[3] = lane1_result[30:19];
+
+  genvar c;
+
+  generate
+    for (c = 0; c < 4; c = c + 1) begin : drift
+      ksf_feeder_drift u_drift (
+        .clk          (clk),
+        .dt           (dt[c]),
+        .vdrift       (vdrift),
+        .vdrift_three (vdrift_three),
+        .distance     (distance[c])
+      );
+    end
+  endgenerate
+
+  // wire positions of the beat's candidates
   reg  [17:0] offset0;
   reg  [17:0] offset1;
+
+  always @(*) begin
+    offset0 = 18'd0;
+    offset1 = 18'd0;
+    for (j = 1; j <= 5; j = j + 1) begin
+      offset0 = offset0 | (layer_offset[18*(2*j-1) +: 18] & {18{place_beat[j]}});
+      offset1 = offset1 | (layer_offset[18*(2*j) +: 18] & {18{place_beat[j]}});
+    end
+  end
+
+  wire [6:0]  lane_fields [0:3];
+  reg  [6:0]  placed_fields [0:3];
+  reg  [17:0] candidate_position [0:3];
+  reg         candidate_valid [0:3];
+
+  assign lane_fields[0] = lane0_result[18:12];
+  assign lane_fields[1] = lane0_result[37:31];
+  assign lane_fields[2] = lane1_result[18:12];
+  assign lane_fields[3] = lane1_result[37:31];
+
+  generate
+    for (c = 0; c < 4; c = c + 1) begin : place
+      wire [17:0] offset;
+
+      assign offset = (c < 2) ? offset0 : offset1;
+
+      always @(posedge clk) begin
+        placed_fields[c] <= lane_fields[c];
+        candidate_valid[c] <= placed_fields[c][6];
+        candidate_position[c] <= offset + {5'd0, placed_fields[c][5:0], 7'd0};
+      end
+    end
+  endgenerate
+
+  // layer constants of the beat that leaves
   reg  [15:0] dz0;
   reg  [15:0] dz1;
   reg  [15:0] dz20;
@@ -425,8 +516,6 @@ module ksf_feeder #(
   reg  [11:0] cut1;
 
   always @(*) begin
-    offset0 = 18'd0;
-    offset1 = 18'd0;
     dz0 = 16'd0;
     dz1 = 16'd0;
     dz20 = 16'd0;
@@ -436,33 +525,23 @@ module ksf_feeder #(
     cut0 = 12'd0;
     cut1 = 12'd0;
     for (j = 1; j <= 5; j = j + 1) begin
-      offset0 = offset0 | (layer_offset[18*(2*j-1) +: 18] & {18{d1_beat[j-1]}});
-      offset1 = offset1 | (layer_offset[18*(2*j) +: 18] & {18{d1_beat[j-1]}});
-      dz0 = dz0 | (layer_dz[16*(2*j-1) +: 16] & {16{d1_beat[j-1]}});
-      dz1 = dz1 | (layer_dz[16*(2*j) +: 16] & {16{d1_beat[j-1]}});
-      dz20 = dz20 | (layer_dz2[16*(2*j-1) +: 16] & {16{d1_beat[j-1]}});
-      dz21 = dz21 | (layer_dz2[16*(2*j) +: 16] & {16{d1_beat[j-1]}});
-      var0 = var0 | (layer_var[16*(2*j-1) +: 16] & {16{d1_beat[j-1]}});
-      var1 = var1 | (layer_var[16*(2*j) +: 16] & {16{d1_beat[j-1]}});
-      cut0 = cut0 | (layer_cut[12*(2*j-1) +: 12] & {12{d1_beat[j-1]}});
-      cut1 = cut1 | (layer_cut[12*(2*j) +: 12] & {12{d1_beat[j-1]}});
+      dz0 = dz0 | (layer_dz[16*(2*j-1) +: 16] & {16{out_beat[j]}});
+      dz1 = dz1 | (layer_dz[16*(2*j) +: 16] & {16{out_beat[j]}});
+      dz20 = dz20 | (layer_dz2[16*(2*j-1) +: 16] & {16{out_beat[j]}});
+      dz21 = dz21 | (layer_dz2[16*(2*j) +: 16] & {16{out_beat[j]}});
+      var0 = var0 | (layer_var[16*(2*j-1) +: 16] & {16{out_beat[j]}});
+      var1 = var1 | (layer_var[16*(2*j) +: 16] & {16{out_beat[j]}});
+      cut0 = cut0 | (layer_cut[12*(2*j-1) +: 12] & {12{out_beat[j]}});
+      cut1 = cut1 | (layer_cut[12*(2*j) +: 12] & {12{out_beat[j]}});
     end
   end
 
   // candidates of the beat, all zero when not valid
   wire [26:0] candidate [0:3];
-  genvar c;
 
   generate
     for (c = 0; c < 4; c = c + 1) begin : lane_candidate
-      wire [17:0] offset;
-      wire [17:0] position_w;
-      wire        valid;
-
-      assign offset = (c < 2) ? offset0 : offset1;
-      assign valid = d1_candidate[c][6];
-      assign position_w = offset + {5'd0, d1_candidate[c][5:0], 7'd0};
-      assign candidate[c] = valid ? {distance[c], position_w, 1'b1} : 27'd0;
+      assign candidate[c] = candidate_valid[c] ? {distance[c], candidate_position[c], 1'b1} : 27'd0;
     end
   endgenerate
 
@@ -482,58 +561,66 @@ module ksf_feeder #(
   wire [127:0] layer_lane0;
   wire [127:0] layer_lane1;
 
-  assign beat0 = phase[11];
-  assign layer_beat = (d1_beat != 5'd0);
-  assign y_view = d1_beat[1] || d1_beat[3];
-  assign hop = beat0 ? beat_tile : out_hop;
+  assign beat0 = phase[15];
+  assign layer_beat = (out_beat != 5'd0);
+  assign y_view = out_beat[2] || out_beat[4];
+  assign hop = beat0 ? out_tile : out_hop;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_hop <= 2'd0;
     end else if (beat0) begin
-      out_hop <= beat_tile;
+      out_hop <= out_tile;
     end
   end
 
   // beat j carries layers 2j-1 and 2j
-  assign beat_number = {d1_beat[3] | d1_beat[4], d1_beat[1] | d1_beat[2], d1_beat[0] | d1_beat[2] | d1_beat[4]};
+  assign beat_number = {out_beat[4] | out_beat[5], out_beat[2] | out_beat[3], out_beat[1] | out_beat[3] | out_beat[5]};
   assign index1 = {beat_number, 1'b0};
   assign index0 = index1 - 4'd1;
 
-  assign y_sum = {y0[17], y0} + {6'd0, beat_y_group, 10'd0};
+  assign y_sum = {y0[17], y0} + {6'd0, out_y_group, 10'd0};
   assign y_init = (y_sum[18:17] == 2'b01) ? 18'h1FFFF : y_sum[17:0];
 
-  assign seed_lane = {32'd0, seed_c11x, seed_c01x, seed_c00x, beat_bx, beat_tx, beat_x0, 4'd0, hop};
+  assign seed_lane = {32'd0, seed_c11x, seed_c01x, seed_c00x, out_bx, out_tx, out_x0, 4'd0, hop};
   assign init_lane = {24'd0, min_hits, chi2_max, seed_c11y, seed_c01y, seed_c00y, ty0, y_init, 4'd11, hop};
   assign layer_lane0 = {7'd0, cut0, var0, dz20, dz0, candidate[1], candidate[0], y_view, index0, hop};
   assign layer_lane1 = {7'd0, cut1, var1, dz21, dz1, candidate[3], candidate[2], y_view, index1, hop};
 
-  // chain output registers
-  wire out_clk;
+  // Beat registers beside the lane logic, then the chain output registers,
+  // which the placer can take towards tile 0 so that neither side of the
+  // long route carries logic.
+  reg         beat_valid;
+  reg [255:0] beat_data;
+  wire        beat_data_clk;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      beat_valid <= 1'b0;
       down_valid <= 2'b00;
     end else begin
-      down_valid <= {2{beat0 || layer_beat}};
+      beat_valid <= beat0 || layer_beat;
+      down_valid <= {2{beat_valid}};
     end
   end
 
-  ksf_clock_gate u_out_gate (
+  ksf_clock_gate u_beat_data_gate (
     .clk         (clk),
     .enable      (beat0 || layer_beat),
     .test_enable (scan_en),
-    .gated_clk   (out_clk)
+    .gated_clk   (beat_data_clk)
   );
 
-  always @(posedge out_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      down_data <= 256'd0;
-    end else if (beat0) begin
-      down_data <= {init_lane, seed_lane};
+  always @(posedge beat_data_clk) begin
+    if (beat0) begin
+      beat_data <= {init_lane, seed_lane};
     end else begin
-      down_data <= {layer_lane1, layer_lane0};
+      beat_data <= {layer_lane1, layer_lane0};
     end
+  end
+
+  always @(posedge clk) begin
+    down_data <= beat_data;
   end
 
 endmodule

@@ -23,18 +23,44 @@ module ksf_feeder_ygroup (
     end
   end
 
-  // most layers, lowest group on ties
-  reg [2:0] best_group;
-  reg [2:0] best_count;
+  // most layers, lowest group on ties, over groups 0 to 3 and 4 to 7 first
+  reg [1:0] low_choice;
+  reg [2:0] low_count;
+  reg [1:0] high_choice;
+  reg [2:0] high_count;
+  reg [1:0] low_best;
+  reg [2:0] low_most;
+  reg [1:0] high_best;
+  reg [2:0] high_most;
 
   always @(*) begin
-    best_group = y_road;
-    best_count = 3'd0;
-    for (g = 0; g < 8; g = g + 1) begin
-      if (layers_hit[g] > best_count) begin
-        best_group = g[2:0];
-        best_count = layers_hit[g];
+    low_choice = 2'd0;
+    low_count = 3'd0;
+    high_choice = 2'd0;
+    high_count = 3'd0;
+    for (g = 0; g < 4; g = g + 1) begin
+      if (layers_hit[g] > low_count) begin
+        low_choice = g[1:0];
+        low_count = layers_hit[g];
       end
+      if (layers_hit[4 + g] > high_count) begin
+        high_choice = g[1:0];
+        high_count = layers_hit[4 + g];
+      end
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      low_best <= 2'd0;
+      low_most <= 3'd0;
+      high_best <= 2'd0;
+      high_most <= 3'd0;
+    end else begin
+      low_best <= low_choice;
+      low_most <= low_count;
+      high_best <= high_choice;
+      high_most <= high_count;
     end
   end
 
@@ -42,7 +68,13 @@ module ksf_feeder_ygroup (
     if (!rst_n) begin
       group <= 3'd0;
     end else if (load) begin
-      group <= best_group;
+      if (high_most > low_most) begin
+        group <= {1'b1, high_best};
+      end else if (low_most != 3'd0) begin
+        group <= {1'b0, low_best};
+      end else begin
+        group <= y_road;
+      end
     end
   end
 

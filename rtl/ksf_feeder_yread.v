@@ -15,16 +15,24 @@ module ksf_feeder_yread (
   output reg  [37:0] result_b
 );
 
-  // step k is high k cycles after start
-  reg [5:1] step;
+  // step k is high k cycles after start, from a counter of its own so that
+  // the synthesis does not merge it with the feeder's phase register
+  reg  [2:0] count;
+  wire [5:1] step;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step <= 5'd0;
-    end else begin
-      step <= {step[4:1], start};
+      count <= 3'd0;
+    end else if (start) begin
+      count <= 3'd1;
+    end else if (count == 3'd5) begin
+      count <= 3'd0;
+    end else if (count != 3'd0) begin
+      count <= count + 3'd1;
     end
   end
+
+  assign step = {count == 3'd5, count == 3'd4, count == 3'd3, count == 3'd2, count == 3'd1};
 
   // road of this macro
   reg  [3:0]  road_slot;
@@ -85,30 +93,42 @@ module ksf_feeder_yread (
     end
   end
 
+  // time offset of the layer whose word arrives next
+  reg  [11:0] t0;
+
+  always @(posedge clk) begin
+    if (step[3] || step[4]) begin
+      t0 <= step[4] ? t0_b : t0_a;
+    end
+  end
+
   // entry 0 is candidate 0
-  wire [11:0] t0;
   wire [33:0] entry0;
   wire [33:0] entry1;
   wire [37:0] word;
 
-  assign t0 = step[5] ? t0_b : t0_a;
-
   ksf_feeder_entry u_entry0 (
-    .read     (tag2[3]),
-    .group    (tag2[2:0]),
-    .entry    (rd_data[15:0]),
-    .position (15'd0),
-    .t0       (t0),
-    .fields   (entry0)
+    .read      (tag2[3]),
+    .group     (tag2[2:0]),
+    .entry     (rd_data[15:0]),
+    .near_high (9'd0),
+    .far_high  (9'd0),
+    .near_low  (7'd0),
+    .far_low   (7'd0),
+    .t0        (t0),
+    .fields    (entry0)
   );
 
   ksf_feeder_entry u_entry1 (
-    .read     (tag2[3]),
-    .group    (tag2[2:0]),
-    .entry    (rd_data[31:16]),
-    .position (15'd0),
-    .t0       (t0),
-    .fields   (entry1)
+    .read      (tag2[3]),
+    .group     (tag2[2:0]),
+    .entry     (rd_data[31:16]),
+    .near_high (9'd0),
+    .far_high  (9'd0),
+    .near_low  (7'd0),
+    .far_low   (7'd0),
+    .t0        (t0),
+    .fields    (entry1)
   );
 
   assign word = {entry1[18:0], entry0[18:0]};

@@ -6,9 +6,9 @@ module ksf_reg_file (
   input  wire         access,
   input  wire         access_write,
   input  wire [11:0]  access_addr,
-  input  wire [31:0]  access_wdata,
+  input  wire [17:0]  access_wdata,
   output reg  [31:0]  read_data,
-  output wire         read_err,
+  output reg          read_err,
 
   input  wire [1:0]   cnt_hit_drop,
   input  wire [1:0]   cnt_missing_end,
@@ -77,7 +77,9 @@ module ksf_reg_file (
     endcase
   end
 
-  assign read_err = !aligned || !(global_hit || layer_hit);
+  wire access_err;
+
+  assign access_err = !aligned || !(global_hit || layer_hit);
 
   // staged global registers
   wire [17:0] staged_window;
@@ -484,65 +486,107 @@ module ksf_reg_file (
     .count     (count_drops)
   );
 
-  // read multiplexer
-  reg [31:0] global_data;
-  reg [31:0] layer_data;
-  integer i;
+  // The read decode is registered at the access, and the multiplexer runs in
+  // the next cycle from one-hot selects.
+  reg [11:0] read_layer;
+  reg [6:0]  read_field;
+  reg [29:0] read_word;
+  integer    i;
 
-  always @(*) begin
-    case (word)
-      10'd0: global_data = ID_VALUE;
-      10'd1: global_data = {30'd0, commit_pending, enable};
-      10'd2: global_data = {26'd0, tiles_seen, dispatch_idle, commit_pending};
-      10'd4: global_data = {16'd0, count_hit_drops};
-      10'd5: global_data = {16'd0, count_missing_end};
-      10'd6: global_data = {16'd0, count_illegal};
-      10'd7: global_data = {16'd0, count_seeds};
-      10'd8: global_data = {16'd0, count_tracks};
-      10'd9: global_data = {16'd0, count_drops};
-      10'd16: global_data = {14'd0, staged_window};
-      10'd17: global_data = {16'd0, staged_inv_lever};
-      10'd18: global_data = {16'd0, staged_vdrift};
-      10'd19: global_data = {29'd0, staged_y_road};
-      10'd20: global_data = {14'd0, staged_y0};
-      10'd21: global_data = {16'd0, staged_ty0};
-      10'd22: global_data = {16'd0, staged_c00x};
-      10'd23: global_data = {16'd0, staged_c01x};
-      10'd24: global_data = {16'd0, staged_c11x};
-      10'd25: global_data = {16'd0, staged_c00y};
-      10'd26: global_data = {16'd0, staged_c01y};
-      10'd27: global_data = {16'd0, staged_c11y};
-      10'd28: global_data = {20'd0, staged_chi2_max};
-      10'd29: global_data = {28'd0, staged_min_hits};
-      default: global_data = 32'd0;
-    endcase
-  end
-
-  always @(*) begin
-    layer_data = 32'd0;
-    for (i = 0; i < 12; i = i + 1) begin
-      if (layer == i[3:0]) begin
-        case (field)
-          3'd0: layer_data = {14'd0, staged_offset[18*i +: 18]};
-          3'd1: layer_data = {16'd0, staged_zrel[16*i +: 16]};
-          3'd2: layer_data = {16'd0, staged_dz[16*i +: 16]};
-          3'd3: layer_data = {16'd0, staged_dz2[16*i +: 16]};
-          3'd4: layer_data = {16'd0, staged_var[16*i +: 16]};
-          3'd5: layer_data = {20'd0, staged_cut[12*i +: 12]};
-          3'd6: layer_data = {20'd0, staged_t0[12*i +: 12]};
-          default: layer_data = 32'd0;
-        endcase
+  generate
+    for (k = 0; k < 30; k = k + 1) begin : read_select
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          read_word[k] <= 1'b0;
+        end else if (access) begin
+          read_word[k] <= !access_err && !access_write && !layer_space && (word == k);
+        end
       end
+
+      if (k < 12) begin : layer_select
+        always @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            read_layer[k] <= 1'b0;
+          end else if (access) begin
+            read_layer[k] <= !access_err && !access_write && layer_space && (layer == k);
+          end
+        end
+      end
+
+      if (k < 7) begin : field_select
+        always @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            read_field[k] <= 1'b0;
+          end else if (access) begin
+            read_field[k] <= (field == k);
+          end
+        end
+      end
+    end
+  endgenerate
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_err <= 1'b0;
+    end else if (access) begin
+      read_err <= access_err;
     end
   end
 
+  // read multiplexer
+  wire [31:0] global_values [0:29];
+  wire [31:0] layer_values [0:11];
+
+  assign global_values[0] = ID_VALUE;
+  assign global_values[1] = {30'd0, commit_pending, enable};
+  assign global_values[2] = {26'd0, tiles_seen, dispatch_idle, commit_pending};
+  assign global_values[3] = 32'd0;
+  assign global_values[4] = {16'd0, count_hit_drops};
+  assign global_values[5] = {16'd0, count_missing_end};
+  assign global_values[6] = {16'd0, count_illegal};
+  assign global_values[7] = {16'd0, count_seeds};
+  assign global_values[8] = {16'd0, count_tracks};
+  assign global_values[9] = {16'd0, count_drops};
+  assign global_values[10] = 32'd0;
+  assign global_values[11] = 32'd0;
+  assign global_values[12] = 32'd0;
+  assign global_values[13] = 32'd0;
+  assign global_values[14] = 32'd0;
+  assign global_values[15] = 32'd0;
+  assign global_values[16] = {14'd0, staged_window};
+  assign global_values[17] = {16'd0, staged_inv_lever};
+  assign global_values[18] = {16'd0, staged_vdrift};
+  assign global_values[19] = {29'd0, staged_y_road};
+  assign global_values[20] = {14'd0, staged_y0};
+  assign global_values[21] = {16'd0, staged_ty0};
+  assign global_values[22] = {16'd0, staged_c00x};
+  assign global_values[23] = {16'd0, staged_c01x};
+  assign global_values[24] = {16'd0, staged_c11x};
+  assign global_values[25] = {16'd0, staged_c00y};
+  assign global_values[26] = {16'd0, staged_c01y};
+  assign global_values[27] = {16'd0, staged_c11y};
+  assign global_values[28] = {20'd0, staged_chi2_max};
+  assign global_values[29] = {28'd0, staged_min_hits};
+
+  generate
+    for (k = 0; k < 12; k = k + 1) begin : layer_value
+      assign layer_values[k] = ({14'd0, staged_offset[18*k +: 18]} & {32{read_field[0]}})
+                             | ({16'd0, staged_zrel[16*k +: 16]} & {32{read_field[1]}})
+                             | ({16'd0, staged_dz[16*k +: 16]} & {32{read_field[2]}})
+                             | ({16'd0, staged_dz2[16*k +: 16]} & {32{read_field[3]}})
+                             | ({16'd0, staged_var[16*k +: 16]} & {32{read_field[4]}})
+                             | ({20'd0, staged_cut[12*k +: 12]} & {32{read_field[5]}})
+                             | ({20'd0, staged_t0[12*k +: 12]} & {32{read_field[6]}});
+    end
+  endgenerate
+
   always @(*) begin
-    if (read_err || access_write) begin
-      read_data = 32'd0;
-    end else if (layer_space) begin
-      read_data = layer_data;
-    end else begin
-      read_data = global_data;
+    read_data = 32'd0;
+    for (i = 0; i < 30; i = i + 1) begin
+      read_data = read_data | (global_values[i] & {32{read_word[i]}});
+    end
+    for (i = 0; i < 12; i = i + 1) begin
+      read_data = read_data | (layer_values[i] & {32{read_layer[i]}});
     end
   end
 

@@ -3,15 +3,24 @@ module ksf_reg_port (
   input  wire        rst_n,
   input  wire        scan_en,
   input  wire        req,
+  input  wire        held_write,
+  input  wire [11:0] held_addr,
+  input  wire [17:0] held_wdata,
   input  wire [31:0] file_data,
   input  wire        file_err,
-  output wire        access,
+  output reg         access,
+  output reg         access_write,
+  output reg  [11:0] access_addr,
+  output reg  [17:0] access_wdata,
   output reg         ack_n,
   output reg  [31:0] read_data,
   output reg         read_err
 );
 
   wire req_seen;
+  reg  reading;
+  wire capture;
+  wire capture_clk;
   wire read_clk;
 
   ksf_sync #(.WIDTH(1)) u_req_sync (
@@ -21,14 +30,40 @@ module ksf_reg_port (
     .sync_out (req_seen)
   );
 
-  // one access per request, on held address and data that are stable once req is seen
-  assign access = req_seen && ack_n;
+  // The held address and data are copied into this domain when the request
+  // is seen, and the access runs one cycle later on the copy, so that the
+  // decode and the read multiplexer never start from the APB domain.
+  assign capture = req_seen && ack_n && !access && !reading;
+
+  ksf_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always @(posedge capture_clk) begin
+    access_write <= held_write;
+    access_addr <= held_addr;
+    access_wdata <= held_wdata;
+  end
+
+  // the register file decodes the read at the access and returns its data a cycle later
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access <= 1'b0;
+      reading <= 1'b0;
+    end else begin
+      access <= capture;
+      reading <= access;
+    end
+  end
 
   // the acknowledge is sent inverted, so the slave's synchronizer reset value reads as raised
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ack_n <= 1'b1;
-    end else if (access) begin
+    end else if (reading) begin
       ack_n <= 1'b0;
     end else if (!req_seen) begin
       ack_n <= 1'b1;
@@ -37,7 +72,7 @@ module ksf_reg_port (
 
   ksf_clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (access),
+    .enable      (reading),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
@@ -49,7 +84,7 @@ module ksf_reg_port (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_err <= 1'b0;
-    end else if (access) begin
+    end else if (reading) begin
       read_err <= file_err;
     end
   end

@@ -48,10 +48,10 @@ module ksf_seed_former (
   reg signed [14:0] low_pitch;
   reg signed [14:0] high_pitch;
   reg signed [20:0] offset_step;
+  reg signed [18:0] window_low;
   reg        [6:0]  wrap_wire_0;
   reg        [6:0]  wrap_wire_11;
 
-  wire signed [21:0] offset_difference;
   wire signed [21:0] low_sum;
   wire signed [21:0] high_sum;
   wire               window_holds_wire;
@@ -59,9 +59,24 @@ module ksf_seed_former (
   wire        [18:0] wrap_distance_0;
   wire        [18:0] wrap_distance_11;
 
-  assign offset_difference = $signed({{4{offset_0[17]}}, offset_0}) - $signed({{4{offset_11[17]}}, offset_11});
-  assign low_sum = offset_difference - $signed({4'b0000, window}) + 22'sd127;
-  assign high_sum = offset_difference + $signed({4'b0000, window});
+  // offset_step = OFFSET_11 - OFFSET_0 in two halves, then the pitches from
+  // offset_step and 127 - WINDOW
+  reg  [11:0] step_low;
+  reg  [6:0]  step_offset_11;
+  reg  [6:0]  step_offset_0;
+  wire [9:0]  step_high;
+
+  always @(posedge clk) begin
+    step_low <= {1'b0, offset_11[10:0]} - {1'b0, offset_0[10:0]};
+    step_offset_11 <= offset_11[17:11];
+    step_offset_0 <= offset_0[17:11];
+  end
+
+  assign step_high = {{3{step_offset_11[6]}}, step_offset_11} - {{3{step_offset_0[6]}}, step_offset_0}
+                   - {9'd0, step_low[11]};
+
+  assign low_sum = $signed({{3{window_low[18]}}, window_low}) - $signed({offset_step[20], offset_step});
+  assign high_sum = $signed({4'b0000, window}) - $signed({offset_step[20], offset_step});
 
   // positions are 18-bit and wrap: wire wrap_wire_k and above of layer k lie
   // 2^18 lower than the offset suggests (64 when no wire wraps)
@@ -73,6 +88,7 @@ module ksf_seed_former (
       low_pitch <= 15'sd0;
       high_pitch <= 15'sd0;
       offset_step <= 21'sd0;
+      window_low <= 19'sd0;
       wrap_wire_0 <= 7'd64;
       wrap_wire_11 <= 7'd64;
     end else begin
@@ -80,7 +96,8 @@ module ksf_seed_former (
       wrap_wire_11 <= (wrap_distance_11[18:7] >= 12'd64) ? 7'd64 : wrap_distance_11[13:7];
       low_pitch <= low_sum[21:7];
       high_pitch <= high_sum[21:7];
-      offset_step <= $signed({{3{offset_11[17]}}, offset_11}) - $signed({{3{offset_0[17]}}, offset_0});
+      offset_step <= {step_high, step_low[10:0]};
+      window_low <= 19'sd127 - $signed({1'b0, window});
     end
   end
 
@@ -91,8 +108,11 @@ module ksf_seed_former (
   assign position_wraps = (wrap_wire_0 != 7'd64) | (wrap_wire_11 != 7'd64);
 
   // front: layer-0 reads of each closed slot in ring order
+  // read_slot repeats the slot for the read address, apart from the slot's
+  // fan-out into the hit writer
   reg       front_active;
   reg [3:0] front_slot;
+  reg [3:0] read_slot;
   reg [7:0] front_map0;
   reg [7:0] front_map11;
 
@@ -122,11 +142,13 @@ module ksf_seed_former (
     if (!rst_n) begin
       front_active <= 1'b0;
       front_slot <= 4'd0;
+      read_slot <= 4'd0;
       front_map0 <= 8'd0;
       front_map11 <= 8'd0;
     end else begin
       if (sf_take) begin
         front_active <= 1'b1;
+        read_slot <= front_slot;
         front_map0 <= sf_map[7:0];
         front_map11 <= sf_map[15:8];
       end else if (front_end) begin
@@ -153,7 +175,7 @@ module ksf_seed_former (
 
   always @(posedge clk) begin
     front_tag_end[1] <= front_end;
-    front_tag_slot[1] <= front_slot;
+    front_tag_slot[1] <= read_slot;
     front_tag_group[1] <= front_group;
     front_tag_map11[1] <= front_map11;
     front_tag_end[2] <= front_tag_end[1];
@@ -265,6 +287,7 @@ module ksf_seed_former (
   wire [7:0] job_remaining;
   wire [3:0] pair_count;
   wire [2:0] back_inflight;
+  reg        test_valid;
   wire       pair_credit;
   wire       back_end;
 
@@ -276,7 +299,8 @@ module ksf_seed_former (
 
   assign job_group = lowest(job_mask);
   assign job_remaining = job_mask & ~(8'd1 << job_group);
-  assign back_inflight = {2'b00, back_tag_valid[1]} + {2'b00, back_tag_valid[2]} + {2'b00, back_tag_valid[3]};
+  assign back_inflight = {2'b00, back_tag_valid[1]} + {2'b00, back_tag_valid[2]} + {2'b00, back_tag_valid[3]}
+                       + {2'b00, test_valid};
   assign pair_credit = ({1'b0, pair_count} + {1'b0, back_inflight, 1'b0}) <= 5'd6;
   assign back_read = job_valid & ~job_end & (job_mask != 8'd0) & pair_credit;
   assign back_end = job_valid & job_end & pair_credit;
@@ -316,7 +340,7 @@ module ksf_seed_former (
     if (back_read) begin
       h0_b_addr <= {1'b1, job_slot, job_group};
     end else if (front_read) begin
-      h0_b_addr <= {1'b0, front_slot, front_group};
+      h0_b_addr <= {1'b0, read_slot, front_group};
     end
   end
 
@@ -352,7 +376,6 @@ module ksf_seed_former (
   wire [5:0]         wire11_1;
   wire signed [20:0] dx0;
   wire signed [20:0] dx1;
-  wire signed [20:0] window_signed;
   wire               pair0;
   wire               pair1;
 
@@ -362,11 +385,50 @@ module ksf_seed_former (
              - wrap_step(wire11_0, wrap_wire_11) + wrap_step(back_tag_wire[3], wrap_wire_0);
   assign dx1 = offset_step + $signed({7'd0, wire11_1, 7'd0}) - $signed({7'd0, back_tag_wire[3], 7'd0})
              - wrap_step(wire11_1, wrap_wire_11) + wrap_step(back_tag_wire[3], wrap_wire_0);
-  assign window_signed = $signed({3'b000, window});
-  assign pair0 = back_tag_valid[3] & ~back_tag_end[3] & h0_b_rdata[15]
-               & (dx0 <= window_signed) & (dx0 >= -window_signed);
-  assign pair1 = back_tag_valid[3] & ~back_tag_end[3] & h0_b_rdata[31]
-               & (dx1 <= window_signed) & (dx1 >= -window_signed);
+  // local copies of the window bounds, settled a cycle after a commit
+  reg signed [20:0] window_high;
+  reg signed [20:0] window_low_bound;
+
+  always @(posedge clk) begin
+    window_high <= $signed({3'b000, window});
+    window_low_bound <= -$signed({3'b000, window});
+  end
+
+  // the window test runs a cycle after the word, on registered differences
+  reg               test_end;
+  reg               test_entry0;
+  reg               test_entry1;
+  reg        [3:0]  test_slot;
+  reg        [5:0]  test_wire0;
+  reg        [5:0]  test_wire11_0;
+  reg        [5:0]  test_wire11_1;
+  reg signed [20:0] test_dx0;
+  reg signed [20:0] test_dx1;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      test_valid <= 1'b0;
+    end else begin
+      test_valid <= back_tag_valid[3];
+    end
+  end
+
+  always @(posedge clk) begin
+    test_end <= back_tag_end[3];
+    test_entry0 <= h0_b_rdata[15];
+    test_entry1 <= h0_b_rdata[31];
+    test_slot <= back_tag_slot[3];
+    test_wire0 <= back_tag_wire[3];
+    test_wire11_0 <= wire11_0;
+    test_wire11_1 <= wire11_1;
+    test_dx0 <= dx0;
+    test_dx1 <= dx1;
+  end
+
+  assign pair0 = test_valid & ~test_end & test_entry0
+               & (test_dx0 <= window_high) & (test_dx0 >= window_low_bound);
+  assign pair1 = test_valid & ~test_end & test_entry1
+               & (test_dx1 <= window_high) & (test_dx1 >= window_low_bound);
 
   // pairs and slot ends in order: [16] end, [15:12] slot, [11:6] layer-0
   // wire, [5:0] layer-11 wire
@@ -375,8 +437,8 @@ module ksf_seed_former (
   wire [16:0] pair_data0;
   wire [16:0] pair_data1;
 
-  assign pair_data0 = {back_tag_end[3], back_tag_slot[3], back_tag_wire[3], wire11_0};
-  assign pair_data1 = {1'b0, back_tag_slot[3], back_tag_wire[3], wire11_1};
+  assign pair_data0 = {test_end, test_slot, test_wire0, test_wire11_0};
+  assign pair_data1 = {1'b0, test_slot, test_wire0, test_wire11_1};
 
   ksf_seed_fifo #(
     .WIDTH      (17),
@@ -385,8 +447,8 @@ module ksf_seed_former (
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
-    .push_first  ((back_tag_valid[3] & back_tag_end[3]) | pair0 | pair1),
-    .data_first  (pair0 | back_tag_end[3] ? pair_data0 : pair_data1),
+    .push_first  ((test_valid & test_end) | pair0 | pair1),
+    .data_first  (pair0 | test_end ? pair_data0 : pair_data1),
     .push_second (pair0 & pair1),
     .data_second (pair_data1),
     .pop         (pair_pop),
@@ -406,6 +468,8 @@ module ksf_seed_former (
   reg [17:0] product_x0;
   reg        product_last;
   reg        product_valid;
+  reg        rows_valid;
+  reg        half_valid;
   reg        slope_valid;
   reg [3:0]  slope_slot;
   reg [17:0] slope_x0;
@@ -415,12 +479,22 @@ module ksf_seed_former (
   reg signed [22:0] product [0:3];
 
   wire [2:0] push_inflight;
-  wire       queue_room;
   wire       pair_end;
 
   assign push_inflight = {2'b00, emit_valid} + {2'b00, mul_valid} + {2'b00, product_valid}
-                       + {2'b00, slope_valid} + {2'b00, push_valid};
-  assign queue_room = ({1'b0, queue_level} + {7'd0, push_inflight}) <= 10'd255;
+                       + {2'b00, rows_valid} + {2'b00, half_valid} + {2'b00, slope_valid}
+                       + {2'b00, push_valid};
+  // The room is judged a cycle late with one entry in hand for the pop of
+  // that cycle, so the queue level and the seeds in flight stay local.
+  reg queue_room;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_room <= 1'b0;
+    end else begin
+      queue_room <= ({1'b0, queue_level} + {7'd0, push_inflight}) <= 10'd254;
+    end
+  end
   assign pair_pop = (pair_count != 4'd0) & queue_room;
   assign pair_end = pair_head[16];
 
@@ -462,12 +536,16 @@ module ksf_seed_former (
     if (!rst_n) begin
       mul_valid <= 1'b0;
       product_valid <= 1'b0;
+      rows_valid <= 1'b0;
+      half_valid <= 1'b0;
       slope_valid <= 1'b0;
       push_valid <= 1'b0;
     end else begin
       mul_valid <= emit_valid;
       product_valid <= mul_valid;
-      slope_valid <= product_valid;
+      rows_valid <= product_valid;
+      half_valid <= rows_valid;
+      slope_valid <= half_valid;
       push_valid <= slope_valid;
     end
   end
@@ -479,9 +557,8 @@ module ksf_seed_former (
     mul_dx <= dx_full[18:0];
   end
 
-  // tx = sat16((dx * INV_LEVER + 512) >>> 10) over three stages: partial
-  // products, sum, saturation
-  wire signed [36:0] product_sum;
+  // tx = sat16((dx * INV_LEVER + 512) >>> 10) over five stages: partial
+  // products, two rows, two halves of the sum, saturation
   wire [15:0]        tx;
   wire [7:0]         seed_bx;
 
@@ -504,16 +581,68 @@ module ksf_seed_former (
     product_last <= mul_last;
   end
 
-  assign product_sum = {{14{product[0][22]}}, product[0]}
-                     + {{10{product[1][22]}}, product[1], 4'd0}
-                     + {{6{product[2][22]}}, product[2], 8'd0}
-                     + {{2{product[3][22]}}, product[3], 12'd0}
-                     + 37'd512;
+  // the four partial products and the rounding constant to two rows
+  wire [36:0] rows [0:4];
+  wire [36:0] first_sum;
+  wire [36:0] first_carry;
+  wire [36:0] second_sum;
+  wire [36:0] second_carry;
+  wire [36:0] third_sum;
+  wire [36:0] third_carry;
+
+  assign rows[0] = {{14{product[0][22]}}, product[0]};
+  assign rows[1] = {{10{product[1][22]}}, product[1], 4'd0};
+  assign rows[2] = {{6{product[2][22]}}, product[2], 8'd0};
+  assign rows[3] = {{2{product[3][22]}}, product[3], 12'd0};
+  assign rows[4] = 37'd512;
+  assign first_sum = rows[0] ^ rows[1] ^ rows[2];
+  assign first_carry = ((rows[0] & rows[1]) | (rows[0] & rows[2]) | (rows[1] & rows[2])) << 1;
+  assign second_sum = first_sum ^ first_carry ^ rows[3];
+  assign second_carry = ((first_sum & first_carry) | (first_sum & rows[3]) | (first_carry & rows[3])) << 1;
+  assign third_sum = second_sum ^ second_carry ^ rows[4];
+  assign third_carry = ((second_sum & second_carry) | (second_sum & rows[4]) | (second_carry & rows[4])) << 1;
+
+  reg [36:0] rows_sum;
+  reg [36:0] rows_carry;
+  reg [3:0]  rows_slot;
+  reg [17:0] rows_x0;
+  reg        rows_last;
+
   always @(posedge clk) begin
-    slope <= product_sum[36:10];
-    slope_slot <= product_slot;
-    slope_x0 <= product_x0;
-    slope_last <= product_last;
+    rows_sum <= third_sum;
+    rows_carry <= third_carry;
+    rows_slot <= product_slot;
+    rows_x0 <= product_x0;
+    rows_last <= product_last;
+  end
+
+  // then the sum in two halves
+  wire [19:0] low_half;
+  reg  [8:0]  half_low;
+  reg         half_carry;
+  reg  [17:0] half_sum;
+  reg  [17:0] half_carry_row;
+  reg  [3:0]  half_slot;
+  reg  [17:0] half_x0;
+  reg        half_last;
+
+  assign low_half = {1'b0, rows_sum[18:0]} + {1'b0, rows_carry[18:0]};
+
+  always @(posedge clk) begin
+    half_low <= low_half[18:10];
+    half_carry <= low_half[19];
+    half_sum <= rows_sum[36:19];
+    half_carry_row <= rows_carry[36:19];
+    half_slot <= rows_slot;
+    half_x0 <= rows_x0;
+    half_last <= rows_last;
+  end
+
+  always @(posedge clk) begin
+    slope <= {half_sum + half_carry_row + {17'd0, half_carry}, half_low};
+    slope_slot <= half_slot;
+    slope_x0 <= half_x0;
+    slope_last <= half_last;
   end
 
   assign tx = (slope > 27'sd32767) ? 16'h7fff :

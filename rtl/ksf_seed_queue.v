@@ -19,9 +19,13 @@ module ksf_seed_queue (
   wire take;
   wire read_start;
 
-  // the push registers of the seed former drive port A directly
+  // head_take comes from a register of the feeder, and the next read starts
+  // only once head_valid has fallen, so no path runs from the feeder's
+  // dispatch decision into the pointers
   assign take = head_valid & head_take;
-  assign read_start = (level != 9'd0) & ~read_enable & ~read_wait & (~head_valid | take);
+  assign read_start = (level != 9'd0) & ~read_enable & ~read_wait & ~head_valid;
+
+  // the push registers of the seed former drive port A directly
   assign cnt_seed = push_valid;
 
   always @(posedge clk or negedge rst_n) begin
