@@ -28,6 +28,7 @@ signoff: ## rebuild every level to GDS and run sign-off on each, tile first
 	signoff run signoff/ksf_tile.toml -j $(CORES)
 	$(MAKE) ksf_top-final
 	signoff run signoff/ksf_top.toml -j $(CORES)
+	$(MAKE) own-checks
 
 FORCE:
 .PHONY: help signoff FORCE

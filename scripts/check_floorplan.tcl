@@ -309,9 +309,13 @@ foreach level {ksf_tile ksf_top} {
         "$row $members in $orient, level, west to east"
       set row_y($row) [lindex $ys 0]
       set row_x($row) [lindex $xs 0]
+      set row_end($row) [[[$block findInst [lindex $members end]] getBBox] xMax]
     }
     check {$row_y(south_row) == [$core yMin]} "south SRAM row on the south edge of the core"
-    check {abs([um $row_x(south_row)] - $macros(row_start)) <= 20.0} [format "south SRAM row from %.2f um" [um $row_x(south_row)]]
+    foreach row {north_row south_row} {
+      set east_gap [um [expr {[$core xMax] - $row_end($row)}]]
+      check {$east_gap >= $macros(halo) && $east_gap < $macros(halo) + 0.48} [format "$row ends %.2f um from the east edge of the core" $east_gap]
+    }
     set central [um [expr {$row_y(north_row) - $row_y(south_row)}]]
     check {$central - 136.97 >= $floorplan(min_central_channel)} [format "central channel %.2f um" [expr {$central - 136.97}]]
 
@@ -349,11 +353,11 @@ foreach level {ksf_tile ksf_top} {
       foreach i {0 1 2 3 4 5} {
         foreach port {scan_in scan_out} {
           set net [[$block findBTerm $port\[[expr {6 * $k + $i}]\]] getNet]
-          if {[$tile findITerm $port\[$i\]] ne "NULL" && [[$tile findITerm $port\[$i\]] getNet] eq $net} { incr through }
+          if {[$tile findITerm $port\[$i\]] ne "NULL" && [[$tile findITerm $port\[$i\]] getNet] eq $net && [$net getITermCount] == 1} { incr through }
         }
       }
     }
-    check {$through == 48} "$through of 48 tile chain pins reach their top scan pins"
+    check {$through == 48} "$through of 48 tile chain pins reach their top scan pins on nets of their own"
   }
 
   check_chains $block
