@@ -80,13 +80,13 @@ proc set_route_adjustments {} {
     return
   }
 
-  # The column above the north band holds no cells, so its lower layers need no
-  # room for pin access.
+  # The column from the level of the north SRAM row up holds no cells, so its
+  # lower layers need no room for pin access.
   set block [ord::get_db_block]
   set tile [$block findInst [lindex $macros(tiles) 0]]
   set tile_box [$tile getBBox]
   set die [$block getDieArea]
-  set region [list 0 [expr {[$tile_box yMin] / 1000.0 - $floorplan(north_band)}] \
+  set region [list 0 [expr {[$tile_box yMin] / 1000.0 - $floorplan(column_drop)}] \
     [expr {[$tile_box xMin] / 1000.0}] [expr {[$die yMax] / 1000.0}]]
   foreach {layer adjustment} $route(column_adjustment) {
     set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment

@@ -31,9 +31,9 @@ foreach left [lrange $macros(tiles) 0 end-1] right [lrange $macros(tiles) 1 end]
 
 # The west column beside tile 0 carries the chain buses up to the tile's west pins,
 # about 370 wires across 150 um, which fills its vertical tracks. It takes no cells
-# from the north band up.
+# from the level of the north SRAM row up.
 set first_box [[$block findInst [lindex $macros(tiles) 0]] getBBox]
-set column_box [list [expr {[$core xMin] / 1000.0}] [expr {$tile_y - $floorplan(north_band)}] \
+set column_box [list [expr {[$core xMin] / 1000.0}] [expr {$tile_y - $floorplan(column_drop)}] \
   [expr {[$first_box xMin] / 1000.0}] $core_y1]
 create_blockage -region $column_box
 
@@ -71,11 +71,18 @@ if {[llength [lsort -unique [concat $north_row $south_row]]] != $sram_count || [
 # north row hangs below the north band with its pins facing south, south row sits on the core edge facing north
 set north_y [expr {$tile_y - $floorplan(north_band) - $sram_height}]
 set north_y [expr {$core_y0 + floor(($north_y - $core_y0) / $row) * $row}]
+
+# Both rows end at the east edge of the core, so that the west end of the channel,
+# beside the pins and tile 0's chain pins, is open for the collector, the register
+# file, the hit writer's input and the feeder's output. Placed from the east, the
+# last keep-out ends within one site of the core edge and leaves no sliver of row.
+set core_x1 [expr {[$core xMax] / 1000.0}]
 foreach {names y orient} [list $north_row $north_y R0 $south_row $core_y0 MX] {
-  set x $macros(row_start)
-  foreach name $names {
+  set x_end [expr {$core_x1 - $macros(halo)}]
+  foreach name [lreverse $names] {
+    set x [expr {floor(($x_end - $sram_width) / $site) * $site}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orient
-    set x [expr {ceil(($x + $sram_width + $macros(sram_gap)) / $site) * $site}]
+    set x_end [expr {$x - $macros(sram_gap)}]
   }
 }
 cut_rows -halo_width_x $macros(halo) -halo_width_y $macros(halo)

@@ -79,8 +79,14 @@ if {$level eq "ksf_tile"} {
   set south [ports_in_order $pins(south_order)]
   set x [expr {ceil(([$core xMin] / 1000.0 + 10.0) / 0.48) * 0.48}]
   set last [expr {$x + $pins(south_pitch) * ([llength $south] - 1)}]
-  if {$last > $macros(row_start) - $macros(halo)} {
-    error [format "%d south pins reach x = %.2f um, past the south SRAM row at %.2f um" [llength $south] $last $macros(row_start)]
+  set row_start [expr {[$core xMax] / 1000.0}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $macros(sram_master) && [[$inst getBBox] yMin] == [$core yMin]} {
+      set row_start [expr {min($row_start, [[$inst getBBox] xMin] / 1000.0)}]
+    }
+  }
+  if {$last > $row_start - $macros(halo)} {
+    error [format "%d south pins reach x = %.2f um, past the south SRAM row at %.2f um" [llength $south] $last $row_start]
   }
   foreach name $south {
     put_pin $name $pins(south_layer) $x 0

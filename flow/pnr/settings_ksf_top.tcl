@@ -3,10 +3,11 @@ set floorplan(utilization) 0.52
 set floorplan(aspect) 2.3
 set floorplan(core_margin_x) 9.60
 set floorplan(core_margin_y) 7.56
-set floorplan(west_column) 150.0
+set floorplan(west_column) 200.0
 set floorplan(tile_channel) 14.40
 set floorplan(east_margin) 30.0
 set floorplan(north_band) 40.0
+set floorplan(column_drop) 180.0
 set floorplan(min_central_channel) 100.0
 
 # macros
@@ -15,7 +16,6 @@ set macros(tiles) {u_tile0 u_tile1 u_tile2 u_tile3}
 set macros(sram_master) RM_IHPSG13_2P_256x32_c2_bm_bist
 set macros(north_row) {*u_hit2[./]* *u_hit3[./]* *u_hit4[./]* *u_hit5[./]*}
 set macros(south_row) {*u_hit0[./]* *seed_queue[./]* *u_hit1[./]*}
-set macros(row_start) 200.0
 set macros(sram_gap) 60.0
 set macros(halo) 10.0
 
@@ -60,11 +60,15 @@ set cts(buffer_distance) 200
 set cts(buffers) {sg13g2_buf_4 sg13g2_buf_8}
 set cts(root_buffer) sg13g2_buf_16
 set cts(sink_buffer) sg13g2_buf_4
-set cts(ndr) root_only
+# With a wider rule on the clock roots, global routing dropped the rule one net at a
+# time and started its overflow iterations over each time, so the tree gets none.
+set cts(ndr) none
 set cts(hold_margin) 0.05
 set cts(dont_use) {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # routing
+set route(global_adjustment) {}
+set route(congestion_iterations) 100
 set route(diode) sg13g2_antennanp
 set route(antenna_iterations) 5
 set route(antenna_margin) 30

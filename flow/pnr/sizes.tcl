@@ -52,7 +52,7 @@ proc free_area {core_width core_height tile_width tile_height} {
   set tiles [expr {(4 * $tile_width + 3 * $top(tile_channel) + 2 * $halo) * ($tile_height + [{*}$rows_of $halo $row])}]
   set north [expr {4 * ($sram_width + 2 * $halo) * ([{*}$rows_of $halo $row] + [{*}$rows_of [expr {$sram_height + $halo}] $row])}]
   set south [expr {4 * ($sram_width + 2 * $halo) * [{*}$rows_of [expr {$sram_height + $halo}] $row]}]
-  set column [expr {($top(west_column) - $top(core_margin_x)) * ($tile_height + $top(north_band))}]
+  set column [expr {($top(west_column) - $top(core_margin_x)) * ($tile_height + $top(column_drop))}]
   return [expr {$core_width * $core_height - $tiles - $north - $south - $column}]
 }
 
