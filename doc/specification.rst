@@ -184,41 +184,56 @@ Floorplan
 ---------
 
 Both outlines are computed by the flow from the synthesized netlists, with
-every flip-flop counted as its scan flip-flop. The tile's core holds its
-cells at 60% utilization. Its width follows from the row of four tiles
-across the top, which also carries the west column of 150 um, three
-channels of 14.4 um and an east margin of about 30 um. The top's die is
-then a rectangle of aspect 2.3 whose area open to top cells, the core less
-the tiles, the SRAM rows and their keep-outs, holds the top's own cells at
-52%.
+every flip-flop counted as its scan flip-flop. The tile is 1,080 um wide, a
+setting chosen so that four tiles, the west column of 200 um, three
+channels of 14.4 um and an east margin of 30 um span a die near 2.3:1. Its
+height follows from its own cells at 60% utilization, so a change of the
+top's netlist never moves the tile's outline. The top's die width follows
+from the row of tiles, and its height is the least that holds the top's
+own cells at 52% in the area open to them: the core less the tiles, the
+SRAM rows, their keep-outs and the west column. The floorplan stage stops
+when the aspect ratio is more than 5% from 2.3.
 
 ==========================  =============================  ===========================
 Quantity                    ksf_tile                       ksf_top
 ==========================  =============================  ===========================
-cell area with scan flops   794,147 um2                    1,131,400 um2
-outline                     1060.32 x 1266.30 um           4464.48 x 1942.92 um
-utilization after scan      60.0%                          52.1%
-central channel                                            346.9 um
+cell area with scan flops   815,081 um2                    1,208,269 um2
+outline                     1080.00 x 1277.64 um           4593.60 x 2014.74 um
+aspect ratio                                               2.28
+utilization after scan      60.0%                          51.8%
+central channel                                            408.0 um
 ==========================  =============================  ===========================
 
-These figures come from the placement run recorded in *Pahang-KSF Run
-Records*. The cell areas are 1.5 and 1.7 times the plan's estimates, so the
-die is 8.7 mm2 instead of the planned 5.8 mm2.
+These figures come from run P3 in *Pahang-KSF Run Records*. The cell areas
+are 1.6 and 1.9 times the plan's estimates, so the die is 9.3 mm2 instead
+of the planned 5.8 mm2.
 
 =====================  ==================================================================
 Region                 Contents
 =====================  ==================================================================
-north row              ``u_tile0`` to ``u_tile3`` in R0, tile 0 150.24 um from the west
+north row              ``u_tile0`` to ``u_tile3`` in R0, tile 0 200 um from the west
                        edge, channels of 14.4 um under placement blockages
-west column (150 um)   APB, clock, reset and scan pins, the chain head and the buses into
-                       tile 0
-north SRAM row         ``u_hit2`` to ``u_hit5`` in R0, pins facing south
+west column (200 um)   APB, clock, reset and scan pins; from the level of the north SRAM
+                       row up no cells, only the chain buses into tile 0
+north SRAM row         ``u_hit2`` to ``u_hit5`` in R0, pins facing south, ending at the
+                       east edge of the core
 central channel        both ports of the macros with their registers, the hit writer,
-                       seed former, feeder and collector
+                       seed former and feeder
+west end of channel    about 1.5 mm wide beside the pins and tile 0: the collector, the
+                       register file, the hit writer's input and the feeder's output
 south SRAM row         ``u_hit0``, the two seed-queue macros and ``u_hit1`` in MX, pins
-                       facing north, from 200.24 um east of the west edge
-south-west corner      ``hit_`` and ``trk_`` pins in bit order, 19.68 um to 176.16 um
+                       facing north, ending at the east edge of the core
+south-west corner      ``hit_`` and ``trk_`` pins in bit order, from 19.68 um
 =====================  ==================================================================
+
+The SRAM rows end at the east edge rather than start near the west edge,
+as first planned. With the rows in the west, the logic that must sit near
+the pins and tile 0 was spread along the channel, and the top overflowed in
+global routing. The 370 wires of the chain buses into tile 0 fill the west
+column's vertical tracks, so the column takes no cells there and is 200 um
+wide. Tile 3's ``up_in_`` inputs are tied inactive by tie cells that each
+serve up to eight neighbouring pins, so that 14 nets instead of 112 climb
+the east margin.
 
 The tile's chain pins lie on its west and east edges at matching offsets
 on Metal3, near its south end, so each neighbour net is a straight run

@@ -14,6 +14,8 @@ P1     ksf_tile  detail place    -5.620      -2180.7    not run   0       not ru
 P1     ksf_top   detail place    -9.246      -11928.9   not run   48,212  not run   55.4%  1,203,579
 P2     ksf_tile  detail place    -0.594      -19.1      not run   0       not run   62.9%  848,221
 P2     ksf_top   detail place    -8.464      -8334.9    not run   53,197  not run   55.5%  1,208,028
+P3     ksf_tile  detail place    -0.366      -9.9       not run   0       not run   62.7%  852,884
+P3     ksf_top   detail place    -2.182      -655.5     not run   0       not run   54.8%  1,278,508
 =====  ========  ==============  ==========  =========  ========  ======  ========  =====  ===============
 
 P1: first placement of both levels
@@ -91,3 +93,44 @@ against the 7.5 ns crossing bound). Global-route overflow is 53,197, still
 mostly in the west column, where the collector's queue spreads.
 
 Not checked in this run: clock tree, hold, routing, DRC, IR drop, power.
+
+P3: early road-buffer selects, top pipelining and a floorplan for the chain buses
+----------------------------------------------------------------------------------
+
+Commit abd3970, ``make ksf_tile-place`` and ``make ksf_top-place
+check-floorplan``, four threads. The steps between P2 and P3 were judged in
+scratch placements of the working tree, each on the top's global-route
+overflow and its placed slack.
+
+The tile's road buffer now registers a one-hot select per buffer entry,
+decoded in the cycle of the read decision, and the read multiplexer left
+the worst paths (-0.594 to -0.248 ns on the P2 outline, -0.366 ns on the
+new 1,080 um outline). The worst tile paths are now the up hop's select
+from ``up_in_valid`` and the first multiplier stage, both within 5% of the
+period.
+
+At the top the placement-stage tile model had carried 8.9 to 12.2 ns of
+clock tree path through the tile's unbuffered clock net, which made every
+path into a tile look 9 ns worse. That model now has no clock tree arcs.
+The tile chains' scan ports were timed at 7.5 ns across the die and now
+get one shift period. The congestion map then showed two causes. The chain
+buses into tile 0 climb the west column, whose vertical tracks they fill,
+and cells placed there took the rest; and the logic that must sit near the
+pins and tile 0 was spread along the channel between SRAMs placed from the
+west::
+
+   step                                             overflow   WNS (ns)   TNS (ns)
+   P2                                               53,197     -8.46      -8,335
+   tile model, scan ports, no cells in column        11,958     -2.97      -3,341
+   tile 3 ties shared, Metal3 adjustment 0.3          2,878     -4.23      -6,461
+   SRAM rows flush with the east edge                   538     -2.65      -2,289
+   column 200 um from the north SRAM row up,
+     pipelined top RTL (P3)                               0     -2.18        -655
+
+The first four rows are on the P2 RTL. The worst top paths in P3 are the
+hit writer's written-map multiplexer, whose slot select fans out to the
+whole map (about -2.2 to -2.6 ns), and the map reads of the feeder and
+seed former through it.
+
+Not checked in this run: clock tree, hold, routing, DRC, IR drop, power.
+
