@@ -190,12 +190,14 @@ module ksf_feeder #(
     road_tile <= best_tile;
   end
 
-  // written map of the road's slot, layers 1 to 10
-  reg  [79:0] map;
+  // written map of the road's slot, layers 1 to 10, registered in the hit
+  // writer and valid from phase[2] until the next road's phase[2]
+  wire [79:0] map;
   reg  [3:0]  map_road_slot;
   wire        map_clk;
 
   assign map_slot = road_slot;
+  assign map = map_bits[87:8];
 
   ksf_clock_gate u_map_gate (
     .clk         (clk),
@@ -205,7 +207,6 @@ module ksf_feeder #(
   );
 
   always @(posedge map_clk) begin
-    map <= map_bits[87:8];
     map_road_slot <= road_slot;
   end
 

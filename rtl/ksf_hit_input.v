@@ -112,8 +112,10 @@ module ksf_hit_input (
     .gated_clk   (head_clk)
   );
 
+  // the gate opens only on a free head, where the source does not depend
+  // on the pop
   always @(posedge head_clk) begin
-    head_data <= from_buffer ? buffer_head : pin_data;
+    head_data <= (count != 2'd0) ? buffer_head : pin_data;
   end
 
   always @(posedge clk or negedge rst_n) begin

@@ -107,11 +107,8 @@ module ksf_hit_write_queue (
 
   assign a_mask = {{16{mask_high}}, {16{mask_low}}};
 
-  // slots with a write still queued or at the macro port
+  // slots with a write still queued
   wire [15:0] entry_slots [0:DEPTH-1];
-  wire [15:0] port_slot;
-
-  assign port_slot = a_en ? (16'h0001 << a_addr[6:3]) : 16'h0000;
 
   generate
     for (i = 0; i < DEPTH; i = i + 1) begin : g_pending
@@ -119,6 +116,6 @@ module ksf_hit_write_queue (
     end
   endgenerate
 
-  assign pending_slots = entry_slots[0] | entry_slots[1] | entry_slots[2] | entry_slots[3] | port_slot;
+  assign pending_slots = entry_slots[0] | entry_slots[1] | entry_slots[2] | entry_slots[3];
 
 endmodule

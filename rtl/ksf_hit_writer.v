@@ -163,6 +163,7 @@ module ksf_hit_writer (
   // beat now in stage B, still has room for two writes
   wire       go;
   wire       go1;
+  wire       lane1_goes;
   wire [2:0] macro0;
   wire [2:0] macro1;
   wire [2:0] queue_count [0:5];
@@ -181,8 +182,8 @@ module ksf_hit_writer (
       wire       fits_one;
       wire       fits_two;
 
-      assign target0 = go & hit0 & (macro0 == m);
-      assign target1 = go1 & hit1 & (macro1 == m);
+      assign target0 = hit0 & (macro0 == m);
+      assign target1 = lane1_goes & hit1 & (macro1 == m);
       assign count_next = {1'b0, queue_count[m]}
                         + {2'b00, queue_pushes[m]}
                         - {3'b000, queue_count[m] != 3'd0};
@@ -190,9 +191,12 @@ module ksf_hit_writer (
       assign fits_one = (count_next <= 4'd1);
       assign fits_two = (count_next == 4'd0);
 
+      // go selects last, as it arrives late
       always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           room[m] <= 1'b0;
+        end else if (!go) begin
+          room[m] <= fits_none;
         end else begin
           room[m] <= (target0 & target1) ? fits_two :
                      (target0 | target1) ? fits_one :
@@ -208,7 +212,8 @@ module ksf_hit_writer (
 
   assign slot_free = ~busy[ring_pointer];
   assign go = head_valid & (&room) & ~(open0 & ~slot_free);
-  assign go1 = go & ~(open1 & (open0 | ~slot_free));
+  assign lane1_goes = ~(open1 & (open0 | ~slot_free));
+  assign go1 = go & lane1_goes;
   assign head_pop = go1;
 
   always @(posedge clk or negedge rst_n) begin
@@ -241,7 +246,6 @@ module ksf_hit_writer (
   end
 
   // slot events of this step
-  wire [15:0] open_set;
   wire [15:0] end_set;
   wire        opened;
   wire [3:0]  opened_slot;
@@ -250,29 +254,22 @@ module ksf_hit_writer (
   assign opened = (go & open0) | (go1 & open1);
   assign opened_slot = open0 ? ring_pointer : ring_after0;
   assign opened_bx = open0 ? bx0 : bx1;
-  assign open_set = opened ? (16'h0001 << opened_slot) : 16'h0000;
   assign end_set = ((go & close_open0) ? (16'h0001 << open_slot) : 16'h0000)
                  | ((go & open0 & end0) ? (16'h0001 << ring_pointer) : 16'h0000)
                  | ((go1 & close_open1) ? (16'h0001 << slot_after0) : 16'h0000)
                  | ((go1 & open1 & end1) ? (16'h0001 << ring_after0) : 16'h0000);
 
-  // bx of each slot
-  generate
-    for (i = 0; i < 16; i = i + 1) begin : g_bx
-      reg [7:0] bx;
-      always @(posedge clk) begin
-        if (opened && opened_slot == i) begin
-          bx <= opened_bx;
-        end
-      end
-      assign slot_bx[8*i+7:8*i] = bx;
-    end
-  endgenerate
-
-  // stage B registers
+  // stage B registers, slots and word index also as one-hot selects
   reg        stage_open;
   reg        stage_open_between;
-  reg [3:0]  stage_open_slot;
+  reg [15:0] stage_open_hot;
+  reg [15:0] stage_slot0_hot;
+  reg [15:0] stage_slot1_hot;
+  reg [7:0]  stage_open_bx;
+  reg [11:0] stage_layer_hot0;
+  reg [11:0] stage_layer_hot1;
+  reg [7:0]  stage_group_hot0;
+  reg [7:0]  stage_group_hot1;
   reg        stage_store0;
   reg        stage_store1;
   reg [3:0]  stage_slot0;
@@ -287,27 +284,114 @@ module ksf_hit_writer (
   reg [15:0] stage_entry1;
   reg [1:0]  stage_fill0;
   reg [1:0]  stage_fill1;
-  wire [191:0] fill_next;
+  reg        stage_same;
+  reg  [191:0] fill;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_open <= 1'b0;
       stage_open_between <= 1'b0;
-      stage_open_slot <= 4'd0;
+      stage_open_hot <= 16'h0000;
       stage_store0 <= 1'b0;
       stage_store1 <= 1'b0;
       stage_slot0 <= 4'd0;
       stage_slot1 <= 4'd0;
+      stage_slot0_hot <= 16'h0000;
+      stage_slot1_hot <= 16'h0000;
     end else begin
       stage_open <= opened;
       stage_open_between <= ~(go & open0);
-      stage_open_slot <= opened_slot;
+      stage_open_hot <= 16'h0001 << opened_slot;
       stage_store0 <= go & hit0;
       stage_store1 <= go1 & hit1;
       stage_slot0 <= slot_after0;
       stage_slot1 <= slot_after1;
+      stage_slot0_hot <= 16'h0001 << slot_after0;
+      stage_slot1_hot <= 16'h0001 << slot_after1;
     end
   end
+
+  // stage B: fill counts of the open slot
+  wire [6:0]   index0;
+  wire [6:0]   index1;
+  wire         open_before0;
+  wire         open_before1;
+  wire [1:0]   count0;
+  wire [1:0]   count1;
+  wire         same_word;
+  wire         write0;
+  wire         write1;
+  wire         drop0;
+  wire         drop1;
+  wire         merge;
+
+  assign index0 = {stage_layer0, stage_group0};
+  assign index1 = {stage_layer1, stage_group1};
+  assign open_before0 = stage_open & ~stage_open_between;
+  assign open_before1 = stage_open & stage_open_between;
+
+  function [1:0] step_count;
+    input [1:0] count;
+    input       touch0;
+    input       touch1;
+    reg   [1:0] between;
+    begin
+      between = open_before0 ? 2'd0 : count;
+      between = touch0 ? count_up(between) : between;
+      between = open_before1 ? 2'd0 : between;
+      step_count = touch1 ? count_up(between) : between;
+    end
+  endfunction
+
+  // both counts and the same-word test come from stage A
+  assign same_word = stage_store0 & stage_store1 & stage_same;
+  assign count0 = stage_fill0;
+  assign count1 = stage_fill1;
+  assign write0 = stage_store0 & (count0 != 2'd2);
+  assign write1 = stage_store1 & (count1 != 2'd2);
+  assign drop0 = stage_store0 & (count0 == 2'd2);
+  assign drop1 = stage_store1 & (count1 == 2'd2);
+  assign merge = same_word & (count0 == 2'd0);
+
+  // word of each lane as a one-hot over layer and group
+  wire [95:0] word_hot0;
+  wire [95:0] word_hot1;
+
+  generate
+    for (i = 0; i < 96; i = i + 1) begin : g_word
+      assign word_hot0[i] = stage_layer_hot0[i / 8] & stage_group_hot0[i % 8];
+      assign word_hot1[i] = stage_layer_hot1[i / 8] & stage_group_hot1[i % 8];
+    end
+  endgenerate
+
+  // stage A reads the counts from the fill register and applies the step
+  // now in stage B, as that step leaves them
+  wire [6:0] read_index0;
+  wire [6:0] read_index1;
+  wire [1:0] read_fill0;
+  wire [1:0] read_fill1;
+
+  assign read_index0 = {layer0, head_data[11:9]};
+  assign read_index1 = {layer1, head_data[43:41]};
+  assign read_fill0 = step_count(fill[2*read_index0 +: 2],
+                                 stage_store0 && index0 == read_index0,
+                                 stage_store1 && index1 == read_index0);
+  assign read_fill1 = step_count(fill[2*read_index1 +: 2],
+                                 stage_store0 && index0 == read_index1,
+                                 stage_store1 && index1 == read_index1);
+
+  // counts that the lanes of this beat meet, with a slot that the beat
+  // opens starting from zero and lane 1 after lane 0 in one word
+  wire [1:0] first_count;
+  wire [1:0] second_count;
+  wire       same_index;
+
+  assign same_index = hit0 & hit1 & (read_index0 == read_index1) & ~open1;
+  assign first_count = open0 ? 2'd0 : read_fill0;
+  assign second_count = open1      ? 2'd0 :
+                        same_index ? count_up(first_count) :
+                        open0      ? 2'd0 :
+                                     read_fill1;
 
   wire stage_clk;
 
@@ -327,41 +411,15 @@ module ksf_hit_writer (
     stage_macro1 <= macro1;
     stage_entry0 <= {1'b1, head_data[8:6], head_data[23:12]};
     stage_entry1 <= {1'b1, head_data[40:38], head_data[55:44]};
-    stage_fill0 <= fill_next[2*{layer0, head_data[11:9]} +: 2];
-    stage_fill1 <= fill_next[2*{layer1, head_data[43:41]} +: 2];
+    stage_layer_hot0 <= 12'h001 << layer0;
+    stage_layer_hot1 <= 12'h001 << layer1;
+    stage_group_hot0 <= 8'h01 << head_data[11:9];
+    stage_group_hot1 <= 8'h01 << head_data[43:41];
+    stage_open_bx <= opened_bx;
+    stage_fill0 <= first_count;
+    stage_fill1 <= second_count;
+    stage_same <= same_index;
   end
-
-  // stage B: fill counts of the open slot
-  reg  [191:0] fill;
-  wire [6:0]   index0;
-  wire [6:0]   index1;
-  wire         open_before0;
-  wire         open_before1;
-  wire [1:0]   count0;
-  wire [1:0]   count1;
-  wire         same_word;
-  wire         write0;
-  wire         write1;
-  wire         drop0;
-  wire         drop1;
-  wire         merge;
-
-  assign index0 = {stage_layer0, stage_group0};
-  assign index1 = {stage_layer1, stage_group1};
-  assign open_before0 = stage_open & ~stage_open_between;
-  assign open_before1 = stage_open & stage_open_between;
-  assign same_word = stage_store0 & stage_store1 & (index0 == index1) & ~open_before1;
-  // the counts were read in stage A from the state that this step leaves
-  assign count0 = open_before0 ? 2'd0 : stage_fill0;
-  assign count1 = open_before1 ? 2'd0 :
-                  same_word    ? count_up(count0) :
-                  open_before0 ? 2'd0 :
-                                 stage_fill1;
-  assign write0 = stage_store0 & (count0 != 2'd2);
-  assign write1 = stage_store1 & (count1 != 2'd2);
-  assign drop0 = stage_store0 & (count0 == 2'd2);
-  assign drop1 = stage_store1 & (count1 == 2'd2);
-  assign merge = same_word & (count0 == 2'd0);
 
   wire fill_clk;
 
@@ -374,16 +432,9 @@ module ksf_hit_writer (
 
   generate
     for (i = 0; i < 96; i = i + 1) begin : g_fill
-      wire [1:0] base;
-      wire [1:0] after0;
-      wire [1:0] between;
       wire [1:0] after1;
 
-      assign base = open_before0 ? 2'd0 : fill[2*i+1:2*i];
-      assign after0 = (stage_store0 && index0 == i) ? count_up(base) : base;
-      assign between = open_before1 ? 2'd0 : after0;
-      assign after1 = (stage_store1 && index1 == i) ? count_up(between) : between;
-      assign fill_next[2*i+1:2*i] = after1;
+      assign after1 = step_count(fill[2*i+1:2*i], stage_store0 & word_hot0[i], stage_store1 & word_hot1[i]);
 
       always @(posedge fill_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -397,6 +448,9 @@ module ksf_hit_writer (
 
   // stage B: written map, one gated row per slot
   wire [95:0] map_row [0:15];
+  wire [15:0] row_clear;
+  wire [15:0] row_set0;
+  wire [15:0] row_set1;
 
   generate
     for (i = 0; i < 16; i = i + 1) begin : g_map
@@ -407,12 +461,15 @@ module ksf_hit_writer (
       wire [95:0] row_next;
       reg  [95:0] row;
 
-      assign clear = stage_open & (stage_open_slot == i);
-      assign set0 = stage_store0 & (stage_slot0 == i);
-      assign set1 = stage_store1 & (stage_slot1 == i);
-      assign row_next = (clear ? 96'd0 : row)
-                      | (set0 ? (96'd1 << index0) : 96'd0)
-                      | (set1 ? (96'd1 << index1) : 96'd0);
+      assign clear = stage_open & stage_open_hot[i];
+      assign set0 = stage_store0 & stage_slot0_hot[i];
+      assign set1 = stage_store1 & stage_slot1_hot[i];
+      assign row_next = (row & {96{~clear}})
+                      | (word_hot0 & {96{set0}})
+                      | (word_hot1 & {96{set1}});
+      assign row_clear[i] = clear;
+      assign row_set0[i] = set0;
+      assign row_set1[i] = set1;
 
       ksf_clock_gate u_gate (
         .clk         (clk),
@@ -433,8 +490,41 @@ module ksf_hit_writer (
     end
   endgenerate
 
-  assign map_bits = map_row[map_slot];
-  assign sf_map = {map_row[sf_slot][95:88], map_row[sf_slot][7:0]};
+  // bx of each slot, written as the slot opens
+  generate
+    for (i = 0; i < 16; i = i + 1) begin : g_bx
+      reg [7:0] bx;
+      always @(posedge clk) begin
+        if (row_clear[i]) begin
+          bx <= stage_open_bx;
+        end
+      end
+      assign slot_bx[8*i+7:8*i] = bx;
+    end
+  endgenerate
+
+  // map reads: the feeder's slot and its row are both registered here, and
+  // the map reaches the feeder two cycles after the slot. the seed former
+  // gives the slot that it holds from the next cycle on.
+  reg [3:0]  map_select;
+  reg [95:0] map_read;
+  reg [3:0]  sf_select;
+
+  always @(posedge clk) begin
+    map_select <= map_slot;
+    map_read <= map_row[map_select];
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sf_select <= 4'd0;
+    end else begin
+      sf_select <= sf_slot;
+    end
+  end
+
+  assign map_bits = map_read;
+  assign sf_map = {map_row[sf_select][95:88], map_row[sf_select][7:0]};
 
   // stage B: word writes
   wire [41:0] word0;
@@ -486,44 +576,59 @@ module ksf_hit_writer (
 
   // slot ring
   wire [15:0] stage_pending;
-  wire [15:0] pending;
+  wire [15:0] queue_slots;
   wire [15:0] now_closed;
   wire [15:0] release_mask;
   wire [15:0] take_mask;
 
-  assign stage_pending = (stage_open ? (16'h0001 << stage_open_slot) : 16'h0000)
-                       | (stage_store0 ? (16'h0001 << stage_slot0) : 16'h0000)
-                       | (stage_store1 ? (16'h0001 << stage_slot1) : 16'h0000);
-  assign pending = stage_pending
-                 | queue_pending[0] | queue_pending[1] | queue_pending[2]
-                 | queue_pending[3] | queue_pending[4] | queue_pending[5];
-  assign now_closed = ending & ~pending;
+  // a write in a queue entry or pushed by stage B is still in an entry or at
+  // the macro port one cycle later, which lets the queues' pending slots
+  // come from a register
+  reg  [15:0] pending_seen;
+
+  assign stage_pending = row_clear | row_set0 | row_set1;
+  assign queue_slots = queue_pending[0] | queue_pending[1] | queue_pending[2]
+                     | queue_pending[3] | queue_pending[4] | queue_pending[5];
+  assign now_closed = ending & ~pending_seen & ~stage_pending;
   assign release_mask = (sf_release ? (16'h0001 << sf_release_slot) : 16'h0000)
                       | (fd_release ? (16'h0001 << fd_release_slot) : 16'h0000);
-  assign take_mask = sf_take ? (16'h0001 << sf_slot) : 16'h0000;
+  assign take_mask = sf_take ? (16'h0001 << sf_select) : 16'h0000;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 16'h0000;
+      pending_seen <= 16'h0000;
       ending <= 16'h0000;
       slot_closed <= 16'h0000;
     end else begin
-      busy <= (busy & ~release_mask) | open_set;
+      busy <= (busy & ~release_mask) | row_clear;
+      pending_seen <= queue_slots | row_set0 | row_set1;
       ending <= (ending & ~now_closed) | end_set;
       slot_closed <= (slot_closed & ~take_mask) | now_closed;
     end
   end
 
-  // counter increments
+  // counter increments. lane events are registered here first because the
+  // counters sit at the register file.
+  reg [1:0] drop_lanes;
+  reg [1:0] missing_lanes;
+  reg [1:0] illegal_lanes;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      drop_lanes <= 2'b00;
+      missing_lanes <= 2'b00;
+      illegal_lanes <= 2'b00;
       cnt_hit_drop <= 2'd0;
       cnt_missing_end <= 2'd0;
       cnt_illegal <= 2'd0;
     end else begin
-      cnt_hit_drop <= {1'b0, drop0} + {1'b0, drop1};
-      cnt_missing_end <= {1'b0, go & missing0} + {1'b0, go1 & missing1};
-      cnt_illegal <= {1'b0, go & illegal0} + {1'b0, go1 & illegal1};
+      drop_lanes <= {drop1, drop0};
+      missing_lanes <= {go1 & missing1, go & missing0};
+      illegal_lanes <= {go1 & illegal1, go & illegal0};
+      cnt_hit_drop <= {1'b0, drop_lanes[0]} + {1'b0, drop_lanes[1]};
+      cnt_missing_end <= {1'b0, missing_lanes[0]} + {1'b0, missing_lanes[1]};
+      cnt_illegal <= {1'b0, illegal_lanes[0]} + {1'b0, illegal_lanes[1]};
     end
   end
 

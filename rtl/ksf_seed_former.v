@@ -130,7 +130,9 @@ module ksf_seed_former (
   wire       front_end;
   wire       back_read;
 
-  assign sf_slot = front_slot;
+  // the hit writer registers its map select and takes the slot that
+  // front_slot holds from the next cycle on
+  assign sf_slot = front_end ? front_slot + 4'd1 : front_slot;
   assign sf_take = ~front_active & slot_closed[front_slot];
   assign front_group = lowest(front_map0);
   assign front_inflight = {2'b00, front_tag_valid[1]} + {2'b00, front_tag_valid[2]} + {2'b00, front_tag_valid[3]};
