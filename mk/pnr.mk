@@ -44,8 +44,13 @@ $(PNR_BUILD)/ksf_tile/1_floorplan.odb: $(PNR_CONSTRAINTS)/ksf_tile.$(PNR_MODE).s
 $(PNR_BUILD)/ksf_top/1_floorplan.odb: $(PNR_CONSTRAINTS)/ksf_top.$(PNR_MODE).sdc \
   $(PNR_BUILD)/ksf_tile/ksf_tile.lef $(PNR_BUILD)/ksf_tile/ksf_tile_slow.lib
 
+# The top is built on the routed tile's views (mk/route.mk), or with TILE_VIEWS=place on
+# the placement abstract, which lets the top's placement go ahead without routing the tile.
+TILE_VIEWS ?= final
+ifeq ($(TILE_VIEWS),place)
 $(PNR_BUILD)/ksf_tile/ksf_tile.lef: $(PNR_BUILD)/ksf_tile/9_detail_place.odb $(PNR_FLOW)/abstract.tcl
 	@$(call pnr_run,ksf_tile,abstract,$<,abstract)
+endif
 $(PNR_BUILD)/ksf_tile/ksf_tile_slow.lib: $(PNR_BUILD)/ksf_tile/ksf_tile.lef
 
 $(PNR_BUILD)/%/reports/place.rpt: $(PNR_BUILD)/%/9_detail_place.odb $(PNR_FLOW)/place_report.tcl

@@ -25,6 +25,7 @@ set pdn(pin_pitch) 30.24
 
 # placement
 set place(density) 0.70
+set place(padding) 1
 
 # scan
 set scan(clocks) {core_clk {0 1 2 3 4 5}}
@@ -33,8 +34,8 @@ set scan(max_length) 1500
 set scan(first_stage) {*.stage1$* *.stage1\\\[*}
 
 # routing
-set route(signal_layers) {Metal2 Metal4}
-set route(adjustment) {Metal2 0.65 Metal3 0.15 Metal4 0.15}
+set route(signal_layers) {Metal1 Metal4}
+set route(adjustment) {Metal1 0.6 Metal2 0.65 Metal3 0.15 Metal4 0.15}
 
 # clock tree
 set cts(cluster_size) 8
@@ -42,11 +43,15 @@ set cts(buffer_distance) 200
 set cts(buffers) {sg13g2_buf_4 sg13g2_buf_8}
 set cts(root_buffer) sg13g2_buf_16
 set cts(sink_buffer) sg13g2_buf_4
-set cts(ndr) root_only
+# With a wider rule on the clock roots, global routing dropped the rule one net at a
+# time and started its overflow iterations over each time, so the tree gets none.
+set cts(ndr) none
 set cts(hold_margin) 0.05
 set cts(dont_use) {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # routing
+set route(global_adjustment) {Metal1 0.5 Metal2 0.5 Metal3 0.1 Metal4 0.05}
+set route(congestion_iterations) 100
 set route(diode) sg13g2_antennanp
 set route(antenna_iterations) 5
 set route(antenna_margin) 30
