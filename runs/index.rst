@@ -1,10 +1,11 @@
 Pahang-KSF Run Records
 ======================
 
-Each run below was made from the commit named in its row, with the flow's
-own make targets and four threads. Slack is the worst setup slack at the
-slow corner in the func mode with ideal clocks, as the placement report
-gives it. Hold, DRC and routed figures wait for the clock tree and routing.
+Each run below was made from the commit named in its record, with the
+flow's own make targets. Slack is the worst setup slack at the slow
+corner in the func mode, with ideal clocks up to placement and with the
+tree and global-route parasitics after it. Hold is the worst hold slack
+at either corner.
 
 =====  ========  ==============  ==========  =========  ========  ======  ========  =====  ===============
 Run    Level     Stage reached   WNS (ns)    TNS (ns)   Hold      GR      DRC       Util   Cell area (um2)
@@ -16,6 +17,7 @@ P2     ksf_tile  detail place    -0.594      -19.1      not run   0       not ru
 P2     ksf_top   detail place    -8.464      -8334.9    not run   53,197  not run   55.5%  1,208,028
 P3     ksf_tile  detail place    -0.366      -9.9       not run   0       not run   62.7%  852,884
 P3     ksf_top   detail place    -2.182      -655.5     not run   0       not run   54.8%  1,278,508
+R1     ksf_tile  detail route    -1.320      -6.9       -0.075    0       0 (1)     n. r.  not read
 =====  ========  ==============  ==========  =========  ========  ======  ========  =====  ===============
 
 P1: first placement of both levels
@@ -133,4 +135,53 @@ whole map (about -2.2 to -2.6 ns), and the map reads of the feeder and
 seed former through it.
 
 Not checked in this run: clock tree, hold, routing, DRC, IR drop, power.
+
+R1: first clock tree and routing of the tile
+--------------------------------------------
+
+Commit 90d9831, ``make ksf_tile-route`` and then ``make ksf_tile-final
+ksf_tile-views``, eight threads. The table row gives the global-route
+figures; the DRC column is the router's count before the antenna rounds
+(1: the antenna rounds were still running when this record was written).
+
+The clock tree met the fan-out limit of 8 with buf_4 and buf_8 and buf_16
+roots, 1.39 to 1.93 ns of insertion at slow (0.54 ns skew inside the
+tile). After it the tile's setup slack was -0.009 ns and hold 0.182 ns
+(slow) and 0.048 ns (fast). A wider rule on the clock roots had made
+global routing drop the rule one net at a time and restart its overflow
+iterations each time, so the tree has none.
+
+The first routing, on Metal2 to Metal4 only, did not converge::
+
+   iteration              0        1        2        3
+   violations        35,869   16,845   16,082   14,024
+
+almost all Metal2 and Metal3 shorts, with Metal4 carrying half the wire of
+Metal3. Global routing had reached zero overflow only with margins of 0.5,
+0.05 and 0.05 on Metal2 to Metal4, which promised capacity that the
+detailed router could not use. The requirements let the tile route on
+Metal1 as well, so Metal1 was added as a signal layer (global-route margin
+0.5) and global placement padded each cell by one site for pin access on
+Metal2. Placement then gave -0.366 ns, the tree -0.009 ns, global routing
+zero overflow, and detailed routing converged::
+
+   iteration              0        1        2        3        4    ...    11       12
+   violations        33,202   13,000   11,961    2,648    1,198    ...    38        0
+
+Global-route parasitics read -1.320 ns of setup slack at slow (TNS
+-6.9 ns) and -0.075 ns of hold at fast, before the extracted figures that
+the final stage gives.
+
+A whole ``signoff run`` on the tile's global-route database (``-D
+database=11_global_route``, 13 minutes) passed lock, design, size, bench,
+coverage, placement, structure, crossings, grid, equivalence and the RTL
+comparison, which were pending before. Gate-level simulation of the
+synthesized netlist fails seed 2 of every run: the core reset
+synchronizer's output starts at 0 under that seed, so register banks on
+gated clocks never see a falling reset edge in the event-driven simulation
+and read their random start values. Seeds 1 and 3 and all-ones pass. The
+layout items wait for the final database.
+
+Not checked in this run: the top, IR drop, power, flat timing across the
+levels.
 
