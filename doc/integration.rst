@@ -13,9 +13,11 @@ the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
 corners, the final netlist, the extracted SPEF and the SDC of each mode.
 ``make`` builds them into ``build/LEVEL/``. Each Liberty view is written in
 an OpenROAD session with only its own corner loaded, because a session with
-several corners gives the fast view the slow clock-to-output delays. At the
-time of writing the flow ends at detailed placement, so only the tile's LEF
-and its placed slow-corner model exist.
+several corners gives the fast view the slow clock-to-output delays. The tile's
+views come from ``make ksf_tile-views`` (``ksf_tile.lef``, ``ksf_tile.gds``
+and ``ksf_tile_slow.lib``, ``_typ.lib``, ``_fast.lib``), and the top's
+GDS, netlist and SPEF from ``make ksf_top-final``. The top has not yet been
+routed, so only the tile's views exist, from its first routing.
 
 Placement
 ---------
