@@ -17,6 +17,7 @@ P2     ksf_tile  detail place    -0.594      -19.1      not run   0       not ru
 P2     ksf_top   detail place    -8.464      -8334.9    not run   53,197  not run   55.5%  1,208,028
 P3     ksf_tile  detail place    -0.366      -9.9       not run   0       not run   62.7%  852,884
 P3     ksf_top   detail place    -2.182      -655.5     not run   0       not run   54.8%  1,278,508
+P4     ksf_top   detail place    -3.105      -258.8     not run   0       not run   55.0%  1,282,266
 R1     ksf_tile  detail route    -1.320      -6.9       -0.075    0       0 (1)     n. r.  not read
 =====  ========  ==============  ==========  =========  ========  ======  ========  =====  ===============
 
@@ -184,4 +185,27 @@ layout items wait for the final database.
 
 Not checked in this run: the top, IR drop, power, flat timing across the
 levels.
+
+P4: the top with the hit writer's registered selects
+-----------------------------------------------------
+
+Commit 6f1e183 (RTL of 1f36a23), ``make TILE_VIEWS=place ksf_top-place``,
+four threads, on the tile's placement abstract. The written map's rows and
+the readers' selects left the worst paths, and the top's TNS fell from
+-655 ns (P3) to -259 ns. The worst slack is now in the hit writer's
+control, whose paths are deep in logic rather than long in wire::
+
+   -3.11  u_hit_writer.head_valid -> u_hit_writer.missing_lanes   (25 gates)
+   -2.99  u_hit_writer.count1
+   -2.97  u_hit_writer.ending
+   -2.82  u_hit_writer.u_input.count
+   -2.73  u_hit_writer.room
+
+A scratch placement of nearly the same RTL had given -0.65 ns with the
+hit writer's input placed closer to the pins, so placement varies these
+paths by about 2 ns. The next fix is in the RTL: the decisions that follow
+the head of the input buffer (missing end, end of crossing, room, fill)
+split over two cycles.
+
+Not checked in this run: clock tree, hold, routing, DRC, IR drop, power.
 

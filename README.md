@@ -23,7 +23,7 @@ below come from commit 90d9831 and earlier, as their sources say.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, setup | 7.5 ns, WNS >= 0 | tile -0.366 ns after placement (within 5%), -0.009 ns after the clock tree; top -2.18 ns after placement on the P3 RTL, about -0.65 ns on a scratch placement with the hit writer's selects registered | runs P3, R1 |
+| Core clock, slow corner, setup | 7.5 ns, WNS >= 0 | tile -0.366 ns after placement (within 5%), -0.009 ns after the clock tree; top -3.11 ns after placement (TNS -259 ns), in the hit writer's control logic | runs P3, P4, R1 |
 | Throughput | one seed every 10 cycles at `MULTS` = 6 (the locked goal, 8.0, is the `MULTS` = 8 figure) | 9.989 cycles a seed sustained, 10.155 end to end | bench run `workload`, commit 1f36a23 |
 | Tile size | about 17,500 cells | 49,261 cells, 42,205 without buffers and ties | synthesis, commit 7c957b2 |
 | Top size | at most 42,000 logic cells (1.5 times 28,000) | 53,503 cells, 41,076 without buffers and ties | synthesis, commit 1f36a23 |
