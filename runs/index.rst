@@ -169,6 +169,9 @@ zero overflow, and detailed routing converged::
    iteration              0        1        2        3        4    ...    11       12
    violations        33,202   13,000   11,961    2,648    1,198    ...    38        0
 
+The first antenna round then placed diodes and routed again, from 4,134
+violations down to 91 after six iterations, where this record was written.
+
 Global-route parasitics read -1.320 ns of setup slack at slow (TNS
 -6.9 ns) and -0.075 ns of hold at fast, before the extracted figures that
 the final stage gives.
