@@ -18,7 +18,7 @@ P2     ksf_top   detail place    -8.464      -8334.9    not run   53,197  not ru
 P3     ksf_tile  detail place    -0.366      -9.9       not run   0       not run   62.7%  852,884
 P3     ksf_top   detail place    -2.182      -655.5     not run   0       not run   54.8%  1,278,508
 P4     ksf_top   detail place    -3.105      -258.8     not run   0       not run   55.0%  1,282,266
-R1     ksf_tile  detail route    -1.320      -6.9       -0.075    0       0 (1)     n. r.  not read
+R1     ksf_tile  final           -3.268      -197.5     -0.044    0       0 (1)     n. r.  not read
 =====  ========  ==============  ==========  =========  ========  ======  ========  =====  ===============
 
 P1: first placement of both levels
@@ -141,9 +141,9 @@ R1: first clock tree and routing of the tile
 --------------------------------------------
 
 Commit 90d9831, ``make ksf_tile-route`` and then ``make ksf_tile-final
-ksf_tile-views``, eight threads. The table row gives the global-route
-figures; the DRC column is the router's count before the antenna rounds
-(1: the antenna rounds were still running when this record was written).
+ksf_tile-views``, eight threads. The table row gives the sign-off
+figures of the final tile; the DRC column is the router's count
+(1: after the antenna rounds as well).
 
 The clock tree met the fan-out limit of 8 with buf_4 and buf_8 and buf_16
 roots, 1.39 to 1.93 ns of insertion at slow (0.54 ns skew inside the
@@ -169,8 +169,21 @@ zero overflow, and detailed routing converged::
    iteration              0        1        2        3        4    ...    11       12
    violations        33,202   13,000   11,961    2,648    1,198    ...    38        0
 
-The first antenna round then placed diodes and routed again, from 4,134
-violations down to 91 after six iterations, where this record was written.
+Two antenna rounds then placed diodes and routed again, from 4,134
+violations back to 0, with no antenna net left. Routing took 95 minutes on
+eight threads. The extracted setup slack at slow is -2.39 ns (TNS
+-33.8 ns) and hold 0.118 ns (slow) and 0.023 ns (fast), since the flow has
+no timing repair after global routing yet.
+
+The whole ``signoff run`` on the final tile (commit e1c40c3's flow) passed
+lock, design, size, placement, structure, equivalence, grid, bench,
+coverage, crossings, routing, antennas, LVS, parasitics, corners, clocks,
+sdc, constrained, exceptions, power and IR drop. It failed slack (setup
+-3.268 ns at slow, 587 endpoints, worst through a 4.9 ns slew into
+``rd_data``; hold -0.044 ns in shift at the chain ports), electrical (95
+slew and 88 capacitance violations, a clock buffer with fan-out 16) and
+gate-level simulation (seed 2 of every run). Each is in the pending list
+with its figure.
 
 Global-route parasitics read -1.320 ns of setup slack at slow (TNS
 -6.9 ns) and -0.075 ns of hold at fast, before the extracted figures that

@@ -15,15 +15,16 @@ along the north edge, the two SRAM rows ending at the east edge, and the
 top's cells coloured by unit (collector green, APB registers purple, feeder
 blue, hit writer red, seed former orange, unnamed logic grey).
 
-The design is not signed off. The tile has been routed once (run R1) with
-router violations left; the top has been placed, not routed. The figures
+The design is not signed off. The tile has been routed once (run R1), with
+setup, slew and gate-level items still failing; the top has been placed,
+not routed. The figures
 below come from commit 90d9831 and earlier, as their sources say.
 
 ## Targets and results
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, setup | 7.5 ns, WNS >= 0 | tile -0.366 ns after placement (within 5%), -0.009 ns after the clock tree; top -3.11 ns after placement (TNS -259 ns), in the hit writer's control logic | runs P3, P4, R1 |
+| Core clock, slow corner, setup | 7.5 ns, WNS >= 0 | tile -0.366 ns after placement (within 5%), -0.009 ns after the clock tree, -3.27 ns routed without post-route repair; top -3.11 ns after placement (TNS -259 ns), in the hit writer's control logic | runs P3, P4, R1 |
 | Throughput | one seed every 10 cycles at `MULTS` = 6 (the locked goal, 8.0, is the `MULTS` = 8 figure) | 9.989 cycles a seed sustained, 10.155 end to end | bench run `workload`, commit 1f36a23 |
 | Tile size | about 17,500 cells | 49,261 cells, 42,205 without buffers and ties | synthesis, commit 7c957b2 |
 | Top size | at most 42,000 logic cells (1.5 times 28,000) | 53,503 cells, 41,076 without buffers and ties | synthesis, commit 1f36a23 |
@@ -33,9 +34,9 @@ below come from commit 90d9831 and earlier, as their sources say.
 | Scan chains | at most 1,500 flops | tile 6 x about 1,210, top 9 x 1,404 and 1 x 63 | run P3 |
 | Global-route overflow | 0 | tile 0 (after the tree), top 0 (placement) | runs P3, R1 |
 | Insertion delay, skew | 4.6 ns, 0.7 ns | tile alone 1.39 to 1.93 ns at slow (ideal-corner report); across both levels not built yet | run R1 |
-| Static IR drop | 2% tile, 1% top | not run yet | |
+| Static IR drop | 2% tile, 1% top | tile passes `signoff`; top not run | run R1 |
 | Tile-to-tile nets | under 30 um | not routed yet | |
-| DRC, LVS, antennas | clean | tile: see run R1; top: not routed | run R1 |
+| DRC, LVS, antennas | clean | tile: LVS and antennas pass, router clean, DRC deck not finished; top: not routed | run R1 |
 
 ## Layout of the repository
 
