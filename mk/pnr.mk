@@ -12,9 +12,16 @@ pnr_run = mkdir -p $(PNR_BUILD)/$(1)/logs && echo "openroad $(1) $(2)" && \
   $(OPENROAD) -no_init -no_splash -exit $(PNR_FLOW)/$(4).tcl > $(PNR_BUILD)/$(1)/logs/$(2).log 2>&1 \
   || { tail -n 20 $(PNR_BUILD)/$(1)/logs/$(2).log; echo "openroad $(1) $(2) failed, log in $(PNR_BUILD)/$(1)/logs/$(2).log"; exit 1; }
 
+# A stage restarts when the content of what it reads changes: its script, the common
+# loader and sizes, the level's settings and constraints. Generated inputs (the
+# previous database, the netlist, the tile's views) count by date, since they are
+# only rewritten when their own inputs' content changed.
 # level, stage, previous stage, script
 define pnr_stage
-$(PNR_BUILD)/$(1)/$(2).odb: $(if $(3),$(PNR_BUILD)/$(1)/$(3).odb) $(PNR_FLOW)/$(4).tcl $(PNR_FLOW)/load.tcl $(PNR_FLOW)/settings_$(1).tcl
+$(PNR_BUILD)/$(1)/$(2).inputs.sha256: FORCE
+	$$(call content_stamp,$(PNR_FLOW)/$(4).tcl $(PNR_FLOW)/load.tcl $(PNR_FLOW)/sizes.tcl $(PNR_FLOW)/settings_$(1).tcl $(PNR_CONSTRAINTS)/$(1).$(PNR_MODE).sdc $(PNR_SETTINGS_OVERRIDE),$(PNR_MODE))
+
+$(PNR_BUILD)/$(1)/$(2).odb: $(if $(3),$(PNR_BUILD)/$(1)/$(3).odb) $(PNR_BUILD)/$(1)/$(2).inputs.sha256
 	@$(call pnr_run,$(1),$(2),$(if $(3),$(PNR_BUILD)/$(1)/$(3).odb),$(4))
 endef
 
@@ -38,22 +45,26 @@ $(eval $(call pnr_stage,ksf_top,8_repair,7_scan_chains,repair))
 $(eval $(call pnr_stage,ksf_top,9_detail_place,8_repair,detail_place))
 
 # each floorplan takes its size from its own netlist; the top's also from the tile's abstract
-$(PNR_BUILD)/ksf_tile/1_floorplan.odb: $(PNR_BUILD)/ksf_tile/synth.v $(PNR_FLOW)/sizes.tcl
-$(PNR_BUILD)/ksf_top/1_floorplan.odb: $(PNR_BUILD)/ksf_top/synth.v $(PNR_FLOW)/sizes.tcl
-$(PNR_BUILD)/ksf_tile/1_floorplan.odb: $(PNR_CONSTRAINTS)/ksf_tile.$(PNR_MODE).sdc
-$(PNR_BUILD)/ksf_top/1_floorplan.odb: $(PNR_CONSTRAINTS)/ksf_top.$(PNR_MODE).sdc \
+$(PNR_BUILD)/ksf_tile/1_floorplan.odb: $(PNR_BUILD)/ksf_tile/synth.v
+$(PNR_BUILD)/ksf_top/1_floorplan.odb: $(PNR_BUILD)/ksf_top/synth.v \
   $(PNR_BUILD)/ksf_tile/ksf_tile.lef $(PNR_BUILD)/ksf_tile/ksf_tile_slow.lib
 
 # The top is built on the routed tile's views (mk/route.mk), or with TILE_VIEWS=place on
 # the placement abstract, which lets the top's placement go ahead without routing the tile.
 TILE_VIEWS ?= final
 ifeq ($(TILE_VIEWS),place)
-$(PNR_BUILD)/ksf_tile/ksf_tile.lef: $(PNR_BUILD)/ksf_tile/9_detail_place.odb $(PNR_FLOW)/abstract.tcl
+$(PNR_BUILD)/ksf_tile/abstract.inputs.sha256: FORCE
+	$(call content_stamp,$(PNR_FLOW)/abstract.tcl $(PNR_FLOW)/load.tcl $(PNR_FLOW)/settings_ksf_tile.tcl $(PNR_CONSTRAINTS)/ksf_tile.$(PNR_MODE).sdc $(PNR_SETTINGS_OVERRIDE),$(PNR_MODE))
+
+$(PNR_BUILD)/ksf_tile/ksf_tile.lef: $(PNR_BUILD)/ksf_tile/9_detail_place.odb $(PNR_BUILD)/ksf_tile/abstract.inputs.sha256
 	@$(call pnr_run,ksf_tile,abstract,$<,abstract)
 endif
 $(PNR_BUILD)/ksf_tile/ksf_tile_slow.lib: $(PNR_BUILD)/ksf_tile/ksf_tile.lef
 
-$(PNR_BUILD)/%/reports/place.rpt: $(PNR_BUILD)/%/9_detail_place.odb $(PNR_FLOW)/place_report.tcl
+$(PNR_BUILD)/%/place_report.inputs.sha256: FORCE
+	$(call content_stamp,$(PNR_FLOW)/place_report.tcl $(PNR_FLOW)/load.tcl $(PNR_FLOW)/settings_$*.tcl $(PNR_CONSTRAINTS)/$*.$(PNR_MODE).sdc $(PNR_SETTINGS_OVERRIDE),$(PNR_MODE))
+
+$(PNR_BUILD)/%/reports/place.rpt: $(PNR_BUILD)/%/9_detail_place.odb $(PNR_BUILD)/%/place_report.inputs.sha256
 	@$(call pnr_run,$*,place_report,$<,place_report)
 	@cat $@
 
