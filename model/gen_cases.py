@@ -355,20 +355,95 @@ def case_arith_limits(rng):
     return {'writes': writes, 'beats': stream.beats()}
 
 
-def random_crossing_hits(rng):
+# The random case has a geometry of its own: layers unevenly spaced, wire
+# offsets that use every low bit, and the x view at the negative end of the
+# position range, where a propagated x meets the saturation limit.
+UNEVEN_Z = (0, 653, 1261, 1933, 2571, 3187, 3851, 4469, 5131, 5749, 6397, 7043)
+UNEVEN_OFFSETS = (64, 101, 45, 77, 118, 39, 90, 23, 71, 111, 55, 96)
+X_EDGE = -131072
+UNEVEN_VAR = {1: 41, 2: 1, 3: 32767, 4: 32767, 5: 1000, 6: 20000, 7: 4096, 8: 32767, 9: 300, 10: 8000}
+UNEVEN_CUT = {1: 400, 2: 4095, 3: 400, 4: 4095, 5: 16, 6: 400, 7: 4095, 8: 100, 9: 1000, 10: 400}
+UNEVEN_EDGE_SHARE = 0.3
+RANDOM_CROSSINGS = 250
+UNEVEN_RESOLUTIONS = (0.2 * muons.COUNTS_PER_MM, 1.0 * muons.COUNTS_PER_MM, 3.0 * muons.COUNTS_PER_MM)
+
+
+def uneven_geometry():
+    offsets = [o if k in km.Y_LAYERS else X_EDGE + o for k, o in enumerate(UNEVEN_OFFSETS)]
+    return muons.Geometry(UNEVEN_Z, offsets)
+
+
+def c00_update(state, dz, var):
+    """Accepted hit: updated c00 as q y 2^-s before rounding, and the new state."""
+    dz2 = ksf_arith.dz2_field(dz)
+    _, c00p, _ = ksf_arith.propagate(state, dz, dz2)
+    s_wide = c00p + (var << ksf_arith.VAR_SHIFT)
+    y, ks, _, _ = ksf_arith.reciprocal(s_wide)
+    n00, k00 = ksf_arith.normalize(c00p)
+    q, j = ksf_arith.normalize(n00 * var)
+    shift = -(j + k00 + ksf_arith.C00N_EXP - ks)
+    layer = {'view': 0, 'cand': [(1, 0, 0), (0, 0, 0)], 'dz': dz, 'dz2': dz2, 'var': var, 'cut': 4095}
+    updated, _ = ksf_arith.update_layer(state, layer)
+    return q, y, shift, updated
+
+
+def rounding_seed_c00y(constants):
+    # The y seed c00 is raised until the updated c00 of layer 3 lies less than
+    # two counts of its mantissa above a rounding half, with bit 1 of the
+    # mantissa set, and that of layer 4 less than one count of an even
+    # reciprocal below one. The lowest bits of the update then decide both.
+    state = (0, 0, 20000, constants['SEED_C01Y'], constants['SEED_C11Y'])
+    while True:
+        q, y, shift, updated = c00_update(state, constants['DZ', 3], constants['VAR', 3])
+        rest = q * y % (1 << shift)
+        above = (q & 2) and rest - 2 * y < 1 << (shift - 1) <= rest
+        q, y, shift, _ = c00_update(updated, constants['DZ', 4], constants['VAR', 4])
+        rest = q * y % (1 << shift)
+        below = y % 2 == 0 and rest < 1 << (shift - 1) <= rest + q
+        if above and below:
+            return state[2]
+        state = (0, 0, state[2] + 1, state[3], state[4])
+
+
+def uneven_constants(geometry):
+    constants = muons.default_constants(geometry)
+    for k in km.FOLLOWED_LAYERS:
+        constants['VAR', k] = UNEVEN_VAR[k]
+        constants['CUT', k] = UNEVEN_CUT[k]
+    constants['SEED_C00Y'] = rounding_seed_c00y(constants)
+    return constants
+
+
+def uneven_muon(rng, geometry):
+    tx = rng.uniform(-muons.MAX_TX, muons.MAX_TX)
+    ty = rng.uniform(-muons.MAX_TY, muons.MAX_TY)
+    low, high = geometry.bounds(km.X_LAYERS)
+    low += max(0.0, -tx * geometry.lever)
+    high -= max(0.0, tx * geometry.lever)
+    if rng.random() < UNEVEN_EDGE_SHARE:
+        high = low + 2 * muons.WIRE_PITCH
+    x0 = rng.uniform(low, high)
+    low, high = geometry.bounds(km.Y_LAYERS)
+    y0 = rng.uniform(low + max(0.0, -ty * geometry.lever), high - max(0.0, ty * geometry.lever))
+    return muons.Muon(x0, tx, y0, ty)
+
+
+def random_crossing_hits(rng, geometry):
     hits = []
-    for _ in range(rng.choice((0, 1, 1, 1, 2))):
-        hits.extend(muons.muon_hits(muons.random_muon(rng), rng))
+    for _ in range(rng.choice((0, 1, 1, 2, 2))):
+        muon = uneven_muon(rng, geometry)
+        hits.extend(muons.muon_hits(muon, rng, 0.9, resolution=rng.choice(UNEVEN_RESOLUTIONS), geometry=geometry))
     for _ in range(rng.randrange(4)):
         hits.append((rng.randrange(km.LAYERS), rng.randrange(64), rng.randrange(4096)))
     return shuffled(rng, hits)
 
 
 def case_random(rng):
-    writes, stream = base_case(muons.default_constants())
-    for _ in range(200):
+    geometry = uneven_geometry()
+    writes, stream = base_case(uneven_constants(geometry))
+    for _ in range(RANDOM_CROSSINGS):
         bx = rng.randrange(256) if rng.random() < 0.2 else stream.next_bx()
-        lanes = muons.crossing_lanes(bx, random_crossing_hits(rng), end=False)
+        lanes = muons.crossing_lanes(bx, random_crossing_hits(rng, geometry), end=False)
         for _ in range(rng.randrange(3)):
             lanes.insert(rng.randrange(len(lanes) + 1), km.encode_lane(km.KIND_EMPTY, rng.randrange(16), rng.randrange(64), rng.randrange(4096), rng.randrange(256)))
         if rng.random() < 0.1:

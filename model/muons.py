@@ -89,6 +89,35 @@ def layer_dz(k):
     return layer_z(k) - layer_z(previous_of_view(k))
 
 
+class Geometry:
+    """Layer positions z_k and wire offsets of a chamber, in position counts."""
+
+    def __init__(self, z, offsets):
+        self.z = list(z)
+        self.offsets = list(offsets)
+
+    @property
+    def lever(self):
+        return self.z[11] - self.z[0]
+
+    def dz(self, k):
+        return self.z[k] - self.z[previous_of_view(k)]
+
+    def wire_position(self, k, wire):
+        return self.offsets[k] + WIRE_PITCH * wire
+
+    def bounds(self, view):
+        low = max(self.offsets[k] for k in view)
+        high = min(self.wire_position(k, 63) for k in view)
+        return low, high
+
+    def y0(self):
+        return sum(self.offsets[k] for k in km.Y_LAYERS) // len(km.Y_LAYERS) + (WIRE_PITCH * 7) // 2
+
+
+DEFAULT_GEOMETRY = Geometry([layer_z(k) for k in range(km.LAYERS)], [wire_offset(k) for k in range(km.LAYERS)])
+
+
 class Muon:
     def __init__(self, x0, tx, y0, ty):
         self.x0 = x0
@@ -96,8 +125,8 @@ class Muon:
         self.y0 = y0
         self.ty = ty
 
-    def position(self, k):
-        z = layer_z(k)
+    def position(self, k, geometry=DEFAULT_GEOMETRY):
+        z = geometry.z[k]
         if k in km.Y_LAYERS:
             return self.y0 + self.ty * z
         return self.x0 + self.tx * z
@@ -121,22 +150,23 @@ def drift_time(distance):
     return T0 + distance * 4096 / VDRIFT
 
 
-def layer_hit(k, position, rng, resolution=RESOLUTION):
-    wire = round((position - wire_offset(k)) / WIRE_PITCH)
+def layer_hit(k, position, rng, resolution=RESOLUTION, geometry=DEFAULT_GEOMETRY):
+    wire = round((position - geometry.offsets[k]) / WIRE_PITCH)
     if wire < 0 or wire > 63:
         return None
-    distance = abs(position - wire_position(k, wire))
+    distance = abs(position - geometry.wire_position(k, wire))
     distance = max(0.0, distance + rng.gauss(0.0, resolution))
     time = min(4095, round(drift_time(distance)))
     return (k, wire, time)
 
 
-def muon_hits(muon, rng, efficiency=EFFICIENCY, layers=range(km.LAYERS), resolution=RESOLUTION):
+def muon_hits(muon, rng, efficiency=EFFICIENCY, layers=range(km.LAYERS), resolution=RESOLUTION,
+              geometry=DEFAULT_GEOMETRY):
     hits = []
     for k in layers:
         if rng.random() >= efficiency:
             continue
-        hit = layer_hit(k, muon.position(k), rng, resolution)
+        hit = layer_hit(k, muon.position(k, geometry), rng, resolution, geometry)
         if hit is not None:
             hits.append(hit)
     return hits
@@ -160,23 +190,23 @@ def crossing_lanes(bx, hits, end=True):
     return lanes
 
 
-def default_constants():
+def default_constants(geometry=DEFAULT_GEOMETRY):
     constants = {
-        'WINDOW': WINDOW,
-        'INV_LEVER': INV_LEVER,
+        'WINDOW': geometry.lever // 4,
+        'INV_LEVER': round(4096 * 1024 / geometry.lever),
         'VDRIFT': VDRIFT,
         'Y_ROAD': Y_ROAD,
-        'Y0': Y0,
+        'Y0': geometry.y0(),
         'TY0': 0,
         'MIN_HITS': MIN_HITS,
     }
     constants.update(seed_constants())
     for k in range(km.LAYERS):
-        constants['OFFSET', k] = wire_offset(k)
+        constants['OFFSET', k] = geometry.offsets[k]
         if k in km.FOLLOWED_LAYERS:
-            constants['ZREL', k] = layer_z(k)
-            constants['DZ', k] = layer_dz(k)
-            constants['DZ2', k] = ksf_arith.dz2_field(layer_dz(k))
+            constants['ZREL', k] = geometry.z[k]
+            constants['DZ', k] = geometry.dz(k)
+            constants['DZ2', k] = ksf_arith.dz2_field(geometry.dz(k))
             constants['VAR', k] = ksf_arith.var_field(RESOLUTION)
             constants['CUT', k] = ksf_arith.chi2_field(LAYER_CHI2)
             constants['T0', k] = T0

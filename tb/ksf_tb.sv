@@ -117,6 +117,7 @@ module ksf_tb;
   integer hit_blocked_run;
   bit enable_requested;
   bit reset_checks_on;
+  bit first_reset_done;
   bit core_checks_on;
   bit apb_checks_on;
   bit [31:0] random_state;
@@ -394,7 +395,7 @@ module ksf_tb;
       end
       stall_pending = 1'b0;
       hit_blocked_run = 0;
-    end else begin
+    end else if (first_reset_done) begin
       if (core_checks_on && ($isunknown(hit_ready) || $isunknown(trk_valid))) begin
         fail($sformatf("unknown value after reset: hit_ready %b trk_valid %b", hit_ready, trk_valid));
       end
@@ -472,7 +473,7 @@ module ksf_tb;
       if (reset_checks_on && apb_ready !== 1'b0) begin
         fail("apb_ready is not low during APB reset");
       end
-    end else begin
+    end else if (first_reset_done) begin
       if (apb_checks_on && $isunknown(apb_ready)) begin
         fail("apb_ready unknown after reset");
       end
@@ -645,11 +646,11 @@ module ksf_tb;
   endtask
 
   // every staged register, unwritten ones still at their reset value
-  task automatic read_back_staged;
+  task automatic read_back_staged(input string what);
     reg [11:0] address;
     for (address = 12'h040; address < 12'h280; address = address + 12'd4) begin
       if (staged_mask(address) != 32'd0) begin
-        apb_expect(address, staged_shadow.exists(address) ? staged_shadow[address] : 32'd0, "staged value read back");
+        apb_expect(address, staged_shadow.exists(address) ? staged_shadow[address] : 32'd0, what);
       end
     end
   endtask
@@ -664,7 +665,7 @@ module ksf_tb;
       apb_write_register(ADDR_CTRL, 32'd2);
     end
     wait_commit();
-    read_back_staged();
+    read_back_staged("staged value read back");
   endtask
 
   task automatic enable_core;
@@ -923,6 +924,7 @@ module ksf_tb;
 
   task automatic run_core_reset;
     integer index;
+    reg [31:0] value;
 
     program_config();
     enable_core();
@@ -949,11 +951,20 @@ module ksf_tb;
       fail("APB write during core reset did not complete cleanly");
     end
     apb_expect(ADDR_WINDOW, 32'h0000_0155, "write held over core reset");
+    apb_expect(ADDR_ID, ID_VALUE, "ID after core reset");
     apb_expect(ADDR_CTRL, 32'd0, "CTRL after core reset");
+    apb_read_register(ADDR_STATUS, value);
+    if (value[5:0] !== 6'b111110) begin
+      fail($sformatf("STATUS after core reset reads 0x%08h, expected every tile ready, idle, no commit", value));
+    end
     for (index = 0; index < 6; index++) begin
       apb_expect(ADDR_HIT_DROPS + 12'(4 * index), 32'd0, "counter after core reset");
     end
-    apb_expect(12'h100 + 12'h20 * 5 + 12'h10, 32'd0, "VAR_5 after core reset");
+
+    // every staged register is back at 0 but for the write held over the reset
+    staged_shadow.delete();
+    staged_shadow[ADDR_WINDOW] = 32'h0000_0155;
+    read_back_staged("staged value after core reset");
     if (trk_valid !== 1'b0) begin
       fail("trk_valid high after core reset with traffic stopped");
     end
@@ -1042,7 +1053,7 @@ module ksf_tb;
     wait_cycles(64);
     track_phase = 2;
     $display("commit complete after %0d tracks (%0d of the first configuration)", tracks_received, tracks_a);
-    read_back_staged();
+    read_back_staged("staged value read back");
     drain_and_check("", 0.0);
     if (tracks_b == 0) begin
       fail("no track of the second configuration arrived");
@@ -1062,10 +1073,12 @@ module ksf_tb;
     integer seed;
     longint cycles;
 
+    $assertoff;
     errors = 0;
     cycle = 0;
     watchdog_cycles = 0;
     reset_checks_on = 1'b0;
+    first_reset_done = 1'b0;
     core_rst_n = 1'b1;
     apb_rst_n = 1'b1;
     apb_sel = 1'b0;
@@ -1118,15 +1131,21 @@ module ksf_tb;
       watchdog();
     join_none
 
-    // power-on reset of both domains, asserted with an edge so that every
-    // asynchronous reset acts before the first clock edge
-    #(1.0);
+    // Both domains start with their resets released, so that every reset
+    // synchronizer shifts in ones whatever state it starts in. The power-on
+    // reset then gives each asynchronous reset a falling edge, which an
+    // event-driven simulation needs for a register bank on a stopped gated
+    // clock. Monitors and assertions wait until that reset has ended.
+    repeat (4) @(posedge apb_clk);
+    #(1.3);
     core_rst_n = 1'b0;
     apb_rst_n = 1'b0;
     repeat (3) @(posedge apb_clk);
     reset_checks_on = 1'b1;
     repeat (4) @(posedge core_clk);
     release_core_reset();
+    first_reset_done = 1'b1;
+    $asserton;
     @(posedge apb_clk);
     #(1.3);
     apb_rst_n = 1'b1;
