@@ -8,6 +8,8 @@ module ksf_hit_input (
   input  wire [63:0] hit_data,
   output reg         head_valid,
   output reg  [63:0] head_data,
+  output wire        beat_ready,
+  output wire [63:0] load_data,
   input  wire        head_pop
 );
 
@@ -33,6 +35,7 @@ module ksf_hit_input (
   wire [3:0] pending_beats;
   wire       ready_next;
   wire       head_free;
+  wire       head_load;
   wire       from_buffer;
   wire       bypass;
   wire       buffer_push;
@@ -74,6 +77,8 @@ module ksf_hit_input (
   assign head_free = ~head_valid | head_pop;
   assign from_buffer = head_free & (count != 2'd0);
   assign bypass = head_free & (count == 2'd0) & accepted;
+  assign beat_ready = (count != 2'd0) | accepted;
+  assign head_load = from_buffer | bypass;
   assign buffer_push = accepted & ~bypass;
 
   assign write_next = next_index(write_pointer);
@@ -102,12 +107,13 @@ module ksf_hit_input (
   assign buffer_head = (read_pointer == 2'd0) ? g_entry[0].beat :
                        (read_pointer == 2'd1) ? g_entry[1].beat :
                                                 g_entry[2].beat;
+  assign load_data = (count != 2'd0) ? buffer_head : pin_data;
 
   wire head_clk;
 
   ksf_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (from_buffer | bypass),
+    .enable      (head_load),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
@@ -115,7 +121,7 @@ module ksf_hit_input (
   // the gate opens only on a free head, where the source does not depend
   // on the pop
   always @(posedge head_clk) begin
-    head_data <= (count != 2'd0) ? buffer_head : pin_data;
+    head_data <= load_data;
   end
 
   always @(posedge clk or negedge rst_n) begin
@@ -126,7 +132,7 @@ module ksf_hit_input (
       count <= 2'd0;
     end else begin
       if (head_free) begin
-        head_valid <= from_buffer | bypass;
+        head_valid <= head_load;
       end
       if (buffer_push) begin
         write_pointer <= write_next;

@@ -51,8 +51,11 @@ module ksf_hit_write_queue (
         .gated_clk   (entry_clk)
       );
 
+      // The clock runs only when the entry loads, and a second write never
+      // goes without a first, so the write pointer alone tells which write
+      // this entry takes. The late push decision stays off the data select.
       always @(posedge entry_clk) begin
-        entry <= load_first ? data_first : data_second;
+        entry <= (write_pointer == i) ? data_first : data_second;
       end
     end
   endgenerate

@@ -57,12 +57,53 @@ module ksf_hit_writer (
     end
   endfunction
 
+  function lane_hit;
+    input [5:0] lane;
+    begin
+      lane_hit = (lane[1:0] == 2'd1) & (lane[5:2] < 4'd12);
+    end
+  endfunction
+
+  function lane_end;
+    input [5:0] lane;
+    begin
+      lane_end = (lane[1:0] == 2'd2) & (lane[5:2] < 4'd12);
+    end
+  endfunction
+
+  function lane_illegal;
+    input [5:0] lane;
+    begin
+      lane_illegal = (lane[1:0] == 2'd3) | ((lane[1:0] != 2'd0) & (lane[5:2] >= 4'd12));
+    end
+  endfunction
+
+  // count of the word that a one-hot layer and group select
+  function [1:0] fill_of;
+    input [191:0] counts;
+    input [11:0]  layer_hot;
+    input [7:0]   group_hot;
+    integer       layer;
+    integer       group;
+    begin
+      fill_of = 2'd0;
+      for (layer = 0; layer < 12; layer = layer + 1) begin
+        for (group = 0; group < 8; group = group + 1) begin
+          fill_of = fill_of | (counts[16*layer+2*group +: 2] & {2{layer_hot[layer] & group_hot[group]}});
+        end
+      end
+    end
+  endfunction
+
   genvar i;
   genvar m;
 
   // input buffer
-  wire        head_valid;
+  reg         head_valid;
   wire [63:0] head_data;
+  wire        beat_ready;
+  wire        head_load;
+  wire [63:0] load_data;
   wire        head_pop;
 
   ksf_hit_input u_input (
@@ -73,8 +114,10 @@ module ksf_hit_writer (
     .hit_valid  (hit_valid),
     .hit_ready  (hit_ready),
     .hit_data   (hit_data),
-    .head_valid (head_valid),
+    .head_valid (),
     .head_data  (head_data),
+    .beat_ready (beat_ready),
+    .load_data  (load_data),
     .head_pop   (head_pop)
   );
 
@@ -87,8 +130,60 @@ module ksf_hit_writer (
   reg [15:0] busy;
   reg [15:0] ending;
 
-  // lane decode
-  wire [1:0]  kind0;
+  // lane decode and the word of each lane as one-hot layer and group,
+  // registered as the beat enters the head
+  reg        head_hit0;
+  reg        head_end0;
+  reg        head_illegal0;
+  reg        head_hit1;
+  reg        head_end1;
+  reg        head_illegal1;
+  reg        head_same_bx;
+  reg        head_same_index;
+  reg [11:0] head_layer_hot0;
+  reg [11:0] head_layer_hot1;
+  reg [7:0]  head_group_hot0;
+  reg [7:0]  head_group_hot1;
+
+  wire decode_clk;
+
+  ksf_clock_gate u_decode_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (decode_clk)
+  );
+
+  always @(posedge decode_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_hit0 <= 1'b0;
+      head_end0 <= 1'b0;
+      head_illegal0 <= 1'b0;
+      head_hit1 <= 1'b0;
+      head_end1 <= 1'b0;
+      head_illegal1 <= 1'b0;
+      head_same_bx <= 1'b0;
+      head_same_index <= 1'b0;
+      head_layer_hot0 <= 12'h000;
+      head_layer_hot1 <= 12'h000;
+      head_group_hot0 <= 8'h00;
+      head_group_hot1 <= 8'h00;
+    end else begin
+      head_layer_hot0 <= 12'h001 << load_data[5:2];
+      head_layer_hot1 <= 12'h001 << load_data[37:34];
+      head_group_hot0 <= 8'h01 << load_data[11:9];
+      head_group_hot1 <= 8'h01 << load_data[43:41];
+      head_hit0 <= lane_hit(load_data[5:0]);
+      head_end0 <= lane_end(load_data[5:0]);
+      head_illegal0 <= lane_illegal(load_data[5:0]);
+      head_hit1 <= lane_hit(load_data[37:32]);
+      head_end1 <= lane_end(load_data[37:32]);
+      head_illegal1 <= lane_illegal(load_data[37:32]);
+      head_same_bx <= (load_data[31:24] == load_data[63:56]);
+      head_same_index <= ({load_data[5:2], load_data[11:9]} == {load_data[37:34], load_data[43:41]});
+    end
+  end
+
   wire [3:0]  layer0;
   wire [7:0]  bx0;
   wire        active0;
@@ -96,7 +191,6 @@ module ksf_hit_writer (
   wire        hit0;
   wire        end0;
   wire        illegal0;
-  wire [1:0]  kind1;
   wire [3:0]  layer1;
   wire [7:0]  bx1;
   wire        legal1;
@@ -104,22 +198,25 @@ module ksf_hit_writer (
   wire        end1;
   wire        illegal1;
 
-  assign kind0 = head_data[1:0];
   assign layer0 = head_data[5:2];
   assign bx0 = head_data[31:24];
   assign active0 = head_valid & ~lane0_done;
-  assign legal0 = active0 & (kind0 == 2'd1 || kind0 == 2'd2) & (layer0 < 4'd12);
-  assign hit0 = legal0 & (kind0 == 2'd1);
-  assign end0 = legal0 & (kind0 == 2'd2);
-  assign illegal0 = active0 & ~legal0 & (kind0 != 2'd0);
+  assign hit0 = active0 & head_hit0;
+  assign end0 = active0 & head_end0;
+  assign legal0 = hit0 | end0;
+  assign illegal0 = active0 & head_illegal0;
 
-  assign kind1 = head_data[33:32];
   assign layer1 = head_data[37:34];
   assign bx1 = head_data[63:56];
-  assign legal1 = head_valid & (kind1 == 2'd1 || kind1 == 2'd2) & (layer1 < 4'd12);
-  assign hit1 = legal1 & (kind1 == 2'd1);
-  assign end1 = legal1 & (kind1 == 2'd2);
-  assign illegal1 = head_valid & ~legal1 & (kind1 != 2'd0);
+  assign hit1 = head_valid & head_hit1;
+  assign end1 = head_valid & head_end1;
+  assign legal1 = hit1 | end1;
+  assign illegal1 = head_valid & head_illegal1;
+
+  // bx compares of the head against the open crossing, made a cycle ahead
+  // with the open bx that the step of that cycle leaves
+  reg bx_match0;
+  reg bx_match1;
 
   // crossing rules, lane 0
   wire       match0;
@@ -131,7 +228,7 @@ module ksf_hit_writer (
   wire [3:0] slot_after0;
   wire [3:0] ring_after0;
 
-  assign match0 = open_valid & (open_bx == bx0);
+  assign match0 = open_valid & bx_match0;
   assign open0 = legal0 & ~match0;
   assign close_open0 = open_valid & (end0 | open0);
   assign missing0 = open_valid & open0;
@@ -150,7 +247,7 @@ module ksf_hit_writer (
   wire [3:0] slot_after1;
   wire [3:0] ring_after1;
 
-  assign match1 = valid_after0 & (open0 ? (bx0 == bx1) : (open_bx == bx1));
+  assign match1 = valid_after0 & (open0 ? head_same_bx : bx_match1);
   assign open1 = legal1 & ~match1;
   assign close_open1 = valid_after0 & (end1 | open1);
   assign missing1 = valid_after0 & open1;
@@ -177,19 +274,30 @@ module ksf_hit_writer (
     for (m = 0; m < 6; m = m + 1) begin : g_room
       wire       target0;
       wire       target1;
-      wire [3:0] count_next;
+      wire [2:0] count_left;
+      wire       left_none;
+      wire       left_one;
+      wire       left_two;
       wire       fits_none;
       wire       fits_one;
       wire       fits_two;
 
       assign target0 = hit0 & (macro0 == m);
       assign target1 = lane1_goes & hit1 & (macro1 == m);
-      assign count_next = {1'b0, queue_count[m]}
-                        + {2'b00, queue_pushes[m]}
-                        - {3'b000, queue_count[m] != 3'd0};
-      assign fits_none = (count_next <= 4'd2);
-      assign fits_one = (count_next <= 4'd1);
-      assign fits_two = (count_next == 4'd0);
+
+      // The queue sits at its macro, far from here, so its count after the
+      // pop is compared first and the pushes of stage B only select.
+      assign count_left = queue_count[m] - {2'b00, queue_count[m] != 3'd0};
+      assign left_none = (count_left == 3'd0);
+      assign left_one = (count_left <= 3'd1);
+      assign left_two = (count_left <= 3'd2);
+      assign fits_none = (queue_pushes[m] == 2'd0) ? left_two :
+                         (queue_pushes[m] == 2'd1) ? left_one :
+                                                     left_none;
+      assign fits_one = (queue_pushes[m] == 2'd0) ? left_one :
+                        (queue_pushes[m] == 2'd1) ? left_none :
+                                                    1'b0;
+      assign fits_two = (queue_pushes[m] == 2'd0) & left_none;
 
       // go selects last, as it arrives late
       always @(posedge clk or negedge rst_n) begin
@@ -208,13 +316,27 @@ module ksf_hit_writer (
 
   // step decision: one slot opens per cycle at most, so a beat whose lanes
   // both open a slot takes two cycles, lane 0 first
-  wire slot_free;
-
-  assign slot_free = ~busy[ring_pointer];
+  reg slot_free;
   assign go = head_valid & (&room) & ~(open0 & ~slot_free);
   assign lane1_goes = ~(open1 & (open0 | ~slot_free));
   assign go1 = go & lane1_goes;
   assign head_pop = go1;
+
+  // The head's valid bit is kept here as well as in the input buffer, each
+  // beside the logic that reads it, because the buffer sits at the hit pins
+  // far from this decision. Both copies take the same next state.
+  wire head_free;
+
+  assign head_free = ~head_valid | go1;
+  assign head_load = head_free & beat_ready;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else if (head_free) begin
+      head_valid <= beat_ready;
+    end
+  end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -242,6 +364,35 @@ module ksf_hit_writer (
       open_bx <= bx_after1;
     end else if (go) begin
       open_bx <= bx_after0;
+    end
+  end
+
+  // A step that takes the whole beat leaves the bx of its last legal lane
+  // open, and lane 0 alone leaves its own. Only lane 1 is compared after
+  // lane 0 alone, as lane 0 has then gone.
+  wire [7:0] load_bx0;
+  wire [7:0] load_bx1;
+  wire       last_lane1;
+  wire       last_lane0;
+
+  assign load_bx0 = load_data[31:24];
+  assign load_bx1 = load_data[63:56];
+  assign last_lane1 = go1 & legal1;
+  assign last_lane0 = go1 & legal0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bx_match0 <= 1'b0;
+      bx_match1 <= 1'b0;
+    end else if (head_load) begin
+      bx_match0 <= last_lane1 ? (bx1 == load_bx0) :
+                   last_lane0 ? (bx0 == load_bx0) :
+                                (open_bx == load_bx0);
+      bx_match1 <= last_lane1 ? (bx1 == load_bx1) :
+                   last_lane0 ? (bx0 == load_bx1) :
+                                (open_bx == load_bx1);
+    end else if (go & legal0) begin
+      bx_match1 <= head_same_bx;
     end
   end
 
@@ -301,7 +452,7 @@ module ksf_hit_writer (
     end else begin
       stage_open <= opened;
       stage_open_between <= ~(go & open0);
-      stage_open_hot <= 16'h0001 << opened_slot;
+      stage_open_hot <= opened ? (16'h0001 << opened_slot) : 16'h0000;
       stage_store0 <= go & hit0;
       stage_store1 <= go1 & hit1;
       stage_slot0 <= slot_after0;
@@ -312,8 +463,6 @@ module ksf_hit_writer (
   end
 
   // stage B: fill counts of the open slot
-  wire [6:0]   index0;
-  wire [6:0]   index1;
   wire         open_before0;
   wire         open_before1;
   wire [1:0]   count0;
@@ -325,20 +474,21 @@ module ksf_hit_writer (
   wire         drop1;
   wire         merge;
 
-  assign index0 = {stage_layer0, stage_group0};
-  assign index1 = {stage_layer1, stage_group1};
   assign open_before0 = stage_open & ~stage_open_between;
   assign open_before1 = stage_open & stage_open_between;
 
+  // the open flags are arguments so that every caller is sensitive to them
   function [1:0] step_count;
     input [1:0] count;
+    input       clear0;
     input       touch0;
+    input       clear1;
     input       touch1;
     reg   [1:0] between;
     begin
-      between = open_before0 ? 2'd0 : count;
+      between = clear0 ? 2'd0 : count;
       between = touch0 ? count_up(between) : between;
-      between = open_before1 ? 2'd0 : between;
+      between = clear1 ? 2'd0 : between;
       step_count = touch1 ? count_up(between) : between;
     end
   endfunction
@@ -365,20 +515,65 @@ module ksf_hit_writer (
   endgenerate
 
   // stage A reads the counts from the fill register and applies the step
-  // now in stage B, as that step leaves them
+  // now in stage B, as that step leaves them. Whether that step writes the
+  // word of a head lane is registered with the step itself, from the index
+  // compares of the beat that stepped and the beat that follows it. A beat
+  // that stays in the head after its lane 0 has gone reads no count, because
+  // its lane 1 then opens a slot, so the flags need not follow it.
   wire [6:0] read_index0;
   wire [6:0] read_index1;
   wire [1:0] read_fill0;
   wire [1:0] read_fill1;
+  wire [6:0] load_index0;
+  wire [6:0] load_index1;
+  reg        stage0_at0;
+  reg        stage0_at1;
+  reg        stage1_at0;
+  reg        stage1_at1;
 
   assign read_index0 = {layer0, head_data[11:9]};
   assign read_index1 = {layer1, head_data[43:41]};
-  assign read_fill0 = step_count(fill[2*read_index0 +: 2],
-                                 stage_store0 && index0 == read_index0,
-                                 stage_store1 && index1 == read_index0);
-  assign read_fill1 = step_count(fill[2*read_index1 +: 2],
-                                 stage_store0 && index0 == read_index1,
-                                 stage_store1 && index1 == read_index1);
+  assign load_index0 = {load_data[5:2], load_data[11:9]};
+  assign load_index1 = {load_data[37:34], load_data[43:41]};
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage0_at0 <= 1'b0;
+      stage0_at1 <= 1'b0;
+      stage1_at0 <= 1'b0;
+      stage1_at1 <= 1'b0;
+    end else begin
+      stage0_at0 <= go & hit0 & (read_index0 == load_index0);
+      stage0_at1 <= go & hit0 & (read_index0 == load_index1);
+      stage1_at0 <= go1 & hit1 & (read_index1 == load_index0);
+      stage1_at1 <= go1 & hit1 & (read_index1 == load_index1);
+    end
+  end
+
+  // The step is applied to every count that the lookup can return, from
+  // registers alone, and the count looked up late only selects. A count of
+  // 3 never occurs.
+  wire [1:0] stored0;
+  wire [1:0] stored1;
+  wire [1:0] stepped0 [0:2];
+  wire [1:0] stepped1 [0:2];
+
+  assign stored0 = fill_of(fill, head_layer_hot0, head_group_hot0);
+  assign stored1 = fill_of(fill, head_layer_hot1, head_group_hot1);
+
+  generate
+    for (i = 0; i < 3; i = i + 1) begin : g_step
+      assign stepped0[i] = step_count(i, open_before0, stage0_at0, open_before1, stage1_at0);
+      assign stepped1[i] = step_count(i, open_before0, stage0_at1, open_before1, stage1_at1);
+    end
+  endgenerate
+
+  assign read_fill0 = (stored0 == 2'd0) ? stepped0[0] :
+                      (stored0 == 2'd1) ? stepped0[1] :
+                                          stepped0[2];
+  assign read_fill1 = (stored1 == 2'd0) ? stepped1[0] :
+                      (stored1 == 2'd1) ? stepped1[1] :
+                                          stepped1[2];
 
   // counts that the lanes of this beat meet, with a slot that the beat
   // opens starting from zero and lane 1 after lane 0 in one word
@@ -386,7 +581,7 @@ module ksf_hit_writer (
   wire [1:0] second_count;
   wire       same_index;
 
-  assign same_index = hit0 & hit1 & (read_index0 == read_index1) & ~open1;
+  assign same_index = hit0 & hit1 & head_same_index & ~open1;
   assign first_count = open0 ? 2'd0 : read_fill0;
   assign second_count = open1      ? 2'd0 :
                         same_index ? count_up(first_count) :
@@ -411,10 +606,10 @@ module ksf_hit_writer (
     stage_macro1 <= macro1;
     stage_entry0 <= {1'b1, head_data[8:6], head_data[23:12]};
     stage_entry1 <= {1'b1, head_data[40:38], head_data[55:44]};
-    stage_layer_hot0 <= 12'h001 << layer0;
-    stage_layer_hot1 <= 12'h001 << layer1;
-    stage_group_hot0 <= 8'h01 << head_data[11:9];
-    stage_group_hot1 <= 8'h01 << head_data[43:41];
+    stage_layer_hot0 <= head_layer_hot0;
+    stage_layer_hot1 <= head_layer_hot1;
+    stage_group_hot0 <= head_group_hot0;
+    stage_group_hot1 <= head_group_hot1;
     stage_open_bx <= opened_bx;
     stage_fill0 <= first_count;
     stage_fill1 <= second_count;
@@ -434,7 +629,7 @@ module ksf_hit_writer (
     for (i = 0; i < 96; i = i + 1) begin : g_fill
       wire [1:0] after1;
 
-      assign after1 = step_count(fill[2*i+1:2*i], stage_store0 & word_hot0[i], stage_store1 & word_hot1[i]);
+      assign after1 = step_count(fill[2*i+1:2*i], open_before0, stage_store0 & word_hot0[i], open_before1, stage_store1 & word_hot1[i]);
 
       always @(posedge fill_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -461,7 +656,7 @@ module ksf_hit_writer (
       wire [95:0] row_next;
       reg  [95:0] row;
 
-      assign clear = stage_open & stage_open_hot[i];
+      assign clear = stage_open_hot[i];
       assign set0 = stage_store0 & stage_slot0_hot[i];
       assign set1 = stage_store1 & stage_slot1_hot[i];
       assign row_next = (row & {96{~clear}})
@@ -594,6 +789,22 @@ module ksf_hit_writer (
                       | (fd_release ? (16'h0001 << fd_release_slot) : 16'h0000);
   assign take_mask = sf_take ? (16'h0001 << sf_select) : 16'h0000;
 
+  // the ring pointer's slot is looked up a cycle ahead, for the pointer
+  // that this step leaves
+  wire [15:0] busy_next;
+  wire [3:0]  ring_following;
+
+  assign busy_next = (busy & ~release_mask) | row_clear;
+  assign ring_following = ring_pointer + 4'd1;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_free <= 1'b1;
+    end else begin
+      slot_free <= opened ? ~busy_next[ring_following] : ~busy_next[ring_pointer];
+    end
+  end
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 16'h0000;
@@ -601,7 +812,7 @@ module ksf_hit_writer (
       ending <= 16'h0000;
       slot_closed <= 16'h0000;
     end else begin
-      busy <= (busy & ~release_mask) | row_clear;
+      busy <= busy_next;
       pending_seen <= queue_slots | row_set0 | row_set1;
       ending <= (ending & ~now_closed) | end_set;
       slot_closed <= (slot_closed & ~take_mask) | now_closed;

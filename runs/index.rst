@@ -18,6 +18,7 @@ P2     ksf_top   detail place    -8.464      -8334.9    not run   53,197  not ru
 P3     ksf_tile  detail place    -0.366      -9.9       not run   0       not run   62.7%  852,884
 P3     ksf_top   detail place    -2.182      -655.5     not run   0       not run   54.8%  1,278,508
 P4     ksf_top   detail place    -3.105      -258.8     not run   0       not run   55.0%  1,282,266
+P5     ksf_top   detail place    -0.542      -3.8       not run   0       not run   55.0%  1,291,586
 R1     ksf_tile  final           -3.268      -197.5     -0.044    0       0 (1)     n. r.  not read
 =====  ========  ==============  ==========  =========  ========  ======  ========  =====  ===============
 
@@ -225,3 +226,91 @@ split over two cycles.
 
 Not checked in this run: clock tree, hold, routing, DRC, IR drop, power.
 
+P5: hit writer decisions from registered state
+-----------------------------------------------
+
+The RTL of this record's commit, ``make TILE_VIEWS=place ksf_top-place``,
+four threads, on the same tile placement abstract as P4. The steps between
+P4 and P5 were judged in scratch placements of the working tree.
+
+In P4 the hit writer formed its step decision (``go``) in the cycle in
+which it read the head of the input buffer. The lane decode, two bx
+compares against the open crossing, the busy bit of the ring pointer's
+slot and the fill counts, read through a 96-to-1 select and compared
+against stage B, all lay in front of ``go``, which then fanned out to the
+ring, the room flags, stage B, the input buffer and the lane counters. The
+placement adds distance. The input buffer sits at the hit pins (x about
+750 um), while the slot ring, the room flags and stage B sit near the
+queues of H1 and H5 at the east end of the central channel (x about 3,400
+to 4,000 um), and ``head_valid`` alone reached the decision through 1.2 ns
+of buf_16 repeaters.
+
+The decision now starts from registers. As a beat enters the head, its
+lane decode, the one-hot layer and group of each lane and its same-bx and
+same-word flags are registered on a gated clock. The bx compares of the
+next head are made a cycle ahead against the open bx that the current step
+leaves, and the free bit of the slot at the ring pointer is looked up a
+cycle ahead for the pointer that the step leaves. Whether stage B writes
+the word of a head lane is registered with the step, from index compares
+made beside the decision, and that step is applied to each count that the
+lookup can return, so the late count only selects. The room of each queue
+comes from thresholds of its count after the pop, selected by the pushes
+of stage B. The writer keeps its own copy of the head's valid bit beside
+the decision and the input buffer keeps its own, with the same next state.
+The written map's row clear is registered one-hot with the open folded in,
+and a write queue entry takes its data by its write pointer alone. The fill
+step function now takes the open flags as arguments, because an
+event-driven simulator evaluates a continuous assignment that calls a
+function only when an argument changes.
+
+Behaviour at the ports is unchanged cycle for cycle. A differential
+simulation outside the repository ran the P4 hit writer and the new one
+side by side on the hit files of every case and on random traffic with
+stalls, illegal lanes, missing and foreign end markers, drops of
+``CTRL.ENABLE`` and core resets in mid-traffic, and compared every output
+of the unit in every cycle. Its 388 runs over 56.2 million cycles gave no
+mismatching cycle, and it caught each of seven faults planted in the new
+logic. ``signoff run --only lock,design,bench,coverage,mutants`` passed on
+this RTL with the bench of commit 5684e40: the bench in 16 of 16 items at
+9.997 cycles a seed, the same as the old RTL on that bench (9.989 on the
+bench before it, whose power-up was shorter), coverage at 99.4% of lines
+and 98.3% of branches, and mutants at 28 of 30
+and 14 of 20 in control logic, which meets the bar of 70% exactly. The
+survivor in the hit writer, ``merge`` stuck at 0, is not seen by the bench
+because two writes of one word leave the same memory content as the merged
+write.
+
+==============================================  ========  ========  ================
+Step                                            WNS (ns)  TNS (ns)  hit writer (ns)
+==============================================  ========  ========  ================
+P4                                              -3.105    -258.8    -3.11
+decisions a cycle ahead, fill read at load      -0.783    -27.3     -0.78
+fill read in the step's cycle, valid bit moved  -0.513    -3.5      -0.33
+one-hot fill lookup                             -1.030    -24.9     -1.03
+a valid bit on each side                        -0.721    -5.0      -0.69
+room from count thresholds                      -0.543    -13.3     -0.54
+step as a table, map clear one-hot              -0.763    -35.9     -0.41
+queue entry data by write pointer               -0.500    -2.1      +0.03
+P5                                              -0.542    -3.8      -0.23
+==============================================  ========  ========  ================
+
+The fourth row shows why the valid bit has two copies. Moved into the
+writer alone, it was still read by the input buffer and was placed between
+the two. The last two rows differ only in logic that no output can observe,
+so they show how much placement moves these paths from one netlist to the
+next, about 0.3 ns. The worst paths of P5 are::
+
+   -0.54  u_hit1 B_DOUT[25] (5.63 ns) -> h_b_rdata[25], 1.3 ns of repeaters
+   -0.36  h_b_rdata[21]
+   -0.35  h_b_rdata[18]
+   -0.34  u_seed_former.product[0][21]
+   -0.23  u_hit_writer.head_same_index
+   -0.20  u_hit_writer.count1[1]
+
+Three hit writer endpoints fail, by 0.59 ns in total. The port B read
+registers of the hit macros, outside the hit writer, now set the worst
+slack, and in the scratch placements they ranged from -0.33 to -0.74 ns.
+Synthesis gives 53,598 cells and 12,873 flip-flops (52 more than P4), and
+the longest top chain holds 1,424 flip-flops.
+
+Not checked in this run: clock tree, hold, routing, DRC, IR drop, power.
