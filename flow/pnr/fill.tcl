@@ -15,17 +15,33 @@ set final [file rootname $::env(OUTPUT)]
 write_def $final.def
 write_verilog -remove_cells $fill(cells) $final.v
 
-# The platform has one set of extraction rules, so every corner's SPEF is the same
-# extraction; the corners differ in their Liberty only.
+# Extraction as in sign-off: the cut resistances of the kit's technology LEF
+# (sg13g2_tech.lef), which the platform's setRC.tcl sets to a tenth, and the
+# platform's one set of rules with the capacitance scaled by 1.12 at the slow
+# corner and 0.88 at the fast one, in each SPEF's unit. Unscaled, the routed
+# tile's setup read 0.9 ns better than sign-off's.
+foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-foreach name {slow typical fast} {
-  write_spef ${final}_$name.spef
+write_spef ${final}_typical.spef
+set file [open ${final}_typical.spef]
+set text [read $file]
+close $file
+foreach {name scale} {slow 1.12 fast 0.88} {
+  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
+    error "no capacitance unit of 1 PF in ${final}_typical.spef"
+  }
+  set file [open ${final}_$name.spef w]
+  puts -nonewline $file $scaled
+  close $file
 }
 
-# timing on the extracted values, read back for each corner as in the routing stage
+# timing on the extracted values, each corner from its own SPEF
+set spef_names {slow slow typ typical fast fast}
 foreach corner $corners {
-  read_spef -corner $corner ${final}_slow.spef
+  read_spef -corner $corner ${final}_[dict get $spef_names $corner].spef
 }
 
 # report

@@ -1,0 +1,540 @@
+source [file join [file dirname [info script]] load.tcl]
+source $flow_dir/settings_top_route.tcl
+read_constraints
+set_dont_use [get_lib_cells $cts(dont_use)]
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# late rise arrival at pins, the latest of the loaded corners
+proc arrival_range {pins} {
+  set times [lmap pin $pins {get_property $pin arrival_max_rise}]
+  return [list [tcl::mathfunc::min {*}$times] [mean $times] [tcl::mathfunc::max {*}$times]]
+}
+
+proc mean_arrival {pins} {
+  return [lindex [arrival_range $pins] 1]
+}
+
+proc sta_pins {iterms} {
+  return [lmap iterm $iterms {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+}
+
+proc clock_cell {name master x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $net
+  return $net
+}
+
+# one delay cell ahead of head, whose input it then is
+proc insert_pad {head master x y} {
+  set source [$head getNet]
+  set net [clock_cell clock_pad_$::pads $master $x $y $source]
+  $head disconnect
+  $head connect $net
+  set pad [[ord::get_db_block] findInst clock_pad_$::pads]
+  incr ::pads
+  return [$pad findITerm A]
+}
+
+# Delay cells ahead of head delay its pins by the given time, coarse ones first.
+# Each kind's delay is measured once, in a chain of a few.
+set ::pads 0
+proc pad_ahead {head delay x y} {
+  foreach master $::cts(pads) {
+    set count [expr {$master eq [lindex $::cts(pads) end] ? round($delay / $::pad_delay($master)) : int($delay / $::pad_delay($master))}]
+    for {set index 0} {$index < $count} {incr index} {
+      set head [insert_pad $head $master $x $y]
+    }
+    set delay [expr {$delay - $count * $::pad_delay($master)}]
+  }
+}
+
+# Takes out the delay cell right ahead of head, if there is one of ours, and
+# gives back its delay.
+proc remove_pad {head} {
+  set net [$head getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clock_pad_* [[$driver getInst] getName]]} { return 0 }
+  set pad [$driver getInst]
+  set master [[$pad getMaster] getName]
+  set source [[$pad findITerm A] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $source
+    }
+  }
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $net
+  return $::pad_delay($master)
+}
+
+# Moves the pins behind head toward the goal by adding or taking out delay cells.
+proc pad_to {head pins goal x y} {
+  set delay [expr {$goal - [mean_arrival $pins]}]
+  set step [expr {$::pad_delay([lindex $::cts(pads) end]) / 2}]
+  while {$delay < -$step} {
+    set removed [remove_pad $head]
+    if {$removed == 0} { break }
+    set delay [expr {$delay + $removed}]
+  }
+  if {$delay > $step} {
+    pad_ahead $head $delay $x $y
+  }
+}
+
+proc measure_pads {head pins x y} {
+  set source [$head getNet]
+  set before [mean_arrival $pins]
+  foreach master $::cts(pads) {
+    set first $::pads
+    set input $head
+    for {set index 0} {$index < $::cts(pad_sample)} {incr index} {
+      set input [insert_pad $input $master $x $y]
+    }
+    estimate_parasitics -placement
+    set ::pad_delay($master) [expr {([mean_arrival $pins] - $before) / $::cts(pad_sample)}]
+    puts [format "%s in a chain: %.3f ns" $master $::pad_delay($master)]
+    for {set index $first} {$index < $::pads} {incr index} {
+      set pad [[ord::get_db_block] findInst clock_pad_$index]
+      set net [[$pad findITerm X] getNet]
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $net
+    }
+    set ::pads $first
+    $head connect $source
+  }
+  estimate_parasitics -placement
+}
+
+# SRAM and tile clock pins off the register tree
+set core_clock [[$block findBTerm core_clk] getNet]
+set sram_clock_pins {}
+set tile_clock_pins {}
+foreach iterm [$core_clock getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if {[$master getName] eq $macros(sram_master)} {
+    lappend sram_clock_pins $iterm
+    $iterm disconnect
+  } elseif {[$master getName] eq $macros(tile_master)} {
+    lappend tile_clock_pins $iterm
+    $iterm disconnect
+  }
+}
+if {[llength $sram_clock_pins] != 2 * 8 || [llength $tile_clock_pins] != [llength $macros(tiles)]} {
+  error "found [llength $sram_clock_pins] SRAM and [llength $tile_clock_pins] tile clock pins on [$core_clock getName]"
+}
+
+# The clock nets are routed on Metal4 and Metal5 alone, so the tree is built
+# on their resistance rather than on the platform's clock estimate.
+set_wire_rc -clock -layer $cts(wire_layer)
+
+# register tree
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size $cts(cluster_size) \
+  -distance_between_buffers $cts(buffer_distance) \
+  -buf_list $cts(buffers) -root_buf $cts(root_buffer) -sink_clustering_buffer $cts(sink_buffer) \
+  -apply_ndr $cts(ndr)
+set_propagated_clock [all_clocks]
+
+# IHP's fanout limit of 8 binds the clock nets too. The tree builder leaves the
+# roots of some gated branches with 16 or 32 sinks, which are split by position
+# into groups of at most eight, each behind a buffer at its centroid, until no
+# clock net has more.
+proc split_clock_nets {} {
+  set block [ord::get_db_block]
+  set splits 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} { continue }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+      lappend sinks [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $x $y]
+    }
+    if {[llength $sinks] <= 8} { continue }
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set groups [expr {min(8, ([llength $sinks] + 7) / 8)}]
+    set size [expr {([llength $sinks] + $groups - 1) / $groups}]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap sink $members { lindex $sink 1 }]] / [llength $members] / 1000.0}]
+      set y [expr {[tcl::mathop::+ {*}[lmap sink $members { lindex $sink 2 }]] / [llength $members] / 1000.0}]
+      set name clock_split_$::split_count
+      incr ::split_count
+      insert_buffer -buffer_cell $::cts(split_buffer) -load_pins [lmap sink $members { sta::find_pin [lindex $sink 0] }] \
+        -location [list $x $y] -buffer_name $name -net_name $name
+      [[sta::sta_to_db_pin [sta::find_pin [lindex $members 0 0]]] getNet] setSigType CLOCK
+    }
+    incr splits
+  }
+  return $splits
+}
+set ::split_count 0
+while {[split_clock_nets] > 0} {}
+puts "$::split_count buffers split the clock nets with more than eight sinks"
+
+# The port drives the register tree and the tiles' trunk through root buffers
+# of their own beside it, so either can be delayed apart from the other.
+set tile_box [[$block findInst [lindex $macros(tiles) 0]] getBBox]
+set root_x [expr {[$tile_box xMin] / 1000.0 + $cts(root_inset)}]
+set root_y [expr {[$tile_box yMin] / 1000.0 - $cts(trunk_drop)}]
+set tree_loads [$core_clock getITerms]
+set tree_root [clock_cell register_root $cts(root_buffer) $root_x $root_y $core_clock]
+foreach iterm $tree_loads {
+  $iterm disconnect
+  $iterm connect $tree_root
+}
+estimate_parasitics -placement
+
+set register_pins {}
+set registers {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {$master ni [list $macros(sram_master) $macros(tile_master)] && ![string match $cts(clock_gates) $master]} {
+    lappend register_pins $pin
+    dict set registers [get_full_name $pin] 1
+  }
+}
+
+# The registers on an SRAM's address, data and enables, and those that capture
+# its read data. The read access takes 5.3 to 5.5 ns of the period, so the read
+# registers belong at the late end of the span as well.
+proc port_registers {macro} {
+  set inputs [get_pins $macro/* -filter "direction == input"]
+  set clocks {}
+  foreach pin [get_fanin -to $inputs -flat -startpoints_only] {
+    if {[get_property $pin is_register_clock] && [get_full_name [get_cells -of_objects $pin]] ne $macro} {
+      lappend clocks $pin
+    }
+  }
+  set outputs [get_pins $macro/* -filter "direction == output"]
+  foreach pin [get_fanout -from $outputs -flat -endpoints_only] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_full_name $cell] eq $macro} { continue }
+    foreach clock [get_pins -of_objects $cell] {
+      if {[get_property $clock is_register_clock]} { lappend clocks $clock }
+    }
+  }
+  return [lsort -unique $clocks]
+}
+
+# The tree builder leaves its gated branches about 0.2 ns behind the free ones.
+# Every leaf that is early against the floor is delayed to it by delay cells
+# ahead of its driver, and the leaves of the SRAMs' port registers are delayed
+# to the late end, so that the SRAMs can lead them without widening the span.
+proc clock_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} { return $iterm }
+  }
+  return NULL
+}
+
+proc quantile {values fraction} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {min([llength $sorted] - 1, int($fraction * [llength $sorted]))}]]
+}
+
+# The tree builder hangs dummy loads (clkload*) on some leaves for balance. They
+# drive nothing, so a leaf with one still counts as a leaf of registers alone.
+proc clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set drives 0
+    foreach other [[$iterm getInst] getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { set drives 1 }
+    }
+    if {$drives || [[[$iterm getInst] getMaster] isSequential]} { lappend loads $iterm }
+  }
+  return $loads
+}
+
+set port_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $macros(sram_master)} {
+    foreach pin [port_registers [$inst getName]] { dict set port_pins [get_full_name $pin] 1 }
+  }
+}
+set leaves {}
+set leaf_nets {}
+set port_leaves {}
+set times {}
+foreach pin $register_pins {
+  set time [get_property $pin arrival_max_rise]
+  lappend times $time
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [clock_input [$driver getInst]] eq "NULL"} { continue }
+  set pure 1
+  foreach load [sta_pins [clock_loads $net]] {
+    if {![dict exists $registers [get_full_name $load]]} { set pure 0 }
+  }
+  if {!$pure} { continue }
+  dict lappend leaves [[$driver getInst] getName] $pin
+  dict set leaf_nets [[$driver getInst] getName] [$driver getNet]
+  if {[dict exists $port_pins [get_full_name $pin]]} { dict set port_leaves [[$driver getInst] getName] 1 }
+}
+proc balance_leaves {floor port_floor} {
+  global leaves leaf_nets port_leaves cts pad_delay
+  set block [ord::get_db_block]
+  dict for {name leaf_pins} $leaves {
+    set inst [$block findInst $name]
+    set goal [expr {[dict exists $port_leaves $name] ? $port_floor : $floor}]
+    lassign [$inst getLocation] x y
+    set x [expr {$x / 1000.0}]
+    set y [expr {$y / 1000.0}]
+    if {![info exists pad_delay]} {
+      set loads [clock_loads [dict get $leaf_nets $name]]
+      measure_pads [clock_input $inst] [sta_pins $loads] $x $y
+    }
+    pad_to [clock_input $inst] $leaf_pins $goal $x $y
+  }
+  estimate_parasitics -placement
+}
+set floor [quantile $times $cts(leaf_floor)]
+set port_floor [quantile $times $cts(port_leaf_floor)]
+for {set pass 0} {$pass < $cts(balance_passes)} {incr pass} {
+  balance_leaves $floor $port_floor
+}
+puts [format "leaves padded to %.3f ns, port register leaves to %.3f ns, %d delay cells" $floor $port_floor [llength [get_cells -quiet clock_pad_*]]]
+
+# Each SRAM hangs on the register tree about cts(sram_lead) ahead of the
+# registers on its address and data, since its address hold is long. Its
+# buffer takes the latest tree net within reach that is not too late, and
+# delay cells make up the rest. Only nets that tree buffers drive straight
+# from the port, with room under the fanout limit, serve.
+proc on_free_trunk {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return [expr {[llength [$net getBTerms]] > 0}] }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] ni [concat $::cts(tree_buffers) $::cts(pads)]} { return 0 }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+set tree_nets {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $cts(tree_buffers) [[$inst getMaster] getName]] < 0} { continue }
+  set net [[$inst findITerm X] getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] <= 8 && [on_free_trunk $net]} {
+    lappend tree_nets $net
+  }
+}
+
+set srams {}
+foreach iterm $sram_clock_pins {
+  dict lappend srams [[$iterm getInst] getName] $iterm
+}
+set sram_index 0
+dict for {macro clock_pins} $srams {
+  set target [expr {[mean_arrival [port_registers $macro]] - $cts(sram_lead)}]
+  set x 0
+  set y 0
+  foreach iterm $clock_pins {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x / 2000.0}]
+    set y [expr {$y + $pin_y / 2000.0}]
+  }
+  set y [expr {$y + ([[$block findInst $macro] getOrient] eq "MX" ? $cts(sram_buffer_offset) : -$cts(sram_buffer_offset))}]
+
+  set best ""
+  foreach net $tree_nets {
+    set driver [$net getFirstOutput]
+    lassign [[$driver getInst] getLocation] net_x net_y
+    if {abs($net_x / 1000.0 - $x) + abs($net_y / 1000.0 - $y) > $cts(sram_reach)} { continue }
+    set arrival [expr {[get_property [sta_pins $driver] arrival_max_rise] + $cts(sram_buffer_delay)}]
+    if {$best eq "" || ($arrival <= $target && ($best_arrival > $target || $arrival > $best_arrival)) ||
+        ($arrival > $target && $best_arrival > $target && $arrival < $best_arrival)} {
+      set best $net
+      set best_arrival $arrival
+    }
+  }
+  if {$best eq ""} { error "no tree net within $cts(sram_reach) um of $macro" }
+  set tree_nets [lsearch -all -inline -not -exact $tree_nets $best]
+  set net [clock_cell sram_clock_$sram_index $cts(sram_buffer) $x $y $best]
+  foreach iterm $clock_pins { $iterm connect $net }
+  estimate_parasitics -placement
+  incr sram_index
+}
+estimate_parasitics -placement
+
+proc balance_srams {} {
+  global srams cts
+  set index 0
+  dict for {macro clock_pins} $srams {
+    set head [[[ord::get_db_block] findInst sram_clock_$index] findITerm A]
+    lassign [$head getAvgXY] found x y
+    set target [expr {[mean_arrival [port_registers $macro]] - $cts(sram_lead)}]
+    set before [mean_arrival [sta_pins $clock_pins]]
+    pad_to $head [sta_pins $clock_pins] $target [expr {$x / 1000.0}] [expr {$y / 1000.0}]
+    puts [format "%s: clock pins %.3f ns, goal %.3f ns" $macro $before $target]
+    incr index
+  }
+  estimate_parasitics -placement
+}
+balance_srams
+
+# leaves and SRAMs once more, after legalization of the delay cells so far
+detailed_placement
+estimate_parasitics -placement
+balance_leaves $floor $port_floor
+balance_srams
+
+# tile insertion from its slow Liberty, derated as the registers behind it
+set file [open $build_dir/ksf_tile/ksf_tile_slow.lib]
+set liberty [read $file]
+close $file
+set pattern {timing_type : TYPE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([\d.]+)"\)}
+foreach type {min max} {
+  if {![regexp [string map [list TYPE $type] $pattern] $liberty -> insertion]} {
+    error "no ${type}_clock_tree_path in $build_dir/ksf_tile/ksf_tile_slow.lib"
+  }
+  set tile_insertion($type) [expr {$insertion * $cts(late_derate)}]
+}
+
+# The tiles' pins sit at the middle of their south edges at equal spacing, so an
+# H-tree in the band between the tiles and the north SRAM row reaches each of
+# them over the same length.
+set pin_x {}
+foreach iterm $tile_clock_pins {
+  lassign [$iterm getAvgXY] found x y
+  lappend pin_x [expr {$x / 1000.0}]
+}
+lassign [lsort -real $pin_x] x0 x1 x2 x3
+set center [expr {($x0 + $x3) / 2}]
+set left [expr {($x0 + $x1) / 2}]
+set right [expr {($x2 + $x3) / 2}]
+set y $root_y
+
+set trunk [clock_cell tile_trunk_root $cts(trunk_buffer) $root_x $y $core_clock]
+set trunk [clock_cell tile_trunk_0 $cts(trunk_buffer) [expr {($root_x + $center) / 2}] $y $trunk]
+set trunk [clock_cell tile_trunk_center $cts(trunk_buffer) $center $y $trunk]
+set trunk_left [clock_cell tile_trunk_1 $cts(trunk_buffer) [expr {($left + $center) / 2}] $y $trunk]
+set trunk_right [clock_cell tile_trunk_2 $cts(trunk_buffer) [expr {($right + $center) / 2}] $y $trunk]
+set trunk_left [clock_cell tile_trunk_left $cts(trunk_buffer) $left $y $trunk_left]
+set trunk_right [clock_cell tile_trunk_right $cts(trunk_buffer) $right $y $trunk_right]
+foreach iterm $tile_clock_pins {
+  lassign [$iterm getAvgXY] found x -
+  set x [expr {$x / 1000.0}]
+  set source [expr {$x < $center ? $trunk_left : $trunk_right}]
+  $iterm connect [clock_cell tile_trunk_[[$iterm getInst] getName] $cts(trunk_buffer) $x $y $source]
+}
+estimate_parasitics -placement
+
+# The tiles' registers go to the middle of the span of the top's registers and
+# SRAM pins. Whichever of the two roots is early is delayed. A delay cell ahead
+# of a root is slower than one ahead of a leaf, so the offset is measured again
+# after each step, and a step that leaves it larger is taken back.
+set tile_pins [sta_pins $tile_clock_pins]
+set tile_head [[$block findInst tile_trunk_root] findITerm A]
+set register_head [[$block findInst register_root] findITerm A]
+proc tile_offset {} {
+  global register_pins sram_clock_pins tile_pins tile_insertion
+  lassign [arrival_range [concat $register_pins [sta_pins $sram_clock_pins]]] early_top - late_top
+  return [expr {[mean_arrival $tile_pins] + ($tile_insertion(min) + $tile_insertion(max) - $early_top - $late_top) / 2}]
+}
+set offset [tile_offset]
+for {set pass 0} {$pass < 3 && abs($offset) > $pad_delay([lindex $cts(pads) end]) / 4} {incr pass} {
+  puts [format "tile pins %.3f ns, tile registers %+.3f ns from the middle of the top's span" [mean_arrival $tile_pins] $offset]
+  if {$offset < 0} {
+    set head $tile_head
+    set sinks $tile_pins
+  } else {
+    set head $register_head
+    set sinks $register_pins
+  }
+  set before [mean_arrival $sinks]
+  insert_pad $head [lindex $cts(pads) end] $root_x $y
+  estimate_parasitics -placement
+  set step [expr {[mean_arrival $sinks] - $before}]
+  set count [expr {round(abs($offset) / $step) - 1}]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_pad $head [lindex $cts(pads) end] $root_x $y
+  }
+  estimate_parasitics -placement
+  set next [tile_offset]
+  if {abs($next) >= abs($offset)} {
+    remove_pad $head
+    estimate_parasitics -placement
+    break
+  }
+  set offset $next
+}
+puts [format "tile registers %+.3f ns from the middle of the top's span" [tile_offset]]
+
+global_connect
+detailed_placement
+
+# Port budgets count from the mean arrival at the registers, which exists only
+# now, so the constraints are read again before any timing repair.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+proc report_tree {file} {
+  global register_pins sram_clock_pins tile_pins tile_insertion srams
+  lassign [arrival_range $register_pins] register_min register_mean register_max
+  lassign [arrival_range [sta_pins $sram_clock_pins]] sram_min - sram_max
+  lassign [arrival_range $tile_pins] tile_min - tile_max
+  set track {}
+  foreach pin [get_fanin -to [get_ports {trk_valid trk_data*}] -flat -startpoints_only] {
+    if {[get_property $pin is_register_clock]} { lappend track $pin }
+  }
+  lassign [arrival_range $track] track_min track_mean track_max
+  set tile_register_min [expr {$tile_min + $tile_insertion(min)}]
+  set tile_register_max [expr {$tile_max + $tile_insertion(max)}]
+  set low [tcl::mathfunc::min $register_min $sram_min $tile_register_min]
+  set high [tcl::mathfunc::max $register_max $sram_max $tile_register_max]
+  puts $file "late rise arrivals, slow corner"
+  puts $file [format "registers       %6.3f to %6.3f ns, mean %6.3f ns, %d pins" $register_min $register_max $register_mean [llength $register_pins]]
+  puts $file [format "trk_ registers  %6.3f to %6.3f ns, mean %6.3f ns, %d pins" $track_min $track_max $track_mean [llength $track]]
+  puts $file [format "SRAM pins       %6.3f to %6.3f ns" $sram_min $sram_max]
+  puts $file [format "tile pins       %6.3f to %6.3f ns, their registers %6.3f to %6.3f ns" $tile_min $tile_max $tile_register_min $tile_register_max]
+  puts $file [format "both levels     insertion %6.3f ns, skew %6.3f ns" $high [expr {$high - $low}]]
+  dict for {macro clock_pins} $srams {
+    lassign [arrival_range [port_registers $macro]] low mean high
+    lassign [arrival_range [sta_pins $clock_pins]] pin_low - pin_high
+    puts $file [format "%-26s %6.3f to %6.3f ns, %5.3f ns ahead of its port registers (%6.3f to %6.3f ns)" \
+      $macro $pin_low $pin_high [expr {$mean - $pin_high}] $low $high]
+  }
+}
+report_tree stdout
+
+# Setup repair is bounded in iterations, so that paths that no sizing can
+# mend do not hold up the stage.
+repair_timing -setup -verbose -max_iterations $cts(setup_iterations)
+repair_timing -hold -hold_margin $cts(hold_margin) -verbose
+detailed_placement
+check_placement -verbose -report_file_name $report_dir/10_cts_check.rpt
+
+# report
+estimate_parasitics -placement
+set report [open $report_dir/10_cts.rpt w]
+report_corner_slack $report
+puts $report "instances [llength [$block getInsts]], clock delay cells [llength [get_cells -quiet clock_pad_*]]"
+report_tree $report
+close $report
+file delete $report_dir/10_cts_latency.rpt
+foreach corner $corners {
+  report_clock_latency -scenes $corner >> $report_dir/10_cts_latency.rpt
+}
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report_dir/10_cts_timing.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $report_dir/10_cts_timing.rpt
+
+write_db $::env(OUTPUT)

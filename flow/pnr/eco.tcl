@@ -1,0 +1,294 @@
+source [file join [file dirname [info script]] load.tcl]
+source $flow_dir/settings_eco.tcl
+set ::clock_tree_built 1
+read_constraints
+set_dont_use [get_lib_cells $cts(dont_use)]
+
+# Extraction as in sign-off: the cut resistances of the kit's technology LEF
+# (sg13g2_tech.lef), which the platform's setRC.tcl sets to a tenth, and the
+# capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one. The
+# scale alone moved the routed tile's setup from -2.39 to sign-off's -3.27 ns,
+# so each corner reads its own copy of the SPEF with that unit. Extraction
+# rewrites the wires it reads, and the detailed router then stops on them
+# (DRT-1010), so it runs on a copy of the database in a session of its own.
+set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+proc extract_corners {spef} {
+  set base [file rootname $spef]_extract
+  write_db $base.odb
+  set file [open $base.tcl w]
+  puts $file [subst -nocommands {
+    set_thread_count $::env(THREADS)
+    read_db $base.odb
+    foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+      [[ord::get_db_tech] findLayer \$layer] setResistance \$ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $spef
+  }]
+  close $file
+  exec openroad -no_init -no_splash -exit $base.tcl > $base.log 2>@1
+  file delete $base.odb $base.tcl
+
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  foreach corner $::corners {
+    set scale [dict get $::capacitance_scale $corner]
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
+      error "no capacitance unit of 1 PF in $spef"
+    }
+    set file [open $spef.$corner w]
+    puts -nonewline $file $scaled
+    close $file
+    read_spef -corner $corner $spef.$corner
+    file delete $spef.$corner
+  }
+}
+
+# Shift holds scan enable, test mode and the reset high and leaves the chain ports
+# no input and output hold budget, which the functional constraints do not show.
+# Its constraints are read over the functional ones, and those read back after.
+set shift_sdc [string map {.func. .shift.} $::env(SDC)]
+proc read_shift_constraints {} {
+  read_sdc $::shift_sdc
+}
+proc read_functional_constraints {} {
+  read_constraints
+  unset_case_analysis [get_ports {scan_en core_rst_n}]
+}
+
+# instance masters, places and nets, to find what a round changed
+proc snapshot {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} { lappend nets [$net getName] }
+    }
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+  }
+  return $state
+}
+
+proc changed_nets {before} {
+  set block [ord::get_db_block]
+  set names [dict create]
+  set seen [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set seen $name 1
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} { lappend nets [$net getName] }
+    }
+    set now [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} { continue }
+    foreach net $nets { dict set names $net 1 }
+    if {[dict exists $before $name]} {
+      foreach net [lindex [dict get $before $name] 2] { dict set names $net 1 }
+    }
+  }
+  dict for {name state} $before {
+    if {![dict exists $seen $name]} {
+      foreach net [lindex $state 2] { dict set names $net 1 }
+    }
+  }
+  set nets {}
+  foreach name [dict keys $names] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} { lappend nets $net }
+  }
+  return $nets
+}
+
+# IHP's fanout limit of 8 binds clock nets too. The tree builder left some roots
+# with more sinks, which are split here by position, each group behind a buffer
+# of the driver's own kind at the group's centroid.
+proc split_clock_nets {} {
+  set block [ord::get_db_block]
+  set splits 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} { continue }
+    set driver NULL
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+        lappend sinks [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $x $y]
+      } else {
+        set driver $iterm
+      }
+    }
+    if {[llength $sinks] <= 8 || $driver eq "NULL"} { continue }
+    set master [[$driver getInst] getMaster]
+    set buffer [expr {[$master getName] in [concat $::cts(buffers) $::cts(root_buffer)] ? [$master getName] : $::eco(clock_buffer)}]
+
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set microns [expr {double([$block getDbUnitsPerMicron])}]
+    set groups [expr {([llength $sinks] + 7) / 8}]
+    set size [expr {([llength $sinks] + $groups - 1) / $groups}]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap sink $members { lindex $sink 1 }]] / [llength $members] / $microns}]
+      set y [expr {[tcl::mathop::+ {*}[lmap sink $members { lindex $sink 2 }]] / [llength $members] / $microns}]
+      set name [$net getName]_split$group
+      insert_buffer -buffer_cell $buffer -load_pins [lmap sink $members { sta::find_pin [lindex $sink 0] }] \
+        -location [list $x $y] -buffer_name $name -net_name $name
+    }
+    incr splits
+  }
+  return $splits
+}
+
+# The violation counts crash unless the checks have been reported once.
+proc limit_violations {round} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::report_dir/12_eco_${round}_limits.rpt
+  list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]
+}
+
+# slack at both corners, chain hold in shift, limit violations, routing state
+proc report_round {round markers antenna_nets} {
+  set file [open $::report_dir/12_eco_$round.rpt w]
+  puts $file "round $round: router violations $markers, antenna nets $antenna_nets"
+  report_corner_slack $file
+  set ::limits [limit_violations $round]
+  lassign $::limits slews capacitances fanouts
+  puts $file "slew violations $slews, capacitance violations $capacitances, fanout violations $fanouts"
+
+  set before [list [sta::worst_slack -max] [sta::worst_slack -min]]
+  read_shift_constraints
+  set ::shift_hold {}
+  foreach corner $::corners {
+    lappend ::shift_hold [sta::worst_slack -corner $corner -min]
+    puts $file [format "%-5s shift hold %7.3f ns" $corner [lindex $::shift_hold end]]
+  }
+  read_functional_constraints
+  if {[list [sta::worst_slack -max] [sta::worst_slack -min]] ne $before} {
+    error "functional constraints read back after shift do not give the same slack"
+  }
+  puts $file "instances [llength [[ord::get_db_block] getInsts]]"
+  close $file
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $::report_dir/12_eco_${round}_timing.rpt
+  report_checks -path_delay min -group_path_count 5 >> $::report_dir/12_eco_${round}_timing.rpt
+}
+
+proc clean {markers antenna_nets} {
+  foreach corner $::corners {
+    if {[sta::worst_slack -corner $corner -max] < 0 || [sta::worst_slack -corner $corner -min] < 0} { return 0 }
+  }
+  expr {$markers == 0 && $antenna_nets == 0 && $::limits eq {0 0 0} && [tcl::mathfunc::min {*}$::shift_hold] >= 0}
+}
+
+set spef [file rootname $::env(OUTPUT)].spef
+set route_args [list -verbose 1]
+set_route_adjustments
+foreach {layer adjustment} $route(global_adjustment) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+extract_corners $spef
+report_round 0 0 [check_antennas]
+set markers 0
+set antenna_nets 0
+
+for {set round 1} {$round <= $eco(rounds) && ![clean $markers $antenna_nets]} {incr round} {
+  set before [snapshot]
+  remove_fillers
+
+  # Nets that repair touches are timed on a placement estimate until the next
+  # extraction, and the rest keep their extracted values. The margins cover that
+  # estimate.
+  est::set_parasitics_src placement
+  repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin) -verbose
+  split_clock_nets
+  repair_timing -setup -setup_margin $eco(setup_margin) -verbose
+  repair_timing -hold -hold_margin $eco(hold_margin) -verbose
+  read_shift_constraints
+  repair_timing -hold -hold_margin $eco(shift_hold_margin) -verbose
+  read_functional_constraints
+
+  # Only new and resized cells move. Where one finds no room among the locked
+  # cells (DPL-0036, seen on a resized flop), the cells near it are freed and
+  # placement runs again.
+  set locked [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} { continue }
+    if {[lrange [dict get $before $name] 0 1] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      dict set locked $name $inst
+    }
+  }
+  utl::teeStringBegin
+  set failed [catch {detailed_placement}]
+  set placement_log [utl::teeStringEnd]
+  if {$failed} {
+    set reach [expr {$eco(free_radius) * [$block getDbUnitsPerMicron]}]
+    foreach {-> name} [regexp -all -inline -line {DPL-0035\]\s+(\S+)} $placement_log] {
+      set stuck [$block findInst $name]
+      if {$stuck eq "NULL"} { set stuck [$block findInst [string map {\\ {}} $name]] }
+      if {$stuck eq "NULL"} { error "detailed placement names $name, which is not in the block" }
+      lassign [$stuck getLocation] x y
+      dict for {neighbour inst} $locked {
+        lassign [$inst getLocation] near_x near_y
+        if {abs($near_x - $x) < $reach && abs($near_y - $y) < $reach} {
+          $inst setPlacementStatus PLACED
+          dict unset locked $neighbour
+        }
+      }
+    }
+    detailed_placement
+  }
+  puts "round $round: [dict size $locked] cells locked in placement"
+  dict for {name inst} $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose -report_file_name $report_dir/12_eco_check.rpt
+
+  set touched [changed_nets $before]
+  foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "round $round: [llength $touched] nets to route again"
+
+  # Global routing takes every net with wires as routed, so it routes only those
+  # whose wires were destroyed. Incremental routing through the repair fails, as it
+  # reads a changed net's route from wires that miss a moved or resized pin
+  # (GRT-0703), and repair builds no tree from such routes (RSZ-0074). The wires
+  # count against the derated capacity, so the global router reports overflow
+  # that the detailed router then clears.
+  global_route -congestion_iterations $route(congestion_iterations) -allow_congestion \
+    -congestion_report_file $report_dir/12_eco_${round}_congestion.rpt
+  set drc_report $report_dir/12_eco_${round}_drc.rpt
+  detailed_route -output_drc $drc_report {*}$route_args
+
+  # each antenna round reroutes only what the new diodes touch
+  for {set antenna_round 0} {$antenna_round < $route(antenna_rounds) && [check_antennas] > 0} {incr antenna_round} {
+    repair_antennas $route(diode) -iterations $route(antenna_iterations) -ratio_margin $route(antenna_margin)
+    detailed_route -output_drc $drc_report {*}$route_args
+  }
+  set antenna_nets [check_antennas -report_file $report_dir/12_eco_${round}_antennas.rpt]
+  global_connect
+
+  set markers 0
+  if {[file exists $drc_report]} {
+    set file [open $drc_report]
+    set markers [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+  }
+  extract_corners $spef
+  report_round $round $markers $antenna_nets
+  write_db [file rootname $::env(OUTPUT)]_round$round.odb
+}
+
+write_db $::env(OUTPUT)
+if {![clean $markers $antenna_nets]} {
+  puts "eco: not clean after [expr {$round - 1}] rounds, see $report_dir/12_eco_[expr {$round - 1}].rpt"
+}

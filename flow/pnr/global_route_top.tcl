@@ -1,0 +1,96 @@
+source [file join [file dirname [info script]] load.tcl]
+source $flow_dir/settings_top_route.tcl
+set ::clock_tree_built 1
+read_constraints
+
+# A hardened block's abstract has no antenna values, so nets across its edge can
+# break the rule in the GDS while check_antennas passes. Each tile input gets
+# the gate area of the library's smallest input, so that the antenna check and
+# repair see the top's wire to it. Diodes cannot sit beside those pins: the rows
+# stop a keep-out short of each tile, and the west column beside tile 0 takes no
+# cells. A tile output carries no diffusion area either, so each top gate that
+# one drives gets a diode beside it.
+set gate_area_pins 0
+foreach name $route(block_diodes) {
+  foreach mterm [[[ord::get_db] findMaster $name] getMTerms] {
+    if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} { continue }
+    if {[$mterm getDefaultAntennaModel] eq "NULL"} {
+      $mterm createDefaultAntennaModel
+      [$mterm getDefaultAntennaModel] addGateAreaEntry $route(block_gate_area)
+      incr gate_area_pins
+    }
+  }
+}
+
+set diode [[ord::get_db] findMaster $route(diode)]
+set diodes 0
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $route(block_diodes) [[$inst getMaster] getName]] < 0} { continue }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || ![$iterm isOutputSignal]} { continue }
+    foreach sink [$net getITerms] {
+      if {![$sink isInputSignal] || [[[$sink getInst] getMaster] isBlock]} { continue }
+      lassign [$sink getAvgXY] found x y
+      if {!$found} { lassign [[$sink getInst] getLocation] x y }
+      set cell [odb::dbInst_create $block $diode antenna_block_$diodes]
+      [$cell findITerm A] connect $net
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      incr diodes
+    }
+  }
+}
+if {$diodes > 0} {
+  global_connect
+  detailed_placement
+  check_placement -verbose -report_file_name $report_dir/11_global_route_check.rpt
+}
+
+# Placement reads route(adjustment) as well, so the smaller margins that global
+# routing needs after the tree are kept apart in route(global_adjustment).
+set_route_adjustments
+set_routing_layers -signal [join $route(signal_layers) -] -clock [join $route(clock_layers) -]
+foreach {layer adjustment} $route(global_adjustment) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+utl::teeStringBegin
+global_route -congestion_iterations $route(congestion_iterations) -congestion_report_file $report_dir/11_congestion.rpt -verbose
+set route_log [utl::teeStringEnd]
+if {![regexp -line {^Total\s+\d+\s+\d+\s+([\d.]+)%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> usage overflow]} {
+  error "no overflow total in the global route log"
+}
+
+# Routed clock and signal wires are longer than placement assumed, so slew, setup
+# and hold are repaired on their estimate, with the margins by which the extracted
+# values read worse after detailed routing. Each repair moves cells, and only the
+# nets that the move touched are routed again.
+set_dont_use [get_lib_cells $cts(dont_use)]
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/11_congestion_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $route(setup_margin) -max_iterations $cts(setup_iterations) -verbose
+repair_timing -hold -hold_margin $route(hold_margin) -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/11_congestion_timing.rpt
+
+repair_antennas $route(diode) -iterations $route(antenna_iterations) -ratio_margin $route(antenna_margin)
+global_connect
+check_placement -verbose -report_file_name $report_dir/11_global_route_check.rpt
+
+# report
+estimate_parasitics -global_routing
+set report [open $report_dir/11_global_route.rpt w]
+report_corner_slack $report
+puts $report "usage $usage %, overflow $overflow"
+puts $report "tile input pins given a gate area $gate_area_pins, diodes at gates driven by tiles $diodes"
+puts $report "instances [llength [$block getInsts]]"
+close $report
+report_checks -path_delay max -group_path_count 5 > $report_dir/11_global_route_timing.rpt
+report_checks -path_delay min -group_path_count 5 >> $report_dir/11_global_route_timing.rpt
+
+write_db $::env(OUTPUT)

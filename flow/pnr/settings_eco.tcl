@@ -1,0 +1,11 @@
+# post-route repair
+# Repaired nets are timed on a placement estimate until the round's extraction,
+# which reads about 1.2 times higher on long nets at slow, so the margins cover it.
+set eco(rounds) 1
+set eco(slew_margin) 20
+set eco(cap_margin) 20
+set eco(setup_margin) 0.15
+set eco(hold_margin) 0.05
+set eco(shift_hold_margin) 0.05
+set eco(clock_buffer) sg13g2_buf_8
+set eco(free_radius) 20

@@ -1,0 +1,31 @@
+# clock tree
+set cts(buffer_distance) 400
+set cts(buffers) {sg13g2_buf_8 sg13g2_buf_16}
+set cts(split_buffer) sg13g2_buf_16
+set cts(wire_layer) Metal4
+set cts(tree_buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts(clock_gates) {sg13g2_*lgcp_*}
+set cts(pads) {sg13g2_dlygate4sd3_1 sg13g2_buf_2}
+set cts(pad_sample) 4
+set cts(leaf_floor) 0.05
+set cts(port_leaf_floor) 0.98
+set cts(balance_passes) 2
+set cts(sram_lead) 0.45
+set cts(sram_reach) 300.0
+set cts(sram_buffer) sg13g2_buf_8
+set cts(sram_buffer_delay) 0.12
+set cts(sram_buffer_offset) 12.0
+set cts(root_inset) 25.0
+set cts(trunk_drop) 20.0
+set cts(trunk_buffer) sg13g2_buf_16
+set cts(late_derate) 1.05
+set cts(setup_iterations) 300
+
+# routing
+set route(clock_layers) {Metal4 Metal5}
+# Extracted after detailed routing, setup read up to 1.5 ns worse than the
+# global-route estimate on buffered fan-out chains and hold up to 0.14 ns worse.
+set route(setup_margin) 0.3
+set route(hold_margin) 0.1
+# smallest ANTENNAGATEAREA of an input in the cell library's LEF (um2)
+set route(block_gate_area) 0.0975
