@@ -9,6 +9,18 @@ foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $report_dir/13_fill_$net.err
 }
 
+# Verilog keeps nets and instances in one name space, and buffer insertion can
+# give a net its buffer's name, so such a net is renamed before anything is written.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    if {![$net rename ${name}_net]} { error "net $name cannot be renamed to ${name}_net" }
+    incr renamed
+  }
+}
+puts "nets renamed apart from instances: $renamed"
+
 # database, DEF for the GDS, and the netlist without fill
 write_db $::env(OUTPUT)
 set final [file rootname $::env(OUTPUT)]
