@@ -176,7 +176,7 @@ proc split_clock_nets {} {
       set name clock_split_$::split_count
       incr ::split_count
       insert_buffer -buffer_cell $::cts(split_buffer) -load_pins [lmap sink $members { sta::find_pin [lindex $sink 0] }] \
-        -location [list $x $y] -buffer_name $name -net_name $name
+        -location [list $x $y] -buffer_name $name -net_name ${name}_clock
       [[sta::sta_to_db_pin [sta::find_pin [lindex $members 0 0]]] getNet] setSigType CLOCK
     }
     incr splits

@@ -140,7 +140,7 @@ proc split_clock_nets {} {
       set y [expr {[tcl::mathop::+ {*}[lmap sink $members { lindex $sink 2 }]] / [llength $members] / $microns}]
       set name [$net getName]_split$group
       insert_buffer -buffer_cell $buffer -load_pins [lmap sink $members { sta::find_pin [lindex $sink 0] }] \
-        -location [list $x $y] -buffer_name $name -net_name $name
+        -location [list $x $y] -buffer_name $name -net_name ${name}_clock
     }
     incr splits
   }
