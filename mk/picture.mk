@@ -7,3 +7,10 @@ runs/ksf_top_placed.png: build/ksf_top/9_detail_place.odb scripts/layout_boxes.t
 
 picture: runs/ksf_top_placed.png ## layout picture of the placed top, coloured by unit
 .PHONY: picture
+
+# runs/ksf_top_routed.png is written by this target from the top's GDS
+runs/ksf_top_routed.png: build/ksf_top/final.gds scripts/gds_picture.py
+	$(PYTHON_EXE) scripts/gds_picture.py $< $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp $@ $(PICTURE_WIDTH)
+
+routed-picture: runs/ksf_top_routed.png ## layout picture of the routed top from its GDS
+.PHONY: routed-picture
