@@ -9,10 +9,13 @@ plan against the requirements gave the findings S1 to S6.
 
 Every bench run, unit bench and RTL assertion named below passes on the
 RTL of commit 52e4103 (``make bench``, ``make reset-skew``, ``make
-kf-unit``). The layout checks that are named (static IR drop, global-route
-congestion at the west column, timing of the ``trk_`` ports) have not yet
-run on a routed layout. The floorplan check and the unconnected-supply
-check run in CI on the placed databases.
+kf-unit``). The layout checks that are named ran on the first routed
+layouts (runs R2 and T1). Static IR drop and the timing of the ``trk_``
+outputs pass. Global routing of the top reports no overflow, but the
+capacity adjustment of the west column underflows on gcell edges of zero
+capacity, so that figure does not yet show the congestion there. The
+floorplan check and the unconnected-supply check run in CI on the placed
+databases.
 
 .. list-table::
    :header-rows: 1
@@ -167,4 +170,6 @@ check run in CI on the placed databases.
      - high
      - The track registers' latency is budgeted at about 2.8 ns after
        derating, and the tile and trunk insertion targets follow from it.
-     - Sign-off timing of the ``trk_`` outputs at the slow corner.
+     - Sign-off timing of the ``trk_`` outputs at the slow corner, which
+       passes in run T1 with the track registers clocked at 2.99 to
+       3.20 ns.

@@ -20,6 +20,8 @@ P3     ksf_top   detail place    -2.182      -655.5     not run   0       not ru
 P4     ksf_top   detail place    -3.105      -258.8     not run   0       not run   55.0%  1,282,266
 P5     ksf_top   detail place    -0.542      -3.8       not run   0       not run   55.0%  1,291,586
 R1     ksf_tile  final           -3.268      -197.5     -0.044    0       0 (1)     n. r.  not read
+R2     ksf_tile  final           -3.268      -197.5     -0.044    0       0 (1)     n. r.  not read
+T1     ksf_top   final           -2.201      -215.5     +         0       0 (1)     n. r.  not read
 =====  ========  ==============  ==========  =========  ========  ======  ========  =====  ===============
 
 P1: first placement of both levels
@@ -229,7 +231,7 @@ Not checked in this run: clock tree, hold, routing, DRC, IR drop, power.
 P5: hit writer decisions from registered state
 -----------------------------------------------
 
-The RTL of this record's commit, ``make TILE_VIEWS=place ksf_top-place``,
+Commit 546f97d, ``make TILE_VIEWS=place ksf_top-place``,
 four threads, on the same tile placement abstract as P4. The steps between
 P4 and P5 were judged in scratch placements of the working tree.
 
@@ -314,3 +316,101 @@ Synthesis gives 53,598 cells and 12,873 flip-flops (52 more than P4), and
 the longest top chain holds 1,424 flip-flops.
 
 Not checked in this run: clock tree, hold, routing, DRC, IR drop, power.
+
+R2: the tile rebuilt, and a first round of post-route repair
+------------------------------------------------------------
+
+Commit 003da67, ``make ksf_tile-route``, ``make ksf_tile-eco`` and
+``make ksf_tile-final ksf_tile-views``, eight threads, on a new machine.
+The tile was built again from synthesis and came out as in R1, figure for
+figure: -0.009 ns after the tree, -1.320 ns on the global-route estimate,
+0 router violations and 0 antenna nets after 95 minutes of detailed
+routing, -2.394 ns extracted. The fill stage now writes the slow and fast
+SPEF at the capacitance scale that sign-off extracts with (1.12 and 0.88),
+so the final tile reads -3.268 ns at slow in the flow as it does in
+sign-off, and the timing views carry those figures.
+
+The post-route repair stage (``eco.tcl``) first extracts as sign-off
+does, and its round 0 gave the sign-off figures exactly::
+
+   slow  setup  -3.268 ns  TNS  -221.225 ns  hold   0.104 ns
+   slew violations 95, capacitance violations 88, fanout violations 27
+   slow  shift hold  -0.045 ns
+
+Its first round then inserted 93 buffers for slew and capacitance,
+resized 195 cells and inserted 64 buffers for setup (estimate -0.995 ns,
+56 endpoints left, all on the chain hop from up_in to the up_out
+registers, which sit at the west edge while their data enters at the east
+edge), and 203 hold buffers in the func and shift modes. Only new and
+resized cells moved (one resized chain register found no room among the
+locked cells until its neighbours were freed), and 2,782 nets were routed
+again::
+
+   iteration         0      1      2    3    4    5    6    7   8   9  10  11  12
+   violations   23,809  4,157  3,577  652  448  262  176  140  93  21  13  13   0
+
+After 56 minutes of detailed routing, 41 nets broke an antenna rule. The
+antenna round's detailed routing refused its guides (DRT-0352, input
+route guides are congested), since the round's global route, which counts
+the routed wires against the derated capacity, had finished with
+congestion. The stage stopped before writing its database, so the final
+tile is the routed tile of R1 and the chain goes from detailed routing to
+fill. The next attempt routes the round's nets on a global route that
+finishes without congestion.
+
+The whole ``signoff run`` on the final tile passed every item that it
+passed in R1 and the DRC deck as well; slack and electrical fail with the
+figures of R1.
+
+T1: first clock tree and routing of the top
+-------------------------------------------
+
+Commit 003da67 (the hit writer of commit 546f97d), six threads, on the
+timing views of the routed tile of R2. ``make ksf_top-place`` through
+detailed routing, and the fill stage of commit ec00f57 run on its own.
+Placement gave -0.542 ns as in P5. The tree took 350 s::
+
+   registers        2.855 to  3.501 ns, mean  3.099 ns, 12810 pins
+   SRAM pins        2.690 to  2.843 ns
+   tile pins        1.417 to  1.421 ns, their registers  2.828 to  3.400 ns
+   both levels     insertion  3.501 ns, skew  0.811 ns
+
+with each SRAM 0.39 to 0.52 ns ahead of its port registers, so the
+registers of both levels span 0.673 ns. After the tree the slow setup
+slack was -0.798 ns and hold 0.052 ns. Global routing took 471 s, with
+zero overflow and -1.050 ns on its estimate, after 1,311 hold buffers at a
+0.1 ns margin. Some of them sit in series on paths that then miss setup
+(25 buffers ahead of ``u_seed_former.product[3][6]``, -1.05 ns).
+Detailed routing converged in 58 minutes::
+
+   iteration         0      1      2   3  4  5  6
+   violations   23,666  4,050  3,292  41  4  4  0
+
+and three antenna rounds left 18 nets that break the rule, all chain nets
+into tile 0's down_in pins.
+
+The tree's splitting buffers had been given the names of their output
+nets, which Verilog does not allow, and Yosys rejected the first final
+netlist. The fill stage now renames such nets, and the tree names them
+apart (commit f43ad90, not yet run).
+
+The whole ``signoff run`` on the final top, on the tile's views, passed
+lock, design, size, structure, placement, crossings, grid, equivalence,
+parasitics and corners, and the bench. It failed slack (setup -2.201 ns
+at slow, 518 endpoints, TNS -215.5 ns, worst in the feeder from
+``lane_beat`` to ``beat_data``; recovery -0.272 ns on 45 endpoints from the
+core reset synchronizer into the APB register file), electrical (71 slew
+and 70 capacitance violations at slow) and antennas (18 nets). Hold passes
+at every corner.
+
+``make own-checks`` on the final databases of R2 and T1: every chain of
+both levels shifts (6 tile chains, 10 top chains), no control output is
+unknown after reset, utilization after scan replacement is 59.96% in the
+tile and 51.83% at the top, the 1,098 nets between neighbouring tiles are
+at most 14.20 um long, and the channels are 14.40 um wide with no cell in
+them on a 2.276:1 outline. Flat timing of both levels fails setup at slow
+(-3.251 ns, 2,792 endpoints, the tile's own paths) and hold at fast by
+0.025 ns on one endpoint; the session names 2,437 drivers without
+parasitics, which has not been looked into. The clock at slow spans
+0.770 ns over the registers and SRAMs of both levels against 0.7 ns, with
+3.556 ns of insertion; at fast it spans 0.445 ns.

@@ -8,35 +8,39 @@ filter in four identical tiles, and returns one 96-bit track per accepted
 seed. It is built in two levels: the tile `ksf_tile`, hardened once and
 placed four times, and the top `ksf_top` with eight SRAM macros.
 
-![ksf_top after placement](runs/ksf_top_placed.png)
+![ksf_top after routing](runs/ksf_top_routed.png)
 
-The picture shows the top after detailed placement (run P3): the four tiles
-along the north edge, the two SRAM rows ending at the east edge, and the
-top's cells coloured by unit (collector green, APB registers purple, feeder
-blue, hit writer red, seed former orange, unnamed logic grey).
+The picture shows the routed top of run T1, drawn from its GDS with the
+TopMetal mesh left out: the four tiles along the north edge under their
+Metal4 and Metal5 grid, the eight SRAMs in two rows ending at the east
+edge, and the top's logic around them. `make routed-picture` draws it
+again.
 
-The design is not signed off. The tile has been routed once (run R1), with
-setup, slew and gate-level items still failing; the top has been placed,
-not routed. The figures
-below come from commit 90d9831 and earlier, as their sources say.
+The design is not signed off. Both levels have been routed and written
+to GDS once (runs R2 and T1), and `signoff run` has run whole on both.
+The tile fails slack and electrical, the top slack, electrical, clock
+slew, antennas and the items below that wait on it; `signoff/pending`
+lists each miss with its figure. The figures below come from commits
+003da67, ec00f57 and earlier, as their sources say.
 
 ## Targets and results
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, setup | 7.5 ns, WNS >= 0 | tile -0.366 ns after placement (within 5%), -0.009 ns after the clock tree, -3.27 ns routed without post-route repair; top -3.11 ns after placement (TNS -259 ns), in the hit writer's control logic | runs P3, P4, R1 |
-| Throughput | one seed every 10 cycles at `MULTS` = 6 (the locked goal, 8.0, is the `MULTS` = 8 figure) | 9.989 cycles a seed sustained, 10.155 end to end | bench run `workload`, commit 1f36a23 |
+| Core clock, slow corner, setup | 7.5 ns, WNS >= 0 | tile -0.366 ns after placement (within 5%), -3.27 ns routed (TNS -197.5 ns), with no repair after detailed routing; top -0.542 ns after placement (TNS -3.8 ns), -2.20 ns routed (TNS -215.5 ns) | runs P3, P5, R2, T1 |
+| Hold, every corner and mode | >= 0 | tile -0.044 ns in shift at the chain ports; top passes | runs R2, T1 |
+| Throughput | one seed every 10 cycles at `MULTS` = 6 (the locked goal, 8.0, is the `MULTS` = 8 figure) | 9.997 cycles a seed sustained, 10.153 end to end | bench run `workload`, commit 546f97d |
 | Tile size | about 17,500 cells | 49,261 cells, 42,205 without buffers and ties | synthesis, commit 7c957b2 |
-| Top size | at most 42,000 logic cells (1.5 times 28,000) | 53,503 cells, 41,076 without buffers and ties | synthesis, commit 1f36a23 |
-| Utilization | 60% tile, 52% top | 60.0% and 51.8% after scan replacement | run P3 |
-| Outline | near 2.3:1 | 4593.60 x 2014.74 um, 2.28:1 | run P3 |
-| Channels between tiles | at most 20 um | 14.4 um | run P3 |
-| Scan chains | at most 1,500 flops | tile 6 x about 1,210, top 9 x 1,404 and 1 x 63 | run P3 |
-| Global-route overflow | 0 | tile 0 (after the tree), top 0 (placement) | runs P3, R1 |
-| Insertion delay, skew | 4.6 ns, 0.7 ns | tile alone 1.39 to 1.93 ns at slow (ideal-corner report); across both levels not built yet | run R1 |
-| Static IR drop | 2% tile, 1% top | tile passes `signoff`; top not run | run R1 |
-| Tile-to-tile nets | under 30 um | not routed yet | |
-| DRC, LVS, antennas | clean | tile: LVS and antennas pass, router clean, DRC deck not finished; top: not routed | run R1 |
+| Top size | at most 42,000 logic cells (1.5 times 28,000) | 53,598 cells, 41,158 without buffers and ties | synthesis, commit 546f97d |
+| Utilization | 60% tile, 52% top | 59.96% and 51.83% after scan replacement | `make own-checks`, runs R2 and T1 |
+| Outline | near 2.3:1 | 4593.60 x 2018.52 um, 2.276:1 | `make own-checks`, run T1 |
+| Channels between tiles | at most 20 um, no cells | 14.40 um, no cells | `make own-checks`, run T1 |
+| Scan chains | at most 1,500 flops | tile 6 x 1,210 or 1,211, top 9 x 1,423 or 1,424 and 1 x 63; every chain shifts in the final netlists | `make own-checks`, runs R2 and T1 |
+| Global-route overflow | 0 | tile 0, top 0 (see the open items on the top's west column) | runs R2, T1 |
+| Insertion delay, skew | 4.6 ns, 0.7 ns | 3.556 ns and 0.770 ns across both levels at slow, 1.705 ns and 0.445 ns at fast | `make own-checks`, runs R2 and T1 |
+| Static IR drop | 2% tile, 1% top | both pass `signoff` | runs R2, T1 |
+| Tile-to-tile nets | under 30 um | longest 14.20 um of 1,098 | `make own-checks`, run T1 |
+| DRC, LVS, antennas | clean | tile: all three pass; top: 18 antenna nets, LVS of the top's own cells passes | runs R2, T1 |
 
 ## Layout of the repository
 
@@ -71,7 +75,9 @@ project's sign-off. Only `SIGNOFF PASS` counts as signed off.
 | `make model-selftest model-check` | checks the model and that the committed cases are current |
 | `make synth` | synthesizes both levels into build/ |
 | `make pnr` | runs both levels through detailed placement |
-| `make ksf_tile-final ksf_tile-views` | routes the tile, writes its GDS, netlist, SPEF, LEF and Liberty per corner |
+| `make ksf_tile-route` | the tile's clock tree, global and detailed routing and antenna repair |
+| `make ksf_tile-eco` | repairs slew, capacitance, setup and hold (shift included) on the routed tile's extracted parasitics and routes the changed nets again |
+| `make ksf_tile-final ksf_tile-views` | fills the tile, writes its GDS, netlist, SPEF, LEF and Liberty per corner |
 | `make ksf_top-final` | builds the top on the tile's views to GDS |
 | `make own-checks` | the project's own checks on the final databases (scan shift, unknown outputs, flat timing, clock tree, utilization, tile-to-tile nets, channels) |
 | `make check-floorplan` | holds both placed levels to the floorplan and scan targets |
@@ -86,15 +92,28 @@ floorplan check, and ends with a line of passed and failed steps.
 
 Every item that `signoff` cannot pass yet is listed in `signoff/pending`
 with its reason and figure, and the own checks that fail are listed there
-under keys without a colon. The main open work is the tile's remaining
-router violations and its routed timing, the top's clock tree (SRAM clocks
-early, a balanced trunk to the tile clock pins), its routing and
-everything measured on a routed top. Coverage and mutants run in CI. At
-the top the bench catches 93% of the mutants over all modules and 75% in
-control logic, which meets both bars. At the tile it catches 17 of 30 over
-all modules against 26, so that item is pending. The locked throughput
-goal of 8.0 cycles a seed is the figure for `MULTS` = 8. The tile was
-counted at every supported value and built at 6, the value nearest the
-planned size, whose target is 10 cycles a seed, so that goal stays
-pending. RTL freeze has not been declared: the top's placed timing still
-calls for RTL changes.
+under keys without a colon. The main open work is timing closure after
+detailed routing at both levels. The post-route repair stage
+(`make ksf_tile-eco`) repaired the tile's slew, capacitance, setup and
+hold in its first round and routed the changed nets to zero violations,
+but stopped in its antenna round because that round's global route had
+finished with congestion (run R2), so it is not yet in the chain to fill.
+The top's global-route hold repair puts some hold buffers in series on
+paths that then miss setup, 18 chain nets into tile 0 keep antenna
+violations after three rounds, and the hit writer's head registers see a
+386 ps clock slew at typical. The top's global-route capacity in the west
+column is raised by a region adjustment that underflows on 176 Metal3
+gcell edges of zero capacity, so the top's overflow figure is not to be
+trusted there. Across both levels the clock at slow spans 0.770 ns
+against 0.7 ns.
+
+Coverage and mutants run in CI. At the top the bench catches 28 of 30
+mutants over all modules and 14 of 20 in control logic, which meets both
+bars, the second exactly. At the tile it catches 24 of 30 over all
+modules against 26, and the six survivors cannot be reached from the
+top's ports, so that item is pending. The locked throughput goal of 8.0
+cycles a seed is the figure for `MULTS` = 8. The tile was counted at
+every supported value and built at 6, the value nearest the planned size,
+whose target is 10 cycles a seed, so that goal stays pending. RTL freeze
+has not been declared: the routed timing of both levels may still call
+for RTL changes, on the chain hop through the tile and in the feeder.
