@@ -149,7 +149,8 @@ set_propagated_clock [all_clocks]
 # IHP's fanout limit of 8 binds the clock nets too. The tree builder leaves the
 # roots of some gated branches with 16 or 32 sinks, which are split by position
 # into groups of at most eight, each behind a buffer at its centroid, until no
-# clock net has more.
+# clock net has more. A net must not share its buffer's name, or a SPEF reader
+# takes the net's nodes for the buffer's pins and drops them.
 proc split_clock_nets {} {
   set block [ord::get_db_block]
   set splits 0
@@ -232,10 +233,11 @@ proc port_registers {macro} {
   return [lsort -unique $clocks]
 }
 
-# The tree builder leaves its gated branches about 0.2 ns behind the free ones.
-# Every leaf that is early against the floor is delayed to it by delay cells
-# ahead of its driver, and the leaves of the SRAMs' port registers are delayed
-# to the late end, so that the SRAMs can lead them without widening the span.
+# Leaves that are early against a floor near the early end of the span are
+# delayed to it by delay cells ahead of their driver, and the leaves of the
+# SRAMs' port registers are delayed to the late end, so that the SRAMs can lead
+# them without widening the span. Each pass measures again and takes cells out
+# of a leaf that overshot.
 proc clock_input {inst} {
   foreach name {A CLK} {
     set iterm [$inst findITerm $name]
@@ -313,8 +315,8 @@ for {set pass 0} {$pass < $cts(balance_passes)} {incr pass} {
 }
 puts [format "leaves padded to %.3f ns, port register leaves to %.3f ns, %d delay cells" $floor $port_floor [llength [get_cells -quiet clock_pad_*]]]
 
-# Each SRAM hangs on the register tree about cts(sram_lead) ahead of the
-# registers on its address and data, since its address hold is long. Its
+# Each SRAM hangs on the register tree about cts(sram_lead) ahead of its port
+# registers, since its address hold is long. Its
 # buffer takes the latest tree net within reach that is not too late, and
 # delay cells make up the rest. Only nets that tree buffers drive straight
 # from the port, with room under the fanout limit, serve.

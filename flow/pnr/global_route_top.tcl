@@ -72,7 +72,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/11_congestion_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $route(setup_margin) -max_iterations $cts(setup_iterations) -verbose
+repair_timing -setup -setup_margin $route(setup_margin) -verbose
 repair_timing -hold -hold_margin $route(hold_margin) -verbose
 global_route -start_incremental
 detailed_placement

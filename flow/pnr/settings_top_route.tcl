@@ -7,6 +7,8 @@ set cts(tree_buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts(clock_gates) {sg13g2_*lgcp_*}
 set cts(pads) {sg13g2_dlygate4sd3_1 sg13g2_buf_2}
 set cts(pad_sample) 4
+# quantiles of the register arrivals to which early leaves and the leaves of
+# the SRAMs' port registers are delayed
 set cts(leaf_floor) 0.05
 set cts(port_leaf_floor) 0.98
 set cts(balance_passes) 2
