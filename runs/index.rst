@@ -401,7 +401,17 @@ at slow, 518 endpoints, TNS -215.5 ns, worst in the feeder from
 ``lane_beat`` to ``beat_data``; recovery -0.272 ns on 45 endpoints from the
 core reset synchronizer into the APB register file), electrical (71 slew
 and 70 capacitance violations at slow) and antennas (18 nets). Hold passes
-at every corner.
+at every corner. The clock pins of the hit writer's head registers see
+386 ps of slew at typical against 150 ps. The comparison with the RTL
+matched all but 24 registers (bit 31 of the write-queue entries) and 102
+SRAM inputs (mostly bits 16 to 31 of the hit SRAMs' port A bit masks), and
+left 33 registers of the seed former undecided. Every word that the hit
+writer queues has its high-half bit (41) set, and synthesis replaced the
+unreset entry registers of that bit by a constant, which differs from the
+RTL only before an entry is first loaded. The bit 31 registers have not
+been explained. The mutants of the bench pass at the top, and the LVS of
+the top's own cells passes, while the tile inside counts as clean only
+once the tile is signed off.
 
 ``make own-checks`` on the final databases of R2 and T1: every chain of
 both levels shifts (6 tile chains, 10 top chains), no control output is
