@@ -411,7 +411,9 @@ unreset entry registers of that bit by a constant, which differs from the
 RTL only before an entry is first loaded. The bit 31 registers have not
 been explained. The mutants of the bench pass at the top, and the LVS of
 the top's own cells passes, while the tile inside counts as clean only
-once the tile is signed off.
+once the tile is signed off. The DRC deck had run on the top's GDS for an
+hour without finishing when this record was written, and the items after
+it (macros, levels, record) had not reported.
 
 ``make own-checks`` on the final databases of R2 and T1: every chain of
 both levels shifts (6 tile chains, 10 top chains), no control output is

@@ -40,7 +40,7 @@ lists each miss with its figure. The figures below come from commits
 | Insertion delay, skew | 4.6 ns, 0.7 ns | 3.556 ns and 0.770 ns across both levels at slow, 1.705 ns and 0.445 ns at fast | `make own-checks`, runs R2 and T1 |
 | Static IR drop | 2% tile, 1% top | both pass `signoff` | runs R2, T1 |
 | Tile-to-tile nets | under 30 um | longest 14.20 um of 1,098 | `make own-checks`, run T1 |
-| DRC, LVS, antennas | clean | tile: all three pass; top: 18 antenna nets, LVS of the top's own cells passes | runs R2, T1 |
+| DRC, LVS, antennas | clean | tile: all three pass; top: 18 antenna nets, LVS of the top's own cells passes, DRC deck not finished within an hour | runs R2, T1 |
 
 ## Layout of the repository
 
@@ -106,6 +106,11 @@ column is raised by a region adjustment that underflows on 176 Metal3
 gcell edges of zero capacity, so the top's overflow figure is not to be
 trusted there. Across both levels the clock at slow spans 0.770 ns
 against 0.7 ns.
+
+The comparison of the top's final netlist with the RTL leaves 24
+registers and 102 SRAM inputs unmatched and 33 registers undecided; part
+of it is synthesis turning a constant unreset bit of the hit writer's
+write queue into a constant, and the rest is not yet explained.
 
 Coverage and mutants run in CI. At the top the bench catches 28 of 30
 mutants over all modules and 14 of 20 in control logic, which meets both
