@@ -26,21 +26,25 @@ endef
 $(eval $(call route_stage,ksf_tile,10_cts,9_detail_place,cts,10_cts))
 $(eval $(call route_stage,ksf_tile,11_global_route,10_cts,global_route,11_global_route))
 $(eval $(call route_stage,ksf_tile,12_detail_route,11_global_route,detail_route,12_detail_route))
-$(eval $(call route_stage,ksf_tile,13_fill,12_detail_route,fill,final))
+$(eval $(call route_stage,ksf_tile,13_fill,12_eco,fill,final))
 
-# Post-route repair, not yet part of the chain to fill, also reads the shift
-# constraints and its own settings.
-$(PNR_BUILD)/ksf_tile/12_eco.inputs.sha256: FORCE
-	$(call content_stamp,$(PNR_FLOW)/eco.tcl $(PNR_FLOW)/settings_eco.tcl $(PNR_FLOW)/load.tcl $(PNR_FLOW)/settings_ksf_tile.tcl \
-	  $(PNR_CONSTRAINTS)/ksf_tile.func.sdc $(PNR_CONSTRAINTS)/ksf_tile.shift.sdc $(PNR_SETTINGS_OVERRIDE),$(ROUTE_CORNERS))
+# Post-route repair reads the shift constraints and its own settings as well.
+# level
+define eco_stage
+$(PNR_BUILD)/$(1)/12_eco.inputs.sha256: FORCE
+	$$(call content_stamp,$(PNR_FLOW)/eco.tcl $(PNR_FLOW)/settings_eco.tcl $(PNR_FLOW)/load.tcl $(PNR_FLOW)/settings_$(1).tcl \
+	  $(PNR_CONSTRAINTS)/$(1).func.sdc $(PNR_CONSTRAINTS)/$(1).shift.sdc $(PNR_SETTINGS_OVERRIDE),$(ROUTE_CORNERS))
 
-$(PNR_BUILD)/ksf_tile/12_eco.odb: $(PNR_BUILD)/ksf_tile/12_detail_route.odb $(PNR_BUILD)/ksf_tile/12_eco.inputs.sha256
-	@$(call route_run,ksf_tile,12_eco,$(ROUTE_CORNERS),eco,$<,$@)
+$(PNR_BUILD)/$(1)/12_eco.odb: $(PNR_BUILD)/$(1)/12_detail_route.odb $(PNR_BUILD)/$(1)/12_eco.inputs.sha256
+	@$$(call route_run,$(1),12_eco,$(ROUTE_CORNERS),eco,$(PNR_BUILD)/$(1)/12_detail_route.odb,$(PNR_BUILD)/$(1)/12_eco.odb)
+endef
+$(eval $(call eco_stage,ksf_tile))
+$(eval $(call eco_stage,ksf_top))
 
 $(eval $(call route_stage,ksf_top,10_cts,9_detail_place,cts_top,10_cts,$(PNR_FLOW)/settings_top_route.tcl))
 $(eval $(call route_stage,ksf_top,11_global_route,10_cts,global_route_top,11_global_route,$(PNR_FLOW)/settings_top_route.tcl))
 $(eval $(call route_stage,ksf_top,12_detail_route,11_global_route,detail_route,12_detail_route))
-$(eval $(call route_stage,ksf_top,13_fill,12_detail_route,fill,final))
+$(eval $(call route_stage,ksf_top,13_fill,12_eco,fill,final))
 
 # the top's clock tree and hold repair read the tile's fast view as well
 $(PNR_BUILD)/ksf_top/10_cts.odb: $(PNR_BUILD)/ksf_tile/ksf_tile_fast.lib
@@ -80,10 +84,11 @@ $(PNR_BUILD)/ksf_tile/ksf_tile.lef: $(PNR_BUILD)/ksf_tile/final.odb $(PNR_BUILD)
 	cp $(PNR_BUILD)/ksf_tile/final.gds $(PNR_BUILD)/ksf_tile/ksf_tile.gds
 endif
 
-.PHONY: ksf_tile-cts ksf_tile-route ksf_tile-eco ksf_tile-final ksf_tile-views ksf_top-cts ksf_top-route ksf_top-final
+.PHONY: ksf_tile-cts ksf_tile-route ksf_tile-eco ksf_tile-final ksf_tile-views ksf_top-cts ksf_top-route ksf_top-eco ksf_top-final
 ksf_tile-cts: $(PNR_BUILD)/ksf_tile/10_cts.odb ## tile clock tree, setup and hold repair at slow and fast
 ksf_tile-route: $(PNR_BUILD)/ksf_tile/12_detail_route.odb ## tile global and detailed routing, antenna repair
 ksf_tile-eco: $(PNR_BUILD)/ksf_tile/12_eco.odb ## tile post-route repair of slew, capacitance, setup and hold on extracted values
+ksf_top-eco: $(PNR_BUILD)/ksf_top/12_eco.odb ## top post-route repair of slew, capacitance, setup and hold on extracted values
 ksf_tile-final: $(PNR_BUILD)/ksf_tile/final.odb $(PNR_BUILD)/ksf_tile/final.gds ## tile fill, final database, netlist, SPEF and GDS
 ksf_tile-views: $(PNR_BUILD)/ksf_tile/ksf_tile.lef $(PNR_BUILD)/ksf_tile/ksf_tile_typ.lib ## tile LEF, GDS and Liberty per corner for the top
 ksf_top-cts: $(PNR_BUILD)/ksf_top/10_cts.odb ## top clock tree on the tile views, setup and hold repair

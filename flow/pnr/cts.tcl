@@ -20,6 +20,9 @@ detailed_placement
 estimate_parasitics -placement
 
 repair_timing -setup -verbose
+if {[remove_buffer_chains $cts(buffer_chain)] > 0} {
+  repair_timing -setup -skip_buffering -verbose
+}
 repair_timing -hold -hold_margin $cts(hold_margin) -verbose
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/10_cts_check.rpt

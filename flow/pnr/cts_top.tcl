@@ -521,6 +521,9 @@ report_tree stdout
 # Setup repair is bounded in iterations, so that paths that no sizing can
 # mend do not hold up the stage.
 repair_timing -setup -verbose -max_iterations $cts(setup_iterations)
+if {[remove_buffer_chains $cts(buffer_chain)] > 0} {
+  repair_timing -setup -skip_buffering -verbose -max_iterations $cts(setup_iterations)
+}
 repair_timing -hold -hold_margin $cts(hold_margin) -verbose
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/10_cts_check.rpt

@@ -5,13 +5,12 @@ read_constraints
 set_dont_use [get_lib_cells $cts(dont_use)]
 
 # Extraction as in sign-off: the cut resistances of the kit's technology LEF
-# (sg13g2_tech.lef), which the platform's setRC.tcl sets to a tenth, and the
+# (rc_cut_ohms in load.tcl), which the platform's setRC.tcl sets to a tenth, and the
 # capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one. The
 # scale alone moved the routed tile's setup from -2.39 to sign-off's -3.27 ns,
 # so each corner reads its own copy of the SPEF with that unit. Extraction
 # rewrites the wires it reads, and the detailed router then stops on them
 # (DRT-1010), so it runs on a copy of the database in a session of its own.
-set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 proc extract_corners {spef} {
   set base [file rootname $spef]_extract
   write_db $base.odb
@@ -19,7 +18,7 @@ proc extract_corners {spef} {
   puts $file [subst -nocommands {
     set_thread_count $::env(THREADS)
     read_db $base.odb
-    foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    foreach {layer ohms} {$::rc_cut_ohms} {
       [[ord::get_db_tech] findLayer \$layer] setResistance \$ohms
     }
     define_process_corner -ext_model_index 0 X
@@ -34,7 +33,7 @@ proc extract_corners {spef} {
   set text [read $file]
   close $file
   foreach corner $::corners {
-    set scale [dict get $::capacitance_scale $corner]
+    set scale [dict get $::rc_capacitance_scale $corner]
     if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
       error "no capacitance unit of 1 PF in $spef"
     }
@@ -55,7 +54,11 @@ proc read_shift_constraints {} {
 }
 proc read_functional_constraints {} {
   read_constraints
-  unset_case_analysis [get_ports {scan_en core_rst_n}]
+  foreach name {scan_en core_rst_n apb_rst_n} {
+    if {[[ord::get_db_block] findBTerm $name] ne "NULL"} {
+      unset_case_analysis [get_ports $name]
+    }
+  }
 }
 
 # instance masters, places and nets, to find what a round changed
@@ -208,6 +211,9 @@ for {set round 1} {$round <= $eco(rounds) && ![clean $markers $antenna_nets]} {i
   repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin) -verbose
   split_clock_nets
   repair_timing -setup -setup_margin $eco(setup_margin) -verbose
+  if {[remove_buffer_chains $cts(buffer_chain)] > 0} {
+    repair_timing -setup -setup_margin $eco(setup_margin) -skip_buffering -verbose
+  }
   repair_timing -hold -hold_margin $eco(hold_margin) -verbose
   read_shift_constraints
   repair_timing -hold -hold_margin $eco(shift_hold_margin) -verbose
@@ -269,9 +275,20 @@ for {set round 1} {$round <= $eco(rounds) && ![clean $markers $antenna_nets]} {i
   set drc_report $report_dir/12_eco_${round}_drc.rpt
   detailed_route -output_drc $drc_report {*}$route_args
 
-  # each antenna round reroutes only what the new diodes touch
+  # Each antenna round reroutes only what the new diodes touch. The detailed
+  # router refuses the guides that repair_antennas makes incrementally after a
+  # global route that ended congested (DRT-0352, seen on the tile's first round),
+  # so the touched nets lose their wires and a full global route makes new guides.
   for {set antenna_round 0} {$antenna_round < $route(antenna_rounds) && [check_antennas] > 0} {incr antenna_round} {
-    repair_antennas $route(diode) -iterations $route(antenna_iterations) -ratio_margin $route(antenna_margin)
+    set before_diodes [snapshot]
+    repair_antennas $route(diode) -iterations 1 -ratio_margin $route(antenna_margin)
+    set touched [changed_nets $before_diodes]
+    foreach net $touched {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "round $round, antenna round $antenna_round: [llength $touched] nets to route again"
+    global_route -congestion_iterations $route(congestion_iterations) -allow_congestion
     detailed_route -output_drc $drc_report {*}$route_args
   }
   set antenna_nets [check_antennas -report_file $report_dir/12_eco_${round}_antennas.rpt]

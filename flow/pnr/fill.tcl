@@ -28,11 +28,11 @@ write_def $final.def
 write_verilog -remove_cells $fill(cells) $final.v
 
 # Extraction as in sign-off: the cut resistances of the kit's technology LEF
-# (sg13g2_tech.lef), which the platform's setRC.tcl sets to a tenth, and the
+# (rc_cut_ohms in load.tcl), which the platform's setRC.tcl sets to a tenth, and the
 # platform's one set of rules with the capacitance scaled by 1.12 at the slow
 # corner and 0.88 at the fast one, in each SPEF's unit. Unscaled, the routed
 # tile's setup read 0.9 ns better than sign-off's.
-foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+foreach {layer ohms} $rc_cut_ohms {
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
 define_process_corner -ext_model_index 0 X

@@ -54,13 +54,19 @@ if {![regexp -line {^Total\s+\d+\s+\d+\s+([\d.]+)%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} 
 # horizontal signal layer), so slew, setup and hold are repaired on their estimate.
 # Each repair moves cells, and only the nets that the move touched are routed again.
 set_dont_use [get_lib_cells $cts(dont_use)]
+# The margins cover the detailed router's detours on long nets, which left 95 slew
+# and 88 capacitance misses at sign-off without them (run R2).
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $route(slew_margin) -cap_margin $route(cap_margin)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/11_congestion_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -verbose
+repair_timing -setup -setup_margin $route(setup_margin) -verbose
+if {[remove_buffer_chains $cts(buffer_chain)] > 0} {
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $route(setup_margin) -skip_buffering -verbose
+}
 repair_timing -hold -hold_margin $cts(hold_margin) -verbose
 global_route -start_incremental
 detailed_placement

@@ -67,12 +67,16 @@ if {![regexp -line {^Total\s+\d+\s+\d+\s+([\d.]+)%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} 
 # nets that the move touched are routed again.
 set_dont_use [get_lib_cells $cts(dont_use)]
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $route(slew_margin) -cap_margin $route(cap_margin)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/11_congestion_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route(setup_margin) -verbose
+if {[remove_buffer_chains $cts(buffer_chain)] > 0} {
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $route(setup_margin) -skip_buffering -verbose
+}
 repair_timing -hold -hold_margin $route(hold_margin) -verbose
 global_route -start_incremental
 detailed_placement

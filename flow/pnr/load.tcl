@@ -45,9 +45,60 @@ if {$::env(INPUT) eq ""} {
 } else {
   read_db $::env(INPUT)
 }
+# Parasitic estimates as sign-off extracts: the platform's layer values
+# (setRC.tcl), the cut resistances of the kit's technology LEF, of which setRC.tcl
+# gives a tenth, and the capacitance scaled by 1.12 at the slow corner and 0.88 at
+# the fast one, as sign-off reads its SPEF. Unscaled, with the tenth, the routed
+# tile read 1.9 ns worse at sign-off than its global-route estimate (run R2).
+set rc_capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+set rc_cut_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+proc set_estimate_rc {} {
+  set ::platform_rc {}
+  rename set_layer_rc platform_set_layer_rc
+  rename set_wire_rc platform_set_wire_rc
+  proc ::set_layer_rc {args} { lappend ::platform_rc [list platform_set_layer_rc $args] }
+  proc ::set_wire_rc {args} { lappend ::platform_rc [list platform_set_wire_rc $args] }
+  set failed [catch {source $::platform_dir/setRC.tcl} message]
+  rename ::set_layer_rc {}
+  rename ::set_wire_rc {}
+  rename platform_set_layer_rc ::set_layer_rc
+  rename platform_set_wire_rc ::set_wire_rc
+  if {$failed} { error "setRC.tcl: $message" }
+  if {[llength $::platform_rc] == 0} { error "setRC.tcl set no layer values" }
+  foreach corner $::corners {
+    set scene [expr {[llength $::corners] > 1 ? [list -corner $corner] : {}}]
+    set scale [dict get $::rc_capacitance_scale $corner]
+    foreach command $::platform_rc {
+      lassign $command name arguments
+      set via [lsearch -exact $arguments -via]
+      set values {}
+      for {set i 0} {$i < [llength $arguments]} {incr i} {
+        set word [lindex $arguments $i]
+        lappend values $word
+        if {$word eq "-capacitance"} {
+          lappend values [expr {[lindex $arguments [incr i]] * $scale}]
+        } elseif {$word eq "-resistance" && $via >= 0} {
+          set cut [lindex $arguments [expr {$via + 1}]]
+          if {![dict exists $::rc_cut_ohms $cut]} { error "no cut resistance for $cut" }
+          lappend values [expr {[dict get $::rc_cut_ohms $cut] / 1000.0}]
+          incr i
+        }
+      }
+      ::set_layer_rc_dispatch $name $values $scene
+    }
+  }
+}
+proc set_layer_rc_dispatch {name values scene} {
+  if {$name eq "platform_set_layer_rc"} {
+    set_layer_rc {*}$values {*}$scene
+  } else {
+    set_wire_rc {*}$values {*}$scene
+  }
+}
+
 set block [ord::get_db_block]
 if {$block ne "NULL"} {
-  source $platform_dir/setRC.tcl
+  set_estimate_rc
 }
 
 # Scan enable stays free, so that placement and repair see the shift paths. A constraint
@@ -101,4 +152,56 @@ proc report_corner_slack {file} {
       [sta::worst_slack {*}$scene -max] [sta::total_negative_slack {*}$scene -max] \
       [sta::worst_slack {*}$scene -min] [sta::total_negative_slack {*}$scene -min]]
   }
+}
+
+# repair_timing can string dozens of its rebuffer cells in series and then stop on
+# the path it made: after the tile's tree, 24 buf_1 in a row between two gates of
+# the road buffer's select cost 2.5 ns. Every run of at least min_length rebuffer
+# cells in series is removed, so that a repair without buffering sizes the gates
+# instead. remove_buffers with no name strips every buffer, the clock tree too, so
+# it is called only with names, and the count of removed cells is checked.
+proc remove_buffer_chains {min_length} {
+  set block [ord::get_db_block]
+  set is_rebuffer {}
+  foreach inst [$block getInsts] {
+    if {[string match rebuffer* [$inst getName]]} { dict set is_rebuffer [$inst getName] $inst }
+  }
+  # the rebuffer cell that each rebuffer cell drives, if any
+  set next [dict create]
+  set driven [dict create]
+  dict for {name inst} $is_rebuffer {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} { continue }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} { continue }
+      foreach sink [$net getITerms] {
+        set sink_name [[$sink getInst] getName]
+        if {[$sink isInputSignal] && [dict exists $is_rebuffer $sink_name] && ![dict exists $next $name]} {
+          dict set next $name $sink_name
+          dict set driven $sink_name 1
+        }
+      }
+    }
+  }
+  set names {}
+  dict for {name inst} $is_rebuffer {
+    if {[dict exists $driven $name]} { continue }
+    set chain [list $name]
+    while {[dict exists $next [lindex $chain end]] && [llength $chain] <= [dict size $is_rebuffer]} {
+      lappend chain [dict get $next [lindex $chain end]]
+    }
+    if {[llength $chain] >= $min_length} { lappend names {*}$chain }
+  }
+  if {[llength $names] == 0} {
+    puts "buffer chains: none of $min_length or more rebuffer cells"
+    return 0
+  }
+  set before [llength [$block getInsts]]
+  remove_buffers {*}$names
+  set removed [expr {$before - [llength [$block getInsts]]}]
+  if {$removed != [llength $names]} {
+    error "remove_buffers removed $removed cells for [llength $names] rebuffer cells in chains"
+  }
+  puts "buffer chains: removed $removed rebuffer cells in runs of $min_length or more"
+  return $removed
 }

@@ -2,11 +2,101 @@ source [file join [file dirname [info script]] load.tcl]
 
 set_route_adjustments
 
+# Chain hop registers beside their input pins. The plan puts each hop register at
+# the edge where its lanes enter, so that the long route across the tile lies on
+# the launching side, which the port budgets give 3.5 ns; placed freely, the up
+# hop registers went to the far edge, by their outputs, and the down hop registers
+# spread over 940 um. Each register that drives an output matching a pattern of
+# place(edge_registers) goes beside the input of the same name with _out_ read as
+# _in_, in the row of that pin, packed inward from the core edge. Its cells are
+# locked through global placement and free again after it.
+proc register_behind {bterm} {
+  set net [$bterm getNet]
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL"} { return NULL }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential]} { return $inst }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} { lappend inputs $iterm }
+    }
+    if {[llength $inputs] != 1} { return NULL }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return NULL
+}
+
+proc place_edge_registers {patterns gap} {
+  set block [ord::get_db_block]
+  set microns [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set die [$block getDieArea]
+  set gap [expr {round($gap * $microns)}]
+  set rows [lsort -integer -index 0 [lmap row [$block getRows] { list [[$row getBBox] yMin] $row }]]
+  set fill [dict create]
+  set placed {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "OUTPUT"} { continue }
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { set matched 1 }
+    }
+    if {!$matched} { continue }
+    set input [$block findBTerm [string map {_out_ _in_} $name]]
+    if {$input eq "NULL"} { error "edge register of $name: no input [string map {_out_ _in_} $name]" }
+    set inst [register_behind $bterm]
+    if {$inst eq "NULL"} { continue }
+    if {[lsearch -exact $placed $inst] >= 0} { continue }
+    set pin [$input getBBox]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set east [expr {[$pin xMin] > ([$die xMin] + [$die xMax]) / 2}]
+    set row NULL
+    foreach entry $rows {
+      set box [[lindex $entry 1] getBBox]
+      if {$y >= [$box yMin] && $y < [$box yMax]} { set row [lindex $entry 1] }
+    }
+    if {$row eq "NULL"} { error "edge register of $name: no row at the height of [$input getName]" }
+    set key [list [$row getName] [[$row getBBox] yMin] $east]
+    set depth [expr {[dict exists $fill $key] ? [dict get $fill $key] : 0}]
+    set width [[$inst getMaster] getWidth]
+    set site [[$row getSite] getWidth]
+    if {$east} {
+      set x [expr {[$core xMax] - $depth - $width}]
+      set x [expr {[$core xMin] + ($x - [$core xMin]) / $site * $site}]
+    } else {
+      set x [expr {[$core xMin] + $depth}]
+      set x [expr {[$core xMin] + ($x - [$core xMin] + $site - 1) / $site * $site}]
+    }
+    dict set fill $key [expr {$depth + $width + $gap}]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [[$row getBBox] yMin]
+    $inst setPlacementStatus LOCKED
+    lappend placed $inst
+  }
+  set deepest 0
+  dict for {key depth} $fill { set deepest [expr {max($deepest, $depth)}] }
+  puts "edge registers: [llength $placed] placed beside their input pins, [format %.1f [expr {double($deepest) / $microns}]] um deep at most"
+  return $placed
+}
+
+set edge_registers {}
+if {[info exists place(edge_registers)]} {
+  set edge_registers [place_edge_registers $place(edge_registers) $place(edge_register_gap)]
+}
+
 # Free sites beside each cell spread the cells for pin access on Metal2. Only global
 # placement pads them: legalization after the clock tree fails in the densest rows.
 if {[info exists place(padding)]} {
   set_placement_padding -global -left $place(padding) -right $place(padding)
 }
 global_placement -routability_driven -density $place(density)
+foreach inst $edge_registers {
+  $inst setPlacementStatus PLACED
+}
 
 write_db $::env(OUTPUT)

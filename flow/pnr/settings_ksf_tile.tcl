@@ -26,6 +26,9 @@ set pdn(pin_pitch) 30.24
 # placement
 set place(density) 0.70
 set place(padding) 1
+# chain hop registers beside their input pins, packed inward with this gap (um)
+set place(edge_registers) {down_out_* up_out_*}
+set place(edge_register_gap) 4.8
 
 # scan
 set scan(clocks) {core_clk {0 1 2 3 4 5}}
@@ -47,11 +50,17 @@ set cts(sink_buffer) sg13g2_buf_4
 # time and started its overflow iterations over each time, so the tree gets none.
 set cts(ndr) none
 set cts(hold_margin) 0.05
+# runs of this many rebuffer cells in series are removed after setup repair
+set cts(buffer_chain) 3
 set cts(dont_use) {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # routing
 set route(global_adjustment) {Metal1 0.5 Metal2 0.5 Metal3 0.1 Metal4 0.05}
 set route(congestion_iterations) 100
+# repair margins on the global-route estimate: slew and capacitance in percent, setup in ns
+set route(slew_margin) 20
+set route(cap_margin) 20
+set route(setup_margin) 0.1
 set route(diode) sg13g2_antennanp
 set route(antenna_iterations) 5
 set route(antenna_margin) 30

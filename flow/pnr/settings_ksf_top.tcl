@@ -64,6 +64,8 @@ set cts(sink_buffer) sg13g2_buf_4
 # time and started its overflow iterations over each time, so the tree gets none.
 set cts(ndr) none
 set cts(hold_margin) 0.05
+# runs of this many rebuffer cells in series are removed after setup repair
+set cts(buffer_chain) 3
 set cts(dont_use) {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # routing

@@ -25,9 +25,15 @@ set cts(setup_iterations) 300
 
 # routing
 set route(clock_layers) {Metal4 Metal5}
-# Extracted after detailed routing, setup read up to 1.5 ns worse than the
-# global-route estimate on buffered fan-out chains and hold up to 0.14 ns worse.
-set route(setup_margin) 0.3
-set route(hold_margin) 0.1
+# With the platform's estimate (a tenth of the kit's cut resistance, capacitance
+# unscaled), setup read up to 1.5 ns worse after extraction than at global route
+# on buffered fan-out chains, and hold up to 0.14 ns worse (run T1). The estimate
+# now follows sign-off's extraction (load.tcl), so the margins cover only the
+# detailed router's detours; the hold margin of 0.1 ns had put 1,311 buffers in,
+# some in series on paths that then missed setup.
+set route(setup_margin) 0.15
+set route(hold_margin) 0.05
+set route(slew_margin) 20
+set route(cap_margin) 20
 # smallest ANTENNAGATEAREA of an input in the cell library's LEF (um2)
 set route(block_gate_area) 0.0975
