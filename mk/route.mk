@@ -32,7 +32,7 @@ $(eval $(call route_stage,ksf_tile,13_fill,12_eco,fill,final))
 # level
 define eco_stage
 $(PNR_BUILD)/$(1)/12_eco.inputs.sha256: FORCE
-	$$(call content_stamp,$(PNR_FLOW)/eco.tcl $(PNR_FLOW)/settings_eco.tcl $(PNR_FLOW)/load.tcl $(PNR_FLOW)/settings_$(1).tcl \
+	$$(call content_stamp,$(PNR_FLOW)/eco.tcl $(PNR_FLOW)/settings_eco.tcl $(PNR_FLOW)/clock_leaves.tcl $(PNR_FLOW)/load.tcl $(PNR_FLOW)/settings_$(1).tcl \
 	  $(PNR_CONSTRAINTS)/$(1).func.sdc $(PNR_CONSTRAINTS)/$(1).shift.sdc $(PNR_SETTINGS_OVERRIDE),$(ROUTE_CORNERS))
 
 $(PNR_BUILD)/$(1)/12_eco.odb: $(PNR_BUILD)/$(1)/12_detail_route.odb $(PNR_BUILD)/$(1)/12_eco.inputs.sha256
@@ -41,7 +41,7 @@ endef
 $(eval $(call eco_stage,ksf_tile))
 $(eval $(call eco_stage,ksf_top))
 
-$(eval $(call route_stage,ksf_top,10_cts,9_detail_place,cts_top,10_cts,$(PNR_FLOW)/settings_top_route.tcl))
+$(eval $(call route_stage,ksf_top,10_cts,9_detail_place,cts_top,10_cts,$(PNR_FLOW)/settings_top_route.tcl $(PNR_FLOW)/clock_leaves.tcl))
 $(eval $(call route_stage,ksf_top,11_global_route,10_cts,global_route_top,11_global_route,$(PNR_FLOW)/settings_top_route.tcl))
 $(eval $(call route_stage,ksf_top,12_detail_route,11_global_route,detail_route,12_detail_route))
 $(eval $(call route_stage,ksf_top,13_fill,12_eco,fill,final))

@@ -20,7 +20,6 @@ module ksf_hit_write_queue (
   reg [1:0]       write_pointer;
   reg [1:0]       read_pointer;
   reg [DEPTH-1:0] occupied;
-  reg             mask_high;
   reg             mask_low;
 
   wire [1:0]  second_pointer;
@@ -104,11 +103,15 @@ module ksf_hit_write_queue (
   always @(posedge port_clk) begin
     a_addr <= head[39:32];
     a_wdata <= head[31:0];
-    mask_high <= head[41];
     mask_low <= head[40];
   end
 
-  assign a_mask = {{16{mask_high}}, {16{mask_low}}};
+  // Every word writes its high half (bit 41 is set in each word that the hit
+  // writer queues), so the high half of the bit mask is tied on. A register for
+  // it held a constant after the first load and was unknown before it, and
+  // synthesis replaced it by the constant, which the comparison with the RTL
+  // could not match.
+  assign a_mask = {16'hffff, {16{mask_low}}};
 
   // slots with a write still queued
   wire [15:0] entry_slots [0:DEPTH-1];

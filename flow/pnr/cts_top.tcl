@@ -187,6 +187,8 @@ proc split_clock_nets {} {
 set ::split_count 0
 while {[split_clock_nets] > 0} {}
 puts "$::split_count buffers split the clock nets with more than eight sinks"
+source $flow_dir/clock_leaves.tcl
+puts "[mend_long_clock_leaves $cts(clock_leaf_length) $cts(sink_buffer)] long clock leaves mended"
 
 # The port drives the register tree and the tiles' trunk through root buffers
 # of their own beside it, so either can be delayed apart from the other.

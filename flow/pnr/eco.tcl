@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 source $flow_dir/settings_eco.tcl
+source $flow_dir/clock_leaves.tcl
 set ::clock_tree_built 1
 read_constraints
 set_dont_use [get_lib_cells $cts(dont_use)]
@@ -210,6 +211,7 @@ for {set round 1} {$round <= $eco(rounds) && ![clean $markers $antenna_nets]} {i
   est::set_parasitics_src placement
   repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin) -verbose
   split_clock_nets
+  puts "round $round: [mend_long_clock_leaves $eco(clock_leaf_length) $eco(clock_leaf_buffer)] long clock leaves mended"
   repair_timing -setup -setup_margin $eco(setup_margin) -verbose
   if {[remove_buffer_chains $cts(buffer_chain)] > 0} {
     repair_timing -setup -setup_margin $eco(setup_margin) -skip_buffering -verbose

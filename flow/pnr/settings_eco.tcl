@@ -9,3 +9,6 @@ set eco(hold_margin) 0.05
 set eco(shift_hold_margin) 0.05
 set eco(clock_buffer) sg13g2_buf_8
 set eco(free_radius) 20
+# a clock leaf that drives registers farther than this (um) gets a buffer near them
+set eco(clock_leaf_length) 500
+set eco(clock_leaf_buffer) sg13g2_buf_4

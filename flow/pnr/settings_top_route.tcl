@@ -22,6 +22,8 @@ set cts(trunk_drop) 20.0
 set cts(trunk_buffer) sg13g2_buf_16
 set cts(late_derate) 1.05
 set cts(setup_iterations) 300
+# a leaf that drives registers farther than this (um) gets a buffer near them
+set cts(clock_leaf_length) 500
 
 # routing
 set route(clock_layers) {Metal4 Metal5}
