@@ -239,6 +239,15 @@ The tile's chain pins lie on its west and east edges at matching offsets
 on Metal3, near its south end, so each neighbour net is a straight run
 across a channel. Its clock, reset and scan pins are on its south edge.
 
+Each chain hop register of the tile is placed beside the pin of its input
+lane before global placement and released after it, so that the long
+route across the tile lies on the launching side, which the port budgets
+give 3.5 ns: the down hop's 258 registers at the west edge and the up
+hop's 106 at the east edge, packed in rows at most 64.8 um deep. Placed
+freely, the up hop's registers settled at the west edge beside their
+outputs, and the route from their inputs across the tile missed by
+1.35 ns after routing (run R2 in *Pahang-KSF Run Records*).
+
 Power grid
 ----------
 

@@ -49,12 +49,30 @@ proc extract_corners {spef} {
 # Shift holds scan enable, test mode and the reset high and leaves the chain ports
 # no input and output hold budget, which the functional constraints do not show.
 # Its constraints are read over the functional ones, and those read back after.
+# Both modes give the outputs the same loads, and a set_load read after the
+# SPEF leaves those nets timed wrongly until the SPEF is read again (the routed
+# tile of run R3, whose worst paths end at outputs, read other slack after the
+# functional constraints came back), so a mode change keeps the first loads.
 set shift_sdc [string map {.func. .shift.} $::env(SDC)]
+# set_load lives in the sta namespace, where the SDC is evaluated, and is
+# imported into the global one, so both names are stood in for.
+proc keeping_loads {script} {
+  rename ::sta::set_load ::sta::constraints_set_load
+  rename ::set_load ::constraints_set_load
+  proc ::sta::set_load {args} {}
+  proc ::set_load {args} {}
+  catch {uplevel 1 $script} message options
+  rename ::sta::set_load {}
+  rename ::set_load {}
+  rename ::sta::constraints_set_load ::sta::set_load
+  rename ::constraints_set_load ::set_load
+  return -options $options $message
+}
 proc read_shift_constraints {} {
-  read_sdc $::shift_sdc
+  keeping_loads { read_sdc $::shift_sdc }
 }
 proc read_functional_constraints {} {
-  read_constraints
+  keeping_loads { read_constraints }
   foreach name {scan_en core_rst_n apb_rst_n} {
     if {[[ord::get_db_block] findBTerm $name] ne "NULL"} {
       unset_case_analysis [get_ports $name]
@@ -174,8 +192,9 @@ proc report_round {round markers antenna_nets} {
     puts $file [format "%-5s shift hold %7.3f ns" $corner [lindex $::shift_hold end]]
   }
   read_functional_constraints
-  if {[list [sta::worst_slack -max] [sta::worst_slack -min]] ne $before} {
-    error "functional constraints read back after shift do not give the same slack"
+  set after [list [sta::worst_slack -max] [sta::worst_slack -min]]
+  if {$after ne $before} {
+    error "functional constraints read back after shift do not give the same slack: setup and hold $before before, $after after"
   }
   puts $file "instances [llength [[ord::get_db_block] getInsts]]"
   close $file
