@@ -46,39 +46,13 @@ proc extract_corners {spef} {
   }
 }
 
-# Shift holds scan enable, test mode and the reset high and leaves the chain ports
-# no input and output hold budget, which the functional constraints do not show.
-# Its constraints are read over the functional ones, and those read back after.
-# Both modes give the outputs the same loads, and a set_load read after the
-# SPEF leaves those nets timed wrongly until the SPEF is read again (the routed
-# tile of run R3, whose worst paths end at outputs, read other slack after the
-# functional constraints came back), so a mode change keeps the first loads.
-set shift_sdc [string map {.func. .shift.} $::env(SDC)]
-# set_load lives in the sta namespace, where the SDC is evaluated, and is
-# imported into the global one, so both names are stood in for.
-proc keeping_loads {script} {
-  rename ::sta::set_load ::sta::constraints_set_load
-  rename ::set_load ::constraints_set_load
-  proc ::sta::set_load {args} {}
-  proc ::set_load {args} {}
-  catch {uplevel 1 $script} message options
-  rename ::sta::set_load {}
-  rename ::set_load {}
-  rename ::sta::constraints_set_load ::sta::set_load
-  rename ::constraints_set_load ::set_load
-  return -options $options $message
-}
-proc read_shift_constraints {} {
-  keeping_loads { read_sdc $::shift_sdc }
-}
-proc read_functional_constraints {} {
-  keeping_loads { read_constraints }
-  foreach name {scan_en core_rst_n apb_rst_n} {
-    if {[[ord::get_db_block] findBTerm $name] ne "NULL"} {
-      unset_case_analysis [get_ports $name]
-    }
-  }
-}
+# The repair works in the functional mode alone. Shift holds scan enable,
+# test mode and the reset high and gives the chain ports no hold budget, but its
+# constraints cannot be read over the functional ones and back in one session:
+# on the routed tile of run R3 the functional hold read -0.035 ns before the
+# round trip and +0.009 ns after it, with loads and driving cells kept, so the
+# shift mode is judged by sign-off alone. Scan enable stays free in the
+# functional constraints of the flow, so the scan paths get hold repair at speed.
 
 # instance masters, places and nets, to find what a round changed
 proc snapshot {} {
@@ -175,7 +149,7 @@ proc limit_violations {round} {
   list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]
 }
 
-# slack at both corners, chain hold in shift, limit violations, routing state
+# slack at both corners, limit violations, routing state
 proc report_round {round markers antenna_nets} {
   set file [open $::report_dir/12_eco_$round.rpt w]
   puts $file "round $round: router violations $markers, antenna nets $antenna_nets"
@@ -184,18 +158,6 @@ proc report_round {round markers antenna_nets} {
   lassign $::limits slews capacitances fanouts
   puts $file "slew violations $slews, capacitance violations $capacitances, fanout violations $fanouts"
 
-  set before [list [sta::worst_slack -max] [sta::worst_slack -min]]
-  read_shift_constraints
-  set ::shift_hold {}
-  foreach corner $::corners {
-    lappend ::shift_hold [sta::worst_slack -corner $corner -min]
-    puts $file [format "%-5s shift hold %7.3f ns" $corner [lindex $::shift_hold end]]
-  }
-  read_functional_constraints
-  set after [list [sta::worst_slack -max] [sta::worst_slack -min]]
-  if {$after ne $before} {
-    error "functional constraints read back after shift do not give the same slack: setup and hold $before before, $after after"
-  }
   puts $file "instances [llength [[ord::get_db_block] getInsts]]"
   close $file
   report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $::report_dir/12_eco_${round}_timing.rpt
@@ -206,7 +168,7 @@ proc clean {markers antenna_nets} {
   foreach corner $::corners {
     if {[sta::worst_slack -corner $corner -max] < 0 || [sta::worst_slack -corner $corner -min] < 0} { return 0 }
   }
-  expr {$markers == 0 && $antenna_nets == 0 && $::limits eq {0 0 0} && [tcl::mathfunc::min {*}$::shift_hold] >= 0}
+  expr {$markers == 0 && $antenna_nets == 0 && $::limits eq {0 0 0}}
 }
 
 set spef [file rootname $::env(OUTPUT)].spef
@@ -236,9 +198,7 @@ for {set round 1} {$round <= $eco(rounds) && ![clean $markers $antenna_nets]} {i
     repair_timing -setup -setup_margin $eco(setup_margin) -skip_buffering -verbose
   }
   repair_timing -hold -hold_margin $eco(hold_margin) -verbose
-  read_shift_constraints
-  repair_timing -hold -hold_margin $eco(shift_hold_margin) -verbose
-  read_functional_constraints
+
 
   # Only new and resized cells move. Where one finds no room among the locked
   # cells (DPL-0036, seen on a resized flop), the cells near it are freed and

@@ -6,7 +6,6 @@ set eco(slew_margin) 20
 set eco(cap_margin) 20
 set eco(setup_margin) 0.15
 set eco(hold_margin) 0.05
-set eco(shift_hold_margin) 0.05
 set eco(clock_buffer) sg13g2_buf_8
 set eco(free_radius) 20
 # a clock leaf that drives registers farther than this (um) gets a buffer near them
