@@ -22,7 +22,13 @@ P5     ksf_top   detail place    -0.542      -3.8       not run   0       not ru
 R1     ksf_tile  final           -3.268      -197.5     -0.044    0       0 (1)     n. r.  not read
 R2     ksf_tile  final           -3.268      -197.5     -0.044    0       0 (1)     n. r.  not read
 T1     ksf_top   final           -2.201      -215.5     +         0       0 (1)     n. r.  not read
+R3     ksf_tile  see record      see record  see record see rec.  0       0 (1)     n. r.  not read
+T2     ksf_top   12_eco (2)      -0.985      -7.5       +0.025    0       0 (1)     n. r.  not read
 =====  ========  ==============  ==========  =========  ========  ======  ========  =====  ===============
+
+(1) the detailed router's violations; the DRC deck's result is in the
+record. (2) a scratch build on R2's tile views, figures of the repair
+stage's round 1 on extraction at sign-off's scale.
 
 P1: first placement of both levels
 ----------------------------------
@@ -426,3 +432,108 @@ them on a 2.276:1 outline. Flat timing of both levels fails setup at slow
 parasitics, which has not been looked into. The clock at slow spans
 0.770 ns over the registers and SRAMs of both levels against 0.7 ns, with
 3.556 ns of insertion; at fast it spans 0.445 ns.
+
+R3: tile with its hop registers at the input edges, and its repair after routing
+--------------------------------------------------------------------------------
+
+Commits 3c3a016 to f3d6421, eight threads, ``make ksf_tile-views``. The
+tile was built again from its floorplan, since the common loader changed:
+
+- the chain hop registers placed beside their input pins before global
+  placement (364 registers, rows at most 64.8 um deep);
+- parasitic estimates at every stage as sign-off extracts (the kit's cut
+  resistances, capacitance scaled by 1.12 at slow and 0.88 at fast);
+- runs of three or more ``rebuffer`` cells in series removed after every
+  setup repair, then a repair without buffering;
+- slew and capacitance margins of 20% and a setup margin of 0.1 ns in the
+  global-route repair.
+
+The tree stage first gave -0.578 ns, on a path through 24 ``sg13g2_buf_1``
+rebuffer cells in series between two gates of the road buffer's select;
+with the chains removed (30 cells) and a repair without buffering it gave
+-0.066 ns. The stages gave, on their estimates::
+
+   stage            slow setup    TNS       fast hold   overflow
+   tree             -0.066 ns     -0.524    +0.051
+   global route     -0.048 ns     -0.269    +0.041      0
+   detailed route   +0.055 ns      0.000    -0.026      (extracted, unscaled)
+
+Detailed routing took 54 minutes to 0 violations, and two antenna rounds
+left no antenna net. The post-route repair's round 0, on extraction at
+sign-off's scale, read::
+
+   slow  setup  -0.499 ns  TNS  -6.082 ns  hold   0.184 ns
+   fast  setup   2.214 ns  TNS   0.000 ns  hold  -0.035 ns
+   slew violations 0, capacitance violations 3, fanout violations 17
+
+against -3.268 ns, 95 slew and 88 capacitance violations in R2. The first
+two attempts of the repair stopped on its own check that the functional
+slack is the same after the shift constraints have been read and the
+functional ones read back: outputs' setup differed until the loads were
+kept, and inputs' hold (-0.035 ns before, +0.009 ns after) still differed
+with the driving cells kept too. The repair now works in the functional
+mode alone.
+
+Its first round then resized 31 cells, inserted buffers for slew,
+capacitance, setup and hold, routed 1,631 nets again to 0 violations and
+two antenna rounds to 0 antenna nets, and made the tile worse::
+
+   slow  setup  -2.644 ns  TNS  -261.736 ns  hold  -0.021 ns
+   fast  setup   1.405 ns  TNS   0.000 ns    hold  -0.143 ns
+   slew violations 67, capacitance violations 31, fanout violations 2
+
+Legalization had moved resized cells up to 393.5 um, among them hop
+registers out of their packed rows at the edges: the worst path now runs
+from ``up_in_valid`` through an ``sg13g2_a22oi_1`` into 0.40 pF to an up hop
+register (-2.64 ns). The repair stage therefore runs no round for now
+(``eco(rounds)`` 0): it extracts and reports, and the routed database goes
+on to fill. A round needs legalization held to a short distance first.
+
+T2: top on the new flow, scratch build
+--------------------------------------
+
+A scratch build outside ``build/``, its stages run one by one with make's
+environment, on the timing views of R2's tile (R3 was not yet routed), from
+the synthesized netlist of commit 546f97d (before the hit write queue's
+change of commit a949f76). The flow was that of commit 3c3a016 with the
+long-clock-leaf mending of ``clock_leaves.tcl`` in its first form, which put
+a buffer at the registers of each long leaf (25 leaves at the tree stage),
+and the repair stage in the form of commit a949f76. The repair stage was
+edited while it ran, so it stopped in its last lines after writing its
+database; the figures below are those it had reported.
+
+Placement gave -0.765 ns at slow on the new estimate (TNS -8.6 ns; P5 gave
+-0.542 ns on the platform's estimate), with zero overflow. The tree took
+333 s and gave -0.395 ns with hold +0.042 ns, and removed 71 rebuffer
+cells in chains::
+
+   registers        2.896 to  3.860 ns, mean  3.191 ns, 12810 pins
+   SRAM pins        2.827 to  2.916 ns
+   tile pins        1.579 to  1.583 ns, their registers  2.989 to  3.562 ns
+
+The two feeder leaves so buffered came out about 1.1 ns later than the
+mean, which is why the leaf mending now moves the leaf's own buffer
+instead. Global routing took 306 s, with zero overflow and -0.423 ns
+(T1: -1.050 ns after 1,311 hold buffers). Detailed routing took 44
+minutes to 0 violations, with 29 antenna nets after three rounds. The
+repair stage's round 0 read, at sign-off's scale::
+
+   slow  setup  -1.352 ns  TNS  -50.743 ns  hold  -0.038 ns
+   fast  setup   2.193 ns  TNS   0.000 ns   hold  -0.059 ns
+   slew violations 28, capacitance violations 33, fanout violations 37
+
+against sign-off's -2.201 ns and TNS -215.5 ns on T1. Its round 1 mended
+7 long clock leaves by moving their buffers, routed 5,412 nets again, and
+read::
+
+   slow  setup  -0.985 ns  TNS  -7.501 ns  hold   0.098 ns
+   fast  setup   2.203 ns  TNS   0.000 ns  hold   0.025 ns
+   slew violations 5, capacitance violations 5, fanout violations 57
+
+The worst path left runs in the APB register file from
+``u_file.read_field`` to ``read_data`` (-0.99 ns), a read multiplexer of
+the staged registers. The antenna rounds did not converge: 271 nets broke
+the rule after the rerouting, and 187 still did after three rounds with
+1,021 diodes, most of them nets into the tiles' input pins, where no diode
+can stand inside the tile. The detailed router took the antenna rounds'
+guides with the full global route of commit 3c3a016 (no DRT-0352).

@@ -1,7 +1,11 @@
 # post-route repair
 # Repaired nets are timed on a placement estimate until the round's extraction,
 # which reads about 1.2 times higher on long nets at slow, so the margins cover it.
-set eco(rounds) 1
+# No repair round for now: on the routed tile of run R3 the first round made
+# setup worse (-0.499 to -2.644 ns at slow), since legalization moved resized
+# cells up to 393 um, hop registers among them, out of the packed edge rows.
+# The stage then extracts and reports only, and the routed database goes on.
+set eco(rounds) 0
 set eco(slew_margin) 20
 set eco(cap_margin) 20
 set eco(setup_margin) 0.15
