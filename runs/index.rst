@@ -22,7 +22,7 @@ P5     ksf_top   detail place    -0.542      -3.8       not run   0       not ru
 R1     ksf_tile  final           -3.268      -197.5     -0.044    0       0 (1)     n. r.  not read
 R2     ksf_tile  final           -3.268      -197.5     -0.044    0       0 (1)     n. r.  not read
 T1     ksf_top   final           -2.201      -215.5     +         0       0 (1)     n. r.  not read
-R3     ksf_tile  see record      see record  see record see rec.  0       0 (1)     n. r.  not read
+R3     ksf_tile  final           -0.499      -6.1       -0.064    0       0 (1)     n. r.  not read
 T2     ksf_top   12_eco (2)      -0.985      -7.5       +0.025    0       0 (1)     n. r.  not read
 =====  ========  ==============  ==========  =========  ========  ======  ========  =====  ===============
 
@@ -537,3 +537,23 @@ the rule after the rerouting, and 187 still did after three rounds with
 1,021 diodes, most of them nets into the tiles' input pins, where no diode
 can stand inside the tile. The detailed router took the antenna rounds'
 guides with the full global route of commit 3c3a016 (no DRT-0352).
+
+The whole ``signoff run`` on R3's final tile (commit e3df5c9's flow)
+passed 24 items: lock, design, size, placement, structure, antennas,
+bench, grid, equivalence, crossings, parasitics, corners, coverage,
+constraints, clocks, exceptions, SDC, gate-level simulation, power, routing,
+IR drop, the RTL comparison, LVS and DRC. Open:
+
+- slack: setup func slow -0.499 ns, 45 of 14,618 endpoints, TNS -6.061 ns,
+  worst ``u_road_buffer.entry_select_q[23]`` -> ``rd_data[21]``; hold in
+  shift -0.064 ns at fast (275 endpoints), -0.040 ns at typical, -0.0006 ns
+  at slow, all from ``down_in_data`` into the down hop registers beside their
+  pins, which the shift mode gives no input hold budget. Functional hold
+  passes at every corner.
+- electrical: 3 capacitance misses (worst 337.8 fF against 300 on the
+  ``up_out_ready[0]`` flop), fanout 32 on the root buffers of the two
+  down-lane gated clocks and 7 more clock buffers over 8, and 360 ports that
+  meet logic with no buffer between. Slew passes.
+- mutants: 23 of 30 over all modules (bar 85%), on a sample that differs
+  from R2's; control logic passes.
+- record: no signed-off run.
