@@ -487,7 +487,12 @@ registers out of their packed rows at the edges: the worst path now runs
 from ``up_in_valid`` through an ``sg13g2_a22oi_1`` into 0.40 pF to an up hop
 register (-2.64 ns). The repair stage therefore runs no round for now
 (``eco(rounds)`` 0): it extracts and reports, and the routed database goes
-on to fill. A round needs legalization held to a short distance first.
+on to fill. A round needs legalization held to a short distance first: a
+further attempt with ``detailed_placement -max_displacement {20 8}`` (not
+committed) stopped with DPL-0036 on a resized hop register
+(``up_out_ready[0]``) and nine clock-splitting buffers placed at their
+sinks' centroids, even after the locked cells within 20 um were freed.
+The final tile was then made again with no round, as committed.
 
 T2: top on the new flow, scratch build
 --------------------------------------
