@@ -42,6 +42,8 @@ set pdn(sram_pin_band) 47.045
 
 # placement
 set place(density) 0.62
+# legalization reach (um across, um up) of the top's detailed placement
+set place(legal_reach) {600 600}
 
 # scan
 set scan(clocks) {core_clk {24 25 26 27 28 29 30 31 32} apb_clk {33}}
