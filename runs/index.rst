@@ -24,6 +24,7 @@ R2     ksf_tile  final           -3.268      -197.5     -0.044    0       0 (1) 
 T1     ksf_top   final           -2.201      -215.5     +         0       0 (1)     n. r.  not read
 R3     ksf_tile  final           -0.499      -6.1       -0.064    0       0 (1)     n. r.  not read
 T2     ksf_top   12_eco (2)      -0.985      -7.5       +0.025    0       0 (1)     n. r.  not read
+T3     ksf_top   global route    -0.262      -11.3      +0.028    0       not run   n. r.  not read
 =====  ========  ==============  ==========  =========  ========  ======  ========  =====  ===============
 
 (1) the detailed router's violations; the DRC deck's result is in the
@@ -562,3 +563,32 @@ IR drop, the RTL comparison, LVS and DRC. Open:
 - mutants: 23 of 30 over all modules (bar 85%), on a sample that differs
   from R2's; control logic passes.
 - record: no signed-off run.
+
+T3: top on R3's tile views, through global routing
+--------------------------------------------------
+
+Commit 907495c and the change of ``global_route_top.tcl`` in the commit
+after it, six threads, ``make build/ksf_top/11_global_route.odb`` on the
+views of R3's final tile and the netlist with the hit write queue of
+commit a949f76. With that netlist the top's repair put long-wire buffers
+on the nets from tile 0's west edge to the collector over the tile, farther
+than the legalizer's default reach from a free row, and detailed placement
+stopped (DPL-0036), first after placement and then in the global-route
+stage; the top now legalizes with a reach of 600 um both ways.
+
+The tree stage gave -0.629 ns at slow (TNS -27.0 ns), hold +0.029 ns at
+fast, mended 23 long clock leaves and removed 3 rebuffer cells::
+
+   registers        3.126 to  4.327 ns, mean  3.428 ns, 12810 pins
+   SRAM pins        3.083 to  3.145 ns
+   tile pins        2.135 to  2.140 ns, their registers  3.463 to  4.078 ns
+   both levels     insertion  4.327 ns, skew  1.243 ns
+
+The spread over the registers (1.2 ns against 0.65 ns in T1) and the
+insertion (4.33 ns against the limit of 4.6) grew with the estimate that
+now carries the kit's cut resistances; the clock tree check across both
+levels (at most 0.7 ns) would fail. Global routing gave -0.262 ns at slow
+(TNS -11.3 ns), hold +0.028 ns, zero overflow (T1: -1.050 ns). The worst
+paths run from ``scan_en`` into the APB registers, which the flow times
+with scan enable free; the worst core-clock path, in the seed former's
+multiplier, is -0.12 ns. Detailed routing was not started in this stop.

@@ -61,6 +61,8 @@ if {![regexp -line {^Total\s+\d+\s+\d+\s+([\d.]+)%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} 
   error "no overflow total in the global route log"
 }
 
+# Legalization here has the top's longer reach (place(legal_reach)), since repair
+# buffers on the nets from tile 0 to the collector can land over the tile.
 # Routed clock and signal wires are longer than placement assumed, so slew, setup
 # and hold are repaired on their estimate, with the margins by which the extracted
 # values read worse after detailed routing. Each repair moves cells, and only the
@@ -69,7 +71,7 @@ set_dont_use [get_lib_cells $cts(dont_use)]
 estimate_parasitics -global_routing
 repair_design -slew_margin $route(slew_margin) -cap_margin $route(cap_margin)
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement $place(legal_reach)
 global_route -end_incremental -congestion_report_file $report_dir/11_congestion_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route(setup_margin) -verbose
@@ -79,7 +81,7 @@ if {[remove_buffer_chains $cts(buffer_chain)] > 0} {
 }
 repair_timing -hold -hold_margin $route(hold_margin) -verbose
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement $place(legal_reach)
 global_route -end_incremental -congestion_report_file $report_dir/11_congestion_timing.rpt
 
 repair_antennas $route(diode) -iterations $route(antenna_iterations) -ratio_margin $route(antenna_margin)

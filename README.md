@@ -21,8 +21,9 @@ chain hop registers beside their input pins and parasitic estimates that
 follow sign-off's extraction; its whole `signoff run` passes 24 items
 (DRC, LVS, antennas, IR drop, gate-level simulation and the RTL
 comparison among them) and leaves slack, electrical, mutants and the
-record open. The top in `build/` is still that of run T1, built on R2's
-tile views; run T2 tried the new flow on the top in a scratch build.
+record open. The top's last routed and signed-off build is run T1, on R2's tile views;
+run T2 tried the new flow on the top in a scratch build, and run T3 took
+the top on R3's views through global routing.
 `signoff/pending` lists each miss with its figure and run. The figures
 below come from the commits that the run records in `runs/index.rst` name.
 
@@ -108,7 +109,9 @@ detailed routing at both levels.
   runs no round until legalization is held to a short distance. It works
   in the functional mode alone: the shift constraints could not be read
   over the functional ones and back in one session with the same slack.
-- Top: not yet built on R3's tile views; in the scratch run T2 the new flow
+- Top: built on R3's tile views only through global routing (run T3:
+  -0.262 ns, zero overflow, but a register clock spread of 1.2 ns and
+  4.33 ns of insertion after the tree); in the scratch run T2 the new flow
   gave -0.985 ns after one repair round, with the APB register file's read
   multiplexer worst, and the antenna rounds after the repair did not
   converge (187 nets, mostly into the tiles' input pins).
