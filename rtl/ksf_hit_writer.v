@@ -575,6 +575,15 @@ module ksf_hit_writer (
                       (stored1 == 2'd1) ? stepped1[1] :
                                           stepped1[2];
 
+  // lane 0's count after lane 1 has stepped it in one word, taken for every
+  // count the lookup can return, so that the late lookup only selects (the
+  // step after the lookup missed 0.94 ns at placement in run T3)
+  wire [1:0] read_fill0_up;
+
+  assign read_fill0_up = (stored0 == 2'd0) ? count_up(stepped0[0]) :
+                         (stored0 == 2'd1) ? count_up(stepped0[1]) :
+                                             count_up(stepped0[2]);
+
   // counts that the lanes of this beat meet, with a slot that the beat
   // opens starting from zero and lane 1 after lane 0 in one word
   wire [1:0] first_count;
@@ -584,7 +593,7 @@ module ksf_hit_writer (
   assign same_index = hit0 & hit1 & head_same_index & ~open1;
   assign first_count = open0 ? 2'd0 : read_fill0;
   assign second_count = open1      ? 2'd0 :
-                        same_index ? count_up(first_count) :
+                        same_index ? (open0 ? 2'd1 : read_fill0_up) :
                         open0      ? 2'd0 :
                                      read_fill1;
 
