@@ -42,6 +42,9 @@ set pdn(sram_pin_band) 47.045
 
 # placement
 set place(density) 0.62
+# SRAM read registers beside the macro: read data pins, gates between pin and
+# register at most, gap between registers in a row (um)
+set place(macro_registers) {B_DOUT* 3 0.96}
 # legalization reach (um across, um up) of the top's detailed placement
 set place(legal_reach) {600 600}
 
