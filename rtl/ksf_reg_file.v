@@ -487,9 +487,11 @@ module ksf_reg_file (
   );
 
   // The read decode is registered at the access, and the multiplexer runs in
-  // the next cycle from one-hot selects.
-  reg [11:0] read_layer;
-  reg [6:0]  read_field;
+  // the next cycle from one-hot selects. A layer register has a select of its
+  // own for each field, so that no select drives more than one register's
+  // bits: a field select shared by the twelve layers drove about 200 gates,
+  // and the read path missed by 1.18 ns after routing in run T3.
+  reg [83:0] read_cell;
   reg [29:0] read_word;
   integer    i;
 
@@ -502,24 +504,14 @@ module ksf_reg_file (
           read_word[k] <= !access_err && !access_write && !layer_space && (word == k);
         end
       end
+    end
 
-      if (k < 12) begin : layer_select
-        always @(posedge clk or negedge rst_n) begin
-          if (!rst_n) begin
-            read_layer[k] <= 1'b0;
-          end else if (access) begin
-            read_layer[k] <= !access_err && !access_write && layer_space && (layer == k);
-          end
-        end
-      end
-
-      if (k < 7) begin : field_select
-        always @(posedge clk or negedge rst_n) begin
-          if (!rst_n) begin
-            read_field[k] <= 1'b0;
-          end else if (access) begin
-            read_field[k] <= (field == k);
-          end
+    for (k = 0; k < 84; k = k + 1) begin : cell_select
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          read_cell[k] <= 1'b0;
+        end else if (access) begin
+          read_cell[k] <= !access_err && !access_write && layer_space && (layer == k / 7) && (field == k % 7);
         end
       end
     end
@@ -570,13 +562,13 @@ module ksf_reg_file (
 
   generate
     for (k = 0; k < 12; k = k + 1) begin : layer_value
-      assign layer_values[k] = ({14'd0, staged_offset[18*k +: 18]} & {32{read_field[0]}})
-                             | ({16'd0, staged_zrel[16*k +: 16]} & {32{read_field[1]}})
-                             | ({16'd0, staged_dz[16*k +: 16]} & {32{read_field[2]}})
-                             | ({16'd0, staged_dz2[16*k +: 16]} & {32{read_field[3]}})
-                             | ({16'd0, staged_var[16*k +: 16]} & {32{read_field[4]}})
-                             | ({20'd0, staged_cut[12*k +: 12]} & {32{read_field[5]}})
-                             | ({20'd0, staged_t0[12*k +: 12]} & {32{read_field[6]}});
+      assign layer_values[k] = ({14'd0, staged_offset[18*k +: 18]} & {32{read_cell[7*k]}})
+                             | ({16'd0, staged_zrel[16*k +: 16]} & {32{read_cell[7*k+1]}})
+                             | ({16'd0, staged_dz[16*k +: 16]} & {32{read_cell[7*k+2]}})
+                             | ({16'd0, staged_dz2[16*k +: 16]} & {32{read_cell[7*k+3]}})
+                             | ({16'd0, staged_var[16*k +: 16]} & {32{read_cell[7*k+4]}})
+                             | ({20'd0, staged_cut[12*k +: 12]} & {32{read_cell[7*k+5]}})
+                             | ({20'd0, staged_t0[12*k +: 12]} & {32{read_cell[7*k+6]}});
     end
   endgenerate
 
@@ -586,7 +578,7 @@ module ksf_reg_file (
       read_data = read_data | (global_values[i] & {32{read_word[i]}});
     end
     for (i = 0; i < 12; i = i + 1) begin
-      read_data = read_data | (layer_values[i] & {32{read_layer[i]}});
+      read_data = read_data | layer_values[i];
     end
   end
 
