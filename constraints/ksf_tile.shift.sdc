@@ -29,3 +29,15 @@ set_input_delay {*}$core -max 16.0 $data_inputs
 set_input_delay {*}$core -min 0.0 $data_inputs
 set_output_delay {*}$core -max 16.0 $data_outputs
 set_output_delay {*}$core -min 0.0 $data_outputs
+
+# The chain ports keep the functional hop budget for hold. The hop registers
+# and their clock are the same in shift, so every chain output still keeps at
+# least 0.3 ns after the clock edge, and the neighbour sees it no earlier than
+# 0.15 ns after its own edge (the plan allows 150 ps of clock arrival between
+# neighbouring tiles). Each side's budget assumes the other's. With 0.0 on
+# both sides the routed tile of run R3 missed hold at its hop registers by
+# 0.064 ns at fast. The hold between tiles is checked at the top.
+set chain_inputs [get_ports {down_in_* up_in_*}]
+set chain_outputs [get_ports {down_out_* up_out_*}]
+set_input_delay {*}$core -min 0.15 $chain_inputs
+set_output_delay {*}$core -min -0.3 $chain_outputs

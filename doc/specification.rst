@@ -248,6 +248,14 @@ freely, the up hop's registers settled at the west edge beside their
 outputs, and the route from their inputs across the tile missed by
 1.35 ns after routing (run R2 in *Pahang-KSF Run Records*).
 
+The tile's chain ports have a hop budget of their own in place of the
+chip's port budgets. In func an input arrives 3.5 ns after the clock edge
+and an output is due 4.0 ns before the next one, which together leave the
+channel and 150 ps of clock arrival difference between neighbours. For hold,
+in both modes, every chain output keeps at least 0.3 ns after the clock edge
+and every chain input is seen no earlier than 0.15 ns after it. In shift the
+maximum delays are 40% of the shift period, as at every other port.
+
 Power grid
 ----------
 
