@@ -199,10 +199,32 @@ for {set round 1} {$round <= $eco(rounds) && ![clean $markers $antenna_nets]} {i
   }
   repair_timing -hold -hold_margin $eco(hold_margin) -verbose
 
+  # Registers keep their cells. The hop registers fill rows packed at the
+  # tile's edges, and in run R3 a resized one found no site among them (DPL-0036
+  # once legalization was bounded, a move of up to 393 um when it was not).
+  # Keeping them from resizing by dont_touch also stops buffering at their
+  # pins (RSZ-3006), so a register that the repair resized gets its cell back.
+  set restored 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || ![[$inst getMaster] isSequential]} { continue }
+    set was [lindex [dict get $before $name] 0]
+    if {[[$inst getMaster] getName] ne $was} {
+      $inst swapMaster [[ord::get_db] findMaster $was]
+      incr restored
+    }
+  }
+  puts "round $round: $restored resized registers given their cells back"
 
-  # Only new and resized cells move. Where one finds no room among the locked
-  # cells (DPL-0036, seen on a resized flop), the cells near it are freed and
-  # placement runs again.
+  # Only new and resized cells move, no farther than eco(legal_reach) across
+  # and up, or else eco(legal_reach_far). The hop registers and the logic at
+  # their pins fill the tile's edges: in a trial round on run R3, 247 new
+  # buffers there (hold buffers of the chain inputs, long-wire buffers, clock
+  # splits) found no site within 100 um across and 10 rows up.
+  set wanted [dict create]
+  foreach inst [$block getInsts] {
+    dict set wanted [$inst getName] [$inst getLocation]
+  }
   set locked [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -212,27 +234,29 @@ for {set round 1} {$round <= $eco(rounds) && ![clean $markers $antenna_nets]} {i
       dict set locked $name $inst
     }
   }
-  utl::teeStringBegin
-  set failed [catch {detailed_placement}]
-  set placement_log [utl::teeStringEnd]
-  if {$failed} {
-    set reach [expr {$eco(free_radius) * [$block getDbUnitsPerMicron]}]
-    foreach {-> name} [regexp -all -inline -line {DPL-0035\]\s+(\S+)} $placement_log] {
-      set stuck [$block findInst $name]
-      if {$stuck eq "NULL"} { set stuck [$block findInst [string map {\\ {}} $name]] }
-      if {$stuck eq "NULL"} { error "detailed placement names $name, which is not in the block" }
-      lassign [$stuck getLocation] x y
-      dict for {neighbour inst} $locked {
-        lassign [$inst getLocation] near_x near_y
-        if {abs($near_x - $x) < $reach && abs($near_y - $y) < $reach} {
-          $inst setPlacementStatus PLACED
-          dict unset locked $neighbour
-        }
-      }
-    }
-    detailed_placement
+  if {[catch {detailed_placement -max_displacement $eco(legal_reach)}]} {
+    puts "round $round: legalization within $eco(legal_reach) um failed, again within $eco(legal_reach_far) um"
+    detailed_placement -max_displacement $eco(legal_reach_far)
   }
   puts "round $round: [dict size $locked] cells locked in placement"
+
+  # legalization's moves from where the repair put each cell
+  set microns [expr {double([$block getDbUnitsPerMicron])}]
+  set moves {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $wanted $name]} { continue }
+    lassign [dict get $wanted $name] x0 y0
+    lassign [$inst getLocation] x1 y1
+    set moved [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / $microns}]
+    if {$moved > 0} { lappend moves [list $moved $name] }
+  }
+  set moves [lsort -real -decreasing -index 0 $moves]
+  set far 0
+  foreach move $moves {
+    if {[lindex $move 0] >= 20.0} { incr far }
+  }
+  puts "round $round: [llength $moves] cells moved in legalization, $far of them 20 um or more, farthest [lrange $moves 0 4]"
   dict for {name inst} $locked {
     $inst setPlacementStatus PLACED
   }

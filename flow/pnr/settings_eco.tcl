@@ -1,17 +1,22 @@
 # post-route repair
 # Repaired nets are timed on a placement estimate until the round's extraction,
 # which reads about 1.2 times higher on long nets at slow, so the margins cover it.
-# No repair round for now: on the routed tile of run R3 the first round made
-# setup worse (-0.499 to -2.644 ns at slow), since legalization moved resized
-# cells up to 393 um, hop registers among them, out of the packed edge rows.
-# The stage then extracts and reports only, and the routed database goes on.
-set eco(rounds) 0
+# Rounds by level. The tile runs none: on the routed tile of run R3 the first
+# round made setup worse (-0.499 to -2.644 ns at slow), since legalization moved
+# resized cells up to 393 um, hop registers among them, out of the packed edge
+# rows, and with registers kept and legalization bounded its new buffers still
+# found no room at the edges (see eco.tcl). Its stage then extracts and reports
+# only. The top has room beside its cells.
+set eco(rounds) [dict get {ksf_tile 0 ksf_top 1} $level]
 set eco(slew_margin) 20
 set eco(cap_margin) 20
 set eco(setup_margin) 0.15
 set eco(hold_margin) 0.05
 set eco(clock_buffer) sg13g2_buf_8
-set eco(free_radius) 20
 # a clock leaf that drives registers farther than this (um) gets a buffer near them
 set eco(clock_leaf_length) 500
 set eco(clock_leaf_buffer) sg13g2_buf_4
+# farthest that legalization moves a new or resized cell, x and y (um), first
+# and second try
+set eco(legal_reach) {100 40}
+set eco(legal_reach_far) {400 200}
