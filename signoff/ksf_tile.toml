@@ -46,6 +46,21 @@ output_pct = [0.0, 40.0]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
 
+# in shift the chain ports keep the hop budget for hold, as in func
+[[timing.port]]
+name = ["down_in_*", "up_in_*"]
+modes = ["shift"]
+input_ns = [0.15, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["down_out_*", "up_out_*"]
+modes = ["shift"]
+output_ns = [-0.3, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
