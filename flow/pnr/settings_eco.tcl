@@ -17,6 +17,6 @@ set eco(clock_buffer) sg13g2_buf_8
 set eco(clock_leaf_length) 500
 set eco(clock_leaf_buffer) sg13g2_buf_4
 # farthest that legalization moves a new or resized cell, x and y (um), first
-# and second try
+# and second try; the top's long-wire buffers can land over a tile or an SRAM
 set eco(legal_reach) {100 40}
-set eco(legal_reach_far) {400 200}
+set eco(legal_reach_far) [dict get {ksf_tile {400 200} ksf_top {600 600}} $level]
