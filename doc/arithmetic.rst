@@ -385,7 +385,9 @@ simulated muons, and fields drawn over their whole range. The testbench models t
 road buffer with SLOTS + 2 buffers, checks every record bit for bit against
 the model, and checks the interface rules. The first half of the roads is
 sent at full rate with ``rec_ready`` high, the second half with gaps and
-``rec_ready`` stalls.
+``rec_ready`` stalls. A quarter of the records taken in the second half
+start a stall of 24 to 151 cycles, so that slots finish while the record
+register is held and their records are loaded from the bank.
 
 =====  ==========  ===============  ========  ======
 MULTS  Records     Cycles per road  Expected  Result

@@ -72,6 +72,7 @@ module ksf_kf_pipe_tb;
   integer        steady_last;
   integer        steady_count;
   reg [31:0]     lfsr;
+  integer        stall_left;
   reg            held_valid;
   reg [96:0]     held_record;
   integer        i;
@@ -168,8 +169,15 @@ module ksf_kf_pipe_tb;
         end
       end
       // like the link queue, ready falls only after a record was taken
+      // a long stall lets every slot finish into its bank and wait there
       if (steady || (rec_ready && rec_valid !== 1'b1)) begin
         rec_ready <= 1'b1;
+      end else if (stall_left > 0) begin
+        stall_left = stall_left - 1;
+        rec_ready <= 1'b0;
+      end else if (rec_ready && lfsr[15:14] == 2'd0) begin
+        stall_left = 24 + lfsr[22:16];
+        rec_ready <= 1'b0;
       end else begin
         rec_ready <= (lfsr[3:0] > 4'd11) | (lfsr[9:4] == 6'd0);
       end
@@ -217,6 +225,7 @@ module ksf_kf_pipe_tb;
     steady_first = 0;
     steady_last = 0;
     lfsr = 32'h1234_5678;
+    stall_left = 0;
     held_valid = 1'b0;
     held_record = 97'd0;
     road_ready = 1'b0;

@@ -15,6 +15,7 @@ module ksf_tb;
   localparam longint STALL_TOGGLE_CYCLES = 3000;
   localparam integer RING_FULL_CYCLES = 500;
   localparam integer SEED_QUEUE_DEPTH = 256;
+  localparam integer RECORD_LEAD_CYCLES = 8;
 
   localparam [11:0] ADDR_ID = 12'h000;
   localparam [11:0] ADDR_CTRL = 12'h004;
@@ -31,6 +32,7 @@ module ksf_tb;
   reg apb_clk;
   reg core_rst_n;
   reg apb_rst_n;
+  reg test_mode;
 
   // ports
   reg apb_sel;
@@ -69,7 +71,7 @@ module ksf_tb;
     .trk_ready  (trk_ready),
     .trk_data   (trk_data),
     .scan_en    (1'b0),
-    .test_mode  (1'b0),
+    .test_mode  (test_mode),
     .scan_in    (34'd0),
     .scan_out   (scan_out)
   );
@@ -98,6 +100,8 @@ module ksf_tb;
   integer tracks_a;
   integer tracks_b;
   reg [3:0] tiles_seen;
+  longint first_track_cycle;
+  integer first_track_tile;
 
   // run state
   integer errors;
@@ -330,6 +334,8 @@ module ksf_tb;
     tracks_a = 0;
     tracks_b = 0;
     tiles_seen = 4'b0000;
+    first_track_cycle = 0;
+    first_track_tile = -1;
     first_beat_seen = 1'b0;
     beats_accepted = 0;
   endtask
@@ -357,6 +363,10 @@ module ksf_tb;
     bit taken;
     key = {2'b00, data[93:0]};
     tracks_received = tracks_received + 1;
+    if (tracks_received == 1) begin
+      first_track_cycle = cycle;
+      first_track_tile = data[95:94];
+    end
     last_track_cycle = cycle;
     last_progress_cycle = cycle;
     tiles_seen[data[95:94]] = 1'b1;
@@ -994,6 +1004,94 @@ module ksf_tb;
     program_config();
     enable_core();
     drain_and_check("", 0.0);
+    run_reset_pulse();
+  endtask
+
+  // core reset in test mode, then the case's configuration and CTRL.ENABLE
+  task automatic restart_in_test_mode(output longint release_cycle);
+    bit committed;
+    test_mode = 1'b1;
+    assert_core_reset();
+    hits_active = 1'b0;
+    @(negedge core_clk);
+    track_phase = 0;
+    reset_scoreboard();
+    repeat (8) @(posedge core_clk);
+    release_core_reset();
+    release_cycle = cycle;
+    staged_shadow.delete();
+    write_config(1'b0, 1'b1, committed);
+    wait_commit();
+    enable_core();
+  endtask
+
+  // Test mode takes the pin reset to every register directly, so a pulse
+  // between two clock edges must clear each of them. Two runs in test mode
+  // start their beats in the same cycle after the reset, so that the tiles'
+  // frames line up. The first finds the edge that takes tile 0's first
+  // track, and the second puts the pulse into the cycle in which tile 0
+  // decides that record, RECORD_LEAD_CYCLES earlier. Nothing may leave after
+  // the pulse.
+  task automatic run_reset_pulse;
+    longint release_cycle;
+    longint start_offset;
+    longint track_offset;
+    longint pulse_cycle;
+    integer index;
+    reg [31:0] value;
+
+    restart_in_test_mode(release_cycle);
+    start_offset = cycle - release_cycle + 64;
+    while (cycle < release_cycle + start_offset) begin
+      @(negedge core_clk);
+    end
+    start_hits(100);
+    wait_tracks(1);
+    if (first_track_tile != 0) begin
+      fail($sformatf("the first track in test mode came from tile %0d, the reset pulse needs one from tile 0",
+                     first_track_tile));
+      return;
+    end
+    track_offset = first_track_cycle - release_cycle;
+
+    restart_in_test_mode(release_cycle);
+    if (cycle > release_cycle + start_offset) begin
+      fail($sformatf("configuration in test mode took %0d cycles, %0d in the run before", cycle - release_cycle,
+                     start_offset));
+      return;
+    end
+    while (cycle < release_cycle + start_offset) begin
+      @(negedge core_clk);
+    end
+    start_hits(100);
+    pulse_cycle = release_cycle + track_offset - RECORD_LEAD_CYCLES;
+    while (cycle < pulse_cycle) begin
+      @(negedge core_clk);
+    end
+    if (cycle != pulse_cycle || tracks_received != 0) begin
+      fail($sformatf("the reset pulse meant for cycle %0d comes at cycle %0d after %0d tracks", pulse_cycle, cycle,
+                     tracks_received));
+    end
+    #(0.5);
+    core_rst_n = 1'b0;
+    enable_requested = 1'b0;
+    #(1.5);
+    core_rst_n = 1'b1;
+    $display("core reset pulse in test mode at cycle %0d, %0d cycles after the reset, %0d beats taken", cycle,
+             cycle - release_cycle, beats_accepted);
+
+    wait_cycles(QUIET_CYCLES);
+    if (tracks_received != 0) begin
+      fail($sformatf("%0d tracks left after the reset pulse", tracks_received));
+    end
+    apb_expect(ADDR_CTRL, 32'd0, "CTRL after the reset pulse");
+    apb_read_register(ADDR_STATUS, value);
+    if (value[5:0] !== 6'b111110) begin
+      fail($sformatf("STATUS after the reset pulse reads 0x%08h, expected every tile ready, idle, no commit", value));
+    end
+    for (index = 0; index < 6; index++) begin
+      apb_expect(ADDR_HIT_DROPS + 12'(4 * index), 32'd0, "counter after the reset pulse");
+    end
   endtask
 
   task automatic run_apb_reset;
@@ -1081,6 +1179,7 @@ module ksf_tb;
     first_reset_done = 1'b0;
     core_rst_n = 1'b1;
     apb_rst_n = 1'b1;
+    test_mode = 1'b0;
     apb_sel = 1'b0;
     apb_enable = 1'b0;
     apb_write = 1'b0;
