@@ -24,12 +24,16 @@ R2     ksf_tile  final           -3.268      -197.5     -0.044    0       0 (1) 
 T1     ksf_top   final           -2.201      -215.5     +         0       0 (1)     n. r.  not read
 R3     ksf_tile  final           -0.499      -6.1       -0.064    0       0 (1)     n. r.  not read
 T2     ksf_top   12_eco (2)      -0.985      -7.5       +0.025    0       0 (1)     n. r.  not read
-T3     ksf_top   global route    -0.262      -11.3      +0.028    0       not run   n. r.  not read
+T3     ksf_top   final (3)       -1.184      -49.3      -0.019    0       0 (1)     n. r.  not read
+T4     ksf_top   final (4)       -0.843      -12.0      -0.066    0       0 (1)     n. r.  not read
 =====  ========  ==============  ==========  =========  ========  ======  ========  =====  ===============
 
 (1) the detailed router's violations; the DRC deck's result is in the
 record. (2) a scratch build on R2's tile views, figures of the repair
-stage's round 1 on extraction at sign-off's scale.
+stage's round 1 on extraction at sign-off's scale. (3) the repair stage's
+round 0 on extraction at sign-off's scale, not signed off. (4) the repair
+stage's round 1 at sign-off's scale; the sign-off figures are in the
+record.
 
 P1: first placement of both levels
 ----------------------------------
@@ -591,4 +595,92 @@ levels (at most 0.7 ns) would fail. Global routing gave -0.262 ns at slow
 (TNS -11.3 ns), hold +0.028 ns, zero overflow (T1: -1.050 ns). The worst
 paths run from ``scan_en`` into the APB registers, which the flow times
 with scan enable free; the worst core-clock path, in the seed former's
-multiplier, is -0.12 ns. Detailed routing was not started in this stop.
+multiplier, is -0.12 ns.
+
+Detailed routing then took 47 minutes (2,843 s) to 0 violations, with 24
+antenna nets left after three rounds, and the repair stage ran no round.
+On extraction at sign-off's scale the routed top read::
+
+   slow  setup  -1.184 ns  TNS  -49.341 ns  hold  -0.003 ns
+   fast  setup   2.145 ns  TNS   0.000 ns   hold  -0.019 ns
+   slew violations 75, capacitance violations 43, fanout violations 38
+
+The worst paths were the APB register file's read multiplexer
+(``u_file.read_field`` to ``read_data``, -1.18 ns), whose seven field
+selects each drove about 200 gates, and the feeder's beat multiplexer
+(``lane_beat`` to ``beat_data``, -0.88 ns). T3 was not signed off; run T4
+replaced it.
+
+T4: top with its SRAM read registers at the macros, and one repair round
+-------------------------------------------------------------------------
+
+RTL of commit 6ce9c02, flow of commits c23563b to 58e7d5c, six threads,
+``make ksf_top-final`` on the views of R3's tile. The tile's repair stage
+ran again for the new shift constraints with no round, and its round-0
+report equals R3's (-0.499 ns, TNS -6.082 ns). The top's synthesis gave
+53,480 cells and 12,938 flops.
+
+Two RTL changes came from T3's routed paths and its placement. The hit
+writer takes lane 0's count step for each of the three counts the fill
+lookup can return, so the lookup only selects, and the APB register file
+registers one read select for each layer register. Two flow changes came
+from scratch placements of T3's netlist, judged at placement::
+
+   step                                              WNS (ns)   TNS (ns)
+   T3 as placed                                        -0.944      -84.3
+   SRAM read registers beside their macro pins         -0.616      -17.5
+   and setup repair over every violating endpoint      -0.073       -0.2
+
+``place_top.tcl`` places 215 read registers in the first row outside each
+macro's keep-out, at their pins, before global placement, and
+``repair_top.tcl`` runs ``repair_timing -setup`` over every endpoint. On
+T4's own netlist, however, placement read -1.280 ns (TNS -28.2 ns): global
+placement put the feeder's beat multiplexer gates far from their drift
+registers, and an ``sg13g2_nand3_1`` drove 0.16 pF with a 2.5 ns slew
+that repair left. A timing-driven global placement was tried in a scratch
+run and stopped at the scan stitching, since the placer's buffers put the
+clock gates' test enables behind a buffer.
+
+The tree stage gave -1.448 ns (TNS -53.9 ns) on the same paths, and the
+register clock span came to 0.65 ns (T3: 1.2 ns)::
+
+   registers        2.860 to  3.487 ns, mean  3.201 ns, 12875 pins
+   SRAM pins        2.900 to  3.018 ns
+   tile pins        1.571 to  1.575 ns, their registers  2.899 to  3.513 ns
+   both levels     insertion  3.513 ns, skew  0.653 ns
+
+A scratch run of the tree stage on T3's placement printed, for every
+clock gate, how late its registers were against the mean when the tree
+was built: none by more than 0.24 ns, so T3's span came from single
+leaves after the balancing steps, not from gated branches as a whole.
+
+Global routing gave -0.517 ns (TNS -2.8 ns), zero overflow and hold
+-0.005 ns at fast, worst in the feeder (``head_seen`` to ``best_valid``).
+Detailed routing took 44 minutes to 0 violations and left 7 antenna nets.
+At sign-off's scale the routed top then read -2.831 ns (TNS -130.8 ns),
+with 175 slew violations: the same feeder multiplexer gates drove their
+routed wires with slews up to 4.7 ns. The first repair round stopped with
+DPL-0036 on three long-wire buffers over a tile or an SRAM, beyond the
+round's second reach of 400 by 200 um, and ran again with the top's
+600 um. Its round then gave::
+
+   round 0   slow  setup  -2.831 ns  TNS  -130.761 ns   hold  -0.011 ns
+             fast  hold   -0.042 ns   slew 175, capacitance 53, fanout 35
+   round 1   slow  setup  -0.843 ns  TNS   -11.985 ns   hold   0.065 ns
+             fast  hold   -0.066 ns   slew 56, capacitance 22, fanout 49
+
+It moved 598 cells in legalization, 49 of them 20 um or more, rerouted
+5,638 nets and then left 185 antenna nets after three antenna rounds
+(279, 213 and 193 nets rerouted), most of them into the tiles' input
+pins, as in T2. The worst path left is the APB register file's global
+read multiplexer (``read_word`` to ``read_data``, -0.84 ns).
+
+Tile repair round, trial: a round on R3's routed tile with registers kept
+at their cells and legalization held to 100 by 40 um failed to place 247
+new buffers at the tile's edges, and with 400 by 200 um moved 318 of them
+20 um or more (up to 345 um), which made the tile worse::
+
+   slow  setup  -2.828 ns  TNS  -242.3 ns  hold  -0.245 ns
+   fast  hold   -0.291 ns  slew 63, capacitance 32, fanout 2
+
+The tile therefore runs no round.

@@ -10,41 +10,46 @@ placed four times, and the top `ksf_top` with eight SRAM macros.
 
 ![ksf_top after routing](runs/ksf_top_routed.png)
 
-The picture shows the routed top of run T1, drawn from its GDS with the
+The picture shows the routed top of run T4, drawn from its GDS with the
 TopMetal mesh left out: the four tiles along the north edge under their
 Metal4 and Metal5 grid, the eight SRAMs in two rows ending at the east
 edge, and the top's logic around them. `make routed-picture` draws it
 again.
 
-The design is not signed off. The tile was rebuilt in run R3 with its
-chain hop registers beside their input pins and parasitic estimates that
-follow sign-off's extraction; its whole `signoff run` passes 24 items
-(DRC, LVS, antennas, IR drop, gate-level simulation and the RTL
-comparison among them) and leaves slack, electrical, mutants and the
-record open. The top's last routed and signed-off build is run T1, on R2's tile views;
-run T2 tried the new flow on the top in a scratch build, and run T3 took
-the top on R3's views through global routing.
-`signoff/pending` lists each miss with its figure and run. The figures
-below come from the commits that the run records in `runs/index.rst` name.
+The design is not signed off. Both levels have a routed database and GDS,
+and the whole `signoff run` has been made on each: the tile of run R3
+passes 24 items and leaves setup (-0.499 ns), electrical and mutants
+open; the top of run T4, built on R3's views, passes routing,
+LVS, IR drop, gate-level simulation and the benches, and leaves setup,
+recovery and hold, antennas, clock slew, electrical and the RTL comparison
+open. `signoff/pending` lists each miss with its figure and run. The
+figures below come from the commits that the run records in
+`runs/index.rst` name.
+
+RTL freeze is declared at commit 6ce9c02. From there an RTL change needs a
+reason from a report, a review or a failing test, given in its commit.
+The top's outline at 52% utilization is 4593.60 x 2018.52 um, 9.272 mm2
+(run T4).
 
 ## Targets and results
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, setup | 7.5 ns, WNS >= 0 | tile -0.499 ns routed (45 endpoints, TNS -6.06 ns; R2: -3.27 ns); top -2.20 ns routed (T1), -0.985 ns after one repair round in the scratch run T2; top after placement -0.765 ns on the new estimate (T2; -0.542 ns on the platform's in P5) | `signoff`, runs R3, T1; runs T2, P5 |
-| Hold, every corner and mode | >= 0 | tile: func passes, shift -0.064 ns at fast on the chain inputs (275 endpoints); top passes (T1) | `signoff`, runs R3, T1 |
+| Core clock, slow corner, setup | 7.5 ns, WNS >= 0 | tile -0.499 ns routed (45 endpoints, TNS -6.06 ns); top -0.843 ns routed after one repair round (43 endpoints, TNS -8.14 ns); top after placement -1.280 ns (T4), -0.073 ns on T3's netlist with the same flow | `signoff`, runs R3, T4; run T4's record |
+| Recovery | >= 0 | tile passes; top -0.181 ns from the core reset synchronizer into the APB register file (27 endpoints) | `signoff`, runs R3, T4 |
+| Hold, every corner and mode | >= 0 | tile passes in both modes (+0.009 ns); top -0.066 ns at fast in the feeder (2 endpoints) | `signoff`, runs R3, T4 |
 | Throughput | one seed every 10 cycles at `MULTS` = 6 (the locked goal, 8.0, is the `MULTS` = 8 figure) | 9.997 cycles a seed sustained, 10.153 end to end | bench run `workload`, commit 546f97d |
 | Tile size | about 17,500 cells | 49,261 cells, 42,205 without buffers and ties | synthesis, commit 7c957b2 |
-| Top size | at most 42,000 logic cells (1.5 times 28,000) | 53,598 cells, 41,158 without buffers and ties | synthesis, commit 546f97d |
-| Utilization | 60% tile, 52% top | 59.96% and 51.83% after scan replacement | `make own-checks`, runs R2 and T1 |
-| Outline | near 2.3:1 | 4593.60 x 2018.52 um, 2.276:1 | `make own-checks`, run T1 |
-| Channels between tiles | at most 20 um, no cells | 14.40 um, no cells | `make own-checks`, run T1 |
-| Scan chains | at most 1,500 flops | tile 6 x 1,210 or 1,211, top 9 x 1,423 or 1,424 and 1 x 63; every chain shifts in the final netlists | `make own-checks`, runs R2 and T1 |
-| Global-route overflow | 0 | tile 0, top 0 (see the open items on the top's west column) | runs R2, T1 |
-| Insertion delay, skew | 4.6 ns, 0.7 ns | 3.556 ns and 0.770 ns across both levels at slow, 1.705 ns and 0.445 ns at fast | `make own-checks`, runs R2 and T1 |
-| Static IR drop | 2% tile, 1% top | both pass `signoff` | runs R2, T1 |
-| Tile-to-tile nets | under 30 um | longest 14.20 um of 1,098 | `make own-checks`, run T1 |
-| DRC, LVS, antennas | clean | tile: all three pass; top: 18 antenna nets, LVS of the top's own cells passes, DRC deck not finished within an hour | runs R3, T1 |
+| Top size | at most 42,000 logic cells (1.5 times 28,000) | 53,480 cells, 41,115 without buffers and ties | synthesis, commit 6ce9c02 |
+| Utilization | 60% tile, 52% top | 59.96% and 51.97% after scan replacement | `make own-checks`, runs R3 and T4 |
+| Outline | near 2.3:1 | 4593.60 x 2018.52 um, 2.276:1 | `make own-checks`, run T4 |
+| Channels between tiles | at most 20 um, no cells | 14.40 um, no cells | `make own-checks`, run T4 |
+| Scan chains | at most 1,500 flops | tile 6 x 1,210 or 1,211, top 9 x 1,430 or 1,431 and 1 x 63; every chain shifts in the final netlists | `make own-checks`, runs R3 and T4 |
+| Global-route overflow | 0 | tile 0, top 0 (see the open items on the top's west column) | runs R3, T4 |
+| Insertion delay, skew | 4.6 ns, 0.7 ns | 3.682 ns and 0.939 ns across both levels at slow, 1.651 ns and 0.441 ns at fast | `make own-checks`, runs R3 and T4 |
+| Static IR drop | 2% tile, 1% top | both pass `signoff` | runs R3, T4 |
+| Tile-to-tile nets | under 30 um | longest 14.20 um of 1,098 | `make own-checks`, run T4 |
+| DRC, LVS, antennas | clean | tile: all three pass; top: LVS passes, 185 antenna nets, DRC deck not finished when this table was written | runs R3, T4 |
 
 ## Layout of the repository
 
@@ -80,7 +85,7 @@ project's sign-off. Only `SIGNOFF PASS` counts as signed off.
 | `make synth` | synthesizes both levels into build/ |
 | `make pnr` | runs both levels through detailed placement |
 | `make ksf_tile-route` | the tile's clock tree, global and detailed routing and antenna repair |
-| `make ksf_tile-eco`, `make ksf_top-eco` | the post-route repair stage between detailed routing and fill: extracts as sign-off does and reports; its repair rounds (`eco(rounds)`, now 0) repair slew, capacitance, setup and hold in the functional mode and route the changed nets again |
+| `make ksf_tile-eco`, `make ksf_top-eco` | the post-route repair stage between detailed routing and fill: extracts as sign-off does and reports; its repair rounds (`eco(rounds)`: none in the tile, one at the top) repair slew, capacitance, setup and hold in the functional mode and route the changed nets again |
 | `make ksf_tile-final ksf_tile-views` | fills the tile, writes its GDS, netlist, SPEF, LEF and Liberty per corner |
 | `make ksf_top-final` | builds the top on the tile's views to GDS |
 | `make own-checks` | the project's own checks on the final databases (scan shift, unknown outputs, flat timing, clock tree, utilization, tile-to-tile nets, channels) |
@@ -100,42 +105,33 @@ under keys without a colon. The main open work is timing closure after
 detailed routing at both levels.
 
 - Tile (run R3): setup -0.499 ns at slow on the road buffer's select into
-  `rd_data`; shift-mode hold -0.064 ns on the chain inputs, whose hop
-  registers now sit beside their pins; three capacitance misses, the two
-  down-lane gated clock roots at fanout 32, and 360 ports without a buffer
-  between pin and logic.
-- Post-route repair: a round made R3 worse (-2.64 ns), since legalization
-  moved resized cells up to 393 um out of the packed edge rows, so the stage
-  runs no round until legalization is held to a short distance. It works
-  in the functional mode alone: the shift constraints could not be read
-  over the functional ones and back in one session with the same slack.
-- Top: built on R3's tile views only through global routing (run T3:
-  -0.262 ns, zero overflow, but a register clock spread of 1.2 ns and
-  4.33 ns of insertion after the tree); in the scratch run T2 the new flow
-  gave -0.985 ns after one repair round, with the APB register file's read
-  multiplexer worst, and the antenna rounds after the repair did not
-  converge (187 nets, mostly into the tiles' input pins).
+  `rd_data`; three capacitance misses, the two down-lane gated clock roots
+  at fanout 32, and 360 ports without a buffer between pin and logic. A
+  repair round after routing made the tile worse in a trial, since its
+  new buffers found no room in the full rows at the tile's edges, so the
+  tile runs none. These need the tile placed again with room at its edges.
+- Top (run T4): the APB register file's global read multiplexer
+  (`read_word` to `read_data`, -0.84 ns) and the feeder's beat multiplexer,
+  whose gates global placement put far from their registers (placement
+  -1.280 ns, routed -2.83 ns before the repair round); the reset recovery
+  into the register file; 185 antenna nets into the tiles' input pins
+  after the repair round's rerouting; 20 clock pins over the slew limit.
+- The comparison with the RTL leaves 24 registers and 6 SRAM inputs that
+  carry a hit entry's constant bit 15, which synthesis took out of an
+  unreset register; they differ only before that register's first load.
+- Flat timing and the clock tree across both levels (runs R3 and T4):
+  setup -0.843 ns, hold -0.066 ns, and a span of 0.939 ns over every
+  register against 0.7 ns; the tree stage alone reads 0.653 ns on the top.
 - The top's global-route capacity in the west column is raised by a
   region adjustment that underflows on 176 Metal3 gcell edges of zero
   capacity, so the top's overflow figure is not to be trusted there.
-- Flat timing and the clock tree across both levels were last checked on
-  R2 and T1 (0.770 ns span against 0.7 ns).
 
-The comparison of the top's final netlist (T1) with the RTL left 24
-registers and 102 SRAM inputs unmatched and 33 registers undecided. The
-102 inputs came from the hit write queue's mask register for the high
-half, which held a constant; the RTL now ties that half on (commit
-a949f76), and the top has not been compared again since. The 24 registers
-are not yet explained.
-
-Coverage and mutants run in CI. At the top the bench catches 28 of 30
-mutants over all modules and 14 of 20 in control logic, which meets both
-bars, the second exactly. At the tile it caught 23 of 30 over all
-modules in run R3 (bar 85%), on a sample that differs from R2's, so that
-item is pending; the survivors new to this sample have not yet been
-examined. The locked throughput goal of 8.0
-cycles a seed is the figure for `MULTS` = 8. The tile was counted at
-every supported value and built at 6, the value nearest the planned size,
-whose target is 10 cycles a seed, so that goal stays pending. RTL freeze
-has not been declared: the routed timing of the top may still call for
-RTL changes, in the APB register file's read path and in the feeder.
+Coverage and mutants run in CI. At the top the bench catches 27 of 30
+mutants over all modules and 15 of 20 in control logic, which meets both
+bars. At the tile it catches 24 of 30 over all modules on run R3's draw
+(bar 85%) and 16 of 20 in control logic. For the other survivors no
+stimulus from the top's ports was found, and the pending list gives the
+reason for each. The locked throughput goal of 8.0 cycles a seed is the
+figure for `MULTS` = 8. The tile was counted at every supported value and
+built at 6, the value nearest the planned size, whose target is 10 cycles
+a seed, so that goal stays pending.
