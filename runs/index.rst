@@ -25,7 +25,7 @@ T1     ksf_top   final           -2.201      -215.5     +         0       0 (1) 
 R3     ksf_tile  final           -0.499      -6.1       -0.064    0       0 (1)     n. r.  not read
 T2     ksf_top   12_eco (2)      -0.985      -7.5       +0.025    0       0 (1)     n. r.  not read
 T3     ksf_top   final (3)       -1.184      -49.3      -0.019    0       0 (1)     n. r.  not read
-T4     ksf_top   final (4)       -0.843      -12.0      -0.066    0       0 (1)     n. r.  not read
+T4     ksf_top   final (4)       -0.843      -12.0      -0.066    0       0 (5)     n. r.  not read
 =====  ========  ==============  ==========  =========  ========  ======  ========  =====  ===============
 
 (1) the detailed router's violations; the DRC deck's result is in the
@@ -33,7 +33,7 @@ record. (2) a scratch build on R2's tile views, figures of the repair
 stage's round 1 on extraction at sign-off's scale. (3) the repair stage's
 round 0 on extraction at sign-off's scale, not signed off. (4) the repair
 stage's round 1 at sign-off's scale; the sign-off figures are in the
-record.
+record. (5) the DRC deck passes (whole sign-off run).
 
 P1: first placement of both levels
 ----------------------------------
@@ -684,3 +684,22 @@ new buffers at the tile's edges, and with 400 by 200 um moved 318 of them
    fast  hold   -0.291 ns  slew 63, capacitance 32, fanout 2
 
 The tile therefore runs no round.
+
+The whole ``signoff run`` on T4's final top (six jobs of eight, commit
+c425eea's configuration) passed lock, design, size, placement, structure,
+grid, parasitics, bench, equiv, corners, crossings, coverage, exceptions,
+constrained, sdc, gatesim, power, routing, IR drop, LVS (its pending row
+had become stale) and mutants. It left open slack (setup -0.843 ns, 43
+endpoints; recovery -0.181 ns, 27 endpoints; hold -0.066 ns at fast, 2
+endpoints), antennas (185 nets), clocks (20 clock pins at up to 299 ps
+against 150 at typical), electrical (56 slew, 22 capacitance and one
+fan-out miss at slow) and rtl (24 registers and 6 SRAM inputs that carry a
+hit entry's constant bit 15). The DRC deck passed on the top's GDS after
+95 minutes (5,729 s); on T1 it had not finished within an hour. The levels
+item stays open while the tile is not signed off, and the run's 19
+figures are in ``runs/signoff.csv``.
+
+The whole run on R3's final tile with the new shift constraints, with
+``--record``, passed 24 items, DRC and LVS among them, and left slack
+(setup -0.499 ns), electrical and mutants (24 of 30) open. Its hold now
+passes in both modes (+0.009 ns).

@@ -19,8 +19,8 @@ again.
 The design is not signed off. Both levels have a routed database and GDS,
 and the whole `signoff run` has been made on each: the tile of run R3
 passes 24 items and leaves setup (-0.499 ns), electrical and mutants
-open; the top of run T4, built on R3's views, passes routing,
-LVS, IR drop, gate-level simulation and the benches, and leaves setup,
+open; the top of run T4, built on R3's views, passes DRC, LVS, routing,
+IR drop, gate-level simulation and the benches, and leaves setup,
 recovery and hold, antennas, clock slew, electrical and the RTL comparison
 open. `signoff/pending` lists each miss with its figure and run. The
 figures below come from the commits that the run records in
@@ -49,7 +49,7 @@ The top's outline at 52% utilization is 4593.60 x 2018.52 um, 9.272 mm2
 | Insertion delay, skew | 4.6 ns, 0.7 ns | 3.682 ns and 0.939 ns across both levels at slow, 1.651 ns and 0.441 ns at fast | `make own-checks`, runs R3 and T4 |
 | Static IR drop | 2% tile, 1% top | both pass `signoff` | runs R3, T4 |
 | Tile-to-tile nets | under 30 um | longest 14.20 um of 1,098 | `make own-checks`, run T4 |
-| DRC, LVS, antennas | clean | tile: all three pass; top: LVS passes, 185 antenna nets, DRC deck not finished when this table was written | runs R3, T4 |
+| DRC, LVS, antennas | clean | tile: all three pass; top: DRC and LVS pass, 185 antenna nets | runs R3, T4 |
 
 ## Layout of the repository
 
