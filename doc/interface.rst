@@ -228,7 +228,7 @@ Registers
 
 The APB3 slave has no wait-free path to the core registers. Each transfer
 crosses to the core domain through a four-phase request and acknowledge
-handshake and completes with ``apb_ready`` high for one cycle, about eight
+handshake and completes with ``apb_ready`` high for one cycle, about nine
 ``apb_clk`` cycles after its setup phase. ``apb_ready`` is low in every
 other cycle. ``apb_slverr`` is high with ``apb_ready`` for an address that
 is not in the map or not a multiple of 4. Such a write changes nothing and

@@ -431,8 +431,8 @@ module ksf_hit_writer (
   reg [2:0]  stage_group1;
   reg [2:0]  stage_macro0;
   reg [2:0]  stage_macro1;
-  reg [15:0] stage_entry0;
-  reg [15:0] stage_entry1;
+  reg [14:0] stage_entry0;
+  reg [14:0] stage_entry1;
   reg [1:0]  stage_fill0;
   reg [1:0]  stage_fill1;
   reg        stage_same;
@@ -613,8 +613,8 @@ module ksf_hit_writer (
     stage_group1 <= head_data[43:41];
     stage_macro0 <= macro0;
     stage_macro1 <= macro1;
-    stage_entry0 <= {1'b1, head_data[8:6], head_data[23:12]};
-    stage_entry1 <= {1'b1, head_data[40:38], head_data[55:44]};
+    stage_entry0 <= {head_data[8:6], head_data[23:12]};
+    stage_entry1 <= {head_data[40:38], head_data[55:44]};
     stage_layer_hot0 <= head_layer_hot0;
     stage_layer_hot1 <= head_layer_hot1;
     stage_group_hot0 <= head_group_hot0;
@@ -736,16 +736,25 @@ module ksf_hit_writer (
   wire        push0;
   wire        push1;
 
+  // The valid bit of an entry is set here and not held in the stage
+  // registers, which have no reset. Held there as a constant, it was removed
+  // by synthesis and the netlist differed from the RTL before their first load.
+  wire [15:0] entry0;
+  wire [15:0] entry1;
+
+  assign entry0 = {1'b1, stage_entry0};
+  assign entry1 = {1'b1, stage_entry1};
+
   // the first hit of a word writes both halves so that the other half of a
   // reused slot reads as empty
   assign word0 = merge ?
-                   {2'b11, pair_of(stage_layer0), stage_slot0, stage_group0, stage_entry1, stage_entry0} :
+                   {2'b11, pair_of(stage_layer0), stage_slot0, stage_group0, entry1, entry0} :
                  (count0 == 2'd0) ?
-                   {2'b11, pair_of(stage_layer0), stage_slot0, stage_group0, 16'h0000, stage_entry0} :
-                   {2'b10, pair_of(stage_layer0), stage_slot0, stage_group0, stage_entry0, stage_entry0};
+                   {2'b11, pair_of(stage_layer0), stage_slot0, stage_group0, 16'h0000, entry0} :
+                   {2'b10, pair_of(stage_layer0), stage_slot0, stage_group0, entry0, entry0};
   assign word1 = (count1 == 2'd0) ?
-                   {2'b11, pair_of(stage_layer1), stage_slot1, stage_group1, 16'h0000, stage_entry1} :
-                   {2'b10, pair_of(stage_layer1), stage_slot1, stage_group1, stage_entry1, stage_entry1};
+                   {2'b11, pair_of(stage_layer1), stage_slot1, stage_group1, 16'h0000, entry1} :
+                   {2'b10, pair_of(stage_layer1), stage_slot1, stage_group1, entry1, entry1};
   assign push0 = write0;
   assign push1 = write1 & ~merge;
 
@@ -753,8 +762,9 @@ module ksf_hit_writer (
 
   generate
     for (m = 0; m < 6; m = m + 1) begin : g_queue
-      wire to0;
-      wire to1;
+      wire        to0;
+      wire        to1;
+      wire [31:0] queue_wdata;
 
       assign to0 = push0 & (stage_macro0 == m);
       assign to1 = push1 & (stage_macro1 == m);
@@ -772,9 +782,14 @@ module ksf_hit_writer (
         .pending_slots (queue_pending[m]),
         .a_en          (h_a_en[m]),
         .a_addr        (h_a_addr[8*m+7:8*m]),
-        .a_wdata       (h_a_wdata[32*m+31:32*m]),
+        .a_wdata       (queue_wdata),
         .a_mask        (h_a_mask[32*m+31:32*m])
       );
+
+      // The low half of every queued word is a valid entry, so its bit 15 is
+      // tied at the macro input. The queue's unreset register for that bit
+      // holds a constant after its first load and is removed by synthesis.
+      assign h_a_wdata[32*m+31:32*m] = {queue_wdata[31:16], 1'b1, queue_wdata[14:0]};
     end
   endgenerate
 

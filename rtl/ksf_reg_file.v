@@ -487,8 +487,8 @@ module ksf_reg_file (
   );
 
   // The read decode is registered at the access, and the multiplexer runs in
-  // the next cycle from one-hot selects. A layer register has a select of its
-  // own for each field, so that no select drives more than one register's
+  // the two cycles after it from one-hot selects. A layer register has a select
+  // of its own for each field, so that no select drives more than one register's
   // bits: a field select shared by the twelve layers drove about 200 gates,
   // and the read path missed by 1.18 ns after routing in run T3.
   reg [83:0] read_cell;
@@ -525,7 +525,7 @@ module ksf_reg_file (
     end
   end
 
-  // read multiplexer
+  // read multiplexer, first level
   wire [31:0] global_values [0:29];
   wire [31:0] layer_values [0:11];
 
@@ -572,13 +572,94 @@ module ksf_reg_file (
     end
   endgenerate
 
+  // global words 1 to 9, 16 to 22 and 23 to 29
+  reg [31:0] global_group0;
+  reg [31:0] global_group1;
+  reg [31:0] global_group2;
+
   always @(*) begin
-    read_data = 32'd0;
-    for (i = 0; i < 30; i = i + 1) begin
-      read_data = read_data | (global_values[i] & {32{read_word[i]}});
+    global_group0 = 32'd0;
+    global_group1 = 32'd0;
+    global_group2 = 32'd0;
+    for (i = 1; i < 10; i = i + 1) begin
+      global_group0 = global_group0 | (global_values[i] & {32{read_word[i]}});
     end
+    for (i = 16; i < 23; i = i + 1) begin
+      global_group1 = global_group1 | (global_values[i] & {32{read_word[i]}});
+    end
+    for (i = 23; i < 30; i = i + 1) begin
+      global_group2 = global_group2 | (global_values[i] & {32{read_word[i]}});
+    end
+  end
+
+  // The staged registers are spread over the die, and one cycle did not cover
+  // the whole OR tree (-0.84 ns after routing in run T4), so each layer and
+  // each group of global words is registered here and the read takes one more
+  // cycle. The ID word keeps only its select, to hold no constant register.
+  reg          read_load;
+  reg          read_id;
+  wire [15:0]  global_part0;
+  wire [17:0]  global_part1;
+  wire [15:0]  global_part2;
+  wire [215:0] layer_part;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_load <= 1'b0;
+      read_id <= 1'b0;
+    end else begin
+      read_load <= access;
+      if (read_load) begin
+        read_id <= read_word[0];
+      end
+    end
+  end
+
+  ksf_reg_bank #(.WIDTH(16)) u_global_part0 (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (read_load),
+    .d       (global_group0[15:0]),
+    .q       (global_part0)
+  );
+
+  ksf_reg_bank #(.WIDTH(18)) u_global_part1 (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (read_load),
+    .d       (global_group1[17:0]),
+    .q       (global_part1)
+  );
+
+  ksf_reg_bank #(.WIDTH(16)) u_global_part2 (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (read_load),
+    .d       (global_group2[15:0]),
+    .q       (global_part2)
+  );
+
+  generate
+    for (k = 0; k < 12; k = k + 1) begin : layer_part_bank
+      ksf_reg_bank #(.WIDTH(18)) u_part (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .load    (read_load),
+        .d       (layer_values[k][17:0]),
+        .q       (layer_part[18*k +: 18])
+      );
+    end
+  endgenerate
+
+  // read multiplexer, second level
+  always @(*) begin
+    read_data = (ID_VALUE & {32{read_id}}) | {16'd0, global_part0} | {14'd0, global_part1} | {16'd0, global_part2};
     for (i = 0; i < 12; i = i + 1) begin
-      read_data = read_data | layer_values[i];
+      read_data = read_data | {14'd0, layer_part[18*i +: 18]};
     end
   end
 

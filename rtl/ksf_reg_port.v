@@ -18,6 +18,7 @@ module ksf_reg_port (
 );
 
   wire req_seen;
+  reg  selecting;
   reg  reading;
   wire capture;
   wire capture_clk;
@@ -33,7 +34,7 @@ module ksf_reg_port (
   // The held address and data are copied into this domain when the request
   // is seen, and the access runs one cycle later on the copy, so that the
   // decode and the read multiplexer never start from the APB domain.
-  assign capture = req_seen && ack_n && !access && !reading;
+  assign capture = req_seen && ack_n && !access && !selecting && !reading;
 
   ksf_clock_gate u_capture_gate (
     .clk         (clk),
@@ -48,14 +49,16 @@ module ksf_reg_port (
     access_wdata <= held_wdata;
   end
 
-  // the register file decodes the read at the access and returns its data a cycle later
+  // the register file decodes the read at the access and returns its data two cycles later
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access <= 1'b0;
+      selecting <= 1'b0;
       reading <= 1'b0;
     end else begin
       access <= capture;
-      reading <= access;
+      selecting <= access;
+      reading <= selecting;
     end
   end
 
