@@ -665,6 +665,82 @@ module ksf_tb;
     end
   endtask
 
+  function automatic string register_name(input [11:0] address);
+    string field;
+    if (address >= 12'h100 && address < 12'h280) begin
+      case (address[4:2])
+        3'd0: field = "OFFSET";
+        3'd1: field = "ZREL";
+        3'd2: field = "DZ";
+        3'd3: field = "DZ2";
+        3'd4: field = "VAR";
+        3'd5: field = "CUT";
+        3'd6: field = "T0";
+        default: field = "unused";
+      endcase
+      return $sformatf("%s_%0d", field, (address - 12'h100) >> 5);
+    end
+    case (address)
+      12'h040: return "WINDOW";
+      12'h044: return "INV_LEVER";
+      12'h048: return "VDRIFT";
+      12'h04C: return "Y_ROAD";
+      12'h050: return "Y0";
+      12'h054: return "TY0";
+      12'h058: return "SEED_C00X";
+      12'h05C: return "SEED_C01X";
+      12'h060: return "SEED_C11X";
+      12'h064: return "SEED_C00Y";
+      12'h068: return "SEED_C01Y";
+      12'h06C: return "SEED_C11Y";
+      12'h070: return "CHI2_MAX";
+      12'h074: return "MIN_HITS";
+      default: return "unnamed";
+    endcase
+  endfunction
+
+  // The low byte carries address[9:2], so every register of 12 bits or more
+  // reads a value of its own and none reads 0. A read that selects another
+  // layer or field, or a register at its reset value, then differs.
+  function automatic [31:0] register_pattern(input [11:0] address, input bit inverted);
+    reg [7:0] index;
+    reg [31:0] value;
+    index = address[9:2];
+    value = {index, ~index, index ^ 8'hA5, index ^ 8'h5A};
+    return inverted ? ~value : value;
+  endfunction
+
+  // every staged register written first, then every one read back
+  task automatic check_register_patterns(input bit inverted);
+    reg [11:0] address;
+    reg [31:0] expected;
+    reg [31:0] value;
+    integer checked;
+    for (address = 12'h040; address < 12'h280; address = address + 12'd4) begin
+      if (staged_mask(address) != 32'd0) begin
+        apb_write_register(address, register_pattern(address, inverted));
+      end
+    end
+
+    checked = 0;
+    for (address = 12'h040; address < 12'h280; address = address + 12'd4) begin
+      if (staged_mask(address) != 32'd0) begin
+        expected = register_pattern(address, inverted) & staged_mask(address);
+        apb_read_register(address, value);
+        if (value !== expected) begin
+          fail($sformatf("pattern readback: %s (0x%03h) reads 0x%08h, expected 0x%08h", register_name(address),
+                         address, value, expected));
+        end
+        checked = checked + 1;
+      end
+    end
+    if (inverted) begin
+      $display("inverted pattern readback: %0d staged registers written and read back", checked);
+    end else begin
+      $display("pattern readback: %0d staged registers written and read back", checked);
+    end
+  endtask
+
   // program the case's configuration from reset values, commit it and read it back
   task automatic program_config;
     bit committed;
@@ -978,6 +1054,13 @@ module ksf_tb;
     if (trk_valid !== 1'b0) begin
       fail("trk_valid high after core reset with traffic stopped");
     end
+
+    // Fill every staged register with a value of its own, then its
+    // complement, so that every bit is read both ways. The second reset
+    // clears them, and the replay reads every staged register back against
+    // the case's configuration.
+    check_register_patterns(1'b0);
+    check_register_patterns(1'b1);
 
     // second reset with a beat and an APB access waiting for its end
     assert_core_reset();
