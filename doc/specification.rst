@@ -243,10 +243,17 @@ Each chain hop register of the tile is placed beside the pin of its input
 lane before global placement and released after it, so that the long
 route across the tile lies on the launching side, which the port budgets
 give 3.5 ns: the down hop's 258 registers at the west edge and the up
-hop's 106 at the east edge, packed in rows at most 64.8 um deep. Placed
-freely, the up hop's registers settled at the west edge beside their
-outputs, and the route from their inputs across the tile missed by
-1.35 ns after routing (run R2 in *Pahang-KSF Run Records*).
+hop's 106 at the east edge. Placed freely, the up hop's registers settled
+at the west edge beside their outputs, and the route from their inputs
+across the tile missed by 1.35 ns after routing (run R2 in *Pahang-KSF Run
+Records*).
+
+Every tile port that switches has a buffer of its own between the pin and
+the logic (sg13g2_buf_2), the clock excepted, and each hop register sits
+right behind its input's buffer. A register and its buffer take 19.2 um of
+a row with 4.8 um left free after each, so the edge rows are at most
+72 um deep. With 9.6 um free, global placement filled the gaps with other
+logic and global routing overflowed along the west edge.
 
 The tile's chain ports have a hop budget of their own in place of the
 chip's port budgets. In func an input arrives 3.5 ns after the clock edge

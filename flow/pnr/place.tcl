@@ -30,6 +30,29 @@ proc register_behind {bterm} {
   return NULL
 }
 
+# Port buffers. Every port that switches gets a buffer of its own between the
+# pin and the logic, the chain ports' hop registers included. The scan ports
+# get theirs when the chains are stitched, and the clock is left to the tree.
+proc buffer_tile_ports {master skip} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} { continue }
+    set skipped 0
+    foreach pattern $skip {
+      if {[string match $pattern $name]} { set skipped 1 }
+    }
+    if {$skipped} { continue }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} { continue }
+    set base [regsub -all {[\[\]]} $name _]
+    insert_buffer -buffer_cell $master -net [$net getName] -buffer_name port_buffer_$base -net_name port_net_$base
+    incr count
+  }
+  puts "port buffers: $count inserted"
+}
+
 proc place_edge_registers {patterns gap} {
   set block [ord::get_db_block]
   set microns [$block getDbUnitsPerMicron]
@@ -63,25 +86,85 @@ proc place_edge_registers {patterns gap} {
     if {$row eq "NULL"} { error "edge register of $name: no row at the height of [$input getName]" }
     set key [list [$row getName] [[$row getBBox] yMin] $east]
     set depth [expr {[dict exists $fill $key] ? [dict get $fill $key] : 0}]
-    set width [[$inst getMaster] getWidth]
+    # the input pin's own buffer goes first, nearest the pin
+    set group {}
+    set loads [[$input getNet] getITerms]
+    if {[llength $loads] == 1} {
+      set buffer [[lindex $loads 0] getInst]
+      if {[string match port_buffer_* [$buffer getName]] && [lsearch -exact $placed $buffer] < 0} { lappend group $buffer }
+    }
+    lappend group $inst
+    set site [[$row getSite] getWidth]
+    foreach cell $group {
+      set width [[$cell getMaster] getWidth]
+      if {$east} {
+        set x [expr {[$core xMax] - $depth - $width}]
+        set x [expr {[$core xMin] + ($x - [$core xMin]) / $site * $site}]
+        set depth [expr {[$core xMax] - $x}]
+      } else {
+        set x [expr {[$core xMin] + $depth}]
+        set x [expr {[$core xMin] + ($x - [$core xMin] + $site - 1) / $site * $site}]
+        set depth [expr {$x + $width - [$core xMin]}]
+      }
+      $cell setOrient [$row getOrient]
+      $cell setLocation $x [[$row getBBox] yMin]
+      $cell setPlacementStatus LOCKED
+      lappend placed $cell
+    }
+    dict set fill $key [expr {$depth + $gap}]
+  }
+
+  # Output buffers go beside their own pins. Placed freely, the down lanes'
+  # buffers settled by their hop registers at the far edge, where the road
+  # buffer's registers already filled the rows, and global routing overflowed
+  # there on Metal3.
+  set outputs 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} { continue }
+    set driver NULL
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL" || ![string match port_buffer_* [$driver getName]]} { continue }
+    set pin [$bterm getBBox]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set east [expr {[$pin xMin] > ([$die xMin] + [$die xMax]) / 2}]
+    set row NULL
+    foreach entry $rows {
+      set box [[lindex $entry 1] getBBox]
+      if {$y >= [$box yMin] && $y < [$box yMax]} { set row [lindex $entry 1] }
+    }
+    if {$row eq "NULL"} { continue }
+    set key [list [$row getName] [[$row getBBox] yMin] $east]
+    set depth [expr {[dict exists $fill $key] ? [dict get $fill $key] : 0}]
+    set width [[$driver getMaster] getWidth]
     set site [[$row getSite] getWidth]
     if {$east} {
       set x [expr {[$core xMax] - $depth - $width}]
       set x [expr {[$core xMin] + ($x - [$core xMin]) / $site * $site}]
+      set depth [expr {[$core xMax] - $x}]
     } else {
       set x [expr {[$core xMin] + $depth}]
       set x [expr {[$core xMin] + ($x - [$core xMin] + $site - 1) / $site * $site}]
+      set depth [expr {$x + $width - [$core xMin]}]
     }
-    dict set fill $key [expr {$depth + $width + $gap}]
-    $inst setOrient [$row getOrient]
-    $inst setLocation $x [[$row getBBox] yMin]
-    $inst setPlacementStatus LOCKED
-    lappend placed $inst
+    dict set fill $key [expr {$depth + $gap}]
+    $driver setOrient [$row getOrient]
+    $driver setLocation $x [[$row getBBox] yMin]
+    $driver setPlacementStatus LOCKED
+    lappend placed $driver
+    incr outputs
   }
+  puts "edge registers: $outputs output buffers placed beside their output pins"
+
   set deepest 0
   dict for {key depth} $fill { set deepest [expr {max($deepest, $depth)}] }
-  puts "edge registers: [llength $placed] placed beside their input pins, [format %.1f [expr {double($deepest) / $microns}]] um deep at most"
+  puts "edge registers: [llength $placed] registers and input buffers placed beside their input pins, [format %.1f [expr {double($deepest) / $microns}]] um deep at most"
   return $placed
+}
+
+if {[info exists place(port_buffer)]} {
+  buffer_tile_ports $place(port_buffer) $place(port_buffer_skip)
 }
 
 set edge_registers {}

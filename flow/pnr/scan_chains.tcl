@@ -86,7 +86,13 @@ dict for {clock indices} $scan(clocks) {
 }
 
 # stitch: scan_in[i] -> SCD ... Q -> SCD ... Q -> buffer -> scan_out[i]
+# behind the port's own buffer where it has one
 set scan_enable [[$block findBTerm scan_en] getNet]
+set enable_loads [$scan_enable getITerms]
+if {[llength $enable_loads] == 1 && [string match port_buffer_* [[[lindex $enable_loads 0] getInst] getName]]} {
+  set scan_enable [[[lindex $enable_loads 0] getInst] findITerm X]
+  set scan_enable [$scan_enable getNet]
+}
 foreach inst [$block getInsts] {
   set test_enable [$inst findITerm SCE]
   if {[[$inst getMaster] findMTerm GCLK] ne "NULL" && [$test_enable getNet] ne $scan_enable} {
@@ -95,8 +101,19 @@ foreach inst [$block getInsts] {
 }
 set buffer [[ord::get_db] findMaster sg13g2_buf_1]
 dict for {index chain} $chains {
-  set in_net [[$block findBTerm scan_in\[$index\]] getNet]
-  set previous $in_net
+  set in_port [$block findBTerm scan_in\[$index\]]
+  set in_net [$in_port getNet]
+  if {[llength [$in_net getITerms]] > 0} {
+    error "scan_in\[$index\] already drives [llength [$in_net getITerms]] pins"
+  }
+  set in_buffer [odb::dbInst_create $block $buffer scan_in_buffer_$index]
+  set previous [odb::dbNet_create $block scan_in_net_$index]
+  [$in_buffer findITerm A] connect $in_net
+  [$in_buffer findITerm X] connect $previous
+  lassign [centre [lindex $chain 0]] x y
+  set pin [$in_port getBBox]
+  $in_buffer setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] $y
+  $in_buffer setPlacementStatus PLACED
   set position 0
   foreach flop $chain {
     [$flop findITerm SCE] connect $scan_enable

@@ -24,9 +24,16 @@ set pdn(pin_width) 2.40
 set pdn(pin_pitch) 30.24
 
 # placement
+# slew target of the flow's repairs (ns), Liberty's 2.5 ns at slow being too loose for timing
+set repair(max_slew) 0.75
 set place(density) 0.70
 set place(padding) 1
-# chain hop registers beside their input pins, packed inward with this gap (um)
+# a buffer between every port and its logic, the clock and scan ports aside
+set place(port_buffer) sg13g2_buf_2
+set place(port_buffer_skip) {core_clk scan_in* scan_out*}
+# Chain hop registers beside their input pins, packed inward with this gap (um).
+# With a gap of 9.6 um global placement filled the gaps with other logic, and
+# global routing overflowed on Metal3 along the west edge (136 gcells).
 set place(edge_registers) {down_out_* up_out_*}
 set place(edge_register_gap) 4.8
 
@@ -46,6 +53,7 @@ set cts(buffer_distance) 200
 set cts(buffers) {sg13g2_buf_4 sg13g2_buf_8}
 set cts(root_buffer) sg13g2_buf_16
 set cts(sink_buffer) sg13g2_buf_4
+set cts(split_buffer) sg13g2_buf_8
 # With a wider rule on the clock roots, global routing dropped the rule one net at a
 # time and started its overflow iterations over each time, so the tree gets none.
 set cts(ndr) none
