@@ -23,7 +23,7 @@ $(PNR_BUILD)/$(1)/$(5).odb: $(PNR_BUILD)/$(1)/$(3).odb $(PNR_BUILD)/$(1)/$(2).in
 	@$$(call route_run,$(1),$(2),$(ROUTE_CORNERS),$(4),$(PNR_BUILD)/$(1)/$(3).odb,$(PNR_BUILD)/$(1)/$(5).odb)
 endef
 
-$(eval $(call route_stage,ksf_tile,10_cts,9_detail_place,cts,10_cts))
+$(eval $(call route_stage,ksf_tile,10_cts,9_detail_place,cts,10_cts,$(PNR_FLOW)/clock_leaves.tcl))
 $(eval $(call route_stage,ksf_tile,11_global_route,10_cts,global_route,11_global_route))
 $(eval $(call route_stage,ksf_tile,12_detail_route,11_global_route,detail_route,12_detail_route))
 $(eval $(call route_stage,ksf_tile,13_fill,12_eco,fill,final))

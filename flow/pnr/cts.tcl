@@ -12,10 +12,18 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -buf_list $cts(buffers) -root_buf $cts(root_buffer) -sink_clustering_buffer $cts(sink_buffer) \
   -apply_ndr $cts(ndr)
 
+# The builder left the roots of the two down-lane gated clocks with 32 sinks in
+# run R3, against the fanout limit of 8.
+source $flow_dir/clock_leaves.tcl
+set ::split_count 0
+while {[split_clock_nets] > 0} {}
+puts "$::split_count buffers split the clock nets with more than eight sinks"
+
 # Port budgets count from the mean arrival at the registers, which exists only
 # now, so the constraints are read again before any timing repair.
 set ::clock_tree_built 1
 read_constraints
+set_repair_slew
 detailed_placement
 estimate_parasitics -placement
 

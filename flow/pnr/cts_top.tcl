@@ -146,48 +146,10 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -apply_ndr $cts(ndr)
 set_propagated_clock [all_clocks]
 
-# IHP's fanout limit of 8 binds the clock nets too. The tree builder leaves the
-# roots of some gated branches with 16 or 32 sinks, which are split by position
-# into groups of at most eight, each behind a buffer at its centroid, until no
-# clock net has more. A net must not share its buffer's name, or a SPEF reader
-# takes the net's nodes for the buffer's pins and drops them.
-proc split_clock_nets {} {
-  set block [ord::get_db_block]
-  set splits 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} { continue }
-    set sinks {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} { continue }
-      lassign [$iterm getAvgXY] found x y
-      if {!$found} { lassign [[$iterm getInst] getLocation] x y }
-      lappend sinks [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $x $y]
-    }
-    if {[llength $sinks] <= 8} { continue }
-    set xs [lmap sink $sinks { lindex $sink 1 }]
-    set ys [lmap sink $sinks { lindex $sink 2 }]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set sinks [lsort -integer -index $axis $sinks]
-    set groups [expr {min(8, ([llength $sinks] + 7) / 8)}]
-    set size [expr {([llength $sinks] + $groups - 1) / $groups}]
-    for {set group 0} {$group < $groups} {incr group} {
-      set members [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-      set x [expr {[tcl::mathop::+ {*}[lmap sink $members { lindex $sink 1 }]] / [llength $members] / 1000.0}]
-      set y [expr {[tcl::mathop::+ {*}[lmap sink $members { lindex $sink 2 }]] / [llength $members] / 1000.0}]
-      set name clock_split_$::split_count
-      incr ::split_count
-      insert_buffer -buffer_cell $::cts(split_buffer) -load_pins [lmap sink $members { sta::find_pin [lindex $sink 0] }] \
-        -location [list $x $y] -buffer_name $name -net_name ${name}_clock
-      [[sta::sta_to_db_pin [sta::find_pin [lindex $members 0 0]]] getNet] setSigType CLOCK
-    }
-    incr splits
-  }
-  return $splits
-}
+source $flow_dir/clock_leaves.tcl
 set ::split_count 0
 while {[split_clock_nets] > 0} {}
 puts "$::split_count buffers split the clock nets with more than eight sinks"
-source $flow_dir/clock_leaves.tcl
 puts "[mend_long_clock_leaves $cts(clock_leaf_length) $cts(sink_buffer)] long clock leaves mended"
 
 # The port drives the register tree and the tiles' trunk through root buffers
@@ -489,6 +451,7 @@ detailed_placement
 # now, so the constraints are read again before any timing repair.
 set ::clock_tree_built 1
 read_constraints
+set_repair_slew
 estimate_parasitics -placement
 
 proc report_tree {file} {

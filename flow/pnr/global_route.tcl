@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1
 read_constraints
+set_repair_slew
 
 # A hardened block's abstract has no antenna values, so nets across its edge can
 # break the rule in the GDS while check_antennas passes. A diode goes beside each

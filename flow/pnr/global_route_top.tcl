@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] load.tcl]
 source $flow_dir/settings_top_route.tcl
 set ::clock_tree_built 1
 read_constraints
+set_repair_slew
 
 # A hardened block's abstract has no antenna values, so nets across its edge can
 # break the rule in the GDS while check_antennas passes. Each tile input gets

@@ -120,6 +120,17 @@ proc read_constraints {} {
   }
 }
 
+# A design-wide slew target for the flow's repairs, under Liberty's limit. At
+# the slow corner that limit is 2.5 ns, which left sg13g2_o21ai_1 and nand3_1
+# gates driving 0.1 to 0.15 pF of wire at 1.7 ns a stage on the tile's
+# multiplier operands after placement, and repair_timing did not take them.
+# Sign-off holds the design to Liberty's limit alone.
+proc set_repair_slew {} {
+  if {[info exists ::repair(max_slew)]} {
+    set_max_transition $::repair(max_slew) [current_design]
+  }
+}
+
 # global-route layers and capacity, the west column at the top excepted
 proc set_route_adjustments {} {
   global route macros floorplan

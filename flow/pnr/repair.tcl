@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 read_constraints
+set_repair_slew
 
 # buffer the high-fanout nets (reset, scan enable, chain heads) and mend slew and capacitance,
 # so that the slack after global placement means something
