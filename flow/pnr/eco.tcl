@@ -164,6 +164,15 @@ proc report_round {round markers antenna_nets} {
   report_checks -path_delay min -group_path_count 5 >> $::report_dir/12_eco_${round}_timing.rpt
 }
 
+# worst setup or hold slack over the loaded corners
+proc worst_slack_all {} {
+  set worst 1e9
+  foreach corner $::corners {
+    set worst [expr {min($worst, [sta::worst_slack -corner $corner -max], [sta::worst_slack -corner $corner -min])}]
+  }
+  return $worst
+}
+
 proc clean {markers antenna_nets} {
   foreach corner $::corners {
     if {[sta::worst_slack -corner $corner -max] < 0 || [sta::worst_slack -corner $corner -min] < 0} { return 0 }
@@ -181,6 +190,9 @@ extract_corners $spef
 report_round 0 0 [check_antennas]
 set markers 0
 set antenna_nets 0
+write_db [file rootname $::env(OUTPUT)]_round0.odb
+set best_round 0
+set best_slack [worst_slack_all]
 
 for {set round 1} {$round <= $eco(rounds) && ![clean $markers $antenna_nets]} {incr round} {
   set before [snapshot]
@@ -308,9 +320,24 @@ for {set round 1} {$round <= $eco(rounds) && ![clean $markers $antenna_nets]} {i
   extract_corners $spef
   report_round $round $markers $antenna_nets
   write_db [file rootname $::env(OUTPUT)]_round$round.odb
+  if {[worst_slack_all] > $best_slack && $markers == 0} {
+    set best_round $round
+    set best_slack [worst_slack_all]
+  }
 }
 
-write_db $::env(OUTPUT)
+# A round that leaves the worst slack lower than an earlier one is dropped,
+# since a trial round on the tile of run R3 took it from -0.499 to -2.83 ns.
+set last_round [expr {$round - 1}]
+if {$best_round == $last_round} {
+  write_db $::env(OUTPUT)
+} else {
+  puts "eco: round $best_round kept, worst slack [format %.3f $best_slack] ns, against [format %.3f [worst_slack_all]] ns after round $last_round"
+  file copy -force [file rootname $::env(OUTPUT)]_round$best_round.odb $::env(OUTPUT)
+}
+set file [open $report_dir/12_eco.rpt w]
+puts $file "rounds run $last_round, round kept $best_round, worst setup or hold slack [format %.3f $best_slack] ns"
+close $file
 if {![clean $markers $antenna_nets]} {
-  puts "eco: not clean after [expr {$round - 1}] rounds, see $report_dir/12_eco_[expr {$round - 1}].rpt"
+  puts "eco: not clean after $last_round rounds, see $report_dir/12_eco_$last_round.rpt"
 }

@@ -1,13 +1,11 @@
 # post-route repair
 # Repaired nets are timed on a placement estimate until the round's extraction,
 # which reads about 1.2 times higher on long nets at slow, so the margins cover it.
-# Rounds by level. The tile runs none: on the routed tile of run R3 the first
-# round made setup worse (-0.499 to -2.644 ns at slow), since legalization moved
-# resized cells up to 393 um, hop registers among them, out of the packed edge
-# rows, and with registers kept and legalization bounded its new buffers still
-# found no room at the edges (see eco.tcl). Its stage then extracts and reports
-# only. The top has room beside its cells.
-set eco(rounds) [dict get {ksf_tile 0 ksf_top 1} $level]
+# Rounds by level. On the routed tile of run R3 a first round made setup
+# worse (-0.499 to -2.644 ns at slow), since its new buffers found no room in
+# the packed edge rows; the tile now places its edge registers with free sites
+# between them, and eco.tcl keeps the round-0 database where a round is worse.
+set eco(rounds) [dict get {ksf_tile 1 ksf_top 1} $level]
 set eco(slew_margin) 20
 set eco(cap_margin) 20
 set eco(setup_margin) 0.15
