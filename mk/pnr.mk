@@ -5,9 +5,12 @@ PNR_MODE ?= func
 PNR_FLOW := flow/pnr
 OPENROAD ?= openroad
 
+# a level's own settings override, else the common one
+level_override = $(or $(PNR_SETTINGS_OVERRIDE_$(1)),$(PNR_SETTINGS_OVERRIDE))
+
 # level, stage, input database, script
 pnr_run = mkdir -p $(PNR_BUILD)/$(1)/logs && echo "openroad $(1) $(2)" && \
-  LEVEL=$(1) BUILD_DIR=$(PNR_BUILD) THREADS=$(PNR_THREADS) SETTINGS_OVERRIDE=$(PNR_SETTINGS_OVERRIDE) SDC=$(PNR_CONSTRAINTS)/$(1).$(PNR_MODE).sdc \
+  LEVEL=$(1) BUILD_DIR=$(PNR_BUILD) THREADS=$(PNR_THREADS) SETTINGS_OVERRIDE=$(call level_override,$(1)) SDC=$(PNR_CONSTRAINTS)/$(1).$(PNR_MODE).sdc \
   INPUT=$(3) OUTPUT=$(PNR_BUILD)/$(1)/$(2).odb \
   $(OPENROAD) -no_init -no_splash -exit $(PNR_FLOW)/$(4).tcl > $(PNR_BUILD)/$(1)/logs/$(2).log 2>&1 \
   || { tail -n 20 $(PNR_BUILD)/$(1)/logs/$(2).log; echo "openroad $(1) $(2) failed, log in $(PNR_BUILD)/$(1)/logs/$(2).log"; exit 1; }
@@ -19,7 +22,7 @@ pnr_run = mkdir -p $(PNR_BUILD)/$(1)/logs && echo "openroad $(1) $(2)" && \
 # level, stage, previous stage, script
 define pnr_stage
 $(PNR_BUILD)/$(1)/$(2).inputs.sha256: FORCE
-	$$(call content_stamp,$(PNR_FLOW)/$(4).tcl $(PNR_FLOW)/load.tcl $(PNR_FLOW)/sizes.tcl $(PNR_FLOW)/settings_$(1).tcl $(PNR_CONSTRAINTS)/$(1).$(PNR_MODE).sdc $(PNR_SETTINGS_OVERRIDE),$(PNR_MODE))
+	$$(call content_stamp,$(PNR_FLOW)/$(4).tcl $(PNR_FLOW)/load.tcl $(PNR_FLOW)/sizes.tcl $(PNR_FLOW)/settings_$(1).tcl $(PNR_CONSTRAINTS)/$(1).$(PNR_MODE).sdc $(call level_override,$(1)),$(PNR_MODE))
 
 $(PNR_BUILD)/$(1)/$(2).odb: $(if $(3),$(PNR_BUILD)/$(1)/$(3).odb) $(PNR_BUILD)/$(1)/$(2).inputs.sha256
 	@$(call pnr_run,$(1),$(2),$(if $(3),$(PNR_BUILD)/$(1)/$(3).odb),$(4))
@@ -62,7 +65,7 @@ endif
 $(PNR_BUILD)/ksf_tile/ksf_tile_slow.lib: $(PNR_BUILD)/ksf_tile/ksf_tile.lef
 
 $(PNR_BUILD)/%/place_report.inputs.sha256: FORCE
-	$(call content_stamp,$(PNR_FLOW)/place_report.tcl $(PNR_FLOW)/load.tcl $(PNR_FLOW)/settings_$*.tcl $(PNR_CONSTRAINTS)/$*.$(PNR_MODE).sdc $(PNR_SETTINGS_OVERRIDE),$(PNR_MODE))
+	$(call content_stamp,$(PNR_FLOW)/place_report.tcl $(PNR_FLOW)/load.tcl $(PNR_FLOW)/settings_$*.tcl $(PNR_CONSTRAINTS)/$*.$(PNR_MODE).sdc $(call level_override,$*),$(PNR_MODE))
 
 $(PNR_BUILD)/%/reports/place.rpt: $(PNR_BUILD)/%/9_detail_place.odb $(PNR_BUILD)/%/place_report.inputs.sha256
 	@$(call pnr_run,$*,place_report,$<,place_report)

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 read_constraints
+set_repair_slew
 
 # The top's repair after placement: fan-out, slew and capacitance first, then
 # setup over every violating endpoint. With the tile's single pass on the worst
@@ -11,7 +12,17 @@ set_dont_use [get_lib_cells $cts(dont_use)]
 estimate_parasitics -placement
 set before [llength [$block getInsts]]
 repair_design
-repair_timing -setup
+if {[info exists repair(single_pass)] && $repair(single_pass)} {
+  repair_timing -setup -repair_tns 0
+} else {
+  repair_timing -setup
+
+  # With the slew target, the repair strung 22 sg13g2_buf_1 rebuffer cells in
+  # series on the hit writer's head_valid path (-0.47 ns after placement).
+  if {[remove_buffer_chains $cts(buffer_chain)] > 0} {
+    repair_timing -setup -skip_buffering
+  }
+}
 
 set report [open $report_dir/8_repair.rpt w]
 puts $report "instances before $before, after [llength [$block getInsts]]"

@@ -37,5 +37,7 @@ set route(setup_margin) 0.15
 set route(hold_margin) 0.05
 set route(slew_margin) 20
 set route(cap_margin) 20
-# smallest ANTENNAGATEAREA of an input in the cell library's LEF (um2)
-set route(block_gate_area) 0.0975
+# Gate area behind each tile input (um2). Every tile input drives one buffer
+# beside its pin, the smallest of them the sg13g2_buf_1 of each scan input
+# (ANTENNAGATEAREA 0.1807 in the cell library's LEF).
+set route(block_gate_area) 0.1807
