@@ -37,7 +37,7 @@ set route(setup_margin) 0.15
 set route(hold_margin) 0.05
 set route(slew_margin) 20
 set route(cap_margin) 20
-# Gate area behind each tile input (um2). Every tile input drives one buffer
-# beside its pin, the smallest of them the sg13g2_buf_1 of each scan input
-# (ANTENNAGATEAREA 0.1807 in the cell library's LEF).
-set route(block_gate_area) 0.1807
+# Gate area given to each tile input (um2): the library's smallest input.
+# The tile's port buffers have 0.1807 or more, but its hold repair puts an
+# sg13g2_dlygate4sd3_1 (0.1092) ahead of some of them.
+set route(block_gate_area) 0.0975
