@@ -236,12 +236,8 @@ serve up to eight neighbouring pins, so that 14 nets instead of 112 climb
 the east margin.
 
 The tile's chain pins lie on its west and east edges at matching offsets
-on Metal3, from 20 um above its south end at a pitch of 2.52 um, so each
-neighbour net is a straight run across a channel. Its clock, reset and
-scan pins are on its south edge. At a pitch of 1.26 um, three pins to a
-row, the edge rows and the road buffer's registers beside them left global
-routing over capacity after the tree's repairs (run R4 in *Pahang-KSF Run
-Records*).
+on Metal3, near its south end, so each neighbour net is a straight run
+across a channel. Its clock, reset and scan pins are on its south edge.
 
 Each chain hop register of the tile is placed beside the pin of its input
 lane before global placement and released after it, so that the long
@@ -256,7 +252,7 @@ Every tile port that switches has a buffer of its own between the pin and
 the logic (sg13g2_buf_2), the clock excepted, and each hop register sits
 right behind its input's buffer. A register and its buffer take 19.2 um of
 a row with 4.8 um left free after each, so the edge rows are at most
-48 um deep. With 9.6 um free, global placement filled the gaps with other
+72 um deep. With 9.6 um free, global placement filled the gaps with other
 logic and global routing overflowed along the west edge.
 
 The tile's chain ports have a hop budget of their own in place of the

@@ -6,9 +6,7 @@ set floorplan(core_margin_y) 3.78
 
 # pins
 set pins(chain_layer) Metal3
-# At 1.26 um, three chain pins to a row, the edge rows and the road buffer's
-# registers beside them left global routing over capacity after the tree.
-set pins(chain_pitch) 2.52
+set pins(chain_pitch) 1.26
 set pins(chain_offset) 20.0
 set pins(south_layer) Metal2
 set pins(west) {down_in_valid down_in_data up_out_valid up_out_kind up_out_hop up_out_free up_out_ready up_out_data}
