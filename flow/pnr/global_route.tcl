@@ -1,7 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1
 read_constraints
-set_repair_slew
 
 # A hardened block's abstract has no antenna values, so nets across its edge can
 # break the rule in the GDS while check_antennas passes. A diode goes beside each
@@ -56,7 +55,10 @@ if {![regexp -line {^Total\s+\d+\s+\d+\s+([\d.]+)%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} 
 # Each repair moves cells, and only the nets that the move touched are routed again.
 set_dont_use [get_lib_cells $cts(dont_use)]
 # The margins cover the detailed router's detours on long nets, which left 95 slew
-# and 88 capacitance misses at sign-off without them (run R2).
+# and 88 capacitance misses at sign-off without them (run R2). The tile's repair
+# holds Liberty's limits here, not the slew target of the earlier stages: with
+# it the repair inserted 348 buffers into the rows at the tile's edges, and the
+# incremental routing after it had not ended after 75 minutes (run R4).
 estimate_parasitics -global_routing
 repair_design -slew_margin $route(slew_margin) -cap_margin $route(cap_margin)
 global_route -start_incremental
