@@ -26,6 +26,8 @@ R3     ksf_tile  final           -0.499      -6.1       -0.064    0       0 (1) 
 T2     ksf_top   12_eco (2)      -0.985      -7.5       +0.025    0       0 (1)     n. r.  not read
 T3     ksf_top   final (3)       -1.184      -49.3      -0.019    0       0 (1)     n. r.  not read
 T4     ksf_top   final (4)       -0.843      -12.0      -0.066    0       0 (5)     n. r.  not read
+R4     ksf_tile  tree (6)        -0.027      -0.1       +0.049    5 (7)   not run   64.9%  881,931
+T5     ksf_top   detail place    -0.042      -0.1       not run   0       not run   56.9%  1,367,404
 =====  ========  ==============  ==========  =========  ========  ======  ========  =====  ===============
 
 (1) the detailed router's violations; the DRC deck's result is in the
@@ -33,7 +35,11 @@ record. (2) a scratch build on R2's tile views, figures of the repair
 stage's round 1 on extraction at sign-off's scale. (3) the repair stage's
 round 0 on extraction at sign-off's scale, not signed off. (4) the repair
 stage's round 1 at sign-off's scale; the sign-off figures are in the
-record. (5) the DRC deck passes (whole sign-off run).
+record. (5) the DRC deck passes (whole sign-off run). (6) global routing
+of the stage after the tree did not converge; the slack is the tree
+stage's. (7) after the global-route stage's repair, in a scratch session
+that routed the repaired tile again in full; the placement report's own
+global route also reads 5.
 
 P1: first placement of both levels
 ----------------------------------
@@ -703,3 +709,87 @@ The whole run on R3's final tile with the new shift constraints, with
 ``--record``, passed 24 items, DRC and LVS among them, and left slack
 (setup -0.499 ns), electrical and mutants (24 of 30) open. Its hold now
 passes in both modes (+0.009 ns).
+
+R4: tile with port buffers and a repair slew target
+---------------------------------------------------
+
+Commits 8e9bcde to the one that holds this record, eight threads,
+``make ksf_tile-route`` on the tile netlist of commit 383cdb6 (unchanged
+since R3: 49,261 cells, 7,262 flops). Three changes came from R3's
+sign-off and placement reports:
+
+- a buffer between every switching port and its logic (731 sg13g2_buf_2,
+  and an sg13g2_buf_1 behind each scan input), each hop register right
+  behind its input's buffer, each output's buffer beside its pin;
+- a slew target of 0.75 ns in the flow's repairs, since under Liberty's
+  2.5 ns an sg13g2_o21ai_1 drove 0.143 pF with a 2.15 ns slew (1.70 ns for
+  the stage) on a multiplier operand after placement;
+- the split of clock nets with more than eight sinks in the tree stage
+  (18 buffers), as at the top.
+
+The placements, judged at the placement report's global route::
+
+   placement                                           WNS (ns)   TNS (ns)   overflow
+   port buffers, no slew target                        -0.864     -49.3      0
+   and the slew target                                 -0.266     -8.0       0
+   9.6 um free after each edge register (tree, GR)     not read   not read   136
+   output buffers beside their pins, 4.8 um free       -0.513     -17.8      5
+
+The tree stage of the last one read -0.027 ns at slow (TNS -0.106 ns),
+hold +0.049 ns at fast, with a register clock span of 0.60 ns at slow.
+Global routing then needed 24 of its extra iterations to reach zero
+overflow. Its repair, with the slew target at a margin of 20%, found 649
+slew violations and inserted 348 buffers, and the incremental routing
+after it had not ended after 75 minutes in the maze router, so the stage
+was stopped. A scratch session that routed the repaired tile again in full
+ended after 100 extra iterations with 5 gcells over capacity on Metal3
+along the east edge, among the down lanes' output buffers, the up hop
+registers and the road buffer's table registers. With the 9.6 um gap the
+overflow had lain along the west edge, where the down hop registers and
+the road buffer's registers filled the rows to about 99%.
+
+Two scratch builds tried to take the crowding out of the edge rows. A
+placement density of 0.65 needed 60 extra iterations in the first routing
+and was stopped. Chain pins at 2.52 um in place of 1.26 um (edge rows
+48 um deep) needed 17, and the whole global-route stage then ended in
+5 minutes with zero overflow, but its tree stage read -0.416 ns from a
+down hop register into the road buffer's clock gates, and the top placed
+on that tile's abstract could not legalize 33 long-wire buffers over
+tile 0, 770 to 810 um above its lower edge (DPL-0036, reach 600 um), since
+the pin band climbs 940 um up the tile's west edge. The pitch stays at
+1.26 um.
+
+The global-route repair now holds Liberty's limits in the tile, as before
+the slew target. On the same tree-stage database (scratch session, six
+threads) it inserted one buffer, both incremental routings ended at once,
+and the stage took 6.5 minutes with zero overflow, -0.247 ns at slow (one
+endpoint) and hold +0.050 ns at fast. The stage was then run again in
+``build/`` with the committed script.
+
+T5: top placement on the current netlist
+----------------------------------------
+
+Commits 383cdb6 to fa8092d, six threads, ``make TILE_VIEWS=place
+ksf_top-place`` on the placement abstract of R4's tile (the final views
+did not exist). The top's synthesis gave 53,931 cells and 13,206 flops;
+the die follows at 4593.60 x 2029.86 um.
+
+The repair with the slew target inserted 11,326 buffers in 5,010 nets
+(2,491 slew, 3,201 fanout and 88 capacitance violations against the
+target) and took 20 minutes. Its setup repair strung 22 sg13g2_buf_1
+rebuffer cells in series on the hit writer's ``head_valid`` path, which
+read -0.47 ns (TNS -1.3 ns) in a scratch build; with runs of three or more
+removed and a repair without buffering, placement reads::
+
+   placement                           WNS (ns)   TNS (ns)
+   T4 (RTL of 6ce9c02)                 -1.280     -28.2
+   T5, scratch, chains kept            -0.470     -1.3
+   T5                                  -0.042     -0.082
+
+The five worst core-clock paths of the report all run in the seed
+former's multiplier (``inv_lever`` and ``mul_dx`` to ``product`` and
+``pair_count``); the APB register file's read paths, the worst after
+routing in T4, are not among them, and the reset recovery into its staged
+registers reads +1.50 ns with ideal clocks. The tree stage
+needs the tile's fast view, which only the routed tile writes, so T5 goes
+no further.

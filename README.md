@@ -16,18 +16,24 @@ Metal4 and Metal5 grid, the eight SRAMs in two rows ending at the east
 edge, and the top's logic around them. `make routed-picture` draws it
 again.
 
-The design is not signed off. Both levels have a routed database and GDS,
-and the whole `signoff run` has been made on each: the tile of run R3
-passes 24 items and leaves setup (-0.499 ns), electrical and mutants
-open; the top of run T4, built on R3's views, passes DRC, LVS, routing,
-IR drop, gate-level simulation and the benches, and leaves setup,
-recovery and hold, antennas, clock slew, electrical and the RTL comparison
-open. `signoff/pending` lists each miss with its figure and run. The
-figures below come from the commits that the run records in
-`runs/index.rst` name.
+The design is not signed off. The last routed databases and the whole
+`signoff run` on each are those of runs R3 (tile) and T4 (top, on R3's
+views), made on the RTL of commit 6ce9c02: the tile passes 24 items and
+leaves setup (-0.499 ns), electrical and mutants open; the top passes DRC,
+LVS, routing, IR drop, gate-level simulation and the benches, and leaves
+setup, recovery and hold, antennas, clock slew, electrical and the RTL
+comparison open. Since then the RTL has changed at the top (commit
+383cdb6: the APB read multiplexer in two registered levels, a hit entry's
+constant bit outside its register), the tile has a buffer at every port,
+and the flow's repairs hold a slew target. On those, run T5 placed the top
+at -0.042 ns (T4: -1.280 ns) and run R4 built the tile's tree at
+-0.027 ns; neither level has been routed again yet. `signoff/pending`
+lists each miss with its figure and run. The figures below come from the
+commits that the run records in `runs/index.rst` name.
 
 RTL freeze is declared at commit 6ce9c02. From there an RTL change needs a
-reason from a report, a review or a failing test, given in its commit.
+reason from a report, a review or a failing test, given in its commit; the
+change of commit 383cdb6 gives T4's routed read path and RTL comparison.
 The top's outline at 52% utilization is 4593.60 x 2018.52 um, 9.272 mm2
 (run T4).
 
@@ -35,12 +41,12 @@ The top's outline at 52% utilization is 4593.60 x 2018.52 um, 9.272 mm2
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, setup | 7.5 ns, WNS >= 0 | tile -0.499 ns routed (45 endpoints, TNS -6.06 ns); top -0.843 ns routed after one repair round (43 endpoints, TNS -8.14 ns); top after placement -1.280 ns (T4), -0.073 ns on T3's netlist with the same flow | `signoff`, runs R3, T4; run T4's record |
+| Core clock, slow corner, setup | 7.5 ns, WNS >= 0 | tile -0.499 ns routed (45 endpoints, TNS -6.06 ns); top -0.843 ns routed after one repair round (43 endpoints, TNS -8.14 ns); top after placement -1.280 ns (T4), -0.042 ns on the RTL of commit 383cdb6 with the slew target, on the tile's placement abstract (T5, TNS -0.082 ns); tile after the tree -0.027 ns (R4) | `signoff`, runs R3, T4; records of T4, T5, R4 |
 | Recovery | >= 0 | tile passes; top -0.181 ns from the core reset synchronizer into the APB register file (27 endpoints) | `signoff`, runs R3, T4 |
 | Hold, every corner and mode | >= 0 | tile passes in both modes (+0.009 ns); top -0.066 ns at fast in the feeder (2 endpoints) | `signoff`, runs R3, T4 |
-| Throughput | one seed every 10 cycles at `MULTS` = 6 (the locked goal, 8.0, is the `MULTS` = 8 figure) | 9.997 cycles a seed sustained, 10.153 end to end | bench run `workload`, commit 546f97d |
+| Throughput | one seed every 10 cycles at `MULTS` = 6 (the locked goal, 8.0, is the `MULTS` = 8 figure) | 9.993 cycles a seed sustained (9.997 before the read path's extra cycle) | bench run `workload`, commit 383cdb6 |
 | Tile size | about 17,500 cells | 49,261 cells, 42,205 without buffers and ties | synthesis, commit 7c957b2 |
-| Top size | at most 42,000 logic cells (1.5 times 28,000) | 53,480 cells, 41,115 without buffers and ties | synthesis, commit 6ce9c02 |
+| Top size | at most 42,000 logic cells (1.5 times 28,000) | 53,931 cells, 41,564 without buffers and ties | synthesis, commit 383cdb6 |
 | Utilization | 60% tile, 52% top | 59.96% and 51.97% after scan replacement | `make own-checks`, runs R3 and T4 |
 | Outline | near 2.3:1 | 4593.60 x 2018.52 um, 2.276:1 | `make own-checks`, run T4 |
 | Channels between tiles | at most 20 um, no cells | 14.40 um, no cells | `make own-checks`, run T4 |
@@ -85,7 +91,7 @@ project's sign-off. Only `SIGNOFF PASS` counts as signed off.
 | `make synth` | synthesizes both levels into build/ |
 | `make pnr` | runs both levels through detailed placement |
 | `make ksf_tile-route` | the tile's clock tree, global and detailed routing and antenna repair |
-| `make ksf_tile-eco`, `make ksf_top-eco` | the post-route repair stage between detailed routing and fill: extracts as sign-off does and reports; its repair rounds (`eco(rounds)`: none in the tile, one at the top) repair slew, capacitance, setup and hold in the functional mode and route the changed nets again |
+| `make ksf_tile-eco`, `make ksf_top-eco` | the post-route repair stage between detailed routing and fill: extracts as sign-off does and reports; its repair rounds (`eco(rounds)`: one at each level) repair slew, capacitance, setup and hold in the functional mode and route the changed nets again, and the round with the best worst slack is kept |
 | `make ksf_tile-final ksf_tile-views` | fills the tile, writes its GDS, netlist, SPEF, LEF and Liberty per corner |
 | `make ksf_top-final` | builds the top on the tile's views to GDS |
 | `make own-checks` | the project's own checks on the final databases (scan shift, unknown outputs, flat timing, clock tree, utilization, tile-to-tile nets, channels) |
@@ -95,7 +101,10 @@ project's sign-off. Only `SIGNOFF PASS` counts as signed off.
 The test command for CI is `bash .ci/run`. It runs
 `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile through
 placement, the top's synthesis, `signoff run --early` on both levels and the
-floorplan check, and ends with a line of passed and failed steps.
+floorplan check, and ends with a line of passed and failed steps. For the
+floorplan check the top is placed on the tile's placement abstract with a
+single setup pass and no slew target (`flow/pnr/settings_ci_top.tcl`),
+since the full repair takes 20 minutes there.
 
 ## Open items
 
@@ -106,19 +115,24 @@ detailed routing at both levels.
 
 - Tile (run R3): setup -0.499 ns at slow on the road buffer's select into
   `rd_data`; three capacitance misses, the two down-lane gated clock roots
-  at fanout 32, and 360 ports without a buffer between pin and logic. A
-  repair round after routing made the tile worse in a trial, since its
-  new buffers found no room in the full rows at the tile's edges, so the
-  tile runs none. These need the tile placed again with room at its edges.
-- Top (run T4): the APB register file's global read multiplexer
-  (`read_word` to `read_data`, -0.84 ns) and the feeder's beat multiplexer,
-  whose gates global placement put far from their registers (placement
-  -1.280 ns, routed -2.83 ns before the repair round); the reset recovery
-  into the register file; 185 antenna nets into the tiles' input pins
-  after the repair round's rerouting; 20 clock pins over the slew limit.
-- The comparison with the RTL leaves 24 registers and 6 SRAM inputs that
-  carry a hit entry's constant bit 15, which synthesis took out of an
-  unreset register; they differ only before that register's first load.
+  at fanout 32, and 360 ports without a buffer between pin and logic. The
+  flow now buffers every port, splits clock nets over fanout 8 in the tree
+  stage and runs one repair round after routing; run R4 has taken the tile
+  through the tree and global routing with these, not yet to sign-off.
+- Tile global routing: with the port buffers, the edge rows near the
+  tile's south end are crowded, and the first routing needs about 24 extra
+  iterations to reach zero overflow (run R4).
+- Top (run T4, RTL before commit 383cdb6): the APB register file's global
+  read multiplexer (`read_word` to `read_data`, -0.84 ns), now in two
+  registered levels, and the feeder's beat multiplexer (placement
+  -1.280 ns), which placement on the current RTL and flow no longer shows
+  (T5: -0.042 ns); the reset recovery into the register file; 185 antenna
+  nets into the tiles' input pins after the repair round's rerouting; 20
+  clock pins over the slew limit. Not yet routed on the current RTL.
+- The comparison with the RTL in T4 left 24 registers and 6 SRAM inputs
+  that carry a hit entry's constant bit 15, which synthesis took out of an
+  unreset register; commit 383cdb6 holds that bit outside the registers,
+  not yet judged on a routed top.
 - Flat timing and the clock tree across both levels (runs R3 and T4):
   setup -0.843 ns, hold -0.066 ns, and a span of 0.939 ns over every
   register against 0.7 ns; the tree stage alone reads 0.653 ns on the top.
