@@ -26,7 +26,7 @@ R3     ksf_tile  final           -0.499      -6.1       -0.064    0       0 (1) 
 T2     ksf_top   12_eco (2)      -0.985      -7.5       +0.025    0       0 (1)     n. r.  not read
 T3     ksf_top   final (3)       -1.184      -49.3      -0.019    0       0 (1)     n. r.  not read
 T4     ksf_top   final (4)       -0.843      -12.0      -0.066    0       0 (5)     n. r.  not read
-R4     ksf_tile  tree (6)        -0.027      -0.1       +0.049    5 (7)   not run   64.9%  881,931
+R4     ksf_tile  global route    -0.247      -0.2       +0.050    0 (6)   not run   64.9%  881,931
 T5     ksf_top   detail place    -0.042      -0.1       not run   0       not run   56.9%  1,367,404
 =====  ========  ==============  ==========  =========  ========  ======  ========  =====  ===============
 
@@ -35,11 +35,10 @@ record. (2) a scratch build on R2's tile views, figures of the repair
 stage's round 1 on extraction at sign-off's scale. (3) the repair stage's
 round 0 on extraction at sign-off's scale, not signed off. (4) the repair
 stage's round 1 at sign-off's scale; the sign-off figures are in the
-record. (5) the DRC deck passes (whole sign-off run). (6) global routing
-of the stage after the tree did not converge; the slack is the tree
-stage's. (7) after the global-route stage's repair, in a scratch session
-that routed the repaired tile again in full; the placement report's own
-global route also reads 5.
+record. (5) the DRC deck passes (whole sign-off run). (6) with the
+global-route repair on Liberty's limits; with the slew target there the
+routing did not converge (5 gcells over in a full reroute). The cell area
+is the placement report's.
 
 P1: first placement of both levels
 ----------------------------------
@@ -763,8 +762,14 @@ The global-route repair now holds Liberty's limits in the tile, as before
 the slew target. On the same tree-stage database (scratch session, six
 threads) it inserted one buffer, both incremental routings ended at once,
 and the stage took 6.5 minutes with zero overflow, -0.247 ns at slow (one
-endpoint) and hold +0.050 ns at fast. The stage was then run again in
-``build/`` with the committed script.
+endpoint) and hold +0.050 ns at fast. The stage run again in ``build/``
+with the committed script on eight threads gave the same figures. The one
+endpoint short is a road buffer clock gate's enable, launched by a down hop
+register at the west edge (``down_out_data[4]``).
+
+The scratch build at 2.52 um reached detailed routing and was stopped in
+its seventh iteration with 321 violations left, once the pitch had been
+dropped.
 
 T5: top placement on the current netlist
 ----------------------------------------

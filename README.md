@@ -101,7 +101,8 @@ project's sign-off. Only `SIGNOFF PASS` counts as signed off.
 The test command for CI is `bash .ci/run`. It runs
 `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile through
 placement, the top's synthesis, `signoff run --early` on both levels and the
-floorplan check, and ends with a line of passed and failed steps. For the
+floorplan check, with the benches running beside the placements, and ends
+with a line of passed and failed steps. For the
 floorplan check the top is placed on the tile's placement abstract with a
 single setup pass and no slew target (`flow/pnr/settings_ci_top.tcl`),
 since the full repair takes 20 minutes there.
