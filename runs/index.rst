@@ -771,6 +771,11 @@ The scratch build at 2.52 um reached detailed routing and was stopped in
 its seventh iteration with 321 violations left, once the pitch had been
 dropped.
 
+Detailed routing of the committed tile then ran on eight threads beside
+the landing checks: 26,434 violations after the first pass, 1,294 after
+the fifth and 297 after the eighth, 75 minutes in. It was stopped there
+with the session, so R4 has no routed database, views or sign-off.
+
 T5: top placement on the current netlist
 ----------------------------------------
 
