@@ -773,8 +773,9 @@ dropped.
 
 Detailed routing of the committed tile then ran on eight threads beside
 the landing checks: 26,434 violations after the first pass, 1,294 after
-the fifth and 297 after the eighth, 75 minutes in. It was stopped there
-with the session, so R4 has no routed database, views or sign-off.
+the fifth, 297 after the eighth and 20 in the fourteenth, 83 minutes in.
+It was stopped there with the session, so R4 has no routed database,
+views or sign-off.
 
 T5: top placement on the current netlist
 ----------------------------------------
