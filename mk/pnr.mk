@@ -44,7 +44,7 @@ $(eval $(call pnr_stage,ksf_top,4_scan_replace,3_pins,scan))
 $(eval $(call pnr_stage,ksf_top,5_pdn,4_scan_replace,pdn_top))
 $(eval $(call pnr_stage,ksf_top,6_global_place,5_pdn,place_top))
 $(eval $(call pnr_stage,ksf_top,7_scan_chains,6_global_place,scan_chains))
-$(eval $(call pnr_stage,ksf_top,8_repair,7_scan_chains,repair_top))
+$(eval $(call pnr_stage,ksf_top,8_repair,7_scan_chains,repair))
 $(eval $(call pnr_stage,ksf_top,9_detail_place,8_repair,detail_place_top))
 
 # each floorplan takes its size from its own netlist; the top's also from the tile's abstract
