@@ -804,3 +804,51 @@ routing in T4, are not among them, and the reset recovery into its staged
 registers reads +1.50 ns with ideal clocks. The tree stage
 needs the tile's fast view, which only the routed tile writes, so T5 goes
 no further.
+
+R5: tile placement with the whole setup repair
+----------------------------------------------
+
+Commit 31205c6 (``repair.tcl`` serving both levels), six threads, in a
+scratch build from R4's global placement and scan chains, which that
+commit does not change. The scratch copy of ``repair.tcl`` ran the same
+commands as the committed one (``repair_design``, ``repair_timing -setup``
+over every endpoint, the rebuffer-chain removal and a repair without
+buffering) before its comments and the single-pass switch for the
+landing checks were merged into it. The repair took about four minutes,
+inserted 6,199 cells (R4: 6,154 plus 74) and, with 3 rebuffer cells
+removed, left no setup violation on the placement estimate. The stages
+read::
+
+   stage                       slow setup   TNS        fast hold   overflow
+   placement report (GR est.)  -0.323 ns    -6.840     not run     3
+   tree                        -0.024 ns    -0.056     +0.049
+   global route                +0.034 ns     0.000     +0.050      0
+
+against R4's -0.513 ns, -0.027 ns and -0.247 ns. The placement report's
+worst path runs from the layer-update loop's ``read_b[0]`` operand select
+through two fan-out trees into ``s2_near0[14]``. The tree split 20 clock
+nets over fan-out 8; the register clock span at slow is 0.60 ns (1.45 to
+2.05 ns). The first global routing needed 23 extra iterations (R4: 24);
+its repair resized 869 cells, inserted 275 buffers for setup and 56 for
+hold, and the stage ended with zero overflow and 59,124 instances.
+
+R6: diodes on the tile's input ports (scratch, not kept)
+--------------------------------------------------------
+
+Two scratch attempts on R5's tree-stage database, eight threads, with the
+global-route stage placing an ``sg13g2_antennanp`` beside the first cell
+that each input port drives, so that the top's wires into the tiles' input
+pins (185 antenna nets in T4) would reach a diode inside the tile. With a
+diode on every input read (372), global routing ended after its 100 extra
+iterations with 25 gcells over capacity, 23 of them on Metal3 along the
+east edge among the down lanes' output buffers, the up lanes' input
+buffers and the road buffer's table registers. Without the up_in ports
+(268 diodes) it routed with zero overflow after 23 extra iterations, but
+the legalization after the diodes moved 89 cells 20 um or more, up to
+113 um, most of them clock-load inverters and inverters in the west edge
+rows; setup then read -2.243 ns at slow (TNS -11.7 ns), on a down hop
+register's path into a road buffer clock gate through an ``sg13g2_nor2_1``
+with 2.73 ns of delay. Detailed routing was not run on it. The diodes need
+room reserved before global placement, beside the input buffers, rather
+than space found among the packed edge rows afterwards; the global-route
+stage keeps no port diodes.
