@@ -852,3 +852,32 @@ with 2.73 ns of delay. Detailed routing was not run on it. The diodes need
 room reserved before global placement, beside the input buffers, rather
 than space found among the packed edge rows afterwards; the global-route
 stage keeps no port diodes.
+
+T6: top placement on the current flow and R5's placement abstract
+-----------------------------------------------------------------
+
+Commit 5b9d920, eight threads, ``make TILE_VIEWS=place ksf_top-place`` in
+a scratch build holding R5's tile through detailed placement and the
+top's netlist of commit 383cdb6. The top's repair now runs from the
+common ``repair.tcl``, with the same commands as the top's former script.
+Placement reads -0.042 ns at slow (TNS -0.082 ns), with 65,175 cells,
+1,367,404 um2 and 56.9% utilization, the same figures as T5 on R4's
+placement abstract. With R5 at -0.323 ns, both levels are placed within
+the 0.375 ns (5%) bar on the same commit.
+
+D7: input diodes reserved before placement (scratch, not kept)
+--------------------------------------------------------------
+
+Commit 5b9d920 with a scratch ``place.tcl`` and ``scan_chains.tcl``, six
+threads, from R5's power grid. Each input port with a port buffer got an
+``sg13g2_antennanp`` on its net before global placement (365 diodes), and
+each chain input's diode went into its edge group between the input
+buffer and the hop register, so the packed groups reached 76.3 um into
+the core (R5: 72.0 um). The tree stage read -0.023 ns and hold +0.051 ns,
+as R5, but the placement report read -0.456 ns with 25 gcells over
+capacity (R5: -0.323 ns, 3), and global routing ended after its 100 extra
+iterations with 508 gcells over capacity, 393 of them on Metal3, all in
+the lowest 600 um of the west and east edges, where the chain pins stand
+at a 1.26 um pitch from 20 um up. The edge rows there take no more cells;
+a diode per input needs the chain pins spread over more of the edge or
+the edge groups thinned, which the top's floorplan then has to follow.

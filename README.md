@@ -25,11 +25,15 @@ setup, recovery and hold, antennas, clock slew, electrical and the RTL
 comparison open. Since then the RTL has changed at the top (commit
 383cdb6: the APB read multiplexer in two registered levels, a hit entry's
 constant bit outside its register), the tile has a buffer at every port,
-and the flow's repairs hold a slew target. On those, run T5 placed the top
-at -0.042 ns (T4: -1.280 ns) and run R4 built the tile's tree at
--0.027 ns; neither level has been routed again yet. `signoff/pending`
-lists each miss with its figure and run. The figures below come from the
-commits that the run records in `runs/index.rst` name.
+the flow's repairs hold a slew target, and the placement repair covers
+every violating endpoint at both levels (commit 31205c6). On those, run
+R5 placed the tile at -0.323 ns and took it through global routing at
++0.034 ns with zero overflow, and run T6 placed the top at -0.042 ns on
+R5's placement abstract, so both levels are placed within 5% of the
+period on one commit. Neither level has been signed off on this RTL and
+flow yet. `signoff/pending` lists each miss with its figure and run. The
+figures below come from the commits that the run records in
+`runs/index.rst` name.
 
 RTL freeze is declared at commit 6ce9c02. From there an RTL change needs a
 reason from a report, a review or a failing test, given in its commit; the
@@ -41,7 +45,7 @@ The top's outline at 52% utilization is 4593.60 x 2018.52 um, 9.272 mm2
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, setup | 7.5 ns, WNS >= 0 | tile -0.499 ns routed (45 endpoints, TNS -6.06 ns); top -0.843 ns routed after one repair round (43 endpoints, TNS -8.14 ns); top after placement -1.280 ns (T4), -0.042 ns on the RTL of commit 383cdb6 with the slew target, on the tile's placement abstract (T5, TNS -0.082 ns); tile after the tree -0.027 ns (R4) | `signoff`, runs R3, T4; records of T4, T5, R4 |
+| Core clock, slow corner, setup | 7.5 ns, WNS >= 0 | tile -0.499 ns routed (45 endpoints, TNS -6.06 ns); top -0.843 ns routed after one repair round (43 endpoints, TNS -8.14 ns); on the current RTL and flow: tile after placement -0.323 ns (TNS -6.84 ns), after the tree -0.024 ns, after global routing +0.034 ns (R5); top after placement -0.042 ns (TNS -0.082 ns) on R5's placement abstract (T6) | `signoff`, runs R3, T4; records of R5, T6 |
 | Recovery | >= 0 | tile passes; top -0.181 ns from the core reset synchronizer into the APB register file (27 endpoints) | `signoff`, runs R3, T4 |
 | Hold, every corner and mode | >= 0 | tile passes in both modes (+0.009 ns); top -0.066 ns at fast in the feeder (2 endpoints) | `signoff`, runs R3, T4 |
 | Throughput | one seed every 10 cycles at `MULTS` = 6 (the locked goal, 8.0, is the `MULTS` = 8 figure) | 9.993 cycles a seed sustained (9.997 before the read path's extra cycle) | bench run `workload`, commit 383cdb6 |
@@ -118,11 +122,21 @@ detailed routing at both levels.
   `rd_data`; three capacitance misses, the two down-lane gated clock roots
   at fanout 32, and 360 ports without a buffer between pin and logic. The
   flow now buffers every port, splits clock nets over fanout 8 in the tree
-  stage and runs one repair round after routing; run R4 has taken the tile
-  through the tree and global routing with these, not yet to sign-off.
+  stage and runs one repair round after routing; run R5 has taken the tile
+  through global routing with these and into detailed routing, not yet to
+  sign-off.
 - Tile global routing: with the port buffers, the edge rows near the
-  tile's south end are crowded, and the first routing needs about 24 extra
-  iterations to reach zero overflow (run R4).
+  tile's south end are crowded, and the first routing needs 23 or 24 extra
+  iterations to reach zero overflow (runs R4, R5). Detailed routing is
+  slow there and in the road buffer: R5 took about 110 minutes on six
+  threads to its first clean pass.
+- Antennas at the top's tile inputs: the tile's abstract now gives each
+  pin the gate and diffusion areas it reaches inside the tile (an input
+  buffer's 0.2132 um2 of gate, where the top had assumed 0.0975). Diodes
+  on the tile's input nets, which would protect the top's wires into
+  them, crowded the edge rows in both forms tried (at global routing, run
+  R6; reserved beside the input buffers before placement, run D7) and are
+  not in the flow.
 - Top (run T4, RTL before commit 383cdb6): the APB register file's global
   read multiplexer (`read_word` to `read_data`, -0.84 ns), now in two
   registered levels, and the feeder's beat multiplexer (placement
