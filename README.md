@@ -128,8 +128,9 @@ detailed routing at both levels.
 - Tile global routing: with the port buffers, the edge rows near the
   tile's south end are crowded, and the first routing needs 23 or 24 extra
   iterations to reach zero overflow (runs R4, R5). Detailed routing is
-  slow there and in the road buffer: R5 took about 110 minutes on six
-  threads to its first clean pass.
+  slow there and in the road buffer: R5 took about 107 minutes on six
+  threads to its first clean pass, and the rerouting after its 41 antenna
+  diodes had not ended after another 75 minutes.
 - Antennas at the top's tile inputs: the tile's abstract now gives each
   pin the gate and diffusion areas it reaches inside the tile (an input
   buffer's 0.2132 um2 of gate, where the top had assumed 0.0975). Diodes
