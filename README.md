@@ -130,7 +130,8 @@ detailed routing at both levels.
   iterations to reach zero overflow (runs R4, R5). Detailed routing is
   slow there and in the road buffer: R5 took about 107 minutes on six
   threads to its first clean pass, and the rerouting after its 41 antenna
-  diodes had not ended after another 75 minutes.
+  diodes was still at 2 violations in its 46th iteration (stubborn-tile
+  passes of over ten minutes each) two and a half hours later.
 - Antennas at the top's tile inputs: the tile's abstract now gives each
   pin the gate and diffusion areas it reaches inside the tile (an input
   buffer's 0.2132 um2 of gate, where the top had assumed 0.0975). Diodes
