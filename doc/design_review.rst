@@ -1,11 +1,12 @@
 Pahang-KSF Design Review
 ========================
 
-The plan was reviewed before design work by engineers who had no part in
-it and who had only the requirements and the plan. Each finding below comes
-with a concrete failing case. The fix is part of the specification, and the
-last column names the test or run that covers it. A second reading of the
-plan against the requirements gave the findings S1 to S6.
+The plan was read against the requirements before design work, looking
+for cases in which it fails. Each finding below comes with a concrete
+failing case. The fix is part of the specification, and the last column
+names the test or run that covers it. A second reading of the plan against
+the requirements gave the findings S1 to S6, and a third, of the changed
+tile floorplan after run R5, the findings F1 to F7.
 
 Every bench run, unit bench and RTL assertion named below passes on the
 RTL of commit 52e4103 (``make bench``, ``make reset-skew``, ``make
@@ -173,3 +174,67 @@ databases.
      - Sign-off timing of the ``trk_`` outputs at the slow corner, which
        passes in run T1 with the track registers clocked at 2.99 to
        3.20 ns.
+   * - F1
+     - With the chain pins spread over the tile's edge, the buses into tile
+       0 run up to 1.45 mm from the chain head in the west column, over a
+       column that took no cells, so the repeaters that such wires need
+       had nowhere to stand (33 buffers over tile 0 in a trial at 2.52 um).
+     - high
+     - A strip of rows 30 um wide along tile 0's keep-out stays open for
+       the buses' buffers and diodes. The rest of the column above the
+       north SRAM row keeps its tracks for the buses.
+     - Top placement on the tile's placement abstract (run T7) and the
+       floorplan check in CI.
+   * - F2
+     - A long top wire into a tile input charges the gate of the tile's
+       input buffer with no diffusion on the net inside the tile, and a
+       diode at the top cannot stand beside pins that face a channel or the
+       column (185 antenna nets in run T4).
+     - high
+     - Every tile input but the clock has a diode beside its pin inside
+       the tile, and the tile's abstract gives each pin its gate and
+       diffusion areas.
+     - The antenna check of the routed top and of the tile.
+   * - F3
+     - Spread pins put the hop registers and their neighbour nets at every
+       height of the edge, so a chain net between tiles could bend if the
+       offsets of the two edges differed.
+     - medium
+     - Bit i of each west port stays level with bit i of its east partner,
+       at one pitch on one layer.
+     - Floorplan check (matching offsets) and the tile-to-tile net check
+       (routed length of every net between neighbouring tiles).
+   * - F4
+     - A shared tie cell drives the reset pins of up to eight flip-flops,
+       so a tie shared across a reset domain or with a reset flip-flop
+       would change function.
+     - medium
+     - Only single-load tie nets are shared, and a tie cell keeps its
+       level (tie-high with tie-high), so every merged pin was already tied
+       to the same constant. Nets into ports and hardened blocks keep their
+       own tie cells.
+     - Equivalence of the synthesized and final netlists in sign-off, and
+       the flow stops if a tie cell drives more than eight pins.
+   * - F5
+     - Tile 3's tied ``up_in_`` pins now reach 1.25 mm up the east margin,
+       which has no rows, so each shared tie net climbs the margin.
+     - low
+     - The 14 shared nets are constant, so their length costs only
+       capacitance on a tie cell, which stays inside its limit.
+     - Capacitance check of the routed top.
+   * - F6
+     - With the edge rows no longer the bottleneck, the gated-clock root
+       buffers (sg13g2_buf_16) packed among scan flip-flops left the
+       detailed router two violations that it did not clear in over two
+       hours (run R5).
+     - medium
+     - Two free sites on each side of every sg13g2_buf_16 after the tree.
+     - Detailed routing of the tile (run R7).
+   * - F7
+     - The global-route estimate misses wire on long Metal3 nets, so
+       antenna repair after global routing left 37 nets for a round after
+       detailed routing (run R5).
+     - medium
+     - Antenna repair after global routing inserts diodes from 40% of the
+       limit up, so that detailed routing runs once with them in place.
+     - The antenna check after detailed routing of the tile (run R7).

@@ -183,18 +183,34 @@ same 3.5 ns to reach the load enable of the 97 track output registers.
 Floorplan
 ---------
 
-Both outlines are computed by the flow from the synthesized netlists, with
-every flip-flop counted as its scan flip-flop. The tile is 1,080 um wide, a
-setting chosen so that four tiles, the west column of 200 um, three
-channels of 14.4 um and an east margin of 30 um span a die near 2.3:1. Its
-height follows from its own cells at 60% utilization, so a change of the
-top's netlist never moves the tile's outline. The top's die width follows
-from the row of tiles, and its height is the least that holds the top's
-own cells at 52% in the area open to them: the core less the tiles, the
-SRAM rows, their keep-outs and the west column. The floorplan stage stops
-when the aspect ratio is more than 5% from 2.3.
+The outlines were sized from the synthesized netlists, with every
+flip-flop counted as its scan flip-flop, and are fixed since the RTL
+freeze. The tile is 1,080 um wide, so that four tiles, the west column of
+200 um, three channels of 14.4 um and an east margin of 30 um span a die
+near 2.3:1. Its height gives its own cells 60% of its core. The top's die
+width follows from the row of tiles, and its height is the least that
+holds the top's own cells at 52% in the area open to them: the core less
+the tiles, the SRAM rows, their keep-outs and the west column. The
+floorplan stage takes both outlines from the flow's settings and stops
+when the tile's view does not match the outline that the top expects or
+when the aspect ratio is more than 5% from 2.3. The floorplan check
+measures both utilizations inside the fixed outlines and holds them within
+2 points of 60% and 52%.
 
 ==========================  =============================  ===========================
+Quantity                    ksf_tile                       ksf_top
+==========================  =============================  ===========================
+cell area with scan flops   815,081 um2 (run P3)           1,240,952 um2 (run T5)
+outline                     1080.00 x 1277.64 um           4593.60 x 2029.86 um
+die area                    1,379,851 um2                  9,324,365 um2
+aspect ratio                                               2.26
+central channel                                            422.5 um
+==========================  =============================  ===========================
+
+The cell areas are 1.6 and 2.0 times the plan's estimates, so the die is
+9.3 mm2 instead of the planned 5.8 mm2.
+
+=====================  =============================  ===========================
 Quantity                    ksf_tile                       ksf_top
 ==========================  =============================  ===========================
 cell area with scan flops   815,081 um2                    1,208,269 um2
@@ -214,7 +230,8 @@ Region                 Contents
 north row              ``u_tile0`` to ``u_tile3`` in R0, tile 0 200 um from the west
                        edge, channels of 14.4 um under placement blockages
 west column (200 um)   APB, clock, reset and scan pins; from the level of the north SRAM
-                       row up no cells, only the chain buses into tile 0
+                       row up only the chain buses into tile 0 and a strip of 30 um along
+                       tile 0's keep-out for their buffers and diodes
 north SRAM row         ``u_hit2`` to ``u_hit5`` in R0, pins facing south, ending at the
                        east edge of the core
 central channel        both ports of the macros with their registers, the hit writer,
@@ -229,15 +246,21 @@ south-west corner      ``hit_`` and ``trk_`` pins in bit order, from 19.68 um
 The SRAM rows end at the east edge rather than start near the west edge,
 as first planned. With the rows in the west, the logic that must sit near
 the pins and tile 0 was spread along the channel, and the top overflowed in
-global routing. The 370 wires of the chain buses into tile 0 fill the west
-column's vertical tracks, so the column takes no cells there and is 200 um
-wide. Tile 3's ``up_in_`` inputs are tied inactive by tie cells that each
-serve up to eight neighbouring pins, so that 14 nets instead of 112 climb
-the east margin.
+global routing. The 366 wires of the chain buses into tile 0 fill the west
+column's vertical tracks, so the column takes no cells there but in a
+strip of 30 um along tile 0's keep-out, where the buses' repeaters and
+diodes stand beside the pins they serve. Tile 3's ``up_in_`` inputs are
+tied inactive by tie cells that each serve up to eight neighbouring pins,
+so that 14 nets instead of 112 climb the east margin.
 
 The tile's chain pins lie on its west and east edges at matching offsets
-on Metal3, near its south end, so each neighbour net is a straight run
-across a channel. Its clock, reset and scan pins are on its south edge.
+on Metal3, bit i of each west port level with bit i of its east partner,
+so each neighbour net is a straight run across a channel. They are spread
+over the height of the edge at 3.36 um (eight tracks) from 20 um above the
+core's south edge. Packed at 1.26 um into the lowest 460 um, with a port
+buffer, a hop register and a tie cell for each pin in the edge rows, they
+held the tile's detailed routing for hours (run R5). The clock, reset and
+scan pins are on the tile's south edge.
 
 Each chain hop register of the tile is placed beside the pin of its input
 lane before global placement and released after it, so that the long
@@ -250,10 +273,19 @@ Records*).
 
 Every tile port that switches has a buffer of its own between the pin and
 the logic (sg13g2_buf_2), the clock excepted, and each hop register sits
-right behind its input's buffer. A register and its buffer take 19.2 um of
-a row with 4.8 um left free after each, so the edge rows are at most
-72 um deep. With 9.6 um free, global placement filled the gaps with other
-logic and global routing overflowed along the west edge.
+right behind its input's buffer, with 4.8 um left free after each. With
+9.6 um free, global placement filled the gaps with other logic and global
+routing overflowed along the west edge. Every input but the clock also has
+an antenna diode (sg13g2_antennanp) beside its pin, which protects the
+gates inside the tile against the top's long wires to the pin. The tile's
+abstract gives each pin the gate and diffusion areas that it reaches, so
+the top's antenna check and repair see the diode.
+
+Synthesis gives every flip-flop without a reset its own tie cell on the
+reset pin (7,034 in the tile). After global placement the flow lets each
+run of up to eight such pins within a bin of 30 um share one tie cell, the
+library's fanout limit, which took the tile's tie cells from 7,034 to
+1,393 (run R7 in *Pahang-KSF Run Records*). The top does the same.
 
 The tile's chain ports have a hop budget of their own in place of the
 chip's port budgets. In func an input arrives 3.5 ns after the clock edge

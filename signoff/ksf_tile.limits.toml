@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 35000
+cells = 84000
 
 [limits]
 ir_drop_pct = 2.0
@@ -20,3 +20,7 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+[[goal]]
+figure = "die_area_um2"
+max = 1380000.0

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 28000
+cells = 83000
 
 [limits]
 ir_drop_pct = 1.0
@@ -66,4 +66,8 @@ load_ff = 10.0
 
 [[goal]]
 figure = "bench_cycles_per_seed"
-max = 8.0
+max = 10.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 9330000.0

@@ -24,6 +24,9 @@ puts "$::split_count buffers split the clock nets with more than eight sinks"
 set ::clock_tree_built 1
 read_constraints
 set_repair_slew
+if {[info exists cts(root_padding)]} {
+  set_placement_padding -masters $cts(root_buffer) -left $cts(root_padding) -right $cts(root_padding)
+}
 detailed_placement
 estimate_parasitics -placement
 

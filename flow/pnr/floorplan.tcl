@@ -6,20 +6,23 @@ link_design $level
 set block [ord::get_db_block]
 read_constraints
 
-# outline
+# outline, fixed at RTL freeze
+set die_width $floorplan(die_width)
+set die_height $floorplan(die_height)
 if {$level eq "ksf_tile"} {
-  set sizes [tile_outline $build_dir]
-  set die_width [dict get $sizes tile_width]
-  set die_height [dict get $sizes tile_height]
+  set cell_area [netlist_cell_area $build_dir/ksf_tile/synth.v]
 } else {
-  set tile_master [[ord::get_db] findMaster $macros(tile_master)]
-  set sizes [top_outline $build_dir [expr {[$tile_master getWidth] / 1000.0}] [expr {[$tile_master getHeight] / 1000.0}]]
-  set die_width [dict get $sizes die_width]
-  set die_height [dict get $sizes die_height]
+  set cell_area [netlist_cell_area $build_dir/ksf_top/synth.v]
   set aspect [expr {$die_width / $die_height}]
   if {abs($aspect / $floorplan(aspect) - 1.0) > 0.05} {
     error [format "die %.1f x %.1f um has an aspect of %.3f, more than 5%% from %.2f" \
       $die_width $die_height $aspect $floorplan(aspect)]
+  }
+  set tile_master [[ord::get_db] findMaster $macros(tile_master)]
+  foreach {name value} [list width [$tile_master getWidth] height [$tile_master getHeight]] {
+    if {$value != round($floorplan(tile_$name) * 1000)} {
+      error [format "tile view is %.2f um in %s, the floorplan expects %.2f um" [expr {$value / 1000.0}] $name $floorplan(tile_$name)]
+    }
   }
 }
 set core_area [list $floorplan(core_margin_x) $floorplan(core_margin_y) \
@@ -35,15 +38,7 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # report
 set report [open $report_dir/1_floorplan.rpt w]
-if {$level eq "ksf_tile"} {
-  puts $report [format "tile cell area with scan flip-flops  %10.0f um2" [dict get $sizes tile_cell_area]]
-  puts $report [format "tile outline                        %8.2f x %8.2f um" $die_width $die_height]
-} else {
-  puts $report [format "top cell area with scan flip-flops   %10.0f um2" [dict get $sizes top_cell_area]]
-  puts $report [format "tile outline                        %8.2f x %8.2f um" [dict get $sizes tile_width] [dict get $sizes tile_height]]
-  puts $report [format "top die                             %8.2f x %8.2f um (aspect %.3f)" $die_width $die_height $aspect]
-  puts $report [format "top central channel                 %8.2f um" [dict get $sizes central_channel]]
-}
+puts $report [format "%s cell area with scan flip-flops  %10.0f um2" $level $cell_area]
 puts $report [format "%s die %.2f x %.2f um, core %s" $level $die_width $die_height $core_area]
 puts $report "instances [llength [$block getInsts]]"
 close $report

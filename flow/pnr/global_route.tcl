@@ -1,6 +1,9 @@
 source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1
 read_constraints
+if {[info exists cts(root_padding)]} {
+  set_placement_padding -masters $cts(root_buffer) -left $cts(root_padding) -right $cts(root_padding)
+}
 
 # A hardened block's abstract has no antenna values, so nets across its edge can
 # break the rule in the GDS while check_antennas passes. A diode goes beside each
@@ -75,8 +78,28 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/11_congestion_timing.rpt
 
-repair_antennas $route(diode) -iterations $route(antenna_iterations) -ratio_margin $route(antenna_margin)
+# Diodes only: the layer jumpers that the repair also inserts took two of the road
+# buffer's select nets from +0.1 to -0.78 ns (run R7).
+repair_antennas $route(diode) -iterations $route(antenna_iterations) -ratio_margin $route(global_antenna_margin) -diode_only
 global_connect
+
+# The repairs above see their own new wires and diodes on estimates, so setup is
+# repaired again on the routes until it holds, and antennas after it.
+estimate_parasitics -global_routing
+set passes 0
+while {$passes < 3 && [sta::worst_slack -max] < 0} {
+  puts [format "setup repair on the routes, pass %d: worst slack %.3f ns" $passes [sta::worst_slack -max]]
+  repair_timing -setup -setup_margin $route(setup_margin) -verbose
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/11_congestion_timing_$passes.rpt
+  estimate_parasitics -global_routing
+  incr passes
+}
+if {$passes > 0} {
+  repair_antennas $route(diode) -iterations $route(antenna_iterations) -ratio_margin $route(global_antenna_margin) -diode_only
+  global_connect
+}
 check_placement -verbose -report_file_name $report_dir/11_global_route_check.rpt
 
 # report

@@ -142,14 +142,14 @@ proc set_route_adjustments {} {
     return
   }
 
-  # The column from the level of the north SRAM row up holds no cells, so its
-  # lower layers need no room for pin access.
+  # The column from the level of the north SRAM row up holds no cells but in its
+  # strip along tile 0, so its lower layers need no room for pin access.
   set block [ord::get_db_block]
   set tile [$block findInst [lindex $macros(tiles) 0]]
   set tile_box [$tile getBBox]
   set die [$block getDieArea]
   set region [list 0 [expr {[$tile_box yMin] / 1000.0 - $floorplan(column_drop)}] \
-    [expr {[$tile_box xMin] / 1000.0}] [expr {[$die yMax] / 1000.0}]]
+    [expr {[$tile_box xMin] / 1000.0 - $macros(halo) - $floorplan(column_strip)}] [expr {[$die yMax] / 1000.0}]]
   foreach {layer adjustment} $route(column_adjustment) {
     set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
   }
@@ -215,4 +215,67 @@ proc remove_buffer_chains {min_length} {
   }
   puts "buffer chains: removed $removed rebuffer cells in runs of $min_length or more"
   return $removed
+}
+
+# Synthesis gives every unreset flip-flop a tie cell of its own on its reset pin,
+# about 7,000 in the tile, which take row space and pin access beside the flops.
+# After global placement the loads of the single-load tie cells are binned by
+# place, and each run of up to fanout loads in a bin keeps one tie cell, moved to
+# its first load. Nets into hardened blocks and ports keep their own.
+proc share_tie_cells {fanout bin} {
+  set block [ord::get_db_block]
+  set microns [$block getDbUnitsPerMicron]
+  set bin [expr {round($bin * $microns)}]
+  set groups [dict create]
+  set ties 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_tie* $master]} { continue }
+    set output NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} { set output $iterm }
+    }
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} { continue }
+    set net [$output getNet]
+    if {[llength [$net getBTerms]] > 0} { continue }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $output} { lappend loads $iterm }
+    }
+    if {[llength $loads] != 1 || [[[[lindex $loads 0] getInst] getMaster] isBlock]} { continue }
+    lassign [[[lindex $loads 0] getInst] getLocation] x y
+    dict lappend groups [list $master [$output getMTerm] [expr {$x / $bin}] [expr {$y / $bin}]] [list $y $x [lindex $loads 0] $inst]
+    incr ties
+  }
+
+  set kept 0
+  dict for {key entries} $groups {
+    set entries [lsort -integer -index 1 [lsort -integer -index 0 $entries]]
+    for {set first 0} {$first < [llength $entries]} {incr first $fanout} {
+      set run [lrange $entries $first [expr {$first + $fanout - 1}]]
+      lassign [lindex $run 0] y x load tie
+      set net [$load getNet]
+      foreach entry [lrange $run 1 end] {
+        lassign $entry - - other_load other_tie
+        set old_net [$other_load getNet]
+        $other_load disconnect
+        odb::dbInst_destroy $other_tie
+        odb::dbNet_destroy $old_net
+        $other_load connect $net
+      }
+      $tie setLocation $x $y
+      incr kept
+    }
+  }
+
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} { continue }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > $fanout + 1} {
+        error "tie cell [$inst getName] drives [expr {[llength [[$iterm getNet] getITerms]] - 1}] pins, over $fanout"
+      }
+    }
+  }
+  puts "tie cells: $ties single-load tie cells shared as $kept"
+  return $kept
 }

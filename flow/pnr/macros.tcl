@@ -30,11 +30,12 @@ foreach left [lrange $macros(tiles) 0 end-1] right [lrange $macros(tiles) 1 end]
 }
 
 # The west column beside tile 0 carries the chain buses up to the tile's west pins,
-# about 370 wires across 150 um, which fills its vertical tracks. It takes no cells
-# from the level of the north SRAM row up.
+# 366 wires across 180 um, which fills its vertical tracks. It takes no cells from
+# the level of the north SRAM row up, but for a strip along the tile's keep-out,
+# where the buses' buffers and diodes stand beside the pins that they serve.
 set first_box [[$block findInst [lindex $macros(tiles) 0]] getBBox]
 set column_box [list [expr {[$core xMin] / 1000.0}] [expr {$tile_y - $floorplan(column_drop)}] \
-  [expr {[$first_box xMin] / 1000.0}] $core_y1]
+  [expr {[$first_box xMin] / 1000.0 - $macros(halo) - $floorplan(column_strip)}] $core_y1]
 create_blockage -region $column_box
 
 # SRAM rows, found by master and hierarchy, west to east in the order of the patterns

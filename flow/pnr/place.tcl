@@ -172,6 +172,34 @@ if {[info exists place(edge_registers)]} {
   set edge_registers [place_edge_registers $place(edge_registers) $place(edge_register_gap)]
 }
 
+# port diodes, beside their pins
+proc add_port_diodes {master_name skip} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL"} { continue }
+    set skipped 0
+    foreach pattern $skip {
+      if {[string match $pattern $name]} { set skipped 1 }
+    }
+    if {$skipped} { continue }
+    set pin [$bterm getBBox]
+    set cell [odb::dbInst_create $block $master port_diode_[regsub -all {[\[\]]} $name _]]
+    [$cell findITerm A] connect [$bterm getNet]
+    $cell setLocation [expr {max([$pin xMin], [[$block getCoreArea] xMin])}] [expr {max([$pin yMin], [[$block getCoreArea] yMin])}]
+    $cell setPlacementStatus PLACED
+    incr count
+  }
+  global_connect
+  puts "port diodes: $count inserted"
+}
+
+if {[info exists place(port_diode)]} {
+  add_port_diodes $place(port_diode) $place(port_diode_skip)
+}
+
 # Free sites beside each cell spread the cells for pin access on Metal2. Only global
 # placement pads them: legalization after the clock tree fails in the densest rows.
 if {[info exists place(padding)]} {
@@ -180,6 +208,9 @@ if {[info exists place(padding)]} {
 global_placement -routability_driven -density $place(density)
 foreach inst $edge_registers {
   $inst setPlacementStatus PLACED
+}
+if {[info exists place(tie_fanout)]} {
+  share_tie_cells $place(tie_fanout) $place(tie_bin)
 }
 
 write_db $::env(OUTPUT)

@@ -114,5 +114,8 @@ global_placement -routability_driven -density $place(density)
 foreach inst $macro_registers {
   $inst setPlacementStatus PLACED
 }
+if {[info exists place(tie_fanout)]} {
+  share_tie_cells $place(tie_fanout) $place(tie_bin)
+}
 
 write_db $::env(OUTPUT)

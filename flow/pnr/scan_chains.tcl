@@ -88,7 +88,10 @@ dict for {clock indices} $scan(clocks) {
 # stitch: scan_in[i] -> SCD ... Q -> SCD ... Q -> buffer -> scan_out[i]
 # behind the port's own buffer where it has one
 set scan_enable [[$block findBTerm scan_en] getNet]
-set enable_loads [$scan_enable getITerms]
+set enable_loads {}
+foreach iterm [$scan_enable getITerms] {
+  if {[[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} { lappend enable_loads $iterm }
+}
 if {[llength $enable_loads] == 1 && [string match port_buffer_* [[[lindex $enable_loads 0] getInst] getName]]} {
   set scan_enable [[[lindex $enable_loads 0] getInst] findITerm X]
   set scan_enable [$scan_enable getNet]
@@ -103,8 +106,12 @@ set buffer [[ord::get_db] findMaster sg13g2_buf_1]
 dict for {index chain} $chains {
   set in_port [$block findBTerm scan_in\[$index\]]
   set in_net [$in_port getNet]
-  if {[llength [$in_net getITerms]] > 0} {
-    error "scan_in\[$index\] already drives [llength [$in_net getITerms]] pins"
+  set in_loads {}
+  foreach iterm [$in_net getITerms] {
+    if {[[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} { lappend in_loads $iterm }
+  }
+  if {[llength $in_loads] > 0} {
+    error "scan_in\[$index\] already drives [llength $in_loads] pins"
   }
   set in_buffer [odb::dbInst_create $block $buffer scan_in_buffer_$index]
   set previous [odb::dbNet_create $block scan_in_net_$index]

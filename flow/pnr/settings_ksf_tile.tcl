@@ -1,12 +1,18 @@
 # floorplan
+# Outline fixed at RTL freeze: 60% of the core after scan replacement, from run P3.
 set floorplan(utilization) 0.60
-set floorplan(width) 1080.00
+set floorplan(die_width) 1080.00
+set floorplan(die_height) 1277.64
 set floorplan(core_margin_x) 4.80
 set floorplan(core_margin_y) 3.78
 
 # pins
 set pins(chain_layer) Metal3
-set pins(chain_pitch) 1.26
+# Eight Metal3 tracks a pin spread the 366 pins of each side over the height of the
+# edge. At 1.26 um they filled the lowest 460 um, whose edge rows, with a port
+# buffer, a hop register and a tie cell for each pin, held the detailed router
+# for hours (run R5).
+set pins(chain_pitch) 3.36
 set pins(chain_offset) 20.0
 set pins(south_layer) Metal2
 set pins(west) {down_in_valid down_in_data up_out_valid up_out_kind up_out_hop up_out_free up_out_ready up_out_data}
@@ -31,6 +37,14 @@ set place(padding) 1
 # a buffer between every port and its logic, the clock and scan ports aside
 set place(port_buffer) sg13g2_buf_2
 set place(port_buffer_skip) {core_clk scan_in* scan_out*}
+# An antenna diode on every input but the clock, beside its pin, protects the gates
+# inside against the top's long wires to the pin, and the abstract gives the top
+# its diffusion area.
+set place(port_diode) sg13g2_antennanp
+set place(port_diode_skip) {core_clk}
+# unreset flip-flops share a tie cell up to the library's fanout limit, within a bin (um)
+set place(tie_fanout) 8
+set place(tie_bin) 30.0
 # Chain hop registers beside their input pins, packed inward with this gap (um).
 # With a gap of 9.6 um global placement filled the gaps with other logic, and
 # global routing overflowed on Metal3 along the west edge (136 gcells).
@@ -54,6 +68,8 @@ set cts(buffers) {sg13g2_buf_4 sg13g2_buf_8}
 set cts(root_buffer) sg13g2_buf_16
 set cts(sink_buffer) sg13g2_buf_4
 set cts(split_buffer) sg13g2_buf_8
+# free sites on each side of the largest clock buffers, for pin access among the flops
+set cts(root_padding) 2
 # With a wider rule on the clock roots, global routing dropped the rule one net at a
 # time and started its overflow iterations over each time, so the tree gets none.
 set cts(ndr) none
@@ -72,6 +88,9 @@ set route(setup_margin) 0.1
 set route(diode) sg13g2_antennanp
 set route(antenna_iterations) 5
 set route(antenna_margin) 30
+# The estimate of global routing misses wire on long Metal3 nets: at a margin of 30
+# the detailed router's check still found 37 nets, and their round took hours (run R5).
+set route(global_antenna_margin) 60
 set route(antenna_rounds) 3
 set route(block_diodes) {}
 

@@ -1,6 +1,12 @@
 # floorplan
+# Outline fixed at RTL freeze around the tile's: 52% of the area open to top cells
+# after scan replacement, from run T5.
 set floorplan(utilization) 0.52
 set floorplan(aspect) 2.3
+set floorplan(die_width) 4593.60
+set floorplan(die_height) 2029.86
+set floorplan(tile_width) 1080.00
+set floorplan(tile_height) 1277.64
 set floorplan(core_margin_x) 9.60
 set floorplan(core_margin_y) 7.56
 set floorplan(west_column) 200.0
@@ -8,6 +14,8 @@ set floorplan(tile_channel) 14.40
 set floorplan(east_margin) 30.0
 set floorplan(north_band) 40.0
 set floorplan(column_drop) 180.0
+# rows along tile 0's west keep-out, for the buffers and diodes of the chain buses
+set floorplan(column_strip) 30.0
 set floorplan(min_central_channel) 100.0
 
 # macros
@@ -49,6 +57,9 @@ set place(density) 0.62
 set place(macro_registers) {B_DOUT* 3 0.96}
 # legalization reach (um across, um up) of the top's detailed placement
 set place(legal_reach) {600 600}
+# unreset flip-flops share a tie cell up to the library's fanout limit, within a bin (um)
+set place(tie_fanout) 8
+set place(tie_bin) 30.0
 
 # scan
 set scan(clocks) {core_clk {24 25 26 27 28 29 30 31 32} apb_clk {33}}
