@@ -1,77 +1,354 @@
 Pahang-KSF Integration Notes
 ============================
 
-Pahang-KSF is delivered as the hardened top ``ksf_top`` with four instances
-of the hardened tile ``ksf_tile`` inside it. The chip sees only the top's
-ports, which are specified in *Pahang-KSF Interface Specification*.
+Pahang-KSF is delivered as the hardened block ``ksf_top``, which holds four
+instances of the hardened tile ``ksf_tile`` and eight SRAM macros. The chip
+sees only the ports of ``ksf_top``, which are specified with their pin
+order in *Pahang-KSF Interface Specification*. The block is not signed off
+yet. Every open item stands in the pending list of the repository, and the
+section Known limitations below repeats those that matter to the chip.
+
+Instantiation
+-------------
+
+The block has no parameters and is instantiated as it is. Every port must
+be connected. ``scan_en`` and ``test_mode`` are tied low in functional use
+or driven by the chip's test controller.
+
+.. code-block:: verilog
+
+   ksf_top u_ksf (
+     .core_clk   (core_clk),
+     .core_rst_n (core_rst_n),
+     .apb_clk    (apb_clk),
+     .apb_rst_n  (apb_rst_n),
+     .apb_sel    (ksf_psel),
+     .apb_enable (penable),
+     .apb_write  (pwrite),
+     .apb_addr   (paddr[11:0]),
+     .apb_wdata  (pwdata),
+     .apb_rdata  (ksf_prdata),
+     .apb_ready  (ksf_pready),
+     .apb_slverr (ksf_pslverr),
+     .hit_valid  (hit_valid),
+     .hit_ready  (hit_ready),
+     .hit_data   (hit_data),
+     .trk_valid  (trk_valid),
+     .trk_ready  (trk_ready),
+     .trk_data   (trk_data),
+     .scan_en    (scan_en),
+     .test_mode  (test_mode),
+     .scan_in    (scan_in[33:0]),
+     .scan_out   (scan_out[33:0])
+   );
+
+The macro is placed in R0. Its outline is 4593.60 x 2029.86 um (run T6 in
+*Pahang-KSF Run Records*). The hit and track pins sit on the south edge
+between 19.68 and 176.16 um from the south-west corner, so the hit-link
+receiver and the track sorter belong south of the block's west end. The
+APB, clock, reset and scan pins sit on the west edge between 77.70 and
+724.50 um. No pin lies on the north or east edge.
+
+The block routes signals on Metal1 to Metal5 and has its supply mesh on
+TopMetal1 and TopMetal2 over the whole core, and the abstract obstructs
+every layer from Metal1 to TopMetal2. Chip wiring must not cross the
+block.
 
 Views
 -----
 
-For each level the hand-off is the GDS, the LEF, Liberty timing views for
-the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
-corners, the final netlist, the extracted SPEF and the SDC of each mode.
-``make`` builds them into ``build/LEVEL/``. Each Liberty view is written in
-an OpenROAD session with only its own corner loaded, because a session with
-several corners gives the fast view the slow clock-to-output delays. The tile's
-views come from ``make ksf_tile-views`` (``ksf_tile.lef``, ``ksf_tile.gds``
-and ``ksf_tile_slow.lib``, ``_typ.lib``, ``_fast.lib``), and the top's
-GDS, netlist and SPEF from ``make ksf_top-final``. The top has not yet been
-routed, so only the tile's views exist, from its first routing.
+``make handoff`` writes the views of both levels into
+``build/ksf_top/handoff`` and ``build/ksf_tile/handoff``. It reads the final
+database and layout of each level (``final.odb`` and ``final.gds``, the ones
+that sign-off judges) and the netlist and SPEF that the fill stage writes
+beside ``final.odb`` in the same session, and nothing else. A copy older
+than ``final.odb`` stops the target.
 
-Placement
----------
+=======================  ==================================================================
+File                     Content
+=======================  ==================================================================
+LEVEL.gds                copy of the final GDS
+LEVEL.lef                abstract: pins on their layers, obstructions on every layer the
+                         block uses, supply pins, antenna areas at each signal pin
+LEVEL_slow.lib           timing model at 1.08 V, 125 C
+LEVEL_typ.lib            timing model at 1.20 V, 25 C
+LEVEL_fast.lib           timing model at 1.32 V, -40 C
+LEVEL.v                  final netlist without fill cells
+LEVEL_CORNER.spef        extracted parasitics of each corner
+LEVEL.func.sdc           constraints of the functional mode
+LEVEL.shift.sdc          constraints of the scan shift mode
+LEVEL_pins.csv           every signal pin with its edge, layer and offset
+SOURCES, SHA256SUMS      the database, layout and commit the views came from, and the
+                         sum of every view
+=======================  ==================================================================
 
-The block is placed in R0. The hit and track pins sit on the south edge
-near the south-west corner, in the order given in the interface
-specification, so the hit-link receiver and the track sorter should be
-placed south of the block's west end. The APB, clock, reset and scan pins
-are on the west edge. The block uses Metal1 to Metal5 for signals and
-Metal5, TopMetal1 and TopMetal2 for its grid, so chip-level routing over
-the block must stay on TopMetal1 and TopMetal2 and keep clear of the
-block's straps.
+Each Liberty view is written by ``write_timing_model`` in an OpenROAD
+session of its own, with that corner alone loaded, from the final database
+and the corner's SPEF under the functional constraints. With several
+corners loaded, the fast view gets the slow clock-to-output delays. The
+clock ports keep no driving cell while the model is written, since
+``write_timing_model`` would count that cell into every arc. The top's
+models time each tile by the tile's own models, as sign-off does.
 
-Clocks and resets
------------------
+The SPEF is extracted with the platform's extraction rules, the cut
+resistances of the kit's technology LEF, and the capacitance scaled by
+1.12 at the slow corner and 0.88 at the fast one, as sign-off extracts.
 
-``core_clk`` (133 MHz) and ``apb_clk`` (50 MHz) are asynchronous to each
-other. The block adds its own clock tree, with an insertion delay of at
-most 4.6 ns. The port budgets of the hit and track interfaces count from
-the mean clock arrival at the block's port registers, so the chip's clock
-tree must deliver the receiver's and the sorter's clocks matched to that
-arrival. The track port registers are budgeted at about 2.8 ns of clock
-latency after derating, so that the 3.75 ns output budget leaves time for
-the clock-to-output delay and the output buffer.
+Every view is read back in a fresh session as it is written, and a view
+that does not read is removed and stops the target:
 
-Both resets may be asserted asynchronously. Each is released inside the
-block through its own synchronizer, and each tile has one as well, so the
-units leave reset a few cycles apart. The APB slave is held in reset while
-either reset is asserted, so an APB transfer waits during a core reset and
-completes after it.
+==============  ==========  ============================================================
+View            Tool        Read-back
+==============  ==========  ============================================================
+LEF             OpenROAD    the macro's size equals the die, every port has a pin of the
+                            same direction and use on the same layer and box, supply pins
+                            cover the layers of the straps, obstructions exist
+GDS             KLayout     one top cell of the level's name, no cell without shapes but
+                            the SRAMs' placeholders, the layout inside the LEF's outline,
+                            a label for every LEF pin
+Liberty         OpenSTA     the corner's voltage, a pin of the same direction for every
+                            port of the netlist, timing arcs present; with the netlist and
+                            the corner's SPEF linked, every driver that has a load is
+                            annotated
+SDC             OpenSTA     each mode on the netlist and the slow SPEF: no name matches
+                            nothing and ``check_setup`` finds no unconstrained endpoint,
+                            unclocked register or loop
+==============  ==========  ============================================================
 
-Start-up
---------
+The SDC files source the sign-off command's procedure file ``/opt/signoff/sdc.tcl``
+for ``at_mean_arrival``, which sets each budget against the mean clock
+arrival at the block's registers. A chip flow that reads them must provide
+that procedure or replace the budgets by fixed clock references.
 
-After reset, software writes the constants, writes ``CTRL`` = 0x2, polls
-until ``CTRL.COMMIT`` reads 0, and then writes ``CTRL`` = 0x1. Until
-``CTRL.ENABLE`` is set, ``hit_ready`` stays low. A later change of the
-constants follows the same sequence with ``CTRL`` = 0x3, which keeps the
-block enabled.
+Power
+-----
+
+The block has one supply, VDD and VSS. Its supply pins are the TopMetal2
+straps of its mesh: horizontal, 2.20 um wide, at a pitch of 75.60 um for
+each net, VDD and VSS alternating. The SRAMs' VDD!, VDDARRAY! and VSS! and
+the tiles' Metal5 straps are joined to these nets inside the block.
+
+The static IR-drop limit of 3% of the supply is shared out between the
+levels, because their drops add: 2% inside the tile, from its Metal5
+straps to its cells, and 1% at the top, from the TopMetal2 straps to the
+top's cells and the tiles' straps. Both passed sign-off in runs R3 (tile)
+and T4 (top, on R3's tile). Sign-off feeds each net over every one of its
+TopMetal2 straps, so the chip's grid must hold every strap at the supply
+along its length. The chip's own drop up to the straps comes on top of the
+block's 3%.
+
+Sign-off of run T4 gives the block 242.9 mW at the typical corner with the
+activity of the testbench's sustained workload. That figure counts each
+tile at its own run's 48.0 mW (run R3).
+
+Clocks
+------
+
+``core_clk`` (133 MHz, 7.5 ns) and ``apb_clk`` (50 MHz, 20 ns) are
+asynchronous to each other. In shift both run at 25 MHz (40 ns). The block
+builds its own clock trees, and the Liberty views carry the insertion delay
+from each clock pin in their arcs, so the chip times the block's ports
+against the views directly.
+
+The port budgets of the specification count from the mean clock arrival at
+the block's registers, so the receiver's, the sorter's and the APB
+master's clocks must be balanced to that arrival. The latencies from the
+``core_clk`` pin, measured on routed databases of an earlier netlist, were:
+
+===============================  ===================  ===================  ==========================
+Registers                        Slow                 Fast                 Source
+===============================  ===================  ===================  ==========================
+top's own registers              2.883 to 3.682 ns                         flat check, runs R3, T4
+tiles' registers                 2.743 to 3.459 ns                         flat check, runs R3, T4
+every register of both levels    span 0.939 ns        insertion 1.651 ns,  flat check, runs R3, T4
+                                                      span 0.441 ns
+top's registers after the tree   2.860 to 3.487 ns,                        tree stage, run T4
+                                 mean 3.201 ns
+SRAM clock pins after the tree   2.900 to 3.018 ns                         tree stage, run T4
+===============================  ===================  ===================  ==========================
+
+The SRAM clock pins are clocked ahead of their port registers, because the
+macros' address hold is 0.85 ns at the slow corner (0.39 to 0.52 ns ahead
+in run T1, 0.18 to 0.30 ns ahead of the registers' mean in T4). They count
+in the skew. The span of 0.939 ns at slow misses the limit of 0.7 ns and is
+in the pending list. The ``apb_clk`` tree passed the same check, and its
+latencies were not recorded. None of these figures has been measured on
+the current netlists.
+
+Resets
+------
+
+``core_rst_n`` and ``apb_rst_n`` are active low. They assert asynchronously
+and are released through a two-flop synchronizer in their own domain, and
+each tile has its own synchronizer on ``core_rst_n``, so the units of the
+block leave reset up to a few cycles apart. The release must come with the
+clock of its domain running and ``test_mode`` low, since ``test_mode``
+takes the pin reset straight past the synchronizers. No port accepts a
+transfer while the logic behind it is in reset.
+
+A reset of the core domain alone clears every core register, the
+programmed constants and the counters included, and loses the hits,
+seeds, roads and tracks in flight. ``hit_ready`` and ``trk_valid`` stay low
+until the logic behind them is out of reset, and ``hit_ready`` stays low
+until ``CTRL.ENABLE`` is set again, so software must program the block
+again after every core reset. An APB transfer during a core reset waits
+with ``apb_ready`` low and completes after it. A reset of the APB domain
+alone returns the APB slave to idle and leaves the core and its traffic
+running. A transfer that the reset cut may or may not have taken effect.
+The section Resets of the interface specification gives the full rules,
+among them the transfers in the first cycle after each reset.
+
+Port timing
+-----------
+
+The budgets hold in the functional mode. Minimum delays are 0 ns, drivers
+sg13g2_buf_4 and loads 10 fF (20 fF on ``trk_valid`` and ``trk_data``). In
+shift every port has 40% of the 40 ns period (16 ns) each way.
+
+================================  ============  ============  =======================================
+Ports                             Input delay   Output delay  Achieved
+================================  ============  ============  =======================================
+``hit_valid``, ``hit_data``       3.0 ns                      not yet measured on a routed database
+``hit_ready``                                   3.0 ns        not yet measured on a routed database
+``trk_ready``                     3.75 ns                     not yet measured on a routed database
+``trk_valid``, ``trk_data``                     3.75 ns       not yet measured on a routed database
+``apb_*``, on ``apb_clk``         8.0 ns        8.0 ns        not yet measured on a routed database
+``scan_in``, ``scan_out``         3.0 ns        3.0 ns        not yet measured on a routed database
+================================  ============  ============  =======================================
+
+Every input is captured by a flip-flop at its pin and every output is
+driven by one, except ``trk_ready``, which drives the load enable of the
+97 track output registers directly and has the same 3.5 ns after its
+budget.
+
+The figures hold for the current RTL and flow. The last routed top, run T4 (RTL of commit 6ce9c02),
+left no port-budget miss in its sign-off: its setup, recovery and hold
+misses lie inside the block (the APB register file's read multiplexer at
+-0.843 ns, the recovery from the core reset synchronizer into the register
+file at -0.181 ns, and the feeder at -0.066 ns of hold at fast). The port
+slacks themselves were not recorded in its run record.
+
+The 24 tile scan ports (``scan_in[23:0]`` and ``scan_out[23:0]``) run
+straight between the top's pins and the tiles, up to 4.4 mm, with no
+register on the way. Scan data moves only in shift, so the functional
+constraints give these paths five core periods, which is one shift period.
+
+Programming
+-----------
+
+The APB3 slave takes about nine ``apb_clk`` cycles per transfer, because
+each transfer crosses to the core domain through a four-phase handshake.
+``apb_ready`` is high for one cycle at the end of a transfer and low
+otherwise, and ``apb_slverr`` comes with it for an address outside the map
+or not a multiple of 4.
+
+The constants are staged. A write changes the staged copy, and a commit
+loads every active copy at once once no seed is in flight, while the
+feeder dispatches nothing. After reset, software writes the constants,
+writes ``CTRL`` = 0x2, polls until ``CTRL.COMMIT`` reads 0, and then writes
+``CTRL`` = 0x1. Until ``CTRL.ENABLE`` is set, ``hit_ready`` stays low. A
+later change of the constants follows the same sequence with ``CTRL`` =
+0x3, which keeps the block enabled. The register map and the commit rule
+are in the sections Registers and Commit of the interface specification.
 
 Test
 ----
 
-``test_mode`` and ``scan_en`` must be 0 in functional operation. In shift
-mode both are 1, the resets are inactive, and both clocks run at 25 MHz.
-There are 34 chains: ``scan_in[6k+5:6k]`` and ``scan_out[6k+5:6k]`` belong
-to tile k, bits 32 to 24 to the top's core-clock chains and bit 33 to the
-APB chain, which shifts on ``apb_clk``. The SRAM macros are not scanned and
-their BIST ports are tied off inside the block.
+In functional operation ``scan_en`` and ``test_mode`` must be 0. In shift
+both are 1, both resets are inactive (high) and both clocks run at 25 MHz.
+Every flip-flop is a scan flip-flop and every clock gate takes its test
+enable from ``scan_en``. The SRAM macros are not scanned, and their BIST
+ports are tied off inside the block.
 
-The tile chains' ports (bits 23 to 0) run straight between the top's pins
-and the tiles, up to 4.4 mm to tile 3, with no register on the way. Each
-``scan_in`` bit drives only the scan input of the first flip-flop of its
-tile chain, and each ``scan_out`` bit is driven only by the last one. Scan
-data moves only in shift, at 40 ns, so the functional constraints give
-these paths five core periods, one shift period, and the shift constraints
-time them at 40 ns.
+==================  =========  ====================  ==============================================
+Chains              Clock      Flip-flops per chain  Source
+==================  =========  ====================  ==============================================
+0 to 23             core_clk   1,210 or 1,211        tile k holds chains 6k to 6k + 5 (run R3)
+24 to 32            core_clk   1,460 or 1,461        the top's own (floorplan check on run T6)
+33                  apb_clk    63                    the APB slave (floorplan check on run T6)
+==================  =========  ====================  ==============================================
+
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. No chain mixes clocks,
+and no chain ends on the first stage of a synchronizer. The block is timed
+in two modes, functional and shift. Capture with ``test_mode`` high is not
+a mode of its own, so the functional mode, with ``test_mode`` held at 0,
+leaves the reset bypass through the synchronizers untimed at speed.
+
+Antennas
+--------
+
+OpenROAD's abstract carries no antenna data, so the hand-off LEF adds it at
+each signal pin: ``ANTENNAGATEAREA`` (with ``ANTENNAMODEL OXIDE1``) is the
+gate area of the inputs that the pin's net reaches inside the block, and
+``ANTENNADIFFAREA`` is the diffusion area of the drivers and diodes on that
+net, both from the LEF of each cell. The chip's antenna check and repair
+must read these values for its wires into the block's pins.
+
+The flow puts no diode at the top's input pins for the chip's wires. Each
+input reaches the input of its port register or buffer (0.19 to 0.24 um2
+of gate on most pins in a scratch hand-off of run T6's placed top), so a
+long chip wire into an input needs the chip's own protection. A diode that
+the top's antenna repair puts on a port's net shows in that pin's
+``ANTENNADIFFAREA``. Inside the block, the tile's abstract gives the same areas
+at the tile's pins, so the top's antenna repair sees what its wires into a
+tile reach. The tile's flow puts an antenna diode (sg13g2_antennanp,
+2.0154 um2 of diffusion) beside every tile input but the clock, and the
+tile's abstract then gives each such pin its ``ANTENNADIFFAREA``. No tile
+routed with those diodes exists yet.
+
+The tile inside
+---------------
+
+The tile is not a chip-level view, but its hand-off serves a rebuild of the
+top. Its supply pins are Metal5 straps (2.40 um wide at a pitch of
+30.24 um) over narrow Metal4 straps that join every rail. It routes signals
+on Metal1 to Metal4. Its chain ports have the hop budget of the
+specification (inputs 3.5 ns after the clock edge, outputs due 4.0 ns
+before the next, and at least 0.3 ns of output hold) in place of the
+chip's port budgets, and its pin order is in the section Tile pin order of
+the interface specification.
+
+What was run
+------------
+
+``make handoff`` has not run on a final database, because no level has
+been routed to its final database on the current RTL and flow. The
+hand-off targets were run on scratch copies instead: the tile's
+global-route database of run R5 with SPEF written from its global-route
+estimate at each corner, and the placed top of run T6 with SPEF from the
+placement estimate. On both, every view was written and read back, and the
+tile's LEF and Liberty views came out identical to those that the tile's
+views stage writes for the top. A Liberty view cut short after it was
+written was seen to stop the target and was removed. Timing figures from
+these scratch views are not results, since neither database has routed
+wires or, at the top, a clock tree.
+
+Not run on these views: a chip-level read of the views in another tool,
+the chip's antenna check against the abstract's areas, and any comparison
+of the Liberty views with flat timing of the block.
+
+Known limitations
+-----------------
+
+- The block is not signed off. Routed sign-off runs exist only for earlier
+  netlists (runs R3 and T4): the tile left setup at -0.499 ns and
+  electrical misses open, and the top left setup (-0.843 ns), recovery
+  (-0.181 ns), hold at fast (-0.066 ns), 185 antenna nets into the tiles'
+  input pins, clock-pin slew at typical, electrical misses and the
+  comparison with the RTL open.
+- Across both levels the core clock spans 0.939 ns over every register at
+  slow against the limit of 0.7 ns, and flat timing gives -0.843 ns of
+  setup and -0.066 ns of hold (runs R3 and T4).
+- One y group serves every seed of a crossing: the group that holds hits
+  on the most y layers. A track of that crossing whose y hits lie in
+  another group finds no y candidates. The rule is in the section Roads of
+  the interface specification.
+- At a measurement sigma of 0.1 mm the 16-bit stored covariance holds an
+  updated variance of about 10 u2 as 0 or 1 count, so later gains and
+  chi-square values depart from a double-precision filter by about one
+  sigma, and 88.7% of the hit choices agree with it. At 0.5 mm the
+  arithmetic adds little. The section Accuracy of *Pahang-KSF Arithmetic*
+  gives the figures.
+- The read-back of the SPEF requires every driver that has a load to be
+  annotated. It has run only on SPEF written from placement and
+  global-route estimates, not yet on an extracted SPEF.

@@ -47,12 +47,62 @@ scan_out          out   34     core/apb    west   scan chain outputs
 Pin order
 ~~~~~~~~~
 
-The hit and track pins are placed on the south edge, from west to east, in
-the order of the receiver's and the sorter's bit numbering: ``hit_valid``,
-``hit_ready``, ``hit_data[0]`` to ``hit_data[63]``, then ``trk_valid``,
-``trk_ready``, ``trk_data[0]`` to ``trk_data[95]``. The pin placement script
-of the flow writes this order, and the floorplan check holds the placed
-design to it.
+Every signal pin is a rectangle 0.2 um wide that reaches 1 um into the die
+from its edge. An offset is the distance along the edge from the die's
+south-west corner to the centre of the pin. The offsets below are those of
+the outline of 4593.60 x 2029.86 um (run T6 in *Pahang-KSF Run Records*).
+``make pin-tables`` writes every pin with its edge, layer and offset into
+``doc/pins_ksf_top.csv`` from the final layout.
+
+The hit and track pins lie on the south edge on Metal2, from west to east
+in the order of the receiver's and the sorter's bit numbering, at a pitch
+of 0.96 um. The first pin is 10 um inside the core's west edge, rounded up
+to the 0.48 um grid.
+
+============================  ====================  =====================
+Pins, west to east            Offset of bit i (um)  Offsets (um)
+============================  ====================  =====================
+``hit_valid``                                       19.68
+``hit_ready``                                       20.64
+``hit_data[0]`` to ``[63]``   21.60 + 0.96 i        21.60 to 82.08
+``trk_valid``                                       83.04
+``trk_ready``                                       84.00
+``trk_data[0]`` to ``[95]``   84.96 + 0.96 i        84.96 to 176.16
+============================  ====================  =====================
+
+The APB, clock, reset and scan pins lie on the west edge on Metal3, from
+south to north in the order below, at one pitch. ``core_clk`` is the
+highest pin, 20 um below the row of tiles, where the clock trunk to the
+tiles starts. The pitch is the largest multiple of 0.42 um at which all
+155 pins fit between that point and 10 um above the core's south edge, so
+it follows the die's height.
+
+================================  ====================  =====================
+Pins, south to north              Offset of bit i (um)  Offsets (um)
+================================  ====================  =====================
+``apb_clk``                                             77.70
+``apb_rst_n``                                           81.90
+``apb_sel``                                             86.10
+``apb_enable``                                          90.30
+``apb_write``                                           94.50
+``apb_addr[0]`` to ``[11]``       98.70 + 4.20 i        98.70 to 144.90
+``apb_wdata[0]`` to ``[31]``      149.10 + 4.20 i       149.10 to 279.30
+``apb_rdata[0]`` to ``[31]``      283.50 + 4.20 i       283.50 to 413.70
+``apb_ready``                                           417.90
+``apb_slverr``                                          422.10
+``scan_in[0]`` to ``[33]``        426.30 + 4.20 i       426.30 to 564.90
+``scan_out[0]`` to ``[33]``       569.10 + 4.20 i       569.10 to 707.70
+``scan_en``                                             711.90
+``test_mode``                                           716.10
+``core_rst_n``                                          720.30
+``core_clk``                                            724.50
+================================  ====================  =====================
+
+No pin lies on the north or east edge. The supply pins are the block's
+TopMetal2 straps, which are described in *Pahang-KSF Integration Notes*.
+The floorplan check holds the placed top to this section: the side and
+layer of every pin, the order of both edges, the first offset and pitch of
+the south edge and an even pitch on the 0.42 um grid on the west edge.
 
 Hit stream
 ----------
@@ -240,39 +290,39 @@ and a read returns it. The logic uses the active copy, which is loaded from
 all staged registers at once by a commit. Every register resets to 0 with
 the core domain, except ``ID``.
 
-======================  ======  =======  ===========================================================
-Address                 Name    Access   Bits
-======================  ======  =======  ===========================================================
-0x000                   ID      RO       0x4B534601
-0x004                   CTRL    RW       [0] ENABLE. [1] COMMIT: writing 1 requests a commit, reads
-                                         1 while it is pending
-0x008                   STATUS  RO       [0] commit pending. [1] nothing in flight. [5:2] tile
-                                         ready bits seen by the feeder
-0x010                   HIT_DROPS RO     [15:0] hits dropped as third or later of a group, saturating
-0x014                   MISSING_END RO   [15:0] crossings closed without their end, saturating
-0x018                   ILLEGAL RO       [15:0] illegal lanes, saturating
-0x01C                   SEEDS   RO       [15:0] seeds queued, wrapping
-0x020                   TRACKS  RO       [15:0] track records received, wrapping
-0x024                   DROPS   RO       [15:0] drop records received, wrapping
-0x040                   WINDOW  staged   [17:0] slope window, unsigned, 1/32 mm
-0x044                   INV_LEVER staged [15:0] unsigned, 2^22 divided by the lever arm in 1/32 mm
-0x048                   VDRIFT  staged   [15:0] unsigned, 1/32 mm per drift-time count, times 2^12
-0x04C                   Y_ROAD  staged   [2:0] y group used when no y layer holds a hit
-0x050                   Y0      staged   [17:0] signed, y of the centre of group 0
-0x054                   TY0     staged   [15:0] signed, initial ty
-0x058 to 0x060          SEED_C00X, SEED_C01X, SEED_C11X  staged  [15:0] initial x covariance
-0x064 to 0x06C          SEED_C00Y, SEED_C01Y, SEED_C11Y  staged  [15:0] initial y covariance
-0x070                   CHI2_MAX staged  [11:0] largest chi-square sum of a track
-0x074                   MIN_HITS staged  [3:0] fewest accepted hits of a track
-0x100 + 0x20 k          OFFSET_k staged  [17:0] signed, position of wire 0 of layer k
-0x104 + 0x20 k          ZREL_k  staged   [15:0] unsigned, distance of layer k from layer 0
-0x108 + 0x20 k          DZ_k    staged   [15:0] unsigned, distance of layer k from the previous
-                                         layer of its view (from layer 0 for the first of each view)
-0x10C + 0x20 k          DZ2_k   staged   [15:0] DZ_k squared, in the format of *Pahang-KSF Arithmetic*
-0x110 + 0x20 k          VAR_k   staged   [15:0] measurement variance (0 is used as 1)
-0x114 + 0x20 k          CUT_k   staged   [11:0] cut on the chi-square increment
-0x118 + 0x20 k          T0_k    staged   [11:0] drift-time offset
-======================  ======  =======  ===========================================================
+==============  ===============================  ======  =============================================================
+Address         Name                             Access  Bits
+==============  ===============================  ======  =============================================================
+0x000           ID                               RO      0x4B534601
+0x004           CTRL                             RW      [0] ENABLE. [1] COMMIT: writing 1 requests a commit, reads
+                                                         1 while it is pending
+0x008           STATUS                           RO      [0] commit pending. [1] nothing in flight. [5:2] tile
+                                                         ready bits seen by the feeder
+0x010           HIT_DROPS                        RO      [15:0] hits dropped as third or later of a group, saturating
+0x014           MISSING_END                      RO      [15:0] crossings closed without their end, saturating
+0x018           ILLEGAL                          RO      [15:0] illegal lanes, saturating
+0x01C           SEEDS                            RO      [15:0] seeds queued, wrapping
+0x020           TRACKS                           RO      [15:0] track records received, wrapping
+0x024           DROPS                            RO      [15:0] drop records received, wrapping
+0x040           WINDOW                           staged  [17:0] slope window, unsigned, 1/32 mm
+0x044           INV_LEVER                        staged  [15:0] unsigned, 2^22 divided by the lever arm in 1/32 mm
+0x048           VDRIFT                           staged  [15:0] unsigned, 1/32 mm per drift-time count, times 2^12
+0x04C           Y_ROAD                           staged  [2:0] y group used when no y layer holds a hit
+0x050           Y0                               staged  [17:0] signed, y of the centre of group 0
+0x054           TY0                              staged  [15:0] signed, initial ty
+0x058 to 0x060  SEED_C00X, SEED_C01X, SEED_C11X  staged  [15:0] initial x covariance
+0x064 to 0x06C  SEED_C00Y, SEED_C01Y, SEED_C11Y  staged  [15:0] initial y covariance
+0x070           CHI2_MAX                         staged  [11:0] largest chi-square sum of a track
+0x074           MIN_HITS                         staged  [3:0] fewest accepted hits of a track
+0x100 + 0x20 k  OFFSET_k                         staged  [17:0] signed, position of wire 0 of layer k
+0x104 + 0x20 k  ZREL_k                           staged  [15:0] unsigned, distance of layer k from layer 0
+0x108 + 0x20 k  DZ_k                             staged  [15:0] unsigned, distance of layer k from the previous
+                                                         layer of its view (from layer 0 for the first of each view)
+0x10C + 0x20 k  DZ2_k                            staged  [15:0] DZ_k squared, in the format of *Pahang-KSF Arithmetic*
+0x110 + 0x20 k  VAR_k                            staged  [15:0] measurement variance (0 is used as 1)
+0x114 + 0x20 k  CUT_k                            staged  [11:0] cut on the chi-square increment
+0x118 + 0x20 k  T0_k                             staged  [11:0] drift-time offset
+==============  ===============================  ======  =============================================================
 
 The layer registers exist for k = 0 to 11. Of layers 0 and 11 only
 ``OFFSET`` is used. Software must program ``DZ2_k`` consistently with
@@ -375,6 +425,47 @@ up_in_ready        in    4               east   out-of-reset bits
 up_in_data         in    96              east   record
 up_out_*           out   as up_in_*      west   the same fields towards the west
 =================  ====  ==============  =====  ===========================================
+
+Tile pin order
+~~~~~~~~~~~~~~
+
+The chain pins lie on the tile's west and east edges on Metal3, so that
+each net between neighbours is a straight run across a channel. The west
+edge carries, from south to north, ``down_in_valid``, ``down_in_data``,
+``up_out_valid``, ``up_out_kind``, ``up_out_hop``, ``up_out_free``,
+``up_out_ready`` and ``up_out_data``, each port bit 0 first. The east edge
+carries ``down_out_valid``, ``down_out_data``, ``up_in_valid``,
+``up_in_kind``, ``up_in_hop``, ``up_in_free``, ``up_in_ready`` and
+``up_in_data`` in the same way, so bit i of each west port is level with
+bit i of its east partner. Pin n of an edge, counted from 0 in this order,
+is at 23.94 + 3.36 n um: the lowest pin is 20 um above the core's south
+edge (3.78 um) rounded up to the 0.42 um grid, and the pitch is eight
+Metal3 tracks. The offsets of the built tile, at ``LANES`` = 2, are:
+
+================================  =================================  =================
+West pins                         East pins                          Offsets (um)
+================================  =================================  =================
+``down_in_valid[0]``, ``[1]``     ``down_out_valid[0]``, ``[1]``     23.94, 27.30
+``down_in_data[0]`` to ``[255]``  ``down_out_data[0]`` to ``[255]``  30.66 to 887.46
+``up_out_valid``                  ``up_in_valid``                    890.82
+``up_out_kind``                   ``up_in_kind``                     894.18
+``up_out_hop[0]``, ``[1]``        ``up_in_hop[0]``, ``[1]``          897.54, 900.90
+``up_out_free[0]`` to ``[3]``     ``up_in_free[0]`` to ``[3]``       904.26 to 914.34
+``up_out_ready[0]`` to ``[3]``    ``up_in_ready[0]`` to ``[3]``      917.70 to 927.78
+``up_out_data[0]`` to ``[95]``    ``up_in_data[0]`` to ``[95]``      931.14 to 1250.34
+================================  =================================  =================
+
+The clock, reset and scan pins lie on the south edge on Metal2. Chain k
+takes the k-th sixth of the tile's width, with ``scan_in[k]`` at a quarter
+and ``scan_out[k]`` at three quarters of its strip on the 0.48 um grid
+(``scan_in[0]`` at 45.12 um, ``scan_out[0]`` at 134.88 um, each next chain
+180 um further east). ``scan_en``, ``core_rst_n``, ``core_clk`` and
+``test_mode`` follow from west to east at the middle of the edge, at
+520.80, 530.40, 540.00 and 549.60 um, where the top's north band reaches
+them. ``make pin-tables`` writes every pin into ``doc/pins_ksf_tile.csv``.
+The floorplan check holds the placed tile to this order: the side and layer
+of every pin, the offset of every chain pin on both edges, the matching
+offsets of partners and the west-to-east order of the scan pins.
 
 Down lanes have a 2-bit hop count in bits [1:0] and an index in bits [5:2]:
 0 for the seed lane, 1 to 10 for the layer lanes and 11 for the init lane.

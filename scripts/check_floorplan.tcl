@@ -3,6 +3,7 @@
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow pnr]]
 set build_dir $::env(BUILD_DIR)
 source $flow_dir/sizes.tcl
+source [file join [file dirname [info script]] utilization.tcl]
 set misses 0
 
 # targets of the specification
@@ -75,6 +76,21 @@ proc pins_on_edge {block names edge layer} {
   check {[llength $wrong] == 0} "[llength [port_bits $block $names]] pins of $names on the $edge edge on $layer[expr {[llength $wrong] ? ", not: [lrange $wrong 0 5]" : ""}]"
 }
 
+# pins of the list whose centre is not first + i * step along the axis, in um
+proc pins_off_steps {block names axis first step} {
+  set wrong {}
+  set i 0
+  foreach name [port_bits $block $names] {
+    set box [pin_box $block $name]
+    set expected [expr {round(($first + $i * $step) * 1000)}]
+    if {$box eq "NULL" || abs([lindex [centre $box] [expr {$axis eq "x" ? 0 : 1}]] - $expected) > 5} {
+      lappend wrong $name
+    }
+    incr i
+  }
+  return $wrong
+}
+
 # clock port behind a clock pin, through buffers, inverters and clock gates
 proc clock_of {iterm} {
   set net [$iterm getNet]
@@ -98,16 +114,6 @@ proc clock_of {iterm} {
   return unknown
 }
 
-proc utilization {block} {
-  set area 0.0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock]} {
-      set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
-    }
-  }
-  return [expr {100.0 * $area / [placeable_area $block]}]
-}
 
 # a net and the nets behind the buffers that repair hung on it
 proc buffered_nets {net} {
@@ -211,11 +217,11 @@ foreach level {ksf_tile ksf_top} {
     continue
   }
 
-  # utilization of the synthesized cells with their scan flip-flops, before repair adds buffers
+  # utilization of the synthesized cells with their scan flip-flops
   set db [odb::dbDatabase_create]
   odb::read_db $db $stitched
   set target $limits(utilization,$level)
-  set measured [utilization [[$db getChip] getBlock]]
+  set measured [lindex [logic_utilization $db $build_dir/$level/synth.v] 0]
   check {abs(100.0 * $floorplan(utilization) - $target) < 0.01} "utilization setting $floorplan(utilization) is the target"
   check {abs($measured - $target) <= 2.0} [format "utilization %.1f %% within 2 points of %.0f %%" $measured $target]
   odb::dbDatabase_destroy $db
@@ -246,6 +252,22 @@ foreach level {ksf_tile ksf_top} {
       }
     }
     check {[llength $offsets] == 0} "west and east chain pins at matching offsets[expr {[llength $offsets] ? ", not: [lrange $offsets 0 5]" : ""}]"
+
+    # chain pins in port order from the lowest, on the 0.42 um grid
+    set low [expr {ceil(([$core yMin] / 1000.0 + $pins(chain_offset)) / 0.42) * 0.42}]
+    foreach side {west east} {
+      set wrong [pins_off_steps $block $pins($side) y $low $pins(chain_pitch)]
+      check {[llength $wrong] == 0} [format "%s chain pins in the order %s from y = %.2f um at %.2f um%s" $side $pins($side) $low $pins(chain_pitch) \
+        [expr {[llength $wrong] ? ", not: [lrange $wrong 0 5]" : ""}]]
+    }
+
+    # each chain's strip of the south edge, west to east, entering at its west end
+    set scan_pins {}
+    foreach index [lindex $scan(clocks) 1] {
+      lappend scan_pins scan_in\[$index\] scan_out\[$index\]
+    }
+    set xs [lmap name $scan_pins {expr {[pin_box $block $name] eq "NULL" ? -1 : [[pin_box $block $name] xMin]}}]
+    check {[lsearch $xs -1] < 0 && $xs eq [lsort -integer -unique $xs]} "scan pins west to east in the order $scan_pins"
   } else {
     set aspect [expr {double([$die dx]) / [$die dy]}]
     check {abs($aspect - $limits(aspect)) <= 0.1} [format "die aspect %.3f near %.1f" $aspect $limits(aspect)]
@@ -348,12 +370,39 @@ foreach level {ksf_tile ksf_top} {
     set xs [lmap name [port_bits $block $pins(south_order)] {[pin_box $block $name] xMin}]
     check {$xs eq [lsort -integer -unique $xs] && [lindex $xs end] < $row_x(south_row)} \
       "hit_ and trk_ pins west to east in the order $pins(south_order), bit 0 first, west of the south SRAM row"
+    set first [expr {ceil(([$core xMin] / 1000.0 + 10.0) / 0.48) * 0.48}]
+    set wrong [pins_off_steps $block $pins(south_order) x $first $pins(south_pitch)]
+    check {[llength $wrong] == 0} [format "south pins from x = %.2f um at %.2f um%s" $first $pins(south_pitch) \
+      [expr {[llength $wrong] ? ", not: [lrange $wrong 0 5]" : ""}]]
+
+    # west pins in the order of the list from the south, evenly spaced on the 0.42 um grid
+    set west [port_bits $block $pins(west_order)]
+    set ys [lmap name $west {expr {[pin_box $block $name] eq "NULL" ? 0 : [lindex [centre [pin_box $block $name]] 1]}}]
+    set step [expr {[lindex $ys 1] - [lindex $ys 0]}]
+    set wrong [pins_off_steps $block $pins(west_order) y [um [lindex $ys 0]] [um $step]]
+    check {$step > 0 && $step % 420 == 0 && [llength $wrong] == 0 && [lindex $ys end] < [[[lindex $tiles 0] getBBox] yMin]} \
+      [format "west pins south to north in the order %s at %.2f um, below u_tile0%s" $pins(west_order) [um $step] \
+      [expr {[llength $wrong] ? ", not: [lrange $wrong 0 5]" : ""}]]
+    # each tile chain pin joins its top scan port alone, through repair's buffers at most
     set through 0
     foreach tile $tiles k {0 1 2 3} {
       foreach i {0 1 2 3 4 5} {
         foreach port {scan_in scan_out} {
-          set net [[$block findBTerm $port\[[expr {6 * $k + $i}]\]] getNet]
-          if {[$tile findITerm $port\[$i\]] ne "NULL" && [[$tile findITerm $port\[$i\]] getNet] eq $net && [$net getITermCount] == 1} { incr through }
+          set bterm [$block findBTerm $port\[[expr {6 * $k + $i}]\]]
+          set iterm [$tile findITerm $port\[$i\]]
+          if {$bterm eq "NULL" || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} { continue }
+          set nets [buffered_nets [expr {$port eq "scan_in" ? [$bterm getNet] : [$iterm getNet]}]]
+          set others {}
+          set ports {}
+          foreach net $nets {
+            lappend ports {*}[lmap b [$net getBTerms] {$b getName}]
+            foreach load [$net getITerms] {
+              set master [[$load getInst] getMaster]
+              if {$load eq $iterm || [$master getType] eq "CORE_ANTENNACELL" || [string match sg13g2_buf_* [$master getName]]} { continue }
+              lappend others $load
+            }
+          }
+          if {[llength $others] == 0 && $ports eq [list [$bterm getName]] && [lsearch -exact [lmap net $nets {$net getName}] [[$iterm getNet] getName]] >= 0} { incr through }
         }
       }
     }
