@@ -3,6 +3,7 @@ import os
 import random
 import sys
 
+import gen_tile_cases
 import ksf_arith
 import ksf_model as km
 import muons
@@ -521,12 +522,15 @@ def generate(name, out):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--out', default=os.path.join(REPOSITORY, 'tests', 'cases'))
-    parser.add_argument('cases', nargs='*', default=list(CASES))
+    parser.add_argument('cases', nargs='*', default=list(CASES) + list(gen_tile_cases.TILE_CASES))
     arguments = parser.parse_args()
     for name in arguments.cases:
-        if CASES.get(name) is None:
+        if name in gen_tile_cases.TILE_CASES:
+            print(gen_tile_cases.generate(name, arguments.out))
+        elif CASES.get(name) is None:
             sys.exit(f'unknown or unfinished case {name}')
-        print(generate(name, arguments.out))
+        else:
+            print(generate(name, arguments.out))
 
 
 if __name__ == '__main__':

@@ -95,3 +95,10 @@ scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
 reason = "the tile releases its reset through its own two-flop reset synchronizer"
+
+# the tile's own bench drives its chain ports, with up-chain back-pressure
+# that the top cannot produce; coverage and mutants run it beside the top's
+[[extra_bench]]
+top = "ksf_tile_tb"
+files = ["tb/ksf_tile_tb.sv"]
+plusargs = ["+test=tile_stream", "+test=tile_backpressure", "+test=tile_core_reset"]

@@ -102,6 +102,7 @@ module ksf_tb;
   reg [3:0] tiles_seen;
   longint first_track_cycle;
   integer first_track_tile;
+  bit tracks_lost;
 
   // run state
   integer errors;
@@ -362,6 +363,10 @@ module ksf_tb;
     bit [95:0] key;
     bit taken;
     key = {2'b00, data[93:0]};
+    if (tracks_lost) begin
+      fail($sformatf("track %h (tile %0d) left after the core reset that cut its traffic", key, data[95:94]));
+      return;
+    end
     tracks_received = tracks_received + 1;
     if (tracks_received == 1) begin
       first_track_cycle = cycle;
@@ -1023,6 +1028,7 @@ module ksf_tb;
     join_none
     wait (apb_enable === 1'b1);
     assert_core_reset();
+    tracks_lost = 1'b1;
     $display("core reset after %0d beats and %0d tracks", beats_accepted, tracks_received);
     if (!apb_busy) begin
       fail("the APB write completed before the core reset");
@@ -1055,15 +1061,25 @@ module ksf_tb;
       fail("trk_valid high after core reset with traffic stopped");
     end
 
-    // Fill every staged register with a value of its own, then its
-    // complement, so that every bit is read both ways. The second reset
-    // clears them, and the replay reads every staged register back against
-    // the case's configuration.
-    check_register_patterns(1'b0);
-    check_register_patterns(1'b1);
-
-    // second reset with a beat and an APB access waiting for its end
+    // The case is started again and cut by a second reset with no APB
+    // transfer open. Its first beat is offered through the reset, and an
+    // APB write starts in the first cycle after it.
+    @(negedge core_clk);
+    hits_active = 1'b0;
+    track_phase = 0;
+    reset_scoreboard();
+    tracks_lost = 1'b0;
+    program_config();
+    enable_core();
+    start_hits(100);
+    wait_beats((hit_total + 2) / 3);
+    wait_tracks(1);
     assert_core_reset();
+    tracks_lost = 1'b1;
+    if (beats_accepted >= hit_total) begin
+      fail("traffic had ended before the second core reset");
+    end
+    $display("second core reset after %0d beats and %0d tracks of the replay", beats_accepted, tracks_received);
     @(negedge core_clk);
     track_phase = 0;
     reset_scoreboard();
@@ -1079,12 +1095,30 @@ module ksf_tb;
       fail("APB write in the first cycle after core reset did not complete cleanly");
     end
     apb_expect(ADDR_WINDOW, 32'h0000_02AA, "write in the first cycle after core reset");
+    apb_expect(ADDR_CTRL, 32'd0, "CTRL after the second core reset");
+    for (index = 0; index < 6; index++) begin
+      apb_expect(ADDR_HIT_DROPS + 12'(4 * index), 32'd0, "counter after the second core reset");
+    end
+    if (beats_accepted != 0) begin
+      fail("a beat was taken before CTRL.ENABLE was set");
+    end
+
+    // Fill every staged register with a value of its own, then its
+    // complement, so that every bit is read both ways. A third reset
+    // clears them, and the replay reads every staged register back against
+    // the case's configuration.
+    check_register_patterns(1'b0);
+    check_register_patterns(1'b1);
+    assert_core_reset();
+    repeat (8) @(posedge core_clk);
+    release_core_reset();
     if (beats_accepted != 0) begin
       fail("a beat was taken before CTRL.ENABLE was set");
     end
 
     // replay the whole case
     program_config();
+    tracks_lost = 1'b0;
     enable_core();
     drain_and_check("", 0.0);
     run_reset_pulse();
@@ -1177,20 +1211,31 @@ module ksf_tb;
     end
   endtask
 
+  // ADDR_CUT and ADDR_NEXT are layer registers of different layers and
+  // fields, which the configuration also writes
+  localparam [11:0] ADDR_CUT = 12'h130;
+  localparam [11:0] ADDR_NEXT = 12'h1B4;
+
   task automatic run_apb_reset;
-    reg [11:0] address;
-    reg [31:0] data;
+    reg [31:0] old_data;
+    reg [31:0] cut_data;
+    reg [31:0] next_data;
+    reg [31:0] value;
 
     program_config();
     enable_core();
     start_hits(100);
     wait_tracks(track_total >= 8 ? track_total / 8 : 1);
 
-    // APB reset during a write of the value the register already holds
-    address = ADDR_WINDOW;
-    data = staged_shadow.exists(ADDR_WINDOW) ? staged_shadow[ADDR_WINDOW] : 32'd0;
+    // The reset cuts a write of a new value, which may or may not take
+    // effect. A write to another register in the first cycle after the
+    // reset must take effect alone, never merged with the cut one. No
+    // commit follows, so neither value reaches the traffic.
+    old_data = staged_shadow.exists(ADDR_CUT) ? staged_shadow[ADDR_CUT] : 32'd0;
+    cut_data = (old_data ^ 32'h0000_5A5A) & staged_mask(ADDR_CUT);
+    next_data = ((staged_shadow.exists(ADDR_NEXT) ? staged_shadow[ADDR_NEXT] : 32'd0) ^ 32'h0000_0A5A) & staged_mask(ADDR_NEXT);
     fork
-      apb_transfer(1'b1, address, data, 1'b0);
+      apb_transfer(1'b1, ADDR_CUT, cut_data, 1'b0);
     join_none
     wait (apb_enable === 1'b1);
     @(posedge apb_clk);
@@ -1207,12 +1252,19 @@ module ksf_tb;
     repeat (6) @(posedge apb_clk);
     #(1.3);
     apb_rst_n = 1'b1;
-    apb_transfer(1'b0, ADDR_ID, 32'd0, 1'b1);
-    if (apb_result_error || apb_result_aborted || apb_result_data !== ID_VALUE) begin
-      fail($sformatf("APB read of ID in the first cycle after APB reset returned 0x%08h, error %b", apb_result_data,
-                     apb_result_error));
+    apb_transfer(1'b1, ADDR_NEXT, next_data, 1'b1);
+    if (apb_result_error || apb_result_aborted) begin
+      fail("APB write in the first cycle after APB reset did not complete cleanly");
     end
-    apb_expect(address, data, "staged value after APB reset");
+    staged_shadow[ADDR_NEXT] = next_data;
+    apb_expect(ADDR_ID, ID_VALUE, "ID after APB reset");
+    apb_read_register(ADDR_CUT, value);
+    if (value !== old_data && value !== cut_data) begin
+      fail($sformatf("%s reads 0x%08h after the APB reset cut its write of 0x%08h over 0x%08h",
+                     register_name(ADDR_CUT), value, cut_data, old_data));
+    end
+    staged_shadow[ADDR_CUT] = value;
+    read_back_staged("staged value after APB reset");
     drain_and_check("", 0.0);
   endtask
 
@@ -1287,6 +1339,7 @@ module ksf_tb;
     last_track_cycle = 0;
     last_progress_cycle = 0;
     track_phase = 0;
+    tracks_lost = 1'b0;
 
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";

@@ -74,7 +74,7 @@ top at 4593.60 x 2029.86 um (9.324 mm2, sized in run T5).
 | Folder | Contents |
 |---|---|
 | rtl/ | the Verilog, one module per file |
-| tb/ | the top-level testbench, the reset-skew bench and the unit bench of the layer-update loop |
+| tb/ | the top-level testbench, the tile's own testbench at its ports, the reset-skew bench and the unit bench of the layer-update loop |
 | model/ | the bit-exact reference model and the case generators |
 | tests/cases/ | test inputs and expected results written by the model (generated, do not edit) |
 | constraints/ | SDC by level and mode |
@@ -97,6 +97,7 @@ project's sign-off. Only `SIGNOFF PASS` counts as signed off.
 |---|---|
 | `make help` | lists the targets |
 | `make bench` | builds the testbench with Verilator and runs its twelve runs |
+| `make tile-bench` | builds the tile's testbench and runs its three runs (stream, up-chain back-pressure, core resets in mid-traffic) |
 | `make reset-skew` | runs the bench with the reset synchronizers released apart |
 | `make kf-unit` | runs the layer-update loop against the model at 6, 8 and 10 multipliers |
 | `make model-selftest model-check` | checks the model and that the committed cases are current |
@@ -169,7 +170,13 @@ detailed routing at both levels.
 
 Coverage and mutants run in CI. At the top the bench catches 27 of 30
 mutants over all modules and 15 of 20 in control logic, which meets both
-bars. At the tile it catches 24 of 30 over all modules on run R3's draw
-(bar 85%) and 16 of 20 in control logic. For the other survivors no
-stimulus from the top's ports was found, and the pending list gives the
-reason for each.
+bars. The tile is verified at its own ports as well: `tb/ksf_tile_tb.sv`
+drives the model's tile cases (a road stream, a record held behind a full
+up-chain link queue with `done_q` set, and two core resets in mid-traffic
+with an access in the first cycle after each), and the tile's sign-off
+runs it beside the top's bench as an extra bench. With both, a scratch
+`signoff run --only coverage,mutants` on the tile caught 26 of 30 mutants
+over all modules (bar 26) and 18 of 20 in control logic. That meets the
+bar with no margin, and the sign-off counts an extra bench only outside a
+release, so at a release the tile is judged on the top's bench alone
+(24 of 30 on run R3's draw), which misses the bar.
