@@ -71,6 +71,15 @@ if {[info exists ::ksf_scan_free] && $::ksf_scan_free} {
   # five core periods that one shift period spans.
   set_multicycle_path 5 -setup -from [get_ports scan_en]
   set_multicycle_path 4 -hold -from [get_ports scan_en]
+
+  # The bound of one core period between the clock domains (below) would take
+  # over the five periods at the APB-domain flip-flops, whose scan enable pins
+  # are on chain 33. Chain 33 shifts on apb_clk at 40 ns, and scan enable
+  # changes only between shift and capture, so those paths get the same five
+  # core periods. Only the flow reads this: sign-off holds scan enable low in
+  # its functional mode and times shift in its own. Without it the flow read
+  # -0.691 ns after the tree of run T7 on scan_en -> apb_rdata, its worst path.
+  set_max_delay 37.5 -from [get_ports scan_en] -to [get_clocks apb_clk]
 }
 
 # The tiles' chains run straight from their scan_in ports to the tile pins,

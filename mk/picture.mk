@@ -12,5 +12,9 @@ picture: runs/ksf_top_placed.png ## layout picture of the placed top, coloured b
 runs/ksf_top_routed.png: build/ksf_top/final.gds scripts/gds_picture.py
 	$(PYTHON_EXE) scripts/gds_picture.py $< $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp $@ $(PICTURE_WIDTH)
 
-routed-picture: runs/ksf_top_routed.png ## layout picture of the routed top from its GDS
+# runs/ksf_tile_routed.png is written by this target from the tile's GDS
+runs/ksf_tile_routed.png: build/ksf_tile/final.gds scripts/gds_picture.py
+	$(PYTHON_EXE) scripts/gds_picture.py $< $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp $@ $(PICTURE_WIDTH)
+
+routed-picture: runs/ksf_top_routed.png runs/ksf_tile_routed.png ## layout pictures of the routed top and tile from their GDS
 .PHONY: routed-picture

@@ -1,22 +1,22 @@
 name,figure,value
-ksf_tile,bench_cycles,17863
-ksf_tile,bench_cycles_per_seed,9.997
+ksf_tile,bench_cycles,17874
+ksf_tile,bench_cycles_per_seed,9.993
 ksf_tile,bench_cycles_per_seed_end_to_end,10.153
-ksf_tile,bench_cycles_per_seed_single,9.909
+ksf_tile,bench_cycles_per_seed_single,9.929
 ksf_tile,bench_cycles_per_seed_single_end_to_end,10.667
-ksf_tile,cell_area_um2,941545
+ksf_tile,cell_area_um2,920305
 ksf_tile,core_area_um2,1.35949e+06
 ksf_tile,die_area_um2,1.37985e+06
-ksf_tile,excepted_endpoints,6
+ksf_tile,excepted_endpoints,8
 ksf_tile,exceptions,7
-ksf_tile,hold_slack_ns,0.009016
+ksf_tile,hold_slack_ns,-0.013784
 ksf_tile,max_delays_ns,7.5
 ksf_tile,period_ns,7.5
-ksf_tile,power_mw,48.0336
-ksf_tile,setup_slack_ns,-0.499082
+ksf_tile,power_mw,48.909
+ksf_tile,setup_slack_ns,-0.455593
 ksf_tile,synth_cells,49261
-ksf_tile,timed_endpoints,30216
-ksf_tile,wire_length_um,3.16882e+06
+ksf_tile,timed_endpoints,30217
+ksf_tile,wire_length_um,3.28494e+06
 ksf_top,bench_cycles,17863
 ksf_top,bench_cycles_per_seed,9.997
 ksf_top,bench_cycles_per_seed_end_to_end,10.153

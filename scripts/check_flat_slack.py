@@ -14,7 +14,7 @@ for path in sys.argv[1:] or [None]:
     session = path.rsplit("/", 1)[-1].removesuffix(".rpt")
     slack = dict(re.findall(r"^(setup|hold) worst_slack_ns (-?[\d.]+) violating_endpoints \d+$", text, re.M))
     failing = dict(re.findall(r"^(setup|hold) worst_slack_ns -?[\d.]+ violating_endpoints (\d+)$", text, re.M))
-    parasitics = re.search(r"^parasitics (extracted unannotated_drivers (\d+) partial_drivers (\d+)|none)$", text, re.M)
+    parasitics = re.search(r"^parasitics (extracted unannotated_drivers (\d+) partial_drivers (\d+) unconnected_drivers \d+|none)$", text, re.M)
     if len(slack) != 2 or not parasitics or not re.search(r"^session done$", text, re.M):
         print(f"{session:12s} incomplete report {path}")
         misses += 1

@@ -46,13 +46,50 @@ if {$no_parasitics} {
 } else {
   read_parasitics
   sta::redirect_string_begin
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
-      ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers} $annotation -> all listed partial]} {
     error "report_parasitic_annotation gave no counts: $annotation"
   }
-  puts "parasitics extracted unannotated_drivers $unannotated partial_drivers $partial"
+  # A driver whose output has no net, or a net with no load, drives nothing and
+  # has no parasitics to read: the tree's dummy loads (clkload*), buffers left
+  # without a load, and input ports that nothing reads. The first two make up
+  # the 449 unannotated drivers of each routed tile of run R7.
+  set unannotated 0
+  set unconnected 0
+  foreach name [split [string trim $listed] \n] {
+    set name [string trim $name]
+    if {$name eq ""} { continue }
+    set driver [get_pins -quiet $name]
+    if {[llength $driver] == 1} {
+      set net [get_nets -quiet -of_objects $driver]
+    } elseif {[llength [get_ports -quiet $name]] == 1} {
+      # the netlist names a port's net after the port
+      set net [get_nets -quiet $name]
+      if {$net eq "" || $net eq "NULL"} { error "unannotated port $name has no net of its name" }
+    } else {
+      error "unannotated driver $name is neither a pin nor a port"
+    }
+    set loads 0
+    if {$net ne "" && $net ne "NULL"} {
+      foreach pin [get_pins -quiet -of_objects $net] {
+        if {[get_property $pin direction] eq "input"} { incr loads }
+      }
+      foreach port [get_ports -quiet -of_objects $net] {
+        if {[get_property $port direction] eq "output"} { incr loads }
+      }
+    }
+    if {$loads == 0} {
+      incr unconnected
+    } else {
+      incr unannotated
+      puts "unannotated driver $name"
+    }
+  }
+  if {$unannotated + $unconnected != $all} {
+    error "report_parasitic_annotation counts $all unannotated drivers and lists [expr {$unannotated + $unconnected}]"
+  }
+  puts "parasitics extracted unannotated_drivers $unannotated partial_drivers $partial unconnected_drivers $unconnected"
 }
 
 # slack

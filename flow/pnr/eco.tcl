@@ -54,20 +54,26 @@ proc extract_corners {spef} {
 # shift mode is judged by sign-off alone. Scan enable stays free in the
 # functional constraints of the flow, so the scan paths get hold repair at speed.
 
-# instance masters, places and nets, to find what a round changed
+# instance masters, places and the net on each pin, to find what a round changed
 proc snapshot {} {
   set state [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    set nets {}
+    set pins {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL"} { lappend nets [$net getName] }
+      if {$net ne "NULL"} { lappend pins [[$iterm getMTerm] getName] [$net getName] }
     }
-    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $pins]
   }
   return $state
 }
 
+# Nets to route again: every net of a cell that is new, removed, resized or
+# moved, and on a cell that kept its master and place only the old and the new
+# net of a pin that changed nets. On run R7's routed tile a round that routed
+# every net of each changed cell again took _05711_, whose pins had not
+# changed, from 0.104 to 0.246 pF, since its cell only gained a new driver on
+# another pin.
 proc changed_nets {before} {
   set block [ord::get_db_block]
   set names [dict create]
@@ -75,21 +81,34 @@ proc changed_nets {before} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     dict set seen $name 1
-    set nets {}
+    set pins {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL"} { lappend nets [$net getName] }
+      if {$net ne "NULL"} { lappend pins [[$iterm getMTerm] getName] [$net getName] }
     }
-    set now [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] $pins]
     if {[dict exists $before $name] && [dict get $before $name] eq $now} { continue }
-    foreach net $nets { dict set names $net 1 }
-    if {[dict exists $before $name]} {
-      foreach net [lindex [dict get $before $name] 2] { dict set names $net 1 }
+    if {![dict exists $before $name] || [lrange [dict get $before $name] 0 1] ne [lrange $now 0 1]} {
+      foreach {pin net} $pins { dict set names $net 1 }
+      if {[dict exists $before $name]} {
+        foreach {pin net} [lindex [dict get $before $name] 2] { dict set names $net 1 }
+      }
+      continue
+    }
+    set old [lindex [dict get $before $name] 2]
+    foreach {pin net} $pins {
+      if {![dict exists $old $pin] || [dict get $old $pin] ne $net} {
+        dict set names $net 1
+        if {[dict exists $old $pin]} { dict set names [dict get $old $pin] 1 }
+      }
+    }
+    foreach {pin net} $old {
+      if {![dict exists $pins $pin]} { dict set names $net 1 }
     }
   }
   dict for {name state} $before {
     if {![dict exists $seen $name]} {
-      foreach net [lindex $state 2] { dict set names $net 1 }
+      foreach {pin net} [lindex $state 2] { dict set names $net 1 }
     }
   }
   set nets {}
@@ -98,6 +117,44 @@ proc changed_nets {before} {
     if {$net ne "NULL" && ![$net isSpecial]} { lappend nets $net }
   }
   return $nets
+}
+
+# repair_design puts the buffer that splits a net over the fanout limit beside
+# the net's driver. On run R7's routed tile the antenna diodes of detailed
+# routing took six nets over the limit, and one such sg13g2_buf_1, fanout7394,
+# stood at the tile's edge 140 to 480 um from its eight loads, which took
+# setup from -0.456 to -1.585 ns. A new fanout buffer farther than
+# eco(fanout_buffer_reach) um from the centre of its loads moves there, and
+# legalization finds it a site.
+proc move_fanout_buffers {before} {
+  set block [ord::get_db_block]
+  set microns [expr {double([$block getDbUnitsPerMicron])}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] || ![string match fanout* [$inst getName]]} { continue }
+    set output NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+    }
+    if {$output eq "NULL"} { continue }
+    set xs {}
+    set ys {}
+    foreach sink [$output getITerms] {
+      if {![$sink isInputSignal]} { continue }
+      lassign [[$sink getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength $xs] == 0} { continue }
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    lassign [$inst getLocation] x0 y0
+    if {hypot($x - $x0, $y - $y0) / $microns > $::eco(fanout_buffer_reach)} {
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  return $moved
 }
 
 # IHP's fanout limit of 8 binds clock nets too. The tree builder left some roots
@@ -143,48 +200,124 @@ proc split_clock_nets {} {
   return $splits
 }
 
+# Scan enable stays free in the flow's functional constraints, for hold repair
+# on the chains at speed, but sign-off holds it low in its functional mode and
+# times shift at 40 ns. Setup is therefore repaired and judged with scan enable
+# held low, as signed off, and hold with it free, which covers both modes' hold
+# paths. On run R7's routed tile a round judged with it free kept its worst
+# setup path on scan_en into a road-buffer clock gate (-1.138 ns), a path that
+# neither sign-off mode has at the core period.
+proc with_scan_held {script} {
+  set_case_analysis 0 [get_ports scan_en]
+  set code [catch {uplevel 1 $script} result]
+  unset_case_analysis [get_ports scan_en]
+  if {$code} { error $result }
+  return $result
+}
+
+# Nets over the fanout limit as sign-off counts them: antenna diodes count as
+# capacitance and not as fanout. The diodes that detailed routing adds took six
+# nets of run R7's routed tile to 9 to 11 loads in OpenSTA's count, and the
+# buffers that repair_design put in to split them broke setup.
+proc fanout_violations {} {
+  set count 0
+  set file [open $::report_dir/12_eco_fanout.rpt w]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} { continue }
+    set loads 0
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} { incr loads }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $::route(diode)} { incr loads }
+    }
+    if {$loads > $::eco(max_fanout)} {
+      puts $file "[$net getName] $loads"
+      incr count
+    }
+  }
+  close $file
+  return $count
+}
+
+# nets whose loads pass the fanout limit only with their antenna diodes
+proc diode_fanout_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} { continue }
+    set loads 0
+    set diodes 0
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} { incr loads }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      if {[[[$iterm getInst] getMaster] getName] eq $::route(diode)} { incr diodes } else { incr loads }
+    }
+    if {$loads <= $::eco(max_fanout) && $loads + $diodes > $::eco(max_fanout)} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 # The violation counts crash unless the checks have been reported once.
 proc limit_violations {round} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $::report_dir/12_eco_${round}_limits.rpt
-  list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]
+  list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [fanout_violations]
 }
 
 # slack at both corners, limit violations, routing state
 proc report_round {round markers antenna_nets} {
   set file [open $::report_dir/12_eco_$round.rpt w]
   puts $file "round $round: router violations $markers, antenna nets $antenna_nets"
+  puts $file "scan enable held low (functional mode as signed off):"
+  with_scan_held { report_corner_slack $file }
+  puts $file "scan enable free (hold of both modes):"
   report_corner_slack $file
   set ::limits [limit_violations $round]
   lassign $::limits slews capacitances fanouts
-  puts $file "slew violations $slews, capacitance violations $capacitances, fanout violations $fanouts"
+  puts $file "slew violations $slews, capacitance violations $capacitances, fanout violations without diodes $fanouts"
 
   puts $file "instances [llength [[ord::get_db_block] getInsts]]"
   close $file
-  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $::report_dir/12_eco_${round}_timing.rpt
+  with_scan_held {
+    report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $::report_dir/12_eco_${round}_timing.rpt
+  }
   report_checks -path_delay min -group_path_count 5 >> $::report_dir/12_eco_${round}_timing.rpt
 }
 
-# worst setup or hold slack over the loaded corners
+# worst setup slack with scan enable held low, or worst hold slack with it
+# free, over the loaded corners
 proc worst_slack_all {} {
   set worst 1e9
   foreach corner $::corners {
-    set worst [expr {min($worst, [sta::worst_slack -corner $corner -max], [sta::worst_slack -corner $corner -min])}]
+    set setup [with_scan_held { sta::worst_slack -corner $corner -max }]
+    set worst [expr {min($worst, $setup, [sta::worst_slack -corner $corner -min])}]
   }
   return $worst
 }
 
 proc clean {markers antenna_nets} {
-  foreach corner $::corners {
-    if {[sta::worst_slack -corner $corner -max] < 0 || [sta::worst_slack -corner $corner -min] < 0} { return 0 }
-  }
+  if {[worst_slack_all] < 0} { return 0 }
   expr {$markers == 0 && $antenna_nets == 0 && $::limits eq {0 0 0}}
 }
 
 set spef [file rootname $::env(OUTPUT)].spef
 set route_args [list -verbose 1]
-set_route_adjustments
-foreach {layer adjustment} $route(global_adjustment) {
-  set_global_routing_layer_adjustment $layer $adjustment
+
+# The nets that a round reroutes are laid among finished wires, which already
+# hold their tracks, so the derating that keeps room for pin access before
+# detailed routing is counted twice. On run R7's routed tile, a round routed
+# with the stage's own adjustments and 100 congestion iterations found gcells
+# with no capacity left and sent the nets of the road buffer's select tree
+# around them: fanout4836's net went from 0.18 to 0.52 pF with its pins moved
+# by at most 11 um, and setup from -0.456 to -4.906 ns. The round routes with
+# no adjustment and few congestion iterations, and the detailed router
+# settles the local crowding.
+set_routing_layers -signal [join $route(signal_layers) -]
+foreach {layer adjustment} $route(adjustment) {
+  set_global_routing_layer_adjustment $layer $eco(route_adjustment)
 }
 extract_corners $spef
 report_round 0 0 [check_antennas]
@@ -202,12 +335,21 @@ for {set round 1} {$round <= $eco(rounds) && ![clean $markers $antenna_nets]} {i
   # extraction, and the rest keep their extracted values. The margins cover that
   # estimate.
   est::set_parasitics_src placement
+  # repair_design would also split nets whose loads pass the fanout limit only
+  # with their antenna diodes, so those nets are dont_touch while it runs.
+  set diode_fanout [diode_fanout_nets]
+  foreach net $diode_fanout { $net setDoNotTouch 1 }
   repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin) -verbose
+  foreach net $diode_fanout { $net setDoNotTouch 0 }
+  puts "round $round: [llength $diode_fanout] nets over the fanout limit only with diodes kept,\
+    [move_fanout_buffers $before] new fanout buffers moved to their loads"
   split_clock_nets
   puts "round $round: [mend_long_clock_leaves $eco(clock_leaf_length) $eco(clock_leaf_buffer)] long clock leaves mended"
-  repair_timing -setup -setup_margin $eco(setup_margin) -verbose
-  if {[remove_buffer_chains $cts(buffer_chain)] > 0} {
-    repair_timing -setup -setup_margin $eco(setup_margin) -skip_buffering -verbose
+  with_scan_held {
+    repair_timing -setup -setup_margin $eco(setup_margin) -verbose
+    if {[remove_buffer_chains $cts(buffer_chain)] > 0} {
+      repair_timing -setup -setup_margin $eco(setup_margin) -skip_buffering -verbose
+    }
   }
   repair_timing -hold -hold_margin $eco(hold_margin) -verbose
 
@@ -287,7 +429,7 @@ for {set round 1} {$round <= $eco(rounds) && ![clean $markers $antenna_nets]} {i
   # (GRT-0703), and repair builds no tree from such routes (RSZ-0074). The wires
   # count against the derated capacity, so the global router reports overflow
   # that the detailed router then clears.
-  global_route -congestion_iterations $route(congestion_iterations) -allow_congestion \
+  global_route -congestion_iterations $eco(congestion_iterations) -allow_congestion \
     -congestion_report_file $report_dir/12_eco_${round}_congestion.rpt
   set drc_report $report_dir/12_eco_${round}_drc.rpt
   detailed_route -output_drc $drc_report {*}$route_args
@@ -305,7 +447,7 @@ for {set round 1} {$round <= $eco(rounds) && ![clean $markers $antenna_nets]} {i
       if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
     puts "round $round, antenna round $antenna_round: [llength $touched] nets to route again"
-    global_route -congestion_iterations $route(congestion_iterations) -allow_congestion
+    global_route -congestion_iterations $eco(congestion_iterations) -allow_congestion
     detailed_route -output_drc $drc_report {*}$route_args
   }
   set antenna_nets [check_antennas -report_file $report_dir/12_eco_${round}_antennas.rpt]

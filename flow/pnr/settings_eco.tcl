@@ -5,7 +5,14 @@
 # worse (-0.499 to -2.644 ns at slow), since its new buffers found no room in
 # the packed edge rows; the tile now places its edge registers with free sites
 # between them, and eco.tcl keeps the round-0 database where a round is worse.
-set eco(rounds) [dict get {ksf_tile 1 ksf_top 1} $level]
+# The tile takes no round. On run R7's routed tile (-0.456 ns at sign-off) a
+# round made setup worse three times (-4.906 ns with the stage's route
+# adjustments, -1.585 ns with a diode fanout split at the tile's edge, -1.138 ns
+# on a flow-only scan_en path), and with nothing for repair_design to change
+# the round crashed three times in the setup repair's first netlist edit
+# (SIGSEGV in the global router's callbacks: a pin swap, a resize, a buffer
+# removal). The top's round took it from -0.336 to +0.120 ns (run T8).
+set eco(rounds) [dict get {ksf_tile 0 ksf_top 1} $level]
 set eco(slew_margin) 20
 set eco(cap_margin) 20
 set eco(setup_margin) 0.15
@@ -18,3 +25,11 @@ set eco(clock_leaf_buffer) sg13g2_buf_4
 # and second try; the top's long-wire buffers can land over a tile or an SRAM
 set eco(legal_reach) {100 40}
 set eco(legal_reach_far) [dict get {ksf_tile {400 200} ksf_top {600 600}} $level]
+# global routing of a round's nets among the finished wires (see eco.tcl):
+# layer adjustment and rip-up iterations
+set eco(route_adjustment) 0.0
+set eco(congestion_iterations) 5
+# a new fanout buffer farther than this (um) from the centre of its loads moves there
+set eco(fanout_buffer_reach) 50
+# the Liberty's default_max_fanout, which sign-off holds every net to
+set eco(max_fanout) 8
