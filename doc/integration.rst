@@ -131,15 +131,16 @@ the tiles' Metal5 straps are joined to these nets inside the block.
 The static IR-drop limit of 3% of the supply is shared out between the
 levels, because their drops add: 2% inside the tile, from its Metal5
 straps to its cells, and 1% at the top, from the TopMetal2 straps to the
-top's cells and the tiles' straps. Both passed sign-off in runs R3 (tile)
-and T4 (top, on R3's tile). Sign-off feeds each net over every one of its
+top's cells and the tiles' straps. Both passed sign-off in runs R7 (tile)
+and T8 (top, on R7's tile), as in R3 and T4 before. Sign-off feeds each net over every one of its
 TopMetal2 straps, so the chip's grid must hold every strap at the supply
 along its length. The chip's own drop up to the straps comes on top of the
 block's 3%.
 
-Sign-off of run T4 gives the block 242.9 mW at the typical corner with the
+Sign-off of run T8 gives the block 247.3 mW at the typical corner with the
 activity of the testbench's sustained workload. That figure counts each
-tile at its own run's 48.0 mW (run R3).
+tile at its own run's 48.9 mW (run R7); the activity comes from a run
+without cell delays, so glitch power is left out.
 
 Clocks
 ------
@@ -153,27 +154,28 @@ against the views directly.
 The port budgets of the specification count from the mean clock arrival at
 the block's registers, so the receiver's, the sorter's and the APB
 master's clocks must be balanced to that arrival. The latencies from the
-``core_clk`` pin, measured on routed databases of an earlier netlist, were:
+``core_clk`` pin, measured by the flat check on the routed databases of
+runs R7 (tile) and T8 (top), are:
 
 ===============================  ===================  ===================  ==========================
 Registers                        Slow                 Fast                 Source
 ===============================  ===================  ===================  ==========================
-top's own registers              2.883 to 3.682 ns                         flat check, runs R3, T4
-tiles' registers                 2.743 to 3.459 ns                         flat check, runs R3, T4
-every register of both levels    span 0.939 ns        insertion 1.651 ns,  flat check, runs R3, T4
-                                                      span 0.441 ns
-top's registers after the tree   2.860 to 3.487 ns,                        tree stage, run T4
-                                 mean 3.201 ns
-SRAM clock pins after the tree   2.900 to 3.018 ns                         tree stage, run T4
+top's own registers              3.179 to 3.932 ns                         flat check, runs R7, T8
+tiles' registers                 3.073 to 3.812 ns                         flat check, runs R7, T8
+every register of both levels    span 0.859 ns        insertion 1.764 ns,  flat check, runs R7, T8
+                                                      span 0.393 ns
+``trk_`` output registers        3.370 to 3.473 ns    1.511 to 1.552 ns    flat check, runs R7, T8
+SRAM clock pins                                       0.07 to 0.25 ns      flat check, runs R7, T8
+                                                      ahead of their
+                                                      port registers
 ===============================  ===================  ===================  ==========================
 
 The SRAM clock pins are clocked ahead of their port registers, because the
 macros' address hold is 0.85 ns at the slow corner (0.39 to 0.52 ns ahead
 in run T1, 0.18 to 0.30 ns ahead of the registers' mean in T4). They count
-in the skew. The span of 0.939 ns at slow misses the limit of 0.7 ns and is
-in the pending list. The ``apb_clk`` tree passed the same check, and its
-latencies were not recorded. None of these figures has been measured on
-the current netlists.
+in the skew. The span of 0.859 ns at slow misses the limit of 0.7 ns and is
+in the pending list. The ``apb_clk`` tree passes the same check (insertion
+0.889 ns at slow, span 0.032 ns).
 
 Resets
 ------
@@ -208,12 +210,12 @@ shift every port has 40% of the 40 ns period (16 ns) each way.
 ================================  ============  ============  =======================================
 Ports                             Input delay   Output delay  Achieved
 ================================  ============  ============  =======================================
-``hit_valid``, ``hit_data``       3.0 ns                      not yet measured on a routed database
-``hit_ready``                                   3.0 ns        not yet measured on a routed database
-``trk_ready``                     3.75 ns                     not yet measured on a routed database
-``trk_valid``, ``trk_data``                     3.75 ns       not yet measured on a routed database
-``apb_*``, on ``apb_clk``         8.0 ns        8.0 ns        not yet measured on a routed database
-``scan_in``, ``scan_out``         3.0 ns        3.0 ns        not yet measured on a routed database
+``hit_valid``, ``hit_data``       3.0 ns                      setup +1.944 ns, hold +0.206 ns
+``hit_ready``                                   3.0 ns        setup +3.425 ns, hold +0.234 ns
+``trk_ready``                     3.75 ns                     setup +0.443 ns, hold +0.055 ns
+``trk_valid``, ``trk_data``                     3.75 ns       setup +2.631 ns, hold +0.083 ns
+``apb_*``, on ``apb_clk``         8.0 ns        8.0 ns        setup +10.593 ns, hold +0.087 ns
+``scan_in``, ``scan_out``         3.0 ns        3.0 ns        passes sign-off (T8), not recorded
 ================================  ============  ============  =======================================
 
 Every input is captured by a flip-flop at its pin and every output is
@@ -221,12 +223,10 @@ driven by one, except ``trk_ready``, which drives the load enable of the
 97 track output registers directly and has the same 3.5 ns after its
 budget.
 
-The figures hold for the current RTL and flow. The last routed top, run T4 (RTL of commit 6ce9c02),
-left no port-budget miss in its sign-off: its setup, recovery and hold
-misses lie inside the block (the APB register file's read multiplexer at
--0.843 ns, the recovery from the core reset synchronizer into the register
-file at -0.181 ns, and the feeder at -0.066 ns of hold at fast). The port
-slacks themselves were not recorded in its run record.
+The achieved figures are the worst slacks in the functional mode, setup
+at slow and hold at fast, from the flat check on the final netlists and
+SPEF of runs R7 and T8 (record of T8). Sign-off of T8 passes every port
+budget, in shift too.
 
 The 24 tile scan ports (``scan_in[23:0]`` and ``scan_out[23:0]``) run
 straight between the top's pins and the tiles, up to 4.4 mm, with no
@@ -330,15 +330,16 @@ of the Liberty views with flat timing of the block.
 Known limitations
 -----------------
 
-- The block is not signed off. Routed sign-off runs exist only for earlier
-  netlists (runs R3 and T4): the tile left setup at -0.499 ns and
-  electrical misses open, and the top left setup (-0.843 ns), recovery
-  (-0.181 ns), hold at fast (-0.066 ns), 185 antenna nets into the tiles'
-  input pins, clock-pin slew at typical, electrical misses and the
-  comparison with the RTL open.
-- Across both levels the core clock spans 0.939 ns over every register at
-  slow against the limit of 0.7 ns, and flat timing gives -0.843 ns of
-  setup and -0.066 ns of hold (runs R3 and T4).
+- The block is not signed off. On the RTL of commit 383cdb6 the tile
+  (run R7) passes every sign-off item but slack: setup -0.456 ns at slow
+  on 14 endpoints of the road buffer's select into ``rd_data``, and hold
+  -0.014 ns at fast on 5 chain outputs. The top (run T8, on R7) passes
+  setup, hold, recovery, DRC, LVS, antennas and the RTL comparison, and
+  leaves one net at fanout 10 against 8, six clock pins at 236 ps of slew
+  at typical against 150, and the tile inside.
+- Across both levels the core clock spans 0.859 ns over every register at
+  slow against the limit of 0.7 ns, and flat timing gives -0.426 ns of
+  setup inside the tiles; hold passes (runs R7 and T8).
 - One y group serves every seed of a crossing: the group that holds hits
   on the most y layers. A track of that crossing whose y hits lie in
   another group finds no y candidates. The rule is in the section Roads of

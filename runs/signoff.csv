@@ -17,22 +17,22 @@ ksf_tile,setup_slack_ns,-0.455593
 ksf_tile,synth_cells,49261
 ksf_tile,timed_endpoints,30217
 ksf_tile,wire_length_um,3.28494e+06
-ksf_top,bench_cycles,17863
-ksf_top,bench_cycles_per_seed,9.997
+ksf_top,bench_cycles,17874
+ksf_top,bench_cycles_per_seed,9.993
 ksf_top,bench_cycles_per_seed_end_to_end,10.153
-ksf_top,bench_cycles_per_seed_single,9.909
+ksf_top,bench_cycles_per_seed_single,9.929
 ksf_top,bench_cycles_per_seed_single_end_to_end,10.667
-ksf_top,cell_area_um2,1.47189e+06
-ksf_top,core_area_um2,9.16435e+06
-ksf_top,die_area_um2,9.27227e+06
-ksf_top,excepted_endpoints,362
+ksf_top,cell_area_um2,1.50795e+06
+ksf_top,core_area_um2,9.21623e+06
+ksf_top,die_area_um2,9.32436e+06
+ksf_top,excepted_endpoints,338
 ksf_top,exceptions,20
-ksf_top,hold_slack_ns,-0.065831
+ksf_top,hold_slack_ns,0.043039
 ksf_top,max_delays_ns,47.5
 ksf_top,multicycles,9
 ksf_top,period_ns,7.5
-ksf_top,power_mw,242.92
-ksf_top,setup_slack_ns,-0.842727
-ksf_top,synth_cells,53468
-ksf_top,timed_endpoints,61690
-ksf_top,wire_length_um,6.4032e+06
+ksf_top,power_mw,247.34
+ksf_top,setup_slack_ns,0.119524
+ksf_top,synth_cells,53919
+ksf_top,timed_endpoints,63046
+ksf_top,wire_length_um,6.50471e+06

@@ -101,6 +101,20 @@ foreach {check side} {setup max hold min} {
 report_checks -path_delay max -group_path_count 3 -digits 3 > $::env(REPORT_DIR)/${mode}_${corner}_setup.paths
 report_checks -path_delay min -group_path_count 3 -digits 3 > $::env(REPORT_DIR)/${mode}_${corner}_hold.paths
 
+# worst slack at each group of ports, for the interface's achieved port timing
+foreach {group pattern} {hit_in {hit_valid hit_data*} hit_ready hit_ready trk_ready trk_ready
+                         trk_out {trk_valid trk_data*} apb_in {apb_sel apb_enable apb_write apb_addr* apb_wdata*}
+                         apb_out {apb_rdata* apb_ready apb_slverr}} {
+  set ports [get_ports $pattern]
+  set from [expr {[get_property [lindex $ports 0] direction] eq "input" ? "-from" : "-to"}]
+  set slacks {}
+  foreach side {max min} {
+    set paths [find_timing_paths $from $ports -path_delay $side -group_path_count 1 -sort_by_slack]
+    lappend slacks [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
+  }
+  puts "ports $group setup_ns [lindex $slacks 0] hold_ns [lindex $slacks 1]"
+}
+
 # clock arrival (rise, late and early) at every register and macro clock pin
 proc arrivals {pins} {
   set late {}

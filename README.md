@@ -10,38 +10,38 @@ placed four times, and the top `ksf_top` with eight SRAM macros.
 
 ![ksf_top after routing](runs/ksf_top_routed.png)
 
-The picture shows the routed top of run T4, drawn from its GDS with the
+The picture shows the routed top of run T8, drawn from its GDS with the
 TopMetal mesh left out: the four tiles along the north edge under their
 Metal4 and Metal5 grid, the eight SRAMs in two rows ending at the east
-edge, and the top's logic around them. `make routed-picture` draws it
-again.
+edge, and the top's logic around them. `runs/ksf_tile_routed.png` is the
+routed tile of run R7. The scripts of `make routed-picture` draw both.
 
-The design is not signed off. The last routed databases and the whole
-`signoff run` on each are those of runs R3 (tile) and T4 (top, on R3's
-views), made on the RTL of commit 6ce9c02: the tile passes 24 items and
-leaves setup (-0.499 ns), electrical and mutants open; the top passes DRC,
-LVS, routing, IR drop, gate-level simulation and the benches, and leaves
-setup, recovery and hold, antennas, clock slew, electrical and the RTL
-comparison open. Since then the RTL has changed at the top (commit
-383cdb6: the APB read multiplexer in two registered levels, a hit entry's
-constant bit outside its register), the tile has a buffer at every port,
-the flow's repairs hold a slew target, and the placement repair covers
-every violating endpoint at both levels (commit 31205c6). On those, run
-R5 placed the tile at -0.323 ns and took it through global routing at
-+0.034 ns with zero overflow, and run T6 placed the top at -0.042 ns on
-R5's placement abstract, so both levels are placed within 5% of the
-period on one commit. Commit 1e88d8b then spread the tile's chain pins
-over its edge, put an antenna diode inside the tile at every input, shared
-the tie cells of unreset flip-flops and fixed both outlines. On it, run R7
-routed the tile to zero router violations and zero antenna nets in 69
-minutes on eight threads, at +0.070 ns setup (slow) and -0.000 ns hold
-(fast) on its own extraction, and run T7 placed the top on R7's placement
-abstract at -0.074 ns and took it through global routing at -0.227 ns
-with zero overflow on views written from R7's global-route database.
-Neither level has been signed off on this RTL and flow yet.
-`signoff/pending` lists each miss with its figure and run. The
-figures below come from the commits that the run records in
-`runs/index.rst` name.
+The design is not signed off. Both levels were routed and judged whole by
+`signoff` on the RTL of commit 383cdb6 and the flow of commit ff36e0c: the
+tile in run R7 and the top in run T8, on R7's routed views.
+
+- `ksf_tile` (R7): every item passes but slack. Setup misses by
+  -0.456 ns at slow on 14 of 14,619 endpoints, the road buffer's
+  `entry_select_q` into `rd_data` through a select tree of small fanout
+  buffers, and output hold by -0.014 ns at fast on 5 chain outputs. The
+  flow's own extraction had read +0.070 ns there: the kit's cut
+  resistances and the 1.12 capacitance scale at slow make the step. Every
+  repair round after routing made the tile worse or crashed, so its
+  repair stage runs none.
+- `ksf_top` (T8): setup, hold and recovery pass in both modes at every
+  corner (the repair stage took setup from -0.336 to +0.120 ns), and so do
+  antennas, the RTL comparison, LVS, IR drop, gate-level simulation,
+  coverage and mutants. It leaves one net at fanout 10 against 8, six
+  clock pins at 236 ps of slew at typical against 150, and the levels item,
+  since the tile inside is not signed off. DRC passes.
+- Own checks on R7 and T8: scan shift, unknown outputs, utilization,
+  tile-to-tile nets and channels pass. Flat timing now annotates every
+  driver with a load and passes hold in both modes at both corners; setup
+  misses inside the tiles by -0.426 ns. The clock spans 0.859 ns over
+  every register of both levels against 0.7 ns (insertion 3.932 ns).
+
+`signoff/pending` lists each miss with its figure and run. The figures
+below come from the commits that the run records in `runs/index.rst` name.
 
 RTL freeze is declared at commit 6ce9c02. From there an RTL change needs a
 reason from a report, a review or a failing test, given in its commit; the
@@ -53,21 +53,21 @@ top at 4593.60 x 2029.86 um (9.324 mm2, sized in run T5).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, setup | 7.5 ns, WNS >= 0 | tile -0.499 ns routed (45 endpoints, TNS -6.06 ns); top -0.843 ns routed after one repair round (43 endpoints, TNS -8.14 ns); on the current RTL and flow: tile +0.070 ns after detailed routing on the flow's own extraction, before the repair round and sign-off (R7); top after placement -0.074 ns on R7's placement abstract, after global routing -0.227 ns (TNS -10.1 ns) on views from R7's global-route database (T7) | `signoff`, runs R3, T4; records of R7, T7 |
-| Recovery | >= 0 | tile passes; top -0.181 ns from the core reset synchronizer into the APB register file (27 endpoints) | `signoff`, runs R3, T4 |
-| Hold, every corner and mode | >= 0 | tile passes in both modes (+0.009 ns); top -0.066 ns at fast in the feeder (2 endpoints) | `signoff`, runs R3, T4 |
+| Core clock, slow corner, setup | 7.5 ns, WNS >= 0 | tile -0.456 ns (14 of 14,619 endpoints, 1.577 ns in all); top +0.120 ns | `signoff`, runs R7, T8 |
+| Recovery | >= 0 | both pass | `signoff`, runs R7, T8 |
+| Hold, every corner and mode | >= 0 | tile -0.014 ns at fast on 5 chain outputs (both modes); top +0.043 ns | `signoff`, runs R7, T8 |
 | Throughput | one seed every 10 cycles at `MULTS` = 6 | 9.993 cycles a seed sustained (9.997 before the read path's extra cycle) | bench run `workload`, commit 383cdb6 |
 | Tile size | about 17,500 cells | 49,261 cells, 42,205 without buffers and ties | synthesis, commit 7c957b2 |
 | Top size | at most 42,000 logic cells (1.5 times 28,000) | 53,931 cells, 41,564 without buffers and ties | synthesis, commit 383cdb6 |
-| Utilization | 60% tile, 52% top | 59.95% and 50.71% of the synthesized cells with scan flip-flops in the fixed outlines (R7, T7); 59.96% and 51.97% in runs R3 and T4 | `check-utilization` on R7 and T7's stitched databases |
+| Utilization | 60% tile, 52% top | 59.95% and 50.71% of the synthesized cells with scan flip-flops in the fixed outlines | `check-utilization` on R7 and T8 |
 | Outline | near 2.3:1, die at most 1,380,000 um2 (tile) and 9,330,000 um2 (top) | tile 1080.00 x 1277.64 um (1,379,851 um2); top 4593.60 x 2029.86 um, 2.263:1 (9,324,365 um2) | floorplan settings, runs R7, T7 |
-| Channels between tiles | at most 20 um, no cells | 14.40 um, no cells | `make own-checks`, run T4 |
-| Scan chains | at most 1,500 flops | tile 6 x 1,210 or 1,211, top 9 x 1,430 or 1,431 and 1 x 63; every chain shifts in the final netlists | `make own-checks`, runs R3 and T4 |
-| Global-route overflow | 0 | tile 0, top 0 (see the open items on the top's west column) | runs R3, T4 |
-| Insertion delay, skew | 4.6 ns, 0.7 ns | 3.682 ns and 0.939 ns across both levels at slow, 1.651 ns and 0.441 ns at fast | `make own-checks`, runs R3 and T4 |
-| Static IR drop | 2% tile, 1% top | both pass `signoff` | runs R3, T4 |
-| Tile-to-tile nets | under 30 um | longest 14.20 um of 1,098 | `make own-checks`, run T4 |
-| DRC, LVS, antennas | clean | tile: all three pass; top: DRC and LVS pass, 185 antenna nets | runs R3, T4 |
+| Channels between tiles | at most 20 um, no cells | 14.40 um, no cells | `make own-checks`, run T8 |
+| Scan chains | at most 1,500 flops | tile 6 x 1,210 or 1,211, top 9 x 1,430 or 1,431 and 1 x 63; every chain shifts in the final netlists | `make own-checks`, runs R7 and T8 |
+| Global-route overflow | 0 | tile 0, top 0 | runs R7, T8 |
+| Insertion delay, skew | 4.6 ns, 0.7 ns | 3.932 ns and 0.859 ns across both levels at slow (miss), 1.764 ns and 0.393 ns at fast | `make own-checks`, runs R7 and T8 |
+| Static IR drop | 2% tile, 1% top | both pass `signoff` | runs R7, T8 |
+| Tile-to-tile nets | under 30 um | longest 14.20 um of 1,098 | `make own-checks`, run T8 |
+| DRC, LVS, antennas | clean | tile: all three pass; top: LVS and antennas pass, DRC passes | runs R7, T8 |
 
 ## Layout of the repository
 
@@ -104,7 +104,7 @@ project's sign-off. Only `SIGNOFF PASS` counts as signed off.
 | `make synth` | synthesizes both levels into build/ |
 | `make pnr` | runs both levels through detailed placement |
 | `make ksf_tile-route` | the tile's clock tree, global and detailed routing and antenna repair |
-| `make ksf_tile-eco`, `make ksf_top-eco` | the post-route repair stage between detailed routing and fill: extracts as sign-off does and reports; its repair rounds (`eco(rounds)`: one at each level) repair slew, capacitance, setup and hold in the functional mode and route the changed nets again, and the round with the best worst slack is kept |
+| `make ksf_tile-eco`, `make ksf_top-eco` | the post-route repair stage between detailed routing and fill: extracts as sign-off does and reports; its repair rounds (`eco(rounds)`: none at the tile, one at the top) repair slew and capacitance, setup with scan enable held low as signed off and hold with it free, and route the changed nets again; the round with the best worst slack is kept |
 | `make ksf_tile-final ksf_tile-views` | fills the tile, writes its GDS, netlist, SPEF, LEF and Liberty per corner |
 | `make ksf_top-final` | builds the top on the tile's views to GDS |
 | `make own-checks` | the project's own checks on the final databases (scan shift, unknown outputs, flat timing, clock tree, utilization, tile-to-tile nets, channels) |
@@ -127,46 +127,31 @@ with its reason and figure, and the own checks that fail are listed there
 under keys without a colon. The main open work is timing closure after
 detailed routing at both levels.
 
-- Tile (run R3): setup -0.499 ns at slow on the road buffer's select into
-  `rd_data`; three capacitance misses, the two down-lane gated clock roots
-  at fanout 32, and 360 ports without a buffer between pin and logic. The
-  flow now buffers every port, splits clock nets over fanout 8 in the tree
-  stage and runs one repair round after routing. Run R7 routed the tile
-  clean at +0.070 ns; its repair round, fill, views and sign-off were
-  started and are not recorded yet.
-- Tile routability: with the chain pins spread over the edge (R7), the
-  first global routing needed 13 extra iterations to zero overflow, and
-  detailed routing reached zero violations with its antennas repaired in
-  69 minutes on eight threads (R5: 107 minutes to its first clean pass on
-  six, then stuck in the antenna round). The global-route antenna repair
-  at a 60% margin still left 46 nets for the router's antenna check,
-  cleared in two rounds.
-- Antennas at the top's tile inputs: every tile input but the clock now
-  has a diode inside the tile (R7), and the tile's abstract gives each pin
-  its gate and diffusion areas. Not yet judged on a routed top. The top's
-  global-route stage still gives 376 tile input pins a default gate area
-  where it finds no default antenna model on them (T7), which needs a look
-  at how the abstract's OXIDE1 models are read.
-- Top (run T4, RTL before commit 383cdb6): the APB register file's global
-  read multiplexer (`read_word` to `read_data`, -0.84 ns), now in two
-  registered levels, and the feeder's beat multiplexer (placement
-  -1.280 ns), which placement on the current RTL and flow no longer shows
-  (T5: -0.042 ns); the reset recovery into the register file; 185 antenna
-  nets into the tiles' input pins after the repair round's rerouting; 20
-  clock pins over the slew limit. Not yet routed on the current RTL.
-- The comparison with the RTL in T4 left 24 registers and 6 SRAM inputs
-  that carry a hit entry's constant bit 15, which synthesis took out of an
-  unreset register; commit 383cdb6 holds that bit outside the registers,
-  not yet judged on a routed top.
-- Flat timing and the clock tree across both levels (runs R3 and T4):
-  setup -0.843 ns, hold -0.066 ns, and a span of 0.939 ns over every
-  register against 0.7 ns; the tree stage alone reads 0.653 ns on the top.
-  On the current flow the tile's own registers span 0.58 ns at slow after
-  its tree (R7), and the top's tree stage on views from R7 reads 0.631 ns
-  over both levels (T7), neither yet judged after routing.
+- Tile timing (R7): setup -0.456 ns at slow on the road buffer's select
+  into `rd_data`, output hold -0.014 ns at fast on 5 chain outputs. The
+  flow's timing before routing reads about 0.5 ns better on this path
+  than sign-off's extraction, so the next tile run needs its repairs
+  before routing to carry that step as margin, or the select tree sized
+  before routing; a repair round on the routed tile made it worse three
+  times and crashed three times (record of R7). The tile's clock span is
+  0.58 ns at slow.
+- Top (T8): one net at fanout 10 against 8 and six feeder clock pins at
+  236 ps of slew at typical against 150, both left after the repair stage;
+  the levels item waits for the tile.
+- Clock across both levels: 0.859 ns at slow after routing against 0.7,
+  where the top's tree stage had read 0.651 ns; the top's own registers
+  reach 3.932 ns and the tiles' start at 3.073 ns.
+- Flat timing: setup -0.426 ns inside the tiles (the same path as the
+  tile's own miss); hold passes.
+- Hand-off: `make handoff` has not yet run on these final databases; it
+  was tried on scratch copies of earlier ones. The pin tables in `doc/`
+  were written from R7's and T8's final databases.
 - The top's global-route capacity in the west column is raised by a
   region adjustment that underflows on 176 Metal3 gcell edges of zero
   capacity, so the top's overflow figure is not to be trusted there.
+- The repair stage's setup repair crashed (SIGSEGV in the global router's
+  callbacks) on the routed tile whenever `repair_design` had nothing to
+  change before it; the cause is not known.
 
 Coverage and mutants run in CI. At the top the bench catches 27 of 30
 mutants over all modules and 15 of 20 in control logic, which meets both
