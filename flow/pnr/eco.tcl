@@ -215,6 +215,118 @@ proc with_scan_held {script} {
   return $result
 }
 
+# the next stronger cell of a master's family that the flow may use, or ""
+proc stronger_master {master} {
+  if {![regexp {^(.+)_(\d+)$} $master -> family drive]} { return "" }
+  set best ""
+  set best_drive 0
+  foreach cell [get_lib_cells -quiet ${family}_*] {
+    set name [get_name $cell]
+    if {![regexp "^[string map {. \\.} $family]_(\\d+)\$" $name -> other]} { continue }
+    if {$name in $::cts(dont_use) || [[ord::get_db] findMaster $name] eq "NULL"} { continue }
+    if {$other > $drive && ($best eq "" || $other < $best_drive)} {
+      set best $name
+      set best_drive $other
+    }
+  }
+  return $best
+}
+
+# Gates and buffers on the setup paths under margin whose output slew passes a
+# limit go one drive step up per pass, with scan enable held low as signed off.
+# The launching clock's tree is left alone: a clock gate is a sequential cell,
+# and without the check on clock nets the first trial took its tree buffers
+# for data stages.
+# The limit steps down the list whenever a pass finds nothing above it. The
+# parasitics stay as extracted, so each pass is timed on the routed wires with
+# the new pin capacitances until legalization moves a cell. On run R7's routed
+# tile the road buffer's select tree ran through sg13g2_buf_1 fanout buffers at
+# slews up to 0.94 ns, and one pass of 66 cells took setup from -0.456 to
+# +0.053 ns on sign-off's parasitics.
+proc size_slow_stages {corner margin slew_limits passes} {
+  set block [ord::get_db_block]
+  set_case_analysis 0 [get_ports scan_en]
+  set resized [dict create]
+  set slew_limit [lindex $slew_limits 0]
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set worst [sta::worst_slack -corner $corner -max]
+    if {$worst >= $margin} { break }
+    # path objects last only until the next timing query, so names are taken first
+    set ends [find_timing_paths -path_delay max -corner $corner -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin]
+    set paths [lmap end $ends { lmap pin [lreverse [[$end path] pins]] { get_full_name $pin } }]
+    set chosen [dict create]
+    foreach path $paths {
+      set launched 0
+      foreach pin_name $path {
+        if {[string first / $pin_name] < 0} { continue }
+        set pin [sta::find_pin $pin_name]
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} { continue }
+        set dbinst [sta::sta_to_db_inst [$pin instance]]
+        set master [$dbinst getMaster]
+        set output [expr {[sta::pin_direction $pin] eq "output"}]
+        if {[$master isSequential]} {
+          if {$output} { set launched 1 }
+          continue
+        }
+        if {!$launched || !$output || [$dbinst isDoNotTouch]} { continue }
+        if {[get_property $pin slew_max] <= $slew_limit} { continue }
+        set stronger [stronger_master [$master getName]]
+        if {$stronger ne ""} { dict set chosen [$dbinst getName] $stronger }
+      }
+    }
+    puts "sizing pass $pass: [llength $paths] endpoints under [format %.2f $margin] ns, worst [format %.3f $worst] ns,\
+      [dict size $chosen] cells over [format %.2f $slew_limit] ns of slew to upsize"
+    if {[dict size $chosen] == 0} {
+      set slew_limits [lrange $slew_limits 1 end]
+      if {[llength $slew_limits] == 0} { break }
+      set slew_limit [lindex $slew_limits 0]
+      continue
+    }
+    dict for {name stronger} $chosen {
+      set dbinst [$block findInst $name]
+      if {![dict exists $resized $name]} { dict set resized $name [[$dbinst getMaster] getName] }
+      $dbinst swapMaster [[ord::get_db] findMaster $stronger]
+    }
+  }
+  puts "sizing: [dict size $resized] cells upsized, worst setup [format %.3f [sta::worst_slack -corner $corner -max]] ns at $corner"
+  unset_case_analysis [get_ports scan_en]
+  return $resized
+}
+
+# Outputs whose hold at the fast corner is under margin get a delay cell ahead
+# of their port buffer. The down lanes' gated clocks reach their hop registers
+# about 50 ps before the mean arrival that the output budgets count from, which
+# left five chain outputs at -0.014 ns at sign-off (run R7).
+proc delay_early_outputs {corner margin cell} {
+  set block [ord::get_db_block]
+  set ends [find_timing_paths -path_delay min -corner $corner -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin]
+  set ports [lmap end $ends { get_full_name [lindex [[$end path] pins] 0] }]
+  set microns [expr {double([$block getDbUnitsPerMicron])}]
+  set delayed 0
+  foreach port $ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getIoType] ne "OUTPUT"} { continue }
+    set driver NULL
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL"} { error "output $port has no driving cell" }
+    set buffer [$driver getInst]
+    set input {}
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} { lappend input [sta::find_pin [$buffer getName]/[[$iterm getMTerm] getName]] }
+    }
+    if {[llength $input] != 1} { error "the cell driving output $port, [$buffer getName], has [llength $input] inputs" }
+    lassign [$buffer getLocation] x y
+    insert_buffer -buffer_cell $cell -load_pins $input -location [list [expr {$x / $microns}] [expr {$y / $microns}]] \
+      -buffer_name hold_delay_$delayed -net_name hold_delay_net_$delayed
+    incr delayed
+  }
+  puts "hold: $delayed outputs under [format %.3f $margin] ns at $corner given a $cell, worst hold now [format %.3f [sta::worst_slack -corner $corner -min]] ns"
+  return $delayed
+}
+
 # Nets over the fanout limit as sign-off counts them: antenna diodes count as
 # capacitance and not as fanout. The diodes that detailed routing adds took six
 # nets of run R7's routed tile to 9 to 11 loads in OpenSTA's count, and the
@@ -331,27 +443,35 @@ for {set round 1} {$round <= $eco(rounds) && ![clean $markers $antenna_nets]} {i
   set before [snapshot]
   remove_fillers
 
-  # Nets that repair touches are timed on a placement estimate until the next
-  # extraction, and the rest keep their extracted values. The margins cover that
-  # estimate.
-  est::set_parasitics_src placement
-  # repair_design would also split nets whose loads pass the fanout limit only
-  # with their antenna diodes, so those nets are dont_touch while it runs.
-  set diode_fanout [diode_fanout_nets]
-  foreach net $diode_fanout { $net setDoNotTouch 1 }
-  repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin) -verbose
-  foreach net $diode_fanout { $net setDoNotTouch 0 }
-  puts "round $round: [llength $diode_fanout] nets over the fanout limit only with diodes kept,\
-    [move_fanout_buffers $before] new fanout buffers moved to their loads"
-  split_clock_nets
-  puts "round $round: [mend_long_clock_leaves $eco(clock_leaf_length) $eco(clock_leaf_buffer)] long clock leaves mended"
-  with_scan_held {
-    repair_timing -setup -setup_margin $eco(setup_margin) -verbose
-    if {[remove_buffer_chains $cts(buffer_chain)] > 0} {
-      repair_timing -setup -setup_margin $eco(setup_margin) -skip_buffering -verbose
+  # On the routed tile the repair commands made setup worse or crashed (see
+  # settings_eco.tcl), so the tile's round sizes its slow stages and delays its
+  # early outputs on the extracted parasitics instead.
+  if {$eco(method) eq "size"} {
+    size_slow_stages slow $eco(size_margin) $eco(size_slews) $eco(size_passes)
+    delay_early_outputs fast $eco(output_hold_margin) $eco(hold_delay_cell)
+  } else {
+    # Nets that repair touches are timed on a placement estimate until the next
+    # extraction, and the rest keep their extracted values. The margins cover that
+    # estimate.
+    est::set_parasitics_src placement
+    # repair_design would also split nets whose loads pass the fanout limit only
+    # with their antenna diodes, so those nets are dont_touch while it runs.
+    set diode_fanout [diode_fanout_nets]
+    foreach net $diode_fanout { $net setDoNotTouch 1 }
+    repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin) -verbose
+    foreach net $diode_fanout { $net setDoNotTouch 0 }
+    puts "round $round: [llength $diode_fanout] nets over the fanout limit only with diodes kept,\
+      [move_fanout_buffers $before] new fanout buffers moved to their loads"
+    split_clock_nets
+    puts "round $round: [mend_long_clock_leaves $eco(clock_leaf_length) $eco(clock_leaf_buffer)] long clock leaves mended"
+    with_scan_held {
+      repair_timing -setup -setup_margin $eco(setup_margin) -verbose
+      if {[remove_buffer_chains $cts(buffer_chain)] > 0} {
+        repair_timing -setup -setup_margin $eco(setup_margin) -skip_buffering -verbose
+      }
     }
+    repair_timing -hold -hold_margin $eco(hold_margin) -verbose
   }
-  repair_timing -hold -hold_margin $eco(hold_margin) -verbose
 
   # Registers keep their cells. The hop registers fill rows packed at the
   # tile's edges, and in run R3 a resized one found no site among them (DPL-0036
