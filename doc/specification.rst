@@ -210,20 +210,6 @@ central channel                                            422.5 um
 The cell areas are 1.6 and 2.0 times the plan's estimates, so the die is
 9.3 mm2 instead of the planned 5.8 mm2.
 
-=====================  =============================  ===========================
-Quantity                    ksf_tile                       ksf_top
-==========================  =============================  ===========================
-cell area with scan flops   815,081 um2                    1,208,269 um2
-outline                     1080.00 x 1277.64 um           4593.60 x 2014.74 um
-aspect ratio                                               2.28
-utilization after scan      60.0%                          51.8%
-central channel                                            408.0 um
-==========================  =============================  ===========================
-
-These figures come from run P3 in *Pahang-KSF Run Records*. The cell areas
-are 1.6 and 1.9 times the plan's estimates, so the die is 9.3 mm2 instead
-of the planned 5.8 mm2.
-
 =====================  ==================================================================
 Region                 Contents
 =====================  ==================================================================
@@ -271,8 +257,10 @@ at the west edge beside their outputs, and the route from their inputs
 across the tile missed by 1.35 ns after routing (run R2 in *Pahang-KSF Run
 Records*).
 
-Every tile port that switches has a buffer of its own between the pin and
-the logic (sg13g2_buf_2), the clock excepted, and each hop register sits
+Every port of either level that switches has a buffer of its own between
+the pin and the logic (sg13g2_buf_2), the clocks excepted. An output's
+buffer drives the pin alone, so a register that the logic also reads keeps
+those loads ahead of it. In the tile each hop register sits
 right behind its input's buffer, with 4.8 um left free after each. With
 9.6 um free, global placement filled the gaps with other logic and global
 routing overflowed along the west edge. Every input but the clock also has

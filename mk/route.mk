@@ -44,7 +44,9 @@ $(eval $(call eco_stage,ksf_top))
 $(eval $(call route_stage,ksf_top,10_cts,9_detail_place,cts_top,10_cts,$(PNR_FLOW)/settings_top_route.tcl $(PNR_FLOW)/clock_leaves.tcl))
 $(eval $(call route_stage,ksf_top,11_global_route,10_cts,global_route_top,11_global_route,$(PNR_FLOW)/settings_top_route.tcl))
 $(eval $(call route_stage,ksf_top,12_detail_route,11_global_route,detail_route,12_detail_route))
-$(eval $(call route_stage,ksf_top,13_fill,12_eco,fill,final))
+# the top's ties that stand far from their loads, moved and routed again
+$(eval $(call route_stage,ksf_top,12_ties,12_eco,eco_ties,12_ties))
+$(eval $(call route_stage,ksf_top,13_fill,12_ties,fill,final))
 
 # the top's clock tree and hold repair read the tile's fast view as well
 $(PNR_BUILD)/ksf_top/10_cts.odb: $(PNR_BUILD)/ksf_tile/ksf_tile_fast.lib

@@ -21,6 +21,112 @@ proc sta_pins {iterms} {
   return [lmap iterm $iterms {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
 }
 
+# driver and registers of a clock net that drives registers and the tree
+# builder's dummy loads alone, or nothing for any other net, one that drives a
+# clock gate, a tile or an SRAM included
+proc clock_leaf_registers {net} {
+  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} { return {} }
+  set driver NULL
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [string match $::cts(clock_gates) [$master getName]]} {
+        return {}
+      } elseif {[$master isSequential]} {
+        lappend registers $iterm
+      } elseif {![string match clkload* [[$iterm getInst] getName]]} {
+        return {}
+      }
+    }
+  }
+  if {$driver eq "NULL" || [llength $registers] == 0} { return {} }
+  return [list $driver $registers]
+}
+
+# The net at the top of a clock tree, reached through buffers alone, so that a
+# register keeps its gated clock and its polarity.
+proc clock_tree_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} { return $net }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+# nearest leaf among nets, other than net, with fewer than eight loads and every
+# register within reach of its driver once one at (x, y) joins
+proc nearest_clock_leaf {nets net x y reach} {
+  set best NULL
+  foreach other $nets {
+    set leaf [clock_leaf_registers $other]
+    if {$other eq $net || $leaf eq "" || [llength [$other getITerms]] > 8} { continue }
+    lassign $leaf driver registers
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $reach || ($best ne "NULL" && $distance >= $best_distance)} { continue }
+    set inside 1
+    foreach iterm $registers {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      if {abs($load_x - $driver_x) + abs($load_y - $driver_y) > $reach} { set inside 0 }
+    }
+    if {$inside} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# The tree builder can leave one register of a leaf far from the others, and
+# the centroid to which mend_long_clock_leaves then moves the driver is far
+# from it too: in run T8 u_feeder.out_bx[7] lay 1,165 um from the other five
+# registers of its leaf after both the tree and the repair stage had mended
+# it, with 236 ps of clock slew at typical. A register farther than
+# max_length um from the middle register of its leaf moves to the nearest
+# leaf of the same tree that has room for it. The leaf padding below then
+# balances it with its new leaf.
+proc move_far_registers {max_length} {
+  set block [ord::get_db_block]
+  set reach [expr {$max_length * [$block getDbUnitsPerMicron]}]
+  set trees [dict create]
+  foreach net [$block getNets] {
+    if {[clock_leaf_registers $net] ne ""} { dict lappend trees [clock_tree_root $net] $net }
+  }
+  set moved 0
+  dict for {root nets} $trees {
+    foreach net $nets {
+      lassign [clock_leaf_registers $net] driver registers
+      set least {}
+      foreach iterm $registers {
+        lassign [[$iterm getInst] getLocation] x y
+        set sum 0
+        foreach other $registers {
+          lassign [[$other getInst] getLocation] other_x other_y
+          set sum [expr {$sum + abs($other_x - $x) + abs($other_y - $y)}]
+        }
+        if {$least eq "" || $sum < $least} {
+          set least $sum
+          lassign [list $x $y] middle_x middle_y
+        }
+      }
+      foreach iterm $registers {
+        lassign [[$iterm getInst] getLocation] x y
+        if {abs($x - $middle_x) + abs($y - $middle_y) <= $reach} { continue }
+        set target [nearest_clock_leaf $nets $net $x $y $reach]
+        if {$target eq "NULL"} { continue }
+        $iterm disconnect
+        $iterm connect $target
+        puts "clock leaf [$net getName]: [[$iterm getInst] getName] moved to [$target getName]"
+        incr moved
+      }
+    }
+  }
+  return $moved
+}
+
 proc clock_cell {name master x y input} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -150,6 +256,7 @@ source $flow_dir/clock_leaves.tcl
 set ::split_count 0
 while {[split_clock_nets] > 0} {}
 puts "$::split_count buffers split the clock nets with more than eight sinks"
+puts "[move_far_registers $cts(clock_leaf_length)] registers moved to a nearer leaf of their tree"
 puts "[mend_long_clock_leaves $cts(clock_leaf_length) $cts(sink_buffer)] long clock leaves mended"
 
 # The port drives the register tree and the tiles' trunk through root buffers

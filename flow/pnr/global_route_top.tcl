@@ -4,6 +4,50 @@ set ::clock_tree_built 1
 read_constraints
 set_repair_slew
 
+# repair_design leaves a net over the fanout limit whole when all its loads
+# lie in one row, and counts it as repaired: the ten mux selects of _19876_
+# kept their buffer through every repair of run T8, and with one of them a
+# row up repair_design split the net. Such a net keeps its nearest loads, and
+# the farthest go behind buffers at their centroid, so that the driver has
+# max_fanout loads with the buffers. Antenna diodes stay on the driver's net
+# and, as at sign-off, are not counted.
+proc split_fanout_nets {max_fanout buffer} {
+  set block [ord::get_db_block]
+  set microns [expr {double([$block getDbUnitsPerMicron])}]
+  set splits 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getBTerms]] > 0} { continue }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { continue }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    if {!$found} { lassign [[$driver getInst] getLocation] driver_x driver_y }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq $::route(diode)} { continue }
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+      lappend loads [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+    }
+    if {[llength $loads] <= $max_fanout} { continue }
+
+    set groups 1
+    while {[llength $loads] - $max_fanout + $groups > $groups * $max_fanout} { incr groups }
+    set far [lrange [lsort -real -index 3 $loads] [expr {$max_fanout - $groups}] end]
+    set size [expr {([llength $far] + $groups - 1) / $groups}]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $far [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap load $members { lindex $load 1 }]] / [llength $members] / $microns}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $members { lindex $load 2 }]] / [llength $members] / $microns}]
+      set name [$net getName]_fanout$group
+      insert_buffer -buffer_cell $buffer -load_pins [lmap load $members { sta::find_pin [lindex $load 0] }] \
+        -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    }
+    puts "fanout: [$net getName] drove [llength $loads] loads, [llength $far] of them moved behind $groups [expr {$groups == 1 ? "buffer" : "buffers"}]"
+    incr splits
+  }
+  return $splits
+}
+
 # A hardened block's abstract has no antenna values, so nets across its edge can
 # break the rule in the GDS while check_antennas passes. Each tile input gets
 # the gate area of the library's smallest input, so that the antenna check and
@@ -71,6 +115,7 @@ if {![regexp -line {^Total\s+\d+\s+\d+\s+([\d.]+)%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} 
 set_dont_use [get_lib_cells $cts(dont_use)]
 estimate_parasitics -global_routing
 repair_design -slew_margin $route(slew_margin) -cap_margin $route(cap_margin)
+split_fanout_nets $route(max_fanout) $route(fanout_buffer)
 global_route -start_incremental
 detailed_placement -max_displacement $place(legal_reach)
 global_route -end_incremental -congestion_report_file $report_dir/11_congestion_design.rpt

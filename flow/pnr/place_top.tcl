@@ -99,6 +99,38 @@ proc place_macro_registers {master_name pin_pattern depth gap} {
   return $placed
 }
 
+# Port buffers. Every port that switches gets a buffer of its own between the
+# pin and the logic, as in the tile: the output's buffer drives the pin alone,
+# so a register that the logic reads back (trk_valid) keeps its other loads
+# ahead of it. The clocks go to the tree, and the scan ports of the top's own
+# chains are buffered when the chains are stitched, so only those that reach a
+# tile directly get one here.
+proc buffer_top_ports {master clocks} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {[$bterm getSigType] in {POWER GROUND} || $name in $clocks || $net eq "NULL" || [llength [$net getITerms]] == 0} { continue }
+    set to_tile 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} { set to_tile 1 }
+    }
+    if {[string match scan_* $name] && $name ne "scan_en" && !$to_tile} { continue }
+    set base [regsub -all {[\[\]]} $name _]
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL" || $pin eq ""} { error "no timing pin for output $name" }
+      insert_buffer -buffer_cell $master -load_pins [list $pin] -buffer_name port_buffer_$base -net_name port_net_$base
+    } else {
+      insert_buffer -buffer_cell $master -net [$net getName] -buffer_name port_buffer_$base -net_name port_net_$base
+    }
+    incr count
+  }
+  puts "port buffers: $count inserted"
+}
+buffer_top_ports $place(port_buffer) $place(port_buffer_skip)
+
 set macro_registers {}
 if {[info exists place(macro_registers)]} {
   lassign $place(macro_registers) pattern depth gap

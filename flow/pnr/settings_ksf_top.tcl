@@ -51,6 +51,8 @@ set pdn(sram_pin_band) 47.045
 # placement
 # slew target of the flow's repairs (ns), Liberty's 2.5 ns at slow being too loose for timing
 set repair(max_slew) 0.75
+set place(port_buffer) sg13g2_buf_2
+set place(port_buffer_skip) {core_clk apb_clk}
 set place(density) 0.62
 # SRAM read registers beside the macro: read data pins, gates between pin and
 # register at most, gap between registers in a row (um)

@@ -37,6 +37,9 @@ set route(setup_margin) 0.15
 set route(hold_margin) 0.05
 set route(slew_margin) 20
 set route(cap_margin) 20
+# the library's fanout limit, and the buffer for a net that repair_design leaves over it
+set route(max_fanout) 8
+set route(fanout_buffer) sg13g2_buf_2
 # Gate area given to each tile input (um2): the library's smallest input.
 # The tile's port buffers have 0.1807 or more, but its hold repair puts an
 # sg13g2_dlygate4sd3_1 (0.1092) ahead of some of them.
