@@ -4,9 +4,10 @@ Pahang-KSF Integration Notes
 Pahang-KSF is delivered as the hardened block ``ksf_top``, which holds four
 instances of the hardened tile ``ksf_tile`` and eight SRAM macros. The chip
 sees only the ports of ``ksf_top``, which are specified with their pin
-order in *Pahang-KSF Interface Specification*. The block is not signed off
-yet. Every open item stands in the pending list of the repository, and the
-section Known limitations below repeats those that matter to the chip.
+order in *Pahang-KSF Interface Specification*. Both levels are signed off
+(runs R8 and T9 in *Pahang-KSF Run Records*). The open items stand in the
+pending list of the repository, and the section Known limitations below
+repeats those that matter to the chip.
 
 Instantiation
 -------------
@@ -131,15 +132,15 @@ the tiles' Metal5 straps are joined to these nets inside the block.
 The static IR-drop limit of 3% of the supply is shared out between the
 levels, because their drops add: 2% inside the tile, from its Metal5
 straps to its cells, and 1% at the top, from the TopMetal2 straps to the
-top's cells and the tiles' straps. Both passed sign-off in runs R7 (tile)
-and T8 (top, on R7's tile), as in R3 and T4 before. Sign-off feeds each net over every one of its
+top's cells and the tiles' straps. Both passed sign-off in runs R8 (tile,
+0.06%) and T9 (top, on R8's tile, 0.20%), as in R3 and T4 before. Sign-off feeds each net over every one of its
 TopMetal2 straps, so the chip's grid must hold every strap at the supply
 along its length. The chip's own drop up to the straps comes on top of the
 block's 3%.
 
-Sign-off of run T8 gives the block 247.3 mW at the typical corner with the
+Sign-off of run T9 gives the block 248.3 mW at the typical corner with the
 activity of the testbench's sustained workload. That figure counts each
-tile at its own run's 48.9 mW (run R7); the activity comes from a run
+tile at its own run's 48.9 mW (run R8); the activity comes from a run
 without cell delays, so glitch power is left out.
 
 Clocks
@@ -155,17 +156,17 @@ The port budgets of the specification count from the mean clock arrival at
 the block's registers, so the receiver's, the sorter's and the APB
 master's clocks must be balanced to that arrival. The latencies from the
 ``core_clk`` pin, measured by the flat check on the routed databases of
-runs R7 (tile) and T8 (top), are:
+runs R8 (tile) and T9 (top), are:
 
 ===============================  ===================  ===================  ==========================
 Registers                        Slow                 Fast                 Source
 ===============================  ===================  ===================  ==========================
-top's own registers              3.179 to 3.932 ns                         flat check, runs R7, T8
-tiles' registers                 3.073 to 3.812 ns                         flat check, runs R7, T8
-every register of both levels    span 0.859 ns        insertion 1.764 ns,  flat check, runs R7, T8
-                                                      span 0.393 ns
-``trk_`` output registers        3.370 to 3.473 ns    1.511 to 1.552 ns    flat check, runs R7, T8
-SRAM clock pins                                       0.07 to 0.25 ns      flat check, runs R7, T8
+top's own registers              3.150 to 3.873 ns    1.431 to 1.791 ns    flat check, runs R8, T9
+tiles' registers                 3.035 to 3.734 ns    1.360 to 1.656 ns    flat check, runs R8, T9
+every register of both levels    span 0.838 ns        insertion 1.791 ns,  flat check, runs R8, T9
+                                                      span 0.431 ns
+``trk_`` output registers        3.223 to 3.355 ns    1.451 to 1.521 ns    flat check, runs R8, T9
+SRAM clock pins                                       0.06 to 0.22 ns      flat check, runs R8, T9
                                                       ahead of their
                                                       port registers
 ===============================  ===================  ===================  ==========================
@@ -173,9 +174,9 @@ SRAM clock pins                                       0.07 to 0.25 ns      flat 
 The SRAM clock pins are clocked ahead of their port registers, because the
 macros' address hold is 0.85 ns at the slow corner (0.39 to 0.52 ns ahead
 in run T1, 0.18 to 0.30 ns ahead of the registers' mean in T4). They count
-in the skew. The span of 0.859 ns at slow misses the limit of 0.7 ns and is
+in the skew. The span of 0.838 ns at slow misses the limit of 0.7 ns and is
 in the pending list. The ``apb_clk`` tree passes the same check (insertion
-0.889 ns at slow, span 0.032 ns).
+0.997 ns at slow, span 0.068 ns).
 
 Resets
 ------
@@ -210,22 +211,22 @@ shift every port has 40% of the 40 ns period (16 ns) each way.
 ================================  ============  ============  =======================================
 Ports                             Input delay   Output delay  Achieved
 ================================  ============  ============  =======================================
-``hit_valid``, ``hit_data``       3.0 ns                      setup +1.944 ns, hold +0.206 ns
-``hit_ready``                                   3.0 ns        setup +3.425 ns, hold +0.234 ns
-``trk_ready``                     3.75 ns                     setup +0.443 ns, hold +0.055 ns
-``trk_valid``, ``trk_data``                     3.75 ns       setup +2.631 ns, hold +0.083 ns
-``apb_*``, on ``apb_clk``         8.0 ns        8.0 ns        setup +10.593 ns, hold +0.087 ns
-``scan_in``, ``scan_out``         3.0 ns        3.0 ns        passes sign-off (T8), not recorded
+``hit_valid``, ``hit_data``       3.0 ns                      setup +1.809 ns, hold +0.109 ns
+``hit_ready``                                   3.0 ns        setup +3.418 ns, hold +0.231 ns
+``trk_ready``                     3.75 ns                     setup +0.229 ns, hold +0.201 ns
+``trk_valid``, ``trk_data``                     3.75 ns       setup +2.650 ns, hold +0.078 ns
+``apb_*``, on ``apb_clk``         8.0 ns        8.0 ns        setup +10.809 ns, hold +0.074 ns
+``scan_in``, ``scan_out``         3.0 ns        3.0 ns        passes sign-off (T9), not recorded
 ================================  ============  ============  =======================================
 
-Every input is captured by a flip-flop at its pin and every output is
-driven by one, except ``trk_ready``, which drives the load enable of the
-97 track output registers directly and has the same 3.5 ns after its
-budget.
+Every input is captured by a flip-flop behind the pin's own buffer and
+every output is driven by one through such a buffer, except ``trk_ready``,
+which drives the load enable of the 97 track output registers and has the
+same 3.5 ns after its budget.
 
 The achieved figures are the worst slacks in the functional mode, setup
 at slow and hold at fast, from the flat check on the final netlists and
-SPEF of runs R7 and T8 (record of T8). Sign-off of T8 passes every port
+SPEF of runs R8 and T9 (record of T9). Sign-off of T9 passes every port
 budget, in shift too.
 
 The 24 tile scan ports (``scan_in[23:0]`` and ``scan_out[23:0]``) run
@@ -330,16 +331,10 @@ of the Liberty views with flat timing of the block.
 Known limitations
 -----------------
 
-- The block is not signed off. On the RTL of commit 383cdb6 the tile
-  (run R7) passes every sign-off item but slack: setup -0.456 ns at slow
-  on 14 endpoints of the road buffer's select into ``rd_data``, and hold
-  -0.014 ns at fast on 5 chain outputs. The top (run T8, on R7) passes
-  setup, hold, recovery, DRC, LVS, antennas and the RTL comparison, and
-  leaves one net at fanout 10 against 8, six clock pins at 236 ps of slew
-  at typical against 150, and the tile inside.
-- Across both levels the core clock spans 0.859 ns over every register at
-  slow against the limit of 0.7 ns, and flat timing gives -0.426 ns of
-  setup inside the tiles; hold passes (runs R7 and T8).
+- Both levels are signed off (runs R8 and T9, SIGNOFF PASS), but across
+  both levels the core clock spans 0.838 ns over every register at slow
+  against the limit of 0.7 ns. Flat timing of both levels passes setup
+  (+0.022 ns) and hold (+0.013 ns).
 - One y group serves every seed of a crossing: the group that holds hits
   on the most y layers. A track of that crossing whose y hits lie in
   another group finds no y candidates. The rule is in the section Roads of

@@ -4,35 +4,35 @@ ksf_tile,bench_cycles_per_seed,9.993
 ksf_tile,bench_cycles_per_seed_end_to_end,10.153
 ksf_tile,bench_cycles_per_seed_single,9.929
 ksf_tile,bench_cycles_per_seed_single_end_to_end,10.667
-ksf_tile,cell_area_um2,920305
+ksf_tile,cell_area_um2,923045
 ksf_tile,core_area_um2,1.35949e+06
 ksf_tile,die_area_um2,1.37985e+06
 ksf_tile,excepted_endpoints,8
 ksf_tile,exceptions,7
-ksf_tile,hold_slack_ns,-0.013784
+ksf_tile,hold_slack_ns,0.041022
 ksf_tile,max_delays_ns,7.5
 ksf_tile,period_ns,7.5
-ksf_tile,power_mw,48.909
-ksf_tile,setup_slack_ns,-0.455593
+ksf_tile,power_mw,48.9349
+ksf_tile,setup_slack_ns,0.022516
 ksf_tile,synth_cells,49261
 ksf_tile,timed_endpoints,30217
-ksf_tile,wire_length_um,3.28494e+06
+ksf_tile,wire_length_um,3.29933e+06
 ksf_top,bench_cycles,17874
 ksf_top,bench_cycles_per_seed,9.993
 ksf_top,bench_cycles_per_seed_end_to_end,10.153
 ksf_top,bench_cycles_per_seed_single,9.929
 ksf_top,bench_cycles_per_seed_single_end_to_end,10.667
-ksf_top,cell_area_um2,1.50795e+06
+ksf_top,cell_area_um2,1.50497e+06
 ksf_top,core_area_um2,9.21623e+06
 ksf_top,die_area_um2,9.32436e+06
 ksf_top,excepted_endpoints,338
 ksf_top,exceptions,20
-ksf_top,hold_slack_ns,0.043039
+ksf_top,hold_slack_ns,0.012965
 ksf_top,max_delays_ns,47.5
 ksf_top,multicycles,9
 ksf_top,period_ns,7.5
-ksf_top,power_mw,247.34
-ksf_top,setup_slack_ns,0.119524
+ksf_top,power_mw,248.272
+ksf_top,setup_slack_ns,0.065007
 ksf_top,synth_cells,53919
-ksf_top,timed_endpoints,63046
-ksf_top,wire_length_um,6.50471e+06
+ksf_top,timed_endpoints,63048
+ksf_top,wire_length_um,6.45756e+06

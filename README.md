@@ -10,35 +10,35 @@ placed four times, and the top `ksf_top` with eight SRAM macros.
 
 ![ksf_top after routing](runs/ksf_top_routed.png)
 
-The picture shows the routed top of run T8, drawn from its GDS with the
+The picture shows the routed top of run T9, drawn from its GDS with the
 TopMetal mesh left out: the four tiles along the north edge under their
 Metal4 and Metal5 grid, the eight SRAMs in two rows ending at the east
 edge, and the top's logic around them. `runs/ksf_tile_routed.png` is the
-routed tile of run R7. The scripts of `make routed-picture` draw both.
+routed tile of run R8. The scripts of `make routed-picture` draw both.
 
-The design is not signed off. Both levels were routed and judged whole by
-`signoff` on the RTL of commit 383cdb6 and the flow of commit ff36e0c: the
-tile in run R7 and the top in run T8, on R7's routed views.
+Both levels are signed off: `signoff` reads SIGNOFF PASS on the tile of
+run R8 and on the top of run T9, built on R8's routed tile, on the RTL of
+commit 383cdb6 and the flow of commit 7f7031a.
 
-- `ksf_tile` (R7): every item passes but slack. Setup misses by
-  -0.456 ns at slow on 14 of 14,619 endpoints, the road buffer's
-  `entry_select_q` into `rd_data` through a select tree of small fanout
-  buffers, and output hold by -0.014 ns at fast on 5 chain outputs. The
-  flow's own extraction had read +0.070 ns there: the kit's cut
-  resistances and the 1.12 capacitance scale at slow make the step. Every
-  repair round after routing made the tile worse or crashed, so its
-  repair stage runs none.
-- `ksf_top` (T8): setup, hold and recovery pass in both modes at every
-  corner (the repair stage took setup from -0.336 to +0.120 ns), and so do
-  antennas, the RTL comparison, LVS, IR drop, gate-level simulation,
-  coverage and mutants. It leaves one net at fanout 10 against 8, six
-  clock pins at 236 ps of slew at typical against 150, and the levels item,
-  since the tile inside is not signed off. DRC passes.
-- Own checks on R7 and T8: scan shift, unknown outputs, utilization,
-  tile-to-tile nets and channels pass. Flat timing now annotates every
-  driver with a load and passes hold in both modes at both corners; setup
-  misses inside the tiles by -0.426 ns. The clock spans 0.859 ns over
-  every register of both levels against 0.7 ns (insertion 3.932 ns).
+- `ksf_tile` (R8): setup +0.023 ns at slow and hold +0.041 ns at fast in
+  both modes, DRC, LVS, antennas, IR drop, electrical, clocks, gate-level
+  simulation, the RTL comparison, coverage and mutants pass; 48.9 mW at
+  typical. The repair stage after routing sized 111 cells of the failing
+  paths and put delay cells ahead of 130 early chain outputs on R7's
+  routed database, which had missed by -0.456 and -0.014 ns.
+- `ksf_top` (T9): setup +0.065 ns and hold +0.013 ns in both modes at every
+  corner, recovery, electrical, clocks, DRC, LVS, antennas, IR drop, the RTL
+  comparison, gate-level simulation, coverage, mutants and levels pass;
+  248.3 mW at typical.
+- Own checks on R8 and T9: scan shift, unknown outputs, flat timing
+  (setup +0.022 ns, hold +0.013 ns), utilization, tile-to-tile nets and
+  channels pass. The clock check fails at slow: the core clock spans
+  0.838 ns over every register of both levels against 0.7 ns (insertion
+  3.873 ns).
+
+Release 1.0 has not been made: `signoff run --release` has not been run
+on these databases, the tile's mutant score at a release counts the top's
+bench alone, and the clock span across the levels is open.
 
 `signoff/pending` lists each miss with its figure and run. The figures
 below come from the commits that the run records in `runs/index.rst` name.
@@ -53,21 +53,21 @@ top at 4593.60 x 2029.86 um (9.324 mm2, sized in run T5).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, setup | 7.5 ns, WNS >= 0 | tile -0.456 ns (14 of 14,619 endpoints, 1.577 ns in all); top +0.120 ns | `signoff`, runs R7, T8 |
-| Recovery | >= 0 | both pass | `signoff`, runs R7, T8 |
-| Hold, every corner and mode | >= 0 | tile -0.014 ns at fast on 5 chain outputs (both modes); top +0.043 ns | `signoff`, runs R7, T8 |
+| Core clock, slow corner, setup | 7.5 ns, WNS >= 0 | tile +0.023 ns, top +0.065 ns, flat +0.022 ns | `signoff`, runs R8, T9; `make own-checks` |
+| Recovery | >= 0 | both pass | `signoff`, runs R8, T9 |
+| Hold, every corner and mode | >= 0 | tile +0.041 ns, top +0.013 ns, flat +0.013 ns | `signoff`, runs R8, T9; `make own-checks` |
 | Throughput | one seed every 10 cycles at `MULTS` = 6 | 9.993 cycles a seed sustained (9.997 before the read path's extra cycle) | bench run `workload`, commit 383cdb6 |
 | Tile size | about 17,500 cells | 49,261 cells, 42,205 without buffers and ties | synthesis, commit 7c957b2 |
 | Top size | at most 42,000 logic cells (1.5 times 28,000) | 53,931 cells, 41,564 without buffers and ties | synthesis, commit 383cdb6 |
-| Utilization | 60% tile, 52% top | 59.95% and 50.71% of the synthesized cells with scan flip-flops in the fixed outlines | `check-utilization` on R7 and T8 |
+| Utilization | 60% tile, 52% top | 59.95% and 50.71% of the synthesized cells with scan flip-flops in the fixed outlines | `check-utilization` on R8 and T9 |
 | Outline | near 2.3:1, die at most 1,380,000 um2 (tile) and 9,330,000 um2 (top) | tile 1080.00 x 1277.64 um (1,379,851 um2); top 4593.60 x 2029.86 um, 2.263:1 (9,324,365 um2) | floorplan settings, runs R7, T7 |
-| Channels between tiles | at most 20 um, no cells | 14.40 um, no cells | `make own-checks`, run T8 |
-| Scan chains | at most 1,500 flops | tile 6 x 1,210 or 1,211, top 9 x 1,430 or 1,431 and 1 x 63; every chain shifts in the final netlists | `make own-checks`, runs R7 and T8 |
-| Global-route overflow | 0 | tile 0, top 0 | runs R7, T8 |
-| Insertion delay, skew | 4.6 ns, 0.7 ns | 3.932 ns and 0.859 ns across both levels at slow (miss), 1.764 ns and 0.393 ns at fast | `make own-checks`, runs R7 and T8 |
-| Static IR drop | 2% tile, 1% top | both pass `signoff` | runs R7, T8 |
-| Tile-to-tile nets | under 30 um | longest 14.20 um of 1,098 | `make own-checks`, run T8 |
-| DRC, LVS, antennas | clean | tile: all three pass; top: LVS and antennas pass, DRC passes | runs R7, T8 |
+| Channels between tiles | at most 20 um, no cells | 14.40 um, no cells | `make own-checks`, run T9 |
+| Scan chains | at most 1,500 flops | tile 6 x 1,210 or 1,211, top 9 x 1,460 or 1,461 and 1 x 63; every chain shifts in the final netlists | `make own-checks`, runs R8 and T9 |
+| Global-route overflow | 0 | tile 0, top 0 | runs R7, T9 |
+| Insertion delay, skew | 4.6 ns, 0.7 ns | 3.873 ns and 0.838 ns across both levels at slow (miss), 1.791 ns and 0.431 ns at fast | `make own-checks`, runs R8 and T9 |
+| Static IR drop | 2% tile, 1% top | tile 0.06%, top 0.20% (`signoff`) | runs R8, T9 |
+| Tile-to-tile nets | under 30 um | longest 14.20 um of 1,098 | `make own-checks`, run T9 |
+| DRC, LVS, antennas | clean | all pass at both levels | `signoff`, runs R8, T9 |
 
 ## Layout of the repository
 
@@ -104,7 +104,7 @@ project's sign-off. Only `SIGNOFF PASS` counts as signed off.
 | `make synth` | synthesizes both levels into build/ |
 | `make pnr` | runs both levels through detailed placement |
 | `make ksf_tile-route` | the tile's clock tree, global and detailed routing and antenna repair |
-| `make ksf_tile-eco`, `make ksf_top-eco` | the post-route repair stage between detailed routing and fill: extracts as sign-off does and reports; its repair rounds (`eco(rounds)`: none at the tile, one at the top) repair slew and capacitance, setup with scan enable held low as signed off and hold with it free, and route the changed nets again; the round with the best worst slack is kept |
+| `make ksf_tile-eco`, `make ksf_top-eco` | the post-route repair stage between detailed routing and fill: extracts as sign-off does and reports, then runs repair rounds (`eco(rounds)`) until it is clean and routes the changed nets again. At the tile a round upsizes the slow stages of the paths under 0.3 ns and puts delay cells ahead of early outputs; at the top a round repairs slew, capacitance, setup (scan enable held low, as signed off) and hold (scan enable free). The round with the best worst slack is kept. The top then moves ties that stand far from their loads (`flow/pnr/eco_ties.tcl`) |
 | `make ksf_tile-final ksf_tile-views` | fills the tile, writes its GDS, netlist, SPEF, LEF and Liberty per corner |
 | `make ksf_top-final` | builds the top on the tile's views to GDS |
 | `make own-checks` | the project's own checks on the final databases (scan shift, unknown outputs, flat timing, clock tree, utilization, tile-to-tile nets, channels) |
@@ -124,28 +124,20 @@ since the full repair takes 20 minutes there.
 
 Every item that `signoff` cannot pass yet is listed in `signoff/pending`
 with its reason and figure, and the own checks that fail are listed there
-under keys without a colon. The main open work is timing closure after
-detailed routing at both levels.
+under keys without a colon. The main open work is the clock span across
+the levels and the release.
 
-- Tile timing (R7): setup -0.456 ns at slow on the road buffer's select
-  into `rd_data`, output hold -0.014 ns at fast on 5 chain outputs. The
-  flow's timing before routing reads about 0.5 ns better on this path
-  than sign-off's extraction, so the next tile run needs its repairs
-  before routing to carry that step as margin, or the select tree sized
-  before routing; a repair round on the routed tile made it worse three
-  times and crashed three times (record of R7). The tile's clock span is
-  0.58 ns at slow.
-- Top (T8): one net at fanout 10 against 8 and six feeder clock pins at
-  236 ps of slew at typical against 150, both left after the repair stage;
-  the levels item waits for the tile.
-- Clock across both levels: 0.859 ns at slow after routing against 0.7,
-  where the top's tree stage had read 0.651 ns; the top's own registers
-  reach 3.932 ns and the tiles' start at 3.073 ns.
-- Flat timing: setup -0.426 ns inside the tiles (the same path as the
-  tile's own miss); hold passes.
-- Hand-off: `make handoff` has not yet run on these final databases; it
-  was tried on scratch copies of earlier ones. The pin tables in `doc/`
-  were written from R7's and T8's final databases.
+- Clock across both levels: 0.838 ns at slow after routing against 0.7,
+  where the top's tree stage had read 0.658 ns; the top's own registers
+  reach 3.873 ns and the tiles' start at 3.035 ns (runs R8, T9).
+- Release 1.0: `signoff run --release` has not been run. At a release the
+  tile's mutants are counted on the top's bench alone, which caught 23 of
+  30 against a bar of 26.
+- Rebuild: T9's stages through its repair stage ran on the views of an
+  earlier trial of R8, and its tie stage and fill were run from the make
+  rules' command lines, so the make stamps in that build folder do not
+  match; a clean `make signoff` has not been run or timed.
+- Hand-off: `make ksf_tile-handoff` built and read back every view of R8.
 - The top's global-route capacity in the west column is raised by a
   region adjustment that underflows on 176 Metal3 gcell edges of zero
   capacity, so the top's overflow figure is not to be trusted there.
@@ -153,15 +145,14 @@ detailed routing at both levels.
   callbacks) on the routed tile whenever `repair_design` had nothing to
   change before it; the cause is not known.
 
-Coverage and mutants run in CI. At the top the bench catches 27 of 30
-mutants over all modules and 15 of 20 in control logic, which meets both
-bars. The tile is verified at its own ports as well: `tb/ksf_tile_tb.sv`
+Coverage and mutants run in CI. At the top the bench catches 28 of 30
+mutants over all modules and 15 of 20 in control logic (run T9's sign-off),
+which meets both bars. The tile is verified at its own ports as well: `tb/ksf_tile_tb.sv`
 drives the model's tile cases (a road stream, a record held behind a full
 up-chain link queue with `done_q` set, and two core resets in mid-traffic
 with an access in the first cycle after each), and the tile's sign-off
-runs it beside the top's bench as an extra bench. With both, a scratch
-`signoff run --only coverage,mutants` on the tile caught 26 of 30 mutants
-over all modules (bar 26) and 18 of 20 in control logic. That meets the
-bar with no margin, and the sign-off counts an extra bench only outside a
-release, so at a release the tile is judged on the top's bench alone
-(24 of 30 on run R3's draw), which misses the bar.
+runs it beside the top's bench as an extra bench. With both, R8's sign-off
+caught 26 of 30 mutants over all modules (bar 26) and 18 of 20 in control
+logic. That meets the bar with no margin, and the sign-off counts an extra
+bench only outside a release, so at a release the tile is judged on the
+top's bench alone (23 of 30), which misses the bar.
