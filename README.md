@@ -137,7 +137,10 @@ the levels and the release.
   earlier trial of R8, and its tie stage and fill were run from the make
   rules' command lines, so the make stamps in that build folder do not
   match; a clean `make signoff` has not been run or timed.
-- Hand-off: `make ksf_tile-handoff` built and read back every view of R8.
+- Hand-off: `make ksf_tile-handoff` and `make ksf_top-handoff` built every
+  view of R8 and T9 and read each back. They ran with the final databases
+  and the tile's views held as made (make's `-o`), since the stamps of the
+  top's build do not match.
 - The top's global-route capacity in the west column is raised by a
   region adjustment that underflows on 176 Metal3 gcell edges of zero
   capacity, so the top's overflow figure is not to be trusted there.
