@@ -1,4 +1,4 @@
-PNR_THREADS ?= 4
+PNR_THREADS ?= 8
 PNR_BUILD ?= $(or $(BUILD),build)
 PNR_CONSTRAINTS ?= constraints
 PNR_MODE ?= func

@@ -15,7 +15,8 @@
 # puts delay cells ahead of its early outputs' port buffers, without the repair
 # commands. Its first trial on R7's routed database, with slew limits down to
 # 0.2 ns, read +0.138 ns before routing and -0.053 ns after it (run R8), so the
-# tile takes two rounds with limits down to 0.15 ns. The top's repair round
+# tile's limits go down to 0.15 ns, and a second round follows a first that
+# leaves a miss. The top's repair round
 # took it from -0.336 to +0.120 ns (run T8).
 set eco(rounds) [dict get {ksf_tile 2 ksf_top 1} $level]
 set eco(method) [dict get {ksf_tile size ksf_top repair} $level]
