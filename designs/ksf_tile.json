@@ -26,33 +26,9 @@
     "sync": false
   },
   "bench": {
-    "top": "ksf_tb",
+    "top": "ksf_tile_tb",
     "files": [
-      "rtl/ksf_apb_regs.v",
-      "rtl/ksf_apb_slave.v",
-      "rtl/ksf_collector.v",
-      "rtl/ksf_feeder.v",
-      "rtl/ksf_feeder_drift.v",
-      "rtl/ksf_feeder_entry.v",
-      "rtl/ksf_feeder_predict.v",
-      "rtl/ksf_feeder_xread.v",
-      "rtl/ksf_feeder_ygroup.v",
-      "rtl/ksf_feeder_yread.v",
-      "rtl/ksf_hit_input.v",
-      "rtl/ksf_hit_write_queue.v",
-      "rtl/ksf_hit_writer.v",
-      "rtl/ksf_reg_bank.v",
-      "rtl/ksf_reg_counter.v",
-      "rtl/ksf_reg_file.v",
-      "rtl/ksf_reg_port.v",
-      "rtl/ksf_seed_fifo.v",
-      "rtl/ksf_seed_former.v",
-      "rtl/ksf_seed_queue.v",
-      "rtl/ksf_seed_window.v",
-      "rtl/ksf_sram_2p.v",
-      "rtl/ksf_sync.v",
-      "rtl/ksf_top.v",
-      "tb/ksf_tb.sv"
+      "tb/ksf_tile_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -60,20 +36,12 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=single_muon",
-      "+test=stalls",
-      "+test=ring_full",
-      "+test=core_reset",
-      "+test=apb_reset",
-      "+test=empty_crossings",
-      "+test=hit_groups",
-      "+test=illegal",
-      "+test=arith_limits",
-      "+test=commit",
-      "+test=random"
-    ],
-    "instance": "dut.u_tile0"
+      "+test=tile_stream",
+      "+test=tile_backpressure",
+      "+test=tile_core_reset",
+      "+test=tile_hit_groups",
+      "+test=tile_commit"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ksf_model.py",

@@ -3,7 +3,7 @@ BENCH_BUILD ?= $(BENCH_ROOT)/build/bench
 BENCH_PERIOD ?= 7.5
 BENCH_ARGS ?=
 BENCH_RUNS ?= workload single_muon stalls ring_full core_reset apb_reset empty_crossings hit_groups illegal arith_limits commit random
-BENCH_TILE_RUNS ?= tile_stream tile_backpressure tile_core_reset
+BENCH_TILE_RUNS ?= tile_stream tile_backpressure tile_core_reset tile_hit_groups tile_commit
 
 BENCH_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 BENCH_MODELS := \

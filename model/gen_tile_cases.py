@@ -73,10 +73,15 @@ def swapped(layers):
             for layer in layers]
 
 
-def source_roads(case):
+def source_roads(part):
+    """part: a top-level case, or CASE/b for the roads of its configuration B."""
+    case, _, configuration = part.partition('/')
     rng = random.Random(f'ksf-{case}')
     source = gen_cases.CASES[case](rng)
-    result = km.run(source['writes'], source['beats'])
+    writes = source['writes']
+    if configuration == 'b':
+        writes = writes + source['writes_b']
+    result = km.run(writes, source['beats'])
     return [road for _, road in result.seeds]
 
 
@@ -112,6 +117,8 @@ TILE_CASES = {
     'tile_stream': [('stalls', 0, 201, {0: 'fence'}), ('arith_limits', 0, 60, {0: 'fence'})],
     'tile_backpressure': [('random', 0, 324, {0: 'fence'})],
     'tile_core_reset': [('random', 200, 324, {0: 'fence', 40: 'reset', 80: 'reset', 100: 'pulse'})],
+    'tile_hit_groups': [('stalls', 0, 16, {0: 'fence'}), ('hit_groups', 0, 96, {})],
+    'tile_commit': [('commit', 0, 100, {0: 'fence'}), ('commit/b', 0, 100, {0: 'fence'})],
 }
 
 

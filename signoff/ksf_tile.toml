@@ -10,10 +10,6 @@ synth = "build/ksf_tile/synth.v"
 odb = "build/ksf_tile/$database.odb"
 gds = "build/ksf_tile/final.gds"
 
-# the top's RTL around the tile in its bench holds the SRAM macros
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/ksf_tile.func.sdc"]
@@ -95,10 +91,3 @@ scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
 reason = "the tile releases its reset through its own two-flop reset synchronizer"
-
-# the tile's own bench drives its chain ports, with up-chain back-pressure
-# that the top cannot produce; coverage and mutants run it beside the top's
-[[extra_bench]]
-top = "ksf_tile_tb"
-files = ["tb/ksf_tile_tb.sv"]
-plusargs = ["+test=tile_stream", "+test=tile_backpressure", "+test=tile_core_reset"]

@@ -808,6 +808,14 @@ module ksf_tile_tb;
         east_mode = EAST_PATTERNS;
         send_percent = 80;
       end
+      "tile_hit_groups": begin
+        east_mode = EAST_LIGHT;
+        send_percent = 90;
+      end
+      "tile_commit": begin
+        east_mode = EAST_PATTERNS;
+        send_percent = 80;
+      end
       default: abort_run($sformatf("unknown test %s", test_name));
     endcase
 

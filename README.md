@@ -97,7 +97,7 @@ project's sign-off. Only `SIGNOFF PASS` counts as signed off.
 |---|---|
 | `make help` | lists the targets |
 | `make bench` | builds the testbench with Verilator and runs its twelve runs |
-| `make tile-bench` | builds the tile's testbench and runs its three runs (stream, up-chain back-pressure, core resets in mid-traffic) |
+| `make tile-bench` | builds the tile's own testbench, which the tile's sign-off runs alone, and runs its five runs (stream, up-chain back-pressure, core resets in mid-traffic, hit groups, two configurations) |
 | `make reset-skew` | runs the bench with the reset synchronizers released apart |
 | `make kf-unit` | runs the layer-update loop against the model at 6, 8 and 10 multipliers |
 | `make model-selftest model-check` | checks the model and that the committed cases are current |
