@@ -29,21 +29,23 @@ $(eval $(call route_stage,ksf_tile,12_detail_route,11_global_route,detail_route,
 $(eval $(call route_stage,ksf_tile,13_fill,12_eco,fill,final))
 
 # Post-route repair reads the shift constraints and its own settings as well.
-# level
+# level, previous stage
 define eco_stage
 $(PNR_BUILD)/$(1)/12_eco.inputs.sha256: FORCE
 	$$(call content_stamp,$(PNR_FLOW)/eco.tcl $(PNR_FLOW)/settings_eco.tcl $(PNR_FLOW)/clock_leaves.tcl $(PNR_FLOW)/load.tcl $(PNR_FLOW)/settings_$(1).tcl \
 	  $(PNR_CONSTRAINTS)/$(1).func.sdc $(PNR_CONSTRAINTS)/$(1).shift.sdc $(PNR_SETTINGS_OVERRIDE),$(ROUTE_CORNERS))
 
-$(PNR_BUILD)/$(1)/12_eco.odb: $(PNR_BUILD)/$(1)/12_detail_route.odb $(PNR_BUILD)/$(1)/12_eco.inputs.sha256
-	@$$(call route_run,$(1),12_eco,$(ROUTE_CORNERS),eco,$(PNR_BUILD)/$(1)/12_detail_route.odb,$(PNR_BUILD)/$(1)/12_eco.odb)
+$(PNR_BUILD)/$(1)/12_eco.odb: $(PNR_BUILD)/$(1)/$(2).odb $(PNR_BUILD)/$(1)/12_eco.inputs.sha256
+	@$$(call route_run,$(1),12_eco,$(ROUTE_CORNERS),eco,$(PNR_BUILD)/$(1)/$(2).odb,$(PNR_BUILD)/$(1)/12_eco.odb)
 endef
-$(eval $(call eco_stage,ksf_tile))
-$(eval $(call eco_stage,ksf_top))
+$(eval $(call eco_stage,ksf_tile,12_detail_route))
+$(eval $(call eco_stage,ksf_top,12_clock))
 
-$(eval $(call route_stage,ksf_top,10_cts,9_detail_place,cts_top,10_cts,$(PNR_FLOW)/settings_top_route.tcl $(PNR_FLOW)/clock_leaves.tcl))
+$(eval $(call route_stage,ksf_top,10_cts,9_detail_place,cts_top,10_cts,$(PNR_FLOW)/settings_top_route.tcl $(PNR_FLOW)/clock_leaves.tcl $(PNR_FLOW)/clock_pads.tcl))
 $(eval $(call route_stage,ksf_top,11_global_route,10_cts,global_route_top,11_global_route,$(PNR_FLOW)/settings_top_route.tcl))
 $(eval $(call route_stage,ksf_top,12_detail_route,11_global_route,detail_route,12_detail_route))
+# the top's routed clock measured, and its early branches delayed
+$(eval $(call route_stage,ksf_top,12_clock,12_detail_route,eco_clock,12_clock,$(PNR_FLOW)/settings_top_route.tcl $(PNR_FLOW)/clock_pads.tcl $(PNR_FLOW)/extract.tcl))
 # the top's ties that stand far from their loads, moved and routed again
 $(eval $(call route_stage,ksf_top,12_ties,12_eco,eco_ties,12_ties))
 $(eval $(call route_stage,ksf_top,13_fill,12_ties,fill,final))
