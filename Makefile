@@ -25,8 +25,10 @@ help: ## list the main targets
 
 # The tile's sign-off runs beside the top's flow, and the top's sign-off starts
 # once its final database and the tile's verdict exist. RELEASE=1 applies the
-# release bars. Every step runs, and the target fails at the end if one failed.
-SIGNOFF_FLAGS = -j $(CORES) $(if $(filter 1,$(RELEASE)),--release)
+# release bars, and RECORD=1 writes the figures to runs/signoff.csv after a
+# change that moves them. Every step runs, and the target fails at the end if
+# one failed.
+SIGNOFF_FLAGS = -j $(CORES) $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
 
 signoff: ## rebuild every level to GDS, sign off the tile beside the top's flow, then the top and the own checks
 	$(MAKE) ksf_tile-final

@@ -58,12 +58,15 @@ lassign [register_leaves $register_pins] leaves others
 lassign [tile_insertion $build_dir/ksf_tile/ksf_tile_slow.lib $cts(late_derate)] insertion_min insertion_max
 
 # Heads: the input ahead of which delay cells go, with the clock pins behind
-# it. A tile's delay cells go between its trunk's last buffer and its pin,
-# since a cell ahead of that buffer has the trunk's long wire routed again,
-# which moved a tile's arrival by up to 0.2 ns more than the cell's delay.
+# it. A tile's delay cells go ahead of its trunk's last buffer, which keeps
+# driving the pin, since the tile's Liberty takes its insertion as fixed
+# whatever the pin's slew (0.18 pF of pin, on which a delay cell alone added
+# 0.5 to 1.0 ns). The trunk's wire into that buffer is routed again, which
+# moved a tile by up to 0.05 ns more or less than its cells' delay, so a head
+# that ends past the late end by less than half a fine cell keeps its cells.
 set tile_heads {}
 foreach tile $macros(tiles) {
-  dict set tile_heads $tile [list [[$block findInst $tile] findITerm core_clk] [get_pins $tile/core_clk]]
+  dict set tile_heads $tile [list [[$block findInst tile_trunk_$tile] findITerm A] [get_pins $tile/core_clk]]
 }
 set sram_heads {}
 foreach inst [$block getInsts] {
@@ -215,7 +218,7 @@ set high 0.0
 dict for {name range} [clock_ranges] { set high [expr {max($high, [lindex $range 1])}] }
 set floor [expr {$high - $clock(span_goal)}]
 for {set round 0} {$round < $clock(rounds) && $span > $clock(span_goal)} {incr round} {
-  if {![info exists ::pad_delay]} { measure_chain [[$block findInst tile_trunk_[lindex $macros(tiles) 0]] findITerm A] }
+  if {![info exists ::pad_delay]} { measure_chain [lindex [dict get $tile_heads [lindex $macros(tiles) 0]] 0] }
   set plan [plan_pads $floor $high]
   if {[llength $plan] == 0} { break }
 
@@ -226,9 +229,7 @@ for {set round 0} {$round < $clock(rounds) && $span > $clock(span_goal)} {incr r
   set removed 0
   foreach step $plan {
     lassign $step head action amount
-    set inst [$head getInst]
-    if {[[$inst getMaster] getName] eq $macros(tile_master)} { set inst [$block findInst tile_trunk_[$inst getName]] }
-    lassign [$inst getLocation] x y
+    lassign [[$head getInst] getLocation] x y
     if {$action eq "add"} {
       lappend touched [$head getNet]
       foreach master $amount {
