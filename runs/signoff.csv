@@ -1,9 +1,6 @@
 name,figure,value
-ksf_tile,bench_cycles,17874
-ksf_tile,bench_cycles_per_seed,9.993
-ksf_tile,bench_cycles_per_seed_end_to_end,10.153
-ksf_tile,bench_cycles_per_seed_single,9.929
-ksf_tile,bench_cycles_per_seed_single_end_to_end,10.667
+ksf_tile,bench_cycles,10819
+ksf_tile,bench_tile_cycles_per_road,40
 ksf_tile,cell_area_um2,923045
 ksf_tile,core_area_um2,1.35949e+06
 ksf_tile,die_area_um2,1.37985e+06
@@ -12,7 +9,7 @@ ksf_tile,exceptions,7
 ksf_tile,hold_slack_ns,0.041022
 ksf_tile,max_delays_ns,7.5
 ksf_tile,period_ns,7.5
-ksf_tile,power_mw,48.9349
+ksf_tile,power_mw,58.0682
 ksf_tile,setup_slack_ns,0.022516
 ksf_tile,synth_cells,49261
 ksf_tile,timed_endpoints,30217
