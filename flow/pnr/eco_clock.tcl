@@ -10,9 +10,9 @@ set_dont_use [get_lib_cells $cts(dont_use)]
 # so the core clock spanned 0.838 ns over every register of both levels against
 # 0.7, where the tree stage had read 0.658. This stage measures the routed
 # clock on sign-off's extraction and delays whatever is early against the
-# latest arrival less clock(span_goal): a tile's trunk branch, a leaf of the
-# top's registers or an SRAM's clock buffer. Nothing is made faster, so the
-# SRAMs' port registers stay at the late end.
+# late end less clock(span_goal): a tile's trunk branch, a leaf of the top's
+# registers, a register or an SRAM's clock buffer. Only delay cells are taken
+# out, so the SRAMs' port registers stay at the late end.
 
 # span to reach over both levels at slow (ns, against the specification's
 # 0.7), rounds, delay cells (coarse, fine, finest) and how far legalization
@@ -63,7 +63,8 @@ lassign [tile_insertion $build_dir/ksf_tile/ksf_tile_slow.lib $cts(late_derate)]
 # whatever the pin's slew (0.18 pF of pin, on which a delay cell alone added
 # 0.5 to 1.0 ns). The trunk's wire into that buffer is routed again, which
 # moved a tile by up to 0.05 ns more or less than its cells' delay, so a head
-# that ends past the late end by less than half a fine cell keeps its cells.
+# that ends past the late end by less than a quarter of a fine cell keeps its
+# cells.
 set tile_heads {}
 foreach tile $macros(tiles) {
   dict set tile_heads $tile [list [[$block findInst tile_trunk_$tile] findITerm A] [get_pins $tile/core_clk]]
@@ -164,13 +165,13 @@ proc pad_choice {least most} {
 
 # A head whose pins start before the floor gets delay cells, aimed at the
 # middle of what it lacks and what the late end allows. One whose pins end
-# past the late end, after an earlier round, loses delay cells again.
+# past the late end loses delay cells.
 proc plan_step {plan head low last floor high} {
   upvar $plan steps
   if {$low < $floor} {
     set masters [pad_choice [expr {$floor - $low}] [expr {$high - $last}]]
     if {[llength $masters] > 0} { lappend steps [list $head add $masters] }
-  } elseif {$last > $high + $::pad_delay([lindex $::clock(pads) end]) / 2} {
+  } elseif {$last > $high + $::pad_delay([lindex $::clock(pads) end]) / 4} {
     lappend steps [list $head remove [expr {$last - $high}]]
   }
 }
@@ -212,10 +213,38 @@ if {[llength $others]} {
   flush $report
 }
 
-# The late end stays where the routed tree put it: the top's latest registers,
-# the SRAMs' port registers among them.
-set high 0.0
-dict for {name range} [clock_ranges] { set high [expr {max($high, [lindex $range 1])}] }
+# The late end is the latest arrival behind a head without a delay cell of
+# ours right ahead of it. The tree stage pads the leaves of the SRAMs' port
+# registers to the late end, and routing moved some of them further: in run
+# T10 the latest, at 3.991 ns, stood behind four cells, and holding the late
+# end there would have put 740 delay cells into 261 branches. Such a leaf
+# gives cells back down to the late end instead.
+proc padded {head} {
+  set driver [[$head getNet] getFirstOutput]
+  return [expr {$driver ne "NULL" && [string match clock_pad_* [[$driver getInst] getName]]}]
+}
+
+proc fixed_late_end {} {
+  global leaves others tile_heads sram_heads insertion_max block
+  set high 0.0
+  dict for {tile head} $tile_heads {
+    lassign $head iterm pin
+    if {![padded $iterm]} { set high [expr {max($high, [get_property $pin arrival_max_rise] + $insertion_max)}] }
+  }
+  dict for {name head} $sram_heads {
+    lassign $head iterm clock_pins
+    if {![padded $iterm]} { set high [expr {max($high, [lindex [arrival_range $clock_pins] 2])}] }
+  }
+  dict for {name leaf_pins} $leaves {
+    if {![padded [clock_input [$block findInst $name]]]} { set high [expr {max($high, [lindex [arrival_range $leaf_pins] 2])}] }
+  }
+  foreach pin $others {
+    set high [expr {max($high, [get_property $pin arrival_max_rise])}]
+  }
+  return $high
+}
+
+set high [fixed_late_end]
 set floor [expr {$high - $clock(span_goal)}]
 for {set round 0} {$round < $clock(rounds) && $span > $clock(span_goal)} {incr round} {
   if {![info exists ::pad_delay]} { measure_chain [lindex [dict get $tile_heads [lindex $macros(tiles) 0]] 0] }
@@ -236,7 +265,7 @@ for {set round 0} {$round < $clock(rounds) && $span > $clock(span_goal)} {incr r
         set head [insert_pad $head $master [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
       }
     } else {
-      while {$amount > $::pad_delay([lindex $::clock(pads) end]) / 2} {
+      while {$amount > $::pad_delay([lindex $::clock(pads) end]) / 4} {
         set delay [remove_pad $head]
         if {$delay == 0} { break }
         set amount [expr {$amount - $delay}]
