@@ -19,17 +19,17 @@ ksf_top,bench_cycles_per_seed,9.993
 ksf_top,bench_cycles_per_seed_end_to_end,10.153
 ksf_top,bench_cycles_per_seed_single,9.929
 ksf_top,bench_cycles_per_seed_single_end_to_end,10.667
-ksf_top,cell_area_um2,1.50497e+06
+ksf_top,cell_area_um2,1.51184e+06
 ksf_top,core_area_um2,9.21623e+06
 ksf_top,die_area_um2,9.32436e+06
-ksf_top,excepted_endpoints,338
+ksf_top,excepted_endpoints,334
 ksf_top,exceptions,20
-ksf_top,hold_slack_ns,0.012965
+ksf_top,hold_slack_ns,0.010754
 ksf_top,max_delays_ns,47.5
 ksf_top,multicycles,9
 ksf_top,period_ns,7.5
-ksf_top,power_mw,248.272
-ksf_top,setup_slack_ns,0.065007
+ksf_top,power_mw,284.837
+ksf_top,setup_slack_ns,0.02169
 ksf_top,synth_cells,53919
-ksf_top,timed_endpoints,63048
-ksf_top,wire_length_um,6.45756e+06
+ksf_top,timed_endpoints,63046
+ksf_top,wire_length_um,6.45476e+06
