@@ -4,10 +4,10 @@ Pahang-KSF Integration Notes
 Pahang-KSF is delivered as the hardened block ``ksf_top``, which holds four
 instances of the hardened tile ``ksf_tile`` and eight SRAM macros. The chip
 sees only the ports of ``ksf_top``, which are specified with their pin
-order in *Pahang-KSF Interface Specification*. Both levels are signed off
-(runs R8 and T9 in *Pahang-KSF Run Records*). The open items stand in the
-pending list of the repository, and the section Known limitations below
-repeats those that matter to the chip.
+order in *Pahang-KSF Interface Specification*. Release 1.0 is the clean
+rebuild of runs R9 (tile) and T10 (top) in *Pahang-KSF Run Records*. The
+open items stand in the repository's README, and the section Known
+limitations below repeats those that matter to the chip.
 
 Instantiation
 -------------
@@ -138,10 +138,13 @@ TopMetal2 straps, so the chip's grid must hold every strap at the supply
 along its length. The chip's own drop up to the straps comes on top of the
 block's 3%.
 
-Sign-off of run T9 gives the block 248.3 mW at the typical corner with the
-activity of the testbench's sustained workload. That figure counts each
-tile at its own run's 48.9 mW (run R8); the activity comes from a run
-without cell delays, so glitch power is left out.
+Sign-off of run T10 gives the block 284.8 mW at the typical corner with
+the activity of the top-level testbench's sustained workload. That figure
+counts each tile at its own sign-off's 58.07 mW (run R9), whose activity
+comes from the tile testbench's road stream at the tile's ports. Both
+activities come from runs without cell delays, so glitch power is left
+out. The top's workload at 248.3 mW in run T9 counted each tile at 48.9 mW
+from the top's own workload instead.
 
 Clocks
 ------
@@ -156,26 +159,28 @@ The port budgets of the specification count from the mean clock arrival at
 the block's registers, so the receiver's, the sorter's and the APB
 master's clocks must be balanced to that arrival. The latencies from the
 ``core_clk`` pin, measured by the flat check on the routed databases of
-runs R8 (tile) and T9 (top), are:
+runs R9 (tile) and T10 (top), are:
 
 ===============================  ===================  ===================  ==========================
 Registers                        Slow                 Fast                 Source
 ===============================  ===================  ===================  ==========================
-top's own registers              3.150 to 3.873 ns    1.431 to 1.791 ns    flat check, runs R8, T9
-tiles' registers                 3.035 to 3.734 ns    1.360 to 1.656 ns    flat check, runs R8, T9
-every register of both levels    span 0.838 ns        insertion 1.791 ns,  flat check, runs R8, T9
-                                                      span 0.431 ns
-``trk_`` output registers        3.223 to 3.355 ns    1.451 to 1.521 ns    flat check, runs R8, T9
-SRAM clock pins                                       0.06 to 0.22 ns      flat check, runs R8, T9
-                                                      ahead of their
-                                                      port registers
+top's own registers              3.336 to 3.960 ns                         flat check, runs R9, T10
+tiles' registers                 3.360 to 3.996 ns                         flat check, runs R9, T10
+every register of both levels    insertion 3.996 ns,  insertion 1.755 ns,  flat check, runs R9, T10
+                                 span 0.660 ns        span 0.267 ns
+``trk_`` output registers        3.394 to 3.690 ns    1.536 to 1.643 ns    flat check, runs R9, T10
+SRAM clock pins                  0.00 to 0.49 ns                           flat check, runs R9, T10
+                                 ahead of their
+                                 port registers
 ===============================  ===================  ===================  ==========================
 
-The SRAM clock pins are clocked ahead of their port registers, because the
-macros' address hold is 0.85 ns at the slow corner (0.39 to 0.52 ns ahead
-in run T1, 0.18 to 0.30 ns ahead of the registers' mean in T4). They count
-in the skew. The span of 0.838 ns at slow misses the limit of 0.7 ns and is
-in the pending list. The ``apb_clk`` tree passes the same check (insertion
+The top's tree is balanced once more after routing, on the extracted
+wires, and each tile's trunk branch is delayed to the top's span (the
+specification's section Clocks and resets). The SRAM clock pins are meant
+to lead their port registers by about 0.45 ns, because the macros'
+address hold is 0.85 ns at the slow corner. After that balancing they lead
+by less, and the hold of their inputs is met by hold buffers. They count
+in the skew. The ``apb_clk`` tree passes the same check (insertion
 0.997 ns at slow, span 0.068 ns).
 
 Resets
@@ -211,11 +216,11 @@ shift every port has 40% of the 40 ns period (16 ns) each way.
 ================================  ============  ============  =======================================
 Ports                             Input delay   Output delay  Achieved
 ================================  ============  ============  =======================================
-``hit_valid``, ``hit_data``       3.0 ns                      setup +1.809 ns, hold +0.109 ns
-``hit_ready``                                   3.0 ns        setup +3.418 ns, hold +0.231 ns
-``trk_ready``                     3.75 ns                     setup +0.229 ns, hold +0.201 ns
-``trk_valid``, ``trk_data``                     3.75 ns       setup +2.650 ns, hold +0.078 ns
-``apb_*``, on ``apb_clk``         8.0 ns        8.0 ns        setup +10.809 ns, hold +0.074 ns
+``hit_valid``, ``hit_data``       3.0 ns                      setup +1.669 ns, hold +0.103 ns
+``hit_ready``                                   3.0 ns        setup +3.594 ns, hold +0.176 ns
+``trk_ready``                     3.75 ns                     setup +0.081 ns, hold +0.235 ns
+``trk_valid``, ``trk_data``                     3.75 ns       setup +2.459 ns, hold +0.165 ns
+``apb_*``, on ``apb_clk``         8.0 ns        8.0 ns        setup +10.807 ns, hold +0.078 ns
 ``scan_in``, ``scan_out``         3.0 ns        3.0 ns        passes sign-off (T9), not recorded
 ================================  ============  ============  =======================================
 
@@ -226,8 +231,9 @@ same 3.5 ns after its budget.
 
 The achieved figures are the worst slacks in the functional mode, setup
 at slow and hold at fast, from the flat check on the final netlists and
-SPEF of runs R8 and T9 (record of T9). Sign-off of T9 passes every port
-budget, in shift too.
+SPEF of runs R9 and T10 (record of T10). Sign-off of T9 passed every port
+budget, in shift too, and the recording run of T10 passes the slack check
+with setup +0.022 ns and hold +0.011 ns.
 
 The 24 tile scan ports (``scan_in[23:0]`` and ``scan_out[23:0]``) run
 straight between the top's pins and the tiles, up to 4.4 mm, with no
@@ -312,17 +318,14 @@ the interface specification.
 What was run
 ------------
 
-``make handoff`` has not run on a final database, because no level has
-been routed to its final database on the current RTL and flow. The
-hand-off targets were run on scratch copies instead: the tile's
-global-route database of run R5 with SPEF written from its global-route
-estimate at each corner, and the placed top of run T6 with SPEF from the
-placement estimate. On both, every view was written and read back, and the
-tile's LEF and Liberty views came out identical to those that the tile's
-views stage writes for the top. A Liberty view cut short after it was
-written was seen to stop the target and was removed. Timing figures from
-these scratch views are not results, since neither database has routed
-wires or, at the top, a clock tree.
+``make ksf_tile-handoff`` and ``make ksf_top-handoff`` ran on the final
+databases of the release build (runs R9 and T10), with every stamp of
+that build matching its committed inputs, and each view was written and
+read back (2 min 18 s for the tile, 3 min 10 s for the top, two threads).
+The same targets had run on R8 and T9 before, with the tile's views held
+as made, since T9's stamps did not match. A Liberty view cut short after
+it was written was seen, on scratch views of earlier runs, to stop the
+target.
 
 Not run on these views: a chip-level read of the views in another tool,
 the chip's antenna check against the abstract's areas, and any comparison
@@ -331,10 +334,13 @@ of the Liberty views with flat timing of the block.
 Known limitations
 -----------------
 
-- Both levels are signed off (runs R8 and T9, SIGNOFF PASS), but across
-  both levels the core clock spans 0.838 ns over every register at slow
-  against the limit of 0.7 ns. Flat timing of both levels passes setup
-  (+0.022 ns) and hold (+0.013 ns).
+- Setup margin is thin at the top: +0.022 ns at slow over the block, and
+  +0.081 ns on ``trk_ready`` (run T10). Flat timing of both levels passes
+  setup (+0.022 ns) and hold (+0.011 ns), and the core clock spans
+  0.660 ns over every register of both levels at slow against 0.7.
+- The SRAMs' clock pins lead their port registers by less than the
+  planned 0.45 ns (0.00 to 0.49 ns at slow, run T10), and their input hold
+  rests on hold buffers.
 - One y group serves every seed of a crossing: the group that holds hits
   on the most y layers. A track of that crossing whose y hits lie in
   another group finds no y candidates. The rule is in the section Roads of
