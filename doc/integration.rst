@@ -132,8 +132,8 @@ the tiles' Metal5 straps are joined to these nets inside the block.
 The static IR-drop limit of 3% of the supply is shared out between the
 levels, because their drops add: 2% inside the tile, from its Metal5
 straps to its cells, and 1% at the top, from the TopMetal2 straps to the
-top's cells and the tiles' straps. Both passed sign-off in runs R8 (tile,
-0.06%) and T9 (top, on R8's tile, 0.20%), as in R3 and T4 before. Sign-off feeds each net over every one of its
+top's cells and the tiles' straps. Both passed sign-off in runs R9 (tile,
+0.06%) and T10 (top, on R9's tile, 0.23%), as in R8 and T9 before. Sign-off feeds each net over every one of its
 TopMetal2 straps, so the chip's grid must hold every strap at the supply
 along its length. The chip's own drop up to the straps comes on top of the
 block's 3%.
@@ -231,9 +231,8 @@ same 3.5 ns after its budget.
 
 The achieved figures are the worst slacks in the functional mode, setup
 at slow and hold at fast, from the flat check on the final netlists and
-SPEF of runs R9 and T10 (record of T10). Sign-off of T9 passed every port
-budget, in shift too, and the recording run of T10 passes the slack check
-with setup +0.022 ns and hold +0.011 ns.
+SPEF of runs R9 and T10 (record of T10). The release sign-off of T10
+passes every port budget, in shift too.
 
 The 24 tile scan ports (``scan_in[23:0]`` and ``scan_out[23:0]``) run
 straight between the top's pins and the tiles, up to 4.4 mm, with no

@@ -17,8 +17,12 @@ edge, and the top's logic around them. `runs/ksf_tile_routed.png` is the
 routed tile of runs R8 and R9, which are the same layout. The scripts of
 `make routed-picture` draw both.
 
-Release 1.0 is made from commit 8f24f86 by `make signoff RELEASE=1` from a
-clean checkout (runs R9 and T10 in `runs/index.rst`). Its state:
+Release 1.0 is commit 8f24f86, built by `make signoff RELEASE=1` from a
+clean checkout (runs R9 and T10 in `runs/index.rst`). Both levels are
+signed off at the release bars: `signoff run --release` reads SIGNOFF PASS
+on the tile and on the top, and every own check passes. At the later
+commits, which change documents only, make finds nothing to rebuild in
+that build folder.
 
 - `ksf_tile` (R9): SIGNOFF PASS at the release bars. Setup +0.023 ns at
   slow and hold +0.041 ns at fast in both modes, DRC, LVS, antennas, IR
@@ -28,9 +32,11 @@ clean checkout (runs R9 and T10 in `runs/index.rst`). Its state:
   The rebuild is byte for byte R8's layout.
 - `ksf_top` (T10): built on R9's views, with the routed clock balanced
   across both levels by the new clock stage. Setup +0.022 ns and hold
-  +0.011 ns (the recording run of its sign-off figures), 284.8 mW at
-  typical. Its release sign-off (`signoff run --release`) had not ended at
-  this commit.
+  +0.011 ns in both modes at every corner, recovery, electrical, clocks,
+  DRC, LVS, antennas, IR drop (0.23%), the RTL comparison, gate-level
+  simulation, coverage, mutants (28 of 30, 15 of 20 in control logic),
+  levels and the record pass: SIGNOFF PASS at the release bars with 30
+  checks; 284.8 mW at typical.
 - Own checks on R9 and T10 pass: scan shift, unknown outputs, flat timing
   (setup +0.022 ns, hold +0.011 ns), clock tree (0.660 ns of skew over
   every register of both levels at slow, insertion 3.996 ns), utilization,
@@ -61,9 +67,9 @@ top at 4593.60 x 2029.86 um (9.324 mm2, sized in run T5).
 | Scan chains | at most 1,500 flops | tile 6 x 1,210 or 1,211, top 9 x 1,460 or 1,461 and 1 x 63; every chain shifts in the final netlists | `make own-checks`, runs R9 and T10 |
 | Global-route overflow | 0 | tile 0, top 0 | runs R9, T10 |
 | Insertion delay, skew | 4.6 ns, 0.7 ns | 3.996 ns and 0.660 ns across both levels at slow, 1.755 ns and 0.267 ns at fast | `make own-checks`, runs R9 and T10 |
-| Static IR drop | 2% tile, 1% top | tile 0.06% (run R9), top 0.20% (run T9) | `signoff` |
+| Static IR drop | 2% tile, 1% top | tile 0.06%, top 0.23% | `signoff`, runs R9, T10 |
 | Tile-to-tile nets | under 30 um | longest 14.20 um of 1,098 | `make own-checks`, run T10 |
-| DRC, LVS, antennas | clean | tile passes (R9); top passed on T9 | `signoff` |
+| DRC, LVS, antennas | clean | all pass at both levels | `signoff`, runs R9, T10 |
 | Power at typical, workload | recorded | tile 58.07 mW (its own bench), top 284.8 mW | `signoff`, runs R9, T10 |
 
 ## Layout of the repository
@@ -121,10 +127,9 @@ since the full repair takes 20 minutes there.
 ## Open items
 
 `signoff/pending` is empty: every item that `signoff` judges passes on R9
-and T10 (the top's release run aside, see above), and every own check
-passes. What is still open or weak:
+and T10 at the release bars, and every own check passes. What is still
+weak:
 
-- The top's release sign-off had not ended at this commit.
 - Make state: the make target's shell of the release run was stopped by
   mistake while its top flow went on, so the top's sign-off runs were
   started by hand with the target's commands, and the top's clock stage
