@@ -43,12 +43,16 @@ or driven by the chip's test controller.
      .scan_out   (scan_out[33:0])
    );
 
-The macro is placed in R0. Its outline is 4593.60 x 2029.86 um (run T6 in
-*Pahang-KSF Run Records*). The hit and track pins sit on the south edge
-between 19.68 and 176.16 um from the south-west corner, so the hit-link
-receiver and the track sorter belong south of the block's west end. The
-APB, clock, reset and scan pins sit on the west edge between 77.70 and
-724.50 um. No pin lies on the north or east edge.
+The macro is placed in R0. Its outline is 4593.60 x 2029.86 um (run T10
+in *Pahang-KSF Run Records*), sized in run T5 and fixed since. The hit and
+track pins sit on the south edge between 19.68 and 176.16 um from the
+south-west corner, so the hit-link receiver and the track sorter belong
+south of the block's west end. The APB, clock, reset and scan pins sit on
+the west edge between 77.70 and 724.50 um. No pin lies on the north or east
+edge. These offsets are those of the section Pin order of the interface
+specification, whose table was generated from the final database of run
+T8. The release runs did not generate it again, and the pin table that
+T10's hand-off writes beside its views has not been compared with it.
 
 The block routes signals on Metal1 to Metal5 and has its supply mesh on
 TopMetal1 and TopMetal2 over the whole core, and the abstract obstructs
@@ -59,11 +63,12 @@ Views
 -----
 
 ``make handoff`` writes the views of both levels into
-``build/ksf_top/handoff`` and ``build/ksf_tile/handoff``. It reads the final
-database and layout of each level (``final.odb`` and ``final.gds``, the ones
-that sign-off judges) and the netlist and SPEF that the fill stage writes
-beside ``final.odb`` in the same session, and nothing else. A copy older
-than ``final.odb`` stops the target.
+``build/ksf_top/handoff`` and ``build/ksf_tile/handoff``. Of each level's
+layout data it reads only the final database and layout (``final.odb`` and
+``final.gds``, the ones that sign-off judges) and the netlist and SPEF that
+the fill stage writes beside ``final.odb`` in the same session. Besides
+these it reads the kit's libraries, the committed constraints and, at the
+top, the tile's views. A copy older than ``final.odb`` stops the target.
 
 =======================  ==================================================================
 File                     Content
@@ -133,10 +138,10 @@ The static IR-drop limit of 3% of the supply is shared out between the
 levels, because their drops add: 2% inside the tile, from its Metal5
 straps to its cells, and 1% at the top, from the TopMetal2 straps to the
 top's cells and the tiles' straps. Both passed sign-off in runs R9 (tile,
-0.06%) and T10 (top, on R9's tile, 0.23%), as in R8 and T9 before. Sign-off feeds each net over every one of its
-TopMetal2 straps, so the chip's grid must hold every strap at the supply
-along its length. The chip's own drop up to the straps comes on top of the
-block's 3%.
+0.06%) and T10 (top, on R9's tile, 0.23%), as in R8 and T9 before.
+Sign-off feeds each net over every one of its TopMetal2 straps, so the
+chip's grid must hold every strap at the supply along its length. The
+chip's own drop up to the straps comes on top of the block's 3%.
 
 Sign-off of run T10 gives the block 284.8 mW at the typical corner with
 the activity of the top-level testbench's sustained workload. That figure
@@ -179,9 +184,10 @@ wires, and each tile's trunk branch is delayed to the top's span (the
 specification's section Clocks and resets). The SRAM clock pins are meant
 to lead their port registers by about 0.45 ns, because the macros'
 address hold is 0.85 ns at the slow corner. After that balancing they lead
-by less, and the hold of their inputs is met by hold buffers. They count
-in the skew. The ``apb_clk`` tree passes the same check (insertion
-0.997 ns at slow, span 0.068 ns).
+by less, and the hold of their inputs is met by the 292 hold buffers that
+the repair stage of run T10 put in. They count in the skew. The
+``apb_clk`` tree passes the same check on runs R9 and T10, whose record
+gives no figures for it.
 
 Resets
 ------
@@ -221,7 +227,7 @@ Ports                             Input delay   Output delay  Achieved
 ``trk_ready``                     3.75 ns                     setup +0.081 ns, hold +0.235 ns
 ``trk_valid``, ``trk_data``                     3.75 ns       setup +2.459 ns, hold +0.165 ns
 ``apb_*``, on ``apb_clk``         8.0 ns        8.0 ns        setup +10.807 ns, hold +0.078 ns
-``scan_in``, ``scan_out``         3.0 ns        3.0 ns        passes sign-off (T9), not recorded
+``scan_in``, ``scan_out``         3.0 ns        3.0 ns        passes sign-off (T10), not recorded
 ================================  ============  ============  =======================================
 
 Every input is captured by a flip-flop behind the pin's own buffer and
@@ -234,10 +240,11 @@ at slow and hold at fast, from the flat check on the final netlists and
 SPEF of runs R9 and T10 (record of T10). The release sign-off of T10
 passes every port budget, in shift too.
 
-The 24 tile scan ports (``scan_in[23:0]`` and ``scan_out[23:0]``) run
-straight between the top's pins and the tiles, up to 4.4 mm, with no
-register on the way. Scan data moves only in shift, so the functional
-constraints give these paths five core periods, which is one shift period.
+The scan ports of the tile chains (``scan_in[23:0]`` and ``scan_out[23:0]``)
+run straight between the top's pins on the west edge and the tiles, as far
+as tile 3 at the east end of the row, with no register on the way. Scan
+data moves only in shift, so the functional constraints give these paths
+five core periods, which is one shift period.
 
 Programming
 -----------
@@ -266,13 +273,13 @@ Every flip-flop is a scan flip-flop and every clock gate takes its test
 enable from ``scan_en``. The SRAM macros are not scanned, and their BIST
 ports are tied off inside the block.
 
-==================  =========  ====================  ==============================================
+==================  =========  ====================  ======================================================
 Chains              Clock      Flip-flops per chain  Source
-==================  =========  ====================  ==============================================
-0 to 23             core_clk   1,210 or 1,211        tile k holds chains 6k to 6k + 5 (run R3)
-24 to 32            core_clk   1,460 or 1,461        the top's own (floorplan check on run T6)
-33                  apb_clk    63                    the APB slave (floorplan check on run T6)
-==================  =========  ====================  ==============================================
+==================  =========  ====================  ======================================================
+0 to 23             core_clk   1,210 or 1,211        tile k holds chains 6k to 6k + 5 (scan check, run R9)
+24 to 32            core_clk   1,460 or 1,461        the top's own (scan check, run T10)
+33                  apb_clk    63                    the APB slave (scan check, run T10)
+==================  =========  ====================  ======================================================
 
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. No chain mixes clocks,
 and no chain ends on the first stage of a synchronizer. The block is timed
@@ -290,17 +297,20 @@ gate area of the inputs that the pin's net reaches inside the block, and
 net, both from the LEF of each cell. The chip's antenna check and repair
 must read these values for its wires into the block's pins.
 
-The flow puts no diode at the top's input pins for the chip's wires. Each
-input reaches the input of its port register or buffer (0.19 to 0.24 um2
-of gate on most pins in a scratch hand-off of run T6's placed top), so a
-long chip wire into an input needs the chip's own protection. A diode that
+The flow puts no diode at the top's input pins for the chip's wires. Every
+input but the two clocks has a port buffer of its own between the pin and
+the logic (the specification's section Floorplan), so a long chip wire into
+an input needs the chip's own protection. The gate areas that the abstract
+of run T10 gives at these pins are not in the run's record. A diode that
 the top's antenna repair puts on a port's net shows in that pin's
-``ANTENNADIFFAREA``. Inside the block, the tile's abstract gives the same areas
-at the tile's pins, so the top's antenna repair sees what its wires into a
-tile reach. The tile's flow puts an antenna diode (sg13g2_antennanp,
+``ANTENNADIFFAREA``. Inside the block, the tile's abstract gives the same
+areas at the tile's pins, so the top's antenna repair sees what its wires
+into a tile reach. The tile's flow puts an antenna diode (sg13g2_antennanp,
 2.0154 um2 of diffusion) beside every tile input but the clock, and the
-tile's abstract then gives each such pin its ``ANTENNADIFFAREA``. No tile
-routed with those diodes exists yet.
+tile's abstract then gives each such pin its ``ANTENNADIFFAREA``. Every
+routed tile from run R7 on carries these diodes (375 in R7), R9 among them,
+and the top of run T10, routed on R9's views, passes the antenna check of
+its release sign-off.
 
 The tile inside
 ---------------
@@ -318,17 +328,27 @@ What was run
 ------------
 
 ``make ksf_tile-handoff`` and ``make ksf_top-handoff`` ran on the final
-databases of the release build (runs R9 and T10), with every stamp of
-that build matching its committed inputs, and each view was written and
-read back (2 min 18 s for the tile, 3 min 10 s for the top, two threads).
-The same targets had run on R8 and T9 before, with the tile's views held
-as made, since T9's stamps did not match. A Liberty view cut short after
-it was written was seen, on scratch views of earlier runs, to stop the
-target.
+databases of the release build (runs R9 and T10), and every view of both
+levels was written and read back. The SPEF read-back therefore ran on the
+extracted SPEF of every corner, and every driver that has a load was
+annotated. The tile's hand-off took 2 min 18 s (run R9). The top's time
+is not in its record. At commit b1b209c, make finds nothing to do for the
+final databases, the tile's views and the hand-off in that build folder,
+so every stamp there matches the committed inputs (run T10).
+
+The release build was not one uninterrupted make run. The shell of
+``make signoff RELEASE=1`` was stopped by mistake while the top's flow went
+on, the top's clock stage was run a second time after a change of its
+late end, and the top's sign-off runs were started by hand with the
+target's commands (run T10). A second clean ``make signoff`` has not been
+run. The same hand-off targets had run on R8 and T9 before, with the final
+databases and the tile's views held as made, since the stamps of that
+build did not match.
 
 Not run on these views: a chip-level read of the views in another tool,
 the chip's antenna check against the abstract's areas, and any comparison
-of the Liberty views with flat timing of the block.
+of the Liberty views with flat timing of the block. No run record shows a
+read-back rejecting a damaged view.
 
 Known limitations
 -----------------
@@ -336,7 +356,8 @@ Known limitations
 - Setup margin is thin at the top: +0.022 ns at slow over the block, and
   +0.081 ns on ``trk_ready`` (run T10). Flat timing of both levels passes
   setup (+0.022 ns) and hold (+0.011 ns), and the core clock spans
-  0.660 ns over every register of both levels at slow against 0.7.
+  0.660 ns over every register of both levels at slow against 0.7 (runs
+  R9 and T10).
 - The SRAMs' clock pins lead their port registers by less than the
   planned 0.45 ns (0.00 to 0.49 ns at slow, run T10), and their input hold
   rests on hold buffers.
@@ -350,6 +371,3 @@ Known limitations
   sigma, and 88.7% of the hit choices agree with it. At 0.5 mm the
   arithmetic adds little. The section Accuracy of *Pahang-KSF Arithmetic*
   gives the figures.
-- The read-back of the SPEF requires every driver that has a load to be
-  annotated. It has run only on SPEF written from placement and
-  global-route estimates, not yet on an extracted SPEF.
