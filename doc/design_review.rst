@@ -6,7 +6,9 @@ for cases in which it fails. Each finding below comes with a concrete
 failing case. The fix is part of the specification, and the last column
 names the test or run that covers it. A second reading of the plan against
 the requirements gave the findings S1 to S6, and a third, of the changed
-tile floorplan after run R5, the findings F1 to F7.
+tile floorplan after run R5, the findings F1 to F7. A reading of the
+release 1.1 change, tiles taken out of dispatch by an ECO on the routed
+top, gave the findings E1 to E5.
 
 Every bench run, unit bench and RTL assertion named below passes on the
 RTL of commit 52e4103 (``make bench``, ``make reset-skew``, ``make
@@ -238,3 +240,63 @@ databases.
      - Antenna repair after global routing inserts diodes from 40% of the
        limit up, so that detailed routing runs once with them in place.
      - The antenna check after detailed routing of the tile (run R7).
+   * - E1
+     - A rebuild by make synthesizes the base top from the edited RTL,
+       since synthesis hashes the register-file and feeder files. The base
+       is then placed and routed anew, the ECO finds nothing to change,
+       and the frozen comparison passes against itself while placement,
+       the balanced clock and the hand-off views have all moved.
+     - high
+     - The RTL and bench change is a patch in ``eco/`` that make applies
+       to a copy. The released RTL and every released script stay as they
+       are, so make builds the base from the release's own files, and the
+       ECO's stages are scripts of their own on its final database.
+     - A clean rebuild whose base database equals run T10's, and the
+       frozen comparison of the ECO top with it.
+   * - E2
+     - Comparing netlists by register name finds only the new registers
+       and misses those whose function changes under the same name (the
+       register file's read word and read error, the feeder's choice), so
+       0x00C would still answer with an error and dispatch would ignore
+       ``TILE_OFF``. Copying whole cones instead replaces the register read
+       path, which missed by 1.18 ns in run T3.
+     - high
+     - Changed registers are found by equivalence of the base and new
+       netlists, register by register. Their cones are cut at nets proved
+       equal to base nets, and the patched netlist is proved equal to the
+       new netlist before anything is placed.
+     - The proof of the patched netlist before placement, and sign-off's
+       equivalence and RTL comparison of the routed ECO top.
+   * - E3
+     - A new flip-flop on the nearest clock leaf gives it a ninth sink, past
+       the fanout limit, and the incremental router moves neighbouring
+       nets, clock trunks among them (up to 0.05 ns a tile in record C1).
+       With 0.040 ns of clock span and 0.011 ns of hold left, the clock
+       check or hold on untouched paths fails.
+     - high
+     - New flip-flops go on leaves with room. After the ECO's routing the
+       clock over both levels and setup and hold over the whole design are
+       measured on sign-off's extraction and repaired.
+     - The clock-tree and flat timing checks on the ECO top, and sign-off
+       timing in both modes and at both corners.
+   * - E4
+     - The frozen placement check fails for every base cell that is
+       removed as dead or that legalization moves after a resize, and an
+       exception for the new clock sinks belongs to the clock-tree check,
+       which a comparison of placement alone leaves out.
+     - high
+     - Placement, clock tree, pins, pin order and outline are kept. Every
+       cell of the release stays locked while new cells are legalized, a
+       resized cell keeps its footprint, and each removed cell and new sink
+       is listed by name with its reason.
+     - The frozen comparison in the release sign-off of the ECO top.
+   * - E5
+     - A tile whose record path is defective sends a spurious record. The
+       top counts every up-chain record without checking its hop, so its
+       count of records in flight wraps, the next commit stays pending and
+       dispatch stops. ``TILE_OFF`` masks only the choice of tile.
+     - medium
+     - The specification states that a tile is taken out of use this way
+       only if its chain hops pass their own test. The bench covers
+       fault-free operation only.
+     - The statement in the specification and the integration notes.

@@ -213,10 +213,11 @@ Roads
 -----
 
 The feeder dispatches a seed when ``CTRL.ENABLE`` is 1, no commit is
-pending, fewer than 24 seeds are in flight, and a tile has signalled that it
-is out of reset and has a free road buffer. It chooses the tile with the
-most free road buffers, the lowest tile index on ties. It then reads the
-seed's road and sends it to that tile.
+pending, fewer than 20 seeds are in flight, and a tile in service has
+signalled that it is out of reset and has a free road buffer. A tile is in
+service while its bit in ``TILE_OFF`` is 0. Among those tiles the feeder
+chooses the one with the most free road buffers, the lowest tile index on
+ties. It then reads the seed's road and sends it to that tile.
 
 The x layers are 0, 1, 2, 5, 6, 9, 10 and 11. The y layers are 3, 4, 7 and 8.
 
@@ -268,10 +269,11 @@ A track is offered with ``trk_valid`` high and is taken on a rising edge of
 stays high and ``trk_data`` stays constant until the track is taken.
 ``trk_ready`` may change in any cycle. Tracks leave in the order in which
 they are completed, so the order between tracks is free and depends on the
-tile that followed each one. Field [95:94] depends on the same choice. The
-set of tracks, their other fields and the counters do not depend on the
-pacing of hits, on stalls of ``trk_ready`` or on the tile choice, because
-no unit drops data when it is stalled.
+tile that followed each one. Field [95:94] depends on the same choice and
+names a tile that was in service when the road was chosen. The set of
+tracks, their other fields and the counters do not depend on the pacing of
+hits, on stalls of ``trk_ready``, on the tile choice or on which tiles are
+in service, because no unit drops data when it is stalled.
 
 Registers
 ---------
@@ -298,6 +300,8 @@ Address         Name                             Access  Bits
                                                          1 while it is pending
 0x008           STATUS                           RO      [0] commit pending. [1] nothing in flight. [5:2] tile
                                                          ready bits seen by the feeder
+0x00C           TILE_OFF                         RW      [3:0] bit k set takes tile k out of dispatch (from
+                                                         release 1.1)
 0x010           HIT_DROPS                        RO      [15:0] hits dropped as third or later of a group, saturating
 0x014           MISSING_END                      RO      [15:0] crossings closed without their end, saturating
 0x018           ILLEGAL                          RO      [15:0] illegal lanes, saturating
@@ -343,6 +347,51 @@ constants active when they are dispatched. Programming at start-up is:
 write the constants, write ``CTRL`` = 0x2, poll until ``CTRL.COMMIT`` reads
 0, then write ``CTRL`` = 0x1.
 
+Tiles out of dispatch
+~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.1 software can take any of the four tiles out of dispatch
+with ``TILE_OFF``, to idle tiles when the hit rate allows or to keep a tile
+out of use. Release 1.0 answered an access to 0x00C with ``apb_slverr``.
+``TILE_OFF`` is written directly. It is not staged, a commit neither waits
+for it nor copies it, and a read returns the value in use. From its next
+choice on, the feeder chooses no road buffer of a tile whose bit is set, so
+every seed dispatched after the write has completed with ``apb_ready``
+follows the new value. A tile out of dispatch stays in both chains and
+forwards the other tiles' roads and records. It is taken out of use in this
+way only if its chain hops pass their own test (*Pahang-KSF
+Specification*, section Dispatch).
+
+==========================  ==================================================================
+Case                        Outcome
+==========================  ==================================================================
+roads in flight to a tile   They are followed to the end and return their records, which are
+that a write takes out      counted and sent as usual. The tile takes no further road. Its
+                            free buffers are still counted, so it returns to service with an
+                            exact count when its bit is cleared.
+all four bits set           No seed is dispatched, as with ``CTRL.ENABLE`` = 0, and the seeds
+                            stay queued in order. Roads in flight finish, ``STATUS[1]`` rises
+                            and a pending commit completes. Unlike ``CTRL.ENABLE`` = 0, this
+                            does not lower ``hit_ready`` at once. Hits are still accepted,
+                            and ``hit_ready`` falls as under any other stall once every slot
+                            holds seeds that wait. Clearing a bit resumes dispatch with the
+                            oldest queued seed.
+core reset alone            ``TILE_OFF`` returns to 0, so every tile is in service.
+                            ``CTRL.ENABLE`` is 0 as well, so a ``TILE_OFF`` written before
+                            ``CTRL.ENABLE`` is set again applies to every seed dispatched
+                            after the reset.
+apb reset alone             ``TILE_OFF`` keeps its value and dispatch goes on under it. A write
+                            to ``TILE_OFF`` cut by the reset may or may not have taken effect,
+                            and a read after the reset shows which.
+access in the first cycle   The access completes normally. After a core reset a read returns
+after a reset               0. After an APB reset a read returns the value held before the
+                            reset, or that of a cut write that took effect.
+``STATUS[5:2]``             The ready bits seen by the feeder, whatever ``TILE_OFF`` holds. A
+                            tile out of dispatch reads 1 once it is out of reset.
+                            ``STATUS[1]`` stays 0 while a road to a tile out of dispatch is in
+                            flight.
+==========================  ==================================================================
+
 Resets
 ------
 
@@ -355,14 +404,14 @@ in reset no port behind it accepts a transfer.
 Event                      Effect
 =========================  ====================================================================
 core reset alone           Every core register returns to its reset value, including the
-                           constants, ``CTRL`` and the counters. Hits in the hit store, seeds,
-                           roads and tracks in flight are lost. ``hit_ready`` and ``trk_valid``
-                           are low from the assertion until the logic behind them is out of
-                           reset, and ``hit_ready`` stays low until ``CTRL.ENABLE`` is set
-                           again. The APB slave is held in reset with the core, so an APB
-                           transfer in progress or started during the reset waits with
-                           ``apb_ready`` low and completes after the core leaves reset, on
-                           the reset register values.
+                           constants, ``CTRL``, ``TILE_OFF`` and the counters. Hits in the hit
+                           store, seeds, roads and tracks in flight are lost. ``hit_ready``
+                           and ``trk_valid`` are low from the assertion until the logic behind
+                           them is out of reset, and ``hit_ready`` stays low until
+                           ``CTRL.ENABLE`` is set again. The APB slave is held in reset with
+                           the core, so an APB transfer in progress or started during the
+                           reset waits with ``apb_ready`` low and completes after the core
+                           leaves reset, on the reset register values.
 apb reset alone            The APB slave returns to idle. The core domain, its registers and
                            the traffic are not affected. A transfer cut by the reset may or may
                            not have taken effect in the core. The slave raises no new request
@@ -395,6 +444,15 @@ APB write and commit                        the commit copies the staged values 
                                             cycle it happens
 APB access during core reset                waits, then completes after the reset
 seed dispatch and commit                    dispatch stops while a commit is pending
+``TILE_OFF`` write and seed dispatch        the feeder's choice is registered a cycle ahead, so
+                                            a seed dispatched in the first cycle that holds the
+                                            new value still follows the old one, and every
+                                            later seed the new one (*Pahang-KSF
+                                            Specification*, section Dispatch)
+``TILE_OFF`` write and commit               the write takes effect at once, and the commit
+                                            neither waits for it nor copies it. No seed is
+                                            dispatched while the commit is pending, so the
+                                            first seed after it follows the latest value
 ==========================================  ===================================================
 
 Tile interface

@@ -22,10 +22,10 @@ Hits enter at the south-west corner, two per beat. The hit writer stores
 them in six two-port SRAM macros, two layers per macro, addressed by
 bunch-crossing slot and wire group. When a crossing closes, the seed former
 pairs its hits on layers 0 and 11 within the slope window and pushes seeds
-into a queue of two more macros. The feeder pops a seed when a tile has a
-free road buffer and a collector entry is free, reads the seed's road
-through the ten remaining layers, converts drift time to distance, and
-sends the road down the tile chain as six beats of two 128-bit lanes. Each
+into a queue of two more macros. The feeder pops a seed when a tile in
+service has a free road buffer and a collector entry is free, reads the
+seed's road through the ten remaining layers, converts drift time to
+distance, and sends the road down the tile chain as six beats of two 128-bit lanes. Each
 tile follows several tracks at once through the layer-update loop. Records
 return on the up chain to the collector, which sends tracks to the sorter.
 
@@ -101,6 +101,43 @@ change only at a commit (seed and init covariances, ``TY0``, the chi-square
 limits and every layer's ``DZ``, ``DZ2``, ``VAR``, ``CUT`` and view) are
 held once per tile and rewritten by every road. This is exact because a
 commit waits until no road is in flight.
+
+Dispatch
+--------
+
+The feeder counts the free road buffers of each tile. A tile's count starts
+at ``SLOTS + 2`` when its ready bit is first seen, falls by one at each pop
+for that tile and rises by one at each of its free pulses. From release
+1.1 a tile whose bit is set in ``TILE_OFF`` is out of dispatch. The feeder
+never chooses it, but keeps its count as before, so the tile returns to
+service with an exact count. Among the tiles that are seen, in service and
+have a free buffer, the feeder chooses the one with the most free buffers,
+the lowest index on ties.
+
+The choice is registered one cycle ahead of the pop. In every cycle the
+feeder forms it from the counts that the next cycle will hold and from
+``TILE_OFF`` as it stands in that cycle, and a pop takes the choice
+registered in the cycle before. ``TILE_OFF`` takes a written value at the
+clock edge that ends the register file's write access. A pop in the first
+cycle in which ``TILE_OFF`` holds the new value therefore still follows the
+old value, and every pop from the second cycle on follows the new one. A road popped for
+a tile that has just been taken out is sent and followed as usual.
+
+With n tiles in service the array finishes one seed every
+120 / (n ``SLOTS``) cycles, that is 40, 20, 13.3 and 10 cycles for n = 1
+to 4 at ``MULTS`` = 6. The set of tracks, their fields other than the tile
+number [95:94] and every counter do not depend on which tiles are in
+service, as they do not depend on the tile choice.
+
+A tile can be taken out of use in this way, for example when its update
+logic fails its production test, only if its chain hops pass their own
+test. ``TILE_OFF`` masks only the feeder's choice, and the tile stays in
+both chains: it forwards the roads of the tiles east of it, their records,
+and the free and ready fields. A defective down hop corrupts the roads of
+every tile east of it. A defective record path can send a spurious record,
+and the top counts every up-chain record without checking its hop count,
+so its count of records in flight wraps, the next commit stays pending and
+dispatch stops. The testbench covers fault-free tiles only.
 
 Memories
 --------
