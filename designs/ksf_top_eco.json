@@ -85,6 +85,7 @@
       "+test=commit",
       "+test=random",
       "+test=tile_off_single",
+      "+test=tile_off_rate",
       "+test=tile_off_change",
       "+test=tile_off_all",
       "+test=tile_off_commit",

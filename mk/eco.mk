@@ -1,7 +1,7 @@
 ECO_BUILD := $(BUILD)/ksf_top_eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_BENCH_RUNS ?= $(BENCH_RUNS) tile_off_single tile_off_change tile_off_all tile_off_commit tile_off_reset
+ECO_BENCH_RUNS ?= $(BENCH_RUNS) tile_off_single tile_off_rate tile_off_change tile_off_all tile_off_commit tile_off_reset
 
 # The ECO's RTL and bench are the release's files with the patches of eco/
 # applied, in a copy that is made again only when their content changes.

@@ -236,7 +236,7 @@ def case_illegal(rng):
     return {'writes': writes, 'beats': stream.beats()}
 
 
-def case_commit(rng):
+def case_commit(rng, seeds=100):
     constants = muons.default_constants()
     writes, stream = base_case(constants)
     other = dict(constants)
@@ -249,7 +249,7 @@ def case_commit(rng):
 
     # keep only crossings whose seeds give the same kind of record under A
     # and B, and different tracks, so that the counters are exact either way
-    while stream.seeds < 100:
+    while stream.seeds < seeds:
         lanes = muons.crossing_lanes(stream.bx, muon_crossing_hits(rng, 2, 0.3))
         beats = km.pack_beats(lanes)
         records = km.run(writes, beats).records
@@ -459,6 +459,57 @@ def case_random(rng):
     return {'writes': writes, 'beats': stream.beats()}
 
 
+def case_tile_off_single(rng):
+    return traffic(rng, 2, 120, 0.5)
+
+
+def case_tile_off_change(rng):
+    return traffic(rng, 2, 480, 0.5)
+
+
+def case_tile_off_all(rng):
+    return traffic(rng, 2, 300, 0.5)
+
+
+def case_tile_off_commit(rng):
+    return case_commit(rng, 150)
+
+
+def case_tile_off_reset(rng):
+    return traffic(rng, 2, 100, 0.5)
+
+
+# SLOTS + 2 at MULTS = 6
+ROAD_BUFFERS = 5
+
+
+def check_tile_off(case):
+    # TILE_OFF is written directly, keeps bits [3:0] and answers without an error
+    registers = km.Registers().apply(case['writes'] + [(km.ADDR_TILE_OFF, 0xFFFFFFF5)])
+    assert registers.read(km.ADDR_TILE_OFF) == 0x5
+    assert registers.config().values == km.Registers().apply(case['writes']).config().values
+    assert not km.access_error(km.ADDR_TILE_OFF) and km.access_error(0x028) and km.access_error(0x00E)
+
+    # records and counters follow from the hits alone, whichever tiles are
+    # in service, and with every tile out nothing is dispatched
+    plain = km.run(case['writes'], case['beats'])
+    for tile_off in range(km.ALL_TILES + 1):
+        result = km.run(case['writes'] + [(km.ADDR_TILE_OFF, tile_off)], case['beats'])
+        if tile_off == km.ALL_TILES:
+            assert not result.records and len(result.queued) == result.counters.values['SEEDS']
+        else:
+            assert result.records == plain.records and result.counts() == plain.counts()
+
+        # with every buffer free, the first roads go to every tile in service
+        free = [ROAD_BUFFERS] * km.TILES
+        chosen = set()
+        for _ in km.in_service(tile_off):
+            tile = km.choose_tile(free, [True] * km.TILES, tile_off)
+            free[tile] -= 1
+            chosen.add(tile)
+        assert sorted(chosen) == km.in_service(tile_off)
+
+
 CASES = {
     'workload': case_workload,
     'single_muon': case_single_muon,
@@ -472,7 +523,16 @@ CASES = {
     'apb_reset': case_apb_reset,
     'commit': case_commit,
     'random': case_random,
+    'tile_off_single': case_tile_off_single,
+    'tile_off_change': case_tile_off_change,
+    'tile_off_all': case_tile_off_all,
+    'tile_off_commit': case_tile_off_commit,
+    'tile_off_reset': case_tile_off_reset,
 }
+
+# cases of the runs that change TILE_OFF also give the beat that closes the
+# crossing of each track, before which its road cannot have been chosen
+CLOSING_CASES = ('tile_off_single', 'tile_off_change', 'tile_off_all', 'tile_off_commit', 'tile_off_reset')
 
 
 def hex_lines(values, digits):
@@ -490,10 +550,13 @@ def config_words(writes):
     return [(address & 0xFFF) << 32 | (data & 0xFFFFFFFF) for address, data in writes]
 
 
-def write_result(folder, suffix, writes, result):
+def write_result(folder, suffix, writes, result, closings):
     write_file(os.path.join(folder, f'config{suffix}.hex'), config_words(writes), 11)
     write_file(os.path.join(folder, f'tracks{suffix}.hex'), result.tracks, 24)
     write_file(os.path.join(folder, f'counts{suffix}.hex'), result.counts(), 8)
+    if closings:
+        beats = [beat for _, beat in result.track_closings]
+        write_file(os.path.join(folder, f'closes{suffix}.hex'), beats, 8)
 
 
 def generate(name, out):
@@ -503,8 +566,11 @@ def generate(name, out):
     folder = os.path.join(out, name)
     os.makedirs(folder, exist_ok=True)
     write_file(os.path.join(folder, 'hits.hex'), case['beats'], 16)
+    closings = name in CLOSING_CASES
+    if closings:
+        check_tile_off(case)
     result = km.run(case['writes'], case['beats'])
-    write_result(folder, '', case['writes'], result)
+    write_result(folder, '', case['writes'], result, closings)
     counts = dict(zip(km.COUNTER_NAMES, result.counts()))
     summary = f'{name}: {len(case["beats"])} beats, {counts["SEEDS"]} seeds, {counts["TRACKS"]} tracks, {counts["DROPS"]} drops'
     if 'writes_b' in case:
@@ -513,9 +579,7 @@ def generate(name, out):
         kinds_b = [kind for kind, _ in result_b.records]
         assert kinds == kinds_b, 'configurations A and B must give the same record kinds'
         assert not set(result.tracks) & set(result_b.tracks), 'configurations A and B must give different tracks'
-        write_file(os.path.join(folder, 'config_b.hex'), config_words(case['writes_b']), 11)
-        write_file(os.path.join(folder, 'tracks_b.hex'), result_b.tracks, 24)
-        write_file(os.path.join(folder, 'counts_b.hex'), result_b.counts(), 8)
+        write_result(folder, '_b', case['writes_b'], result_b, closings)
     return summary
 
 

@@ -10,9 +10,17 @@ KIND_HIT = 1
 KIND_END = 2
 KIND_ILLEGAL = 3
 
+ADDR_ID = 0x000
 ADDR_CTRL = 0x004
+ADDR_STATUS = 0x008
+ADDR_TILE_OFF = 0x00C
+ADDR_COUNTERS = 0x010
+ID_VALUE = 0x4B534601
 CTRL_ENABLE = 0x1
 CTRL_COMMIT = 0x2
+
+TILES = 4
+ALL_TILES = (1 << TILES) - 1
 
 GLOBAL_REGISTERS = {
     'WINDOW': (0x040, 18),
@@ -68,6 +76,28 @@ def staged_address_map():
 
 
 STAGED = staged_address_map()
+COUNTER_ADDRESSES = {ADDR_COUNTERS + 4 * i: name for i, name in enumerate(COUNTER_NAMES)}
+CORE_ADDRESSES = (ADDR_ID, ADDR_CTRL, ADDR_STATUS, ADDR_TILE_OFF)
+
+
+def access_error(address):
+    # apb_slverr: an address off the map or not a multiple of 4
+    if address & 3:
+        return True
+    return not (address in CORE_ADDRESSES or address in COUNTER_ADDRESSES or address in STAGED)
+
+
+def in_service(tile_off):
+    return [k for k in range(TILES) if not tile_off >> k & 1]
+
+
+def choose_tile(free, seen, tile_off):
+    """Feeder's choice: the tile in service with the most free road buffers, lowest index on ties."""
+    best = None
+    for k in in_service(tile_off):
+        if seen[k] and free[k] > 0 and (best is None or free[k] > free[best]):
+            best = k
+    return best
 
 
 def signed(value, width):
@@ -110,6 +140,7 @@ class Registers:
         self.staged = {address: 0 for address in STAGED}
         self.active = dict(self.staged)
         self.enable = 0
+        self.tile_off = 0
 
     def write(self, address, data):
         if address in STAGED:
@@ -119,6 +150,25 @@ class Registers:
             self.enable = data & CTRL_ENABLE
             if data & CTRL_COMMIT:
                 self.active = dict(self.staged)
+        elif address == ADDR_TILE_OFF:
+            # written directly, never staged or committed
+            self.tile_off = data & ALL_TILES
+
+    def read(self, address, counters=None):
+        """Read data with the model idle: no commit pending, nothing in flight, every tile seen."""
+        if access_error(address):
+            return 0
+        if address == ADDR_ID:
+            return ID_VALUE
+        if address == ADDR_CTRL:
+            return self.enable
+        if address == ADDR_STATUS:
+            return ALL_TILES << 2 | 0x2
+        if address == ADDR_TILE_OFF:
+            return self.tile_off
+        if address in COUNTER_ADDRESSES:
+            return counters.values[COUNTER_ADDRESSES[address]] if counters else 0
+        return self.staged[address]
 
     def apply(self, writes):
         for address, data in writes:
@@ -152,6 +202,7 @@ class Crossing:
     def __init__(self, bx):
         self.bx = bx
         self.words = {}
+        self.closing_beat = None
 
     def written(self, layer, group):
         return (layer, group) in self.words
@@ -181,11 +232,14 @@ class HitWriter:
         self.counters = counters
         self.open = None
         self.closed = []
+        self.beat = 0
 
     def open_crossing(self, bx):
         self.open = Crossing(bx)
 
     def close_crossing(self):
+        # beats are numbered from 1 as in hits.hex, 0 for lanes given alone
+        self.open.closing_beat = self.beat
         self.closed.append(self.open)
         self.open = None
 
@@ -221,6 +275,7 @@ class HitWriter:
 
     def beats(self, beats):
         for beat in beats:
+            self.beat += 1
             self.lane(beat & 0xFFFFFFFF)
             self.lane(beat >> 32 & 0xFFFFFFFF)
 
@@ -347,10 +402,18 @@ class Result:
         self.crossings = []
         self.seeds = []
         self.records = []
+        self.closing_beats = []
+        self.queued = []
 
     @property
     def tracks(self):
         return sorted(trk for kind, trk in self.records if kind == 'track')
+
+    @property
+    def track_closings(self):
+        """Each track with the beat that closed its crossing, in the order of tracks."""
+        pairs = zip(self.records, self.closing_beats)
+        return sorted((trk, beat) for (kind, trk), beat in pairs if kind == 'track')
 
     def counts(self):
         return self.counters.words()
@@ -358,15 +421,22 @@ class Result:
 
 def run(writes, beats):
     """Expected records and counters of a case: APB writes applied first, then every beat."""
-    config = Registers().apply(writes).config()
+    registers = Registers().apply(writes)
+    config = registers.config()
     result = Result()
     writer = HitWriter(result.counters)
     writer.beats(beats)
     result.crossings = writer.closed
 
+    # Which tiles are in service changes no record, only field [95:94]. With
+    # every tile out no seed is dispatched and every seed stays queued.
+    dispatch = bool(in_service(registers.tile_off))
     for crossing in writer.closed:
         for seed in form_seeds(crossing, config):
             result.counters.count('SEEDS')
+            if not dispatch:
+                result.queued.append(seed)
+                continue
             road = build_road(seed, crossing, config)
             kind, trk = ksf_arith.follow_road(*road)
             assert kind in ('track', 'drop')
@@ -377,4 +447,5 @@ def run(writes, beats):
                 result.counters.count('DROPS')
             result.seeds.append((seed, road))
             result.records.append((kind, trk))
+            result.closing_beats.append(crossing.closing_beat)
     return result
