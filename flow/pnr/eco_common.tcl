@@ -229,3 +229,48 @@ proc stitch_ahead {inst chains} {
   [$inst findITerm SCE] connect $enable
   return $best
 }
+
+# nets that carry the same signal as net, behind buffers of its tree
+proc buffer_copies {net} {
+  set copies [list $net]
+  for {set index 0} {$index < [llength $copies]} {incr index} {
+    foreach iterm [[lindex $copies $index] getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set inst [$iterm getInst]
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} { continue }
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL" && [lsearch -exact $copies $output] < 0} { lappend copies $output }
+    }
+  }
+  return $copies
+}
+
+proc load_count {net} {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![is_diode [$iterm getInst]]} { incr loads }
+  }
+  return $loads
+}
+
+# A new cell's input goes to the copy of its net, behind the buffers of the
+# net's tree, whose driver is nearest to the cell and whose loads stay within
+# the fanout limit.
+proc nearest_copy {net inst limit} {
+  lassign [centre $inst] x y
+  set best $net
+  set best_distance 1e18
+  foreach copy [buffer_copies $net] {
+    set loads [expr {[load_count $copy] + ($copy eq $net ? 0 : 1)}]
+    if {$loads > $limit} { continue }
+    set driver [$copy getFirstOutput]
+    if {$driver eq "NULL"} { continue }
+    lassign [centre [$driver getInst]] dx dy
+    set distance [expr {hypot($dx - $x, $dy - $y)}]
+    if {$distance < $best_distance} {
+      set best $copy
+      set best_distance $distance
+    }
+  }
+  return $best
+}

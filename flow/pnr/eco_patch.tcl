@@ -102,12 +102,31 @@ foreach name [lsort -unique $loose_nets] {
 # more than eco_patch(spread_pins) pins left out; cells that meet only other
 # new cells follow in later passes.
 set eco_patch(spread_pins) 24
+# the Liberty's fanout limit, for clock leaves and for the nets new cells read
+set eco_patch(leaf_loads) 8
 place_at_centres $added $eco_patch(spread_pins)
+
+# A new cell reads each released signal from the copy of its net nearest to
+# it that has room under the fanout limit: the reset and address nets reach
+# the patch through buffer trees whose root already drives eight loads.
+set moved_inputs 0
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} { continue }
+    set copy [nearest_copy $net $inst $eco_patch(leaf_loads)]
+    if {$copy ne $net} {
+      $iterm disconnect
+      $iterm connect $copy
+      incr moved_inputs
+    }
+  }
+}
+puts $report "inputs of new cells moved to a nearer copy of their net: $moved_inputs"
 
 # Each new register goes on the nearest ungated core clock leaf with room
 # under the fanout limit, and into the nearest core clock chain ahead of the
 # chain's nearest flip-flop.
-set eco_patch(leaf_loads) 8
 set chains [trace_chains [dict get $scan(clocks) core_clk]]
 foreach inst $registers {
   set leaf [nearest_leaf $inst core_clk $eco_patch(leaf_loads)]
