@@ -73,7 +73,75 @@
    integer hit_valid_percent;
    integer trk_mode;
    integer trk_ready_percent;
-@@ -241,7 +282,7 @@
+@@ -126,8 +167,16 @@
+   bit core_checks_on;
+   bit apb_checks_on;
+   bit [31:0] random_state;
++  integer random_seed;
+   longint watchdog_cycles;
+ 
++  // tests of the run in order, with the failures and cycles of those done
++  string test_list [$];
++  integer test_index;
++  bit test_open;
++  string failed_tests;
++  longint run_cycles;
++
+   // apb master results
+   reg [31:0] apb_result_data;
+   bit apb_result_error;
+@@ -142,12 +191,46 @@
+     end
+   endtask
+ 
++  task automatic close_test;
++    if (!test_open) begin
++      return;
++    end
++    test_open = 1'b0;
++    run_cycles = run_cycles + cycle;
++    if (errors > 0) begin
++      failed_tests = {failed_tests, (failed_tests == "") ? "" : ", ", $sformatf("%s (%0d errors)", test_name, errors)};
++    end
++    if (test_list.size() > 1) begin
++      $display("test %s: %0d errors in %0d cycles", test_name, errors, cycle);
++    end
++  endtask
++
++  // A run of several tests passes only when every one of them ran and
++  // passed. A test that ends the run early leaves the rest unrun.
+   task automatic finish_run;
+-    $display("FIGURE cycles %0d", cycle);
+-    if (errors == 0) begin
+-      $display("BENCH PASS");
++    string skipped;
++    integer index;
++    if (test_list.size() <= 1) begin
++      $display("FIGURE cycles %0d", cycle);
++      if (errors == 0) begin
++        $display("BENCH PASS");
++      end else begin
++        $display("BENCH FAIL %0d errors in test %s", errors, test_name);
++      end
+     end else begin
+-      $display("BENCH FAIL %0d errors in test %s", errors, test_name);
++      close_test();
++      skipped = "";
++      for (index = test_index + 1; index < test_list.size(); index++) begin
++        skipped = {skipped, (skipped == "") ? "" : ", ", test_list[index]};
++      end
++      $display("FIGURE cycles %0d", run_cycles);
++      if (failed_tests == "" && skipped == "") begin
++        $display("BENCH PASS");
++      end else if (skipped == "") begin
++        $display("BENCH FAIL in tests %s", failed_tests);
++      end else begin
++        $display("BENCH FAIL in tests %s, not run: %s", failed_tests, skipped);
++      end
+     end
+     $finish;
+     #1;
+@@ -241,7 +324,7 @@
      integer entries;
      integer index;
  
@@ -82,7 +150,7 @@
      entries = count_entries(path);
      config_total = 0;
      if (entries > 0) begin
-@@ -250,7 +291,7 @@
+@@ -250,7 +333,7 @@
      end
      check_count(path, entries, config_total, CONFIG_DEPTH);
  
@@ -91,7 +159,7 @@
      entries = count_entries(path);
      hit_total = 0;
      if (entries > 0) begin
-@@ -259,7 +300,7 @@
+@@ -259,7 +342,7 @@
      end
      check_count(path, entries, hit_total, HIT_DEPTH);
  
@@ -100,7 +168,7 @@
      entries = count_entries(path);
      track_total = 0;
      if (entries > 0) begin
-@@ -268,7 +309,7 @@
+@@ -268,7 +351,7 @@
      end
      check_count(path, entries, track_total, TRACK_DEPTH);
  
@@ -109,7 +177,7 @@
      entries = count_entries(path);
      if (entries > 0) begin
        $readmemh(path, count_mem);
-@@ -285,14 +326,14 @@
+@@ -285,14 +368,14 @@
      config_b_total = 0;
      track_b_total = 0;
      if (with_b) begin
@@ -126,7 +194,7 @@
        entries = count_entries(path);
        if (entries > 0) begin
          $readmemh(path, track_b_mem);
-@@ -301,15 +342,54 @@
+@@ -301,15 +384,54 @@
        check_count(path, entries, track_b_total, TRACK_DEPTH);
      end
  
@@ -182,7 +250,7 @@
    task automatic reset_scoreboard;
      integer index;
      bit [95:0] key;
-@@ -331,6 +411,24 @@
+@@ -331,6 +453,24 @@
          expected_b_left[key] = 1;
        end
      end
@@ -207,7 +275,7 @@
      tracks_received = 0;
      tracks_a = 0;
      tracks_b = 0;
-@@ -359,6 +457,78 @@
+@@ -359,6 +499,78 @@
      return 0;
    endfunction
  
@@ -286,7 +354,7 @@
    task automatic receive_track(input [95:0] data);
      bit [95:0] key;
      bit taken;
-@@ -382,7 +552,9 @@
+@@ -382,7 +594,9 @@
      if (!taken && track_phase != 0) begin
        taken = take_expected(key, 1'b1);
      end
@@ -297,7 +365,7 @@
        if (track_phase == 0 && expected_b_left.exists(key)) begin
          fail($sformatf("track %h of the second configuration arrived before its commit was written", key));
        end else if (track_phase == 2 && expected_left.exists(key)) begin
-@@ -444,6 +616,7 @@
+@@ -444,6 +658,7 @@
            first_beat_seen = 1'b1;
            first_beat_cycle = cycle;
          end
@@ -305,7 +373,7 @@
          hit_next = hit_next + 1;
        end
        if (hit_valid && hit_ready !== 1'b1) begin
-@@ -454,7 +627,7 @@
+@@ -454,7 +669,7 @@
      end
  
      // next beat, held until taken
@@ -314,7 +382,7 @@
        hit_valid <= 1'b0;
      end else if (hit_valid && !transferred) begin
        hit_valid <= 1'b1;
-@@ -773,8 +946,9 @@
+@@ -773,8 +988,9 @@
      if (value[5:0] !== 6'b111110) begin
        fail($sformatf("STATUS after reset reads 0x%08h, expected every tile ready, idle, no commit", value));
      end
@@ -326,7 +394,7 @@
      apb_expect_error(1'b1, 12'h041);
      apb_expect_error(1'b0, 12'h042);
      apb_expect_error(1'b1, 12'h11C);
-@@ -1294,6 +1468,416 @@
+@@ -1294,18 +1510,424 @@
      $display("%0d tracks of the first configuration, %0d of the second", tracks_a, tracks_b);
    endtask
  
@@ -743,7 +811,21 @@
    task automatic watchdog;
      #(1.0);
      #(real'(watchdog_cycles) * core_period);
-@@ -1340,10 +1924,22 @@
+     abort_run($sformatf("watchdog expired after %0d cycles", watchdog_cycles));
+   endtask
+ 
+-  // main sequence
+-  initial begin
+-    real limit;
+-    integer seed;
+-    longint cycles;
+-
++  // bench state that every test starts from
++  task automatic reset_bench_state;
+     $assertoff;
+     errors = 0;
+     cycle = 0;
+@@ -1340,25 +1962,61 @@
      last_progress_cycle = 0;
      track_phase = 0;
      tracks_lost = 1'b0;
@@ -754,19 +836,55 @@
 +    tracks_spanning = 0;
 +    fence_choice = 0;
 +    fence_arrival = 64'h7FFF_FFFF_FFFF_FFFF;
++    measure_done = 1'b0;
++    staged_shadow.delete();
++  endtask
  
-     if (!$value$plusargs("test=%s", test_name)) begin
-       test_name = "workload";
-     end
+-    if (!$value$plusargs("test=%s", test_name)) begin
+-      test_name = "workload";
+-    end
+-    if (!$value$plusargs("cases=%s", case_dir)) begin
+-      case_dir = "tests/cases";
+-    end
+-    if (!$value$plusargs("seed=%d", seed)) begin
+-      seed = 1;
+-    end
+-    random_state = 32'h9E37_79B9 ^ seed;
++  // A later test of the run starts at a time at which both clocks have the
++  // phase of time 0, so that it meets the same edges as it does alone.
++  task automatic align_clocks;
++    longint core_step;
++    longint apb_step;
++    longint divisor;
++    longint remainder;
++    longint common;
++    longint now;
++    core_step = 2 * longint'(core_period * 500.0);
++    apb_step = longint'(APB_PERIOD * 1000.0);
++    divisor = core_step;
++    remainder = apb_step;
++    while (remainder != 0) begin
++      now = divisor % remainder;
++      divisor = remainder;
++      remainder = now;
++    end
++    common = core_step / divisor * apb_step;
++    now = longint'($realtime * 1000.0);
++    #(real'((common - now % common) % common) / 1000.0);
++  endtask
++
++  task automatic run_test;
++    real limit;
++    longint cycles;
++
++    reset_bench_state();
 +
 +    // the rate run replays the workload, and the other TILE_OFF runs give
 +    // the beat that closes the crossing of each track
 +    case_name = (test_name == "tile_off_rate") ? "workload" : test_name;
 +    closes_loaded = test_name.len() > 9 && test_name.substr(0, 8) == "tile_off_" && test_name != "tile_off_rate";
-     if (!$value$plusargs("cases=%s", case_dir)) begin
-       case_dir = "tests/cases";
-     end
-@@ -1355,10 +1951,12 @@
++    random_state = 32'h9E37_79B9 ^ random_seed;
+     if (random_state == 0) begin
        random_state = 32'h1;
      end
  
@@ -780,7 +898,7 @@
      end else begin
        watchdog_cycles = 60000 + 20 * hit_total + 40 * count_mem[4];
      end
-@@ -1411,6 +2009,21 @@
+@@ -1411,6 +2069,21 @@
        "core_reset": run_core_reset();
        "apb_reset": run_apb_reset();
        "commit": run_commit();
@@ -802,7 +920,7 @@
        "random": begin
          hit_valid_percent = 60;
          trk_ready_percent = 70;
-@@ -1423,6 +2036,10 @@
+@@ -1423,6 +2096,60 @@
      if ($test$plusargs("require_all_tiles") && tiles_seen != 4'b1111) begin
        fail($sformatf("tracks came only from tiles %b", tiles_seen));
      end
@@ -810,6 +928,56 @@
 +      $display("tile windows: %0d tracks checked against one TILE_OFF value, %0d against several", tracks_strict,
 +               tracks_spanning);
 +    end
++  endtask
++
++  // main sequence, +test= naming one test or several separated by commas
++  initial begin
++    string tests;
++    integer start;
++    integer position;
++
++    if (!$value$plusargs("test=%s", tests)) begin
++      tests = "workload";
++    end
++    start = 0;
++    for (position = 0; position <= tests.len(); position++) begin
++      if (position == tests.len() || tests[position] == ",") begin
++        test_list.push_back(tests.substr(start, position - 1));
++        start = position + 1;
++      end
++    end
++    foreach (test_list[index]) begin
++      if (test_list[index] == "") begin
++        $display("BENCH FAIL: +test=%s names an empty test", tests);
++        $finish;
++      end
++    end
++    if (!$value$plusargs("cases=%s", case_dir)) begin
++      case_dir = "tests/cases";
++    end
++    if (!$value$plusargs("seed=%d", random_seed)) begin
++      random_seed = 1;
++    end
++
++    // Each test starts from both resets with the bench state of time 0, and
++    // its own processes end with it. Storage that the design does not reset
++    // keeps what the test before left.
++    run_cycles = 0;
++    failed_tests = "";
++    for (test_index = 0; test_index < test_list.size(); test_index++) begin
++      if (test_index > 0) begin
++        align_clocks();
++      end
++      test_name = test_list[test_index];
++      test_open = 1'b1;
++      run_test();
++      disable fork;
++      close_test();
++      if (test_index + 1 < test_list.size()) begin
++        reset_bench_state();
++      end
++    end
++    test_index = test_list.size() - 1;
      finish_run();
    end
  

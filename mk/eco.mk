@@ -1,7 +1,12 @@
 ECO_BUILD := $(BUILD)/ksf_top_eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_BENCH_RUNS ?= $(BENCH_RUNS) tile_off_single tile_off_rate tile_off_change tile_off_all tile_off_commit tile_off_reset
+
+# the release's runs and the ECO's one by one, then the grouped runs of
+# designs/ksf_top_eco.json, each several tests in one simulation
+ECO_BENCH_GROUPS ?= core_reset,apb_reset tile_off_single,tile_off_rate,tile_off_change,tile_off_all,tile_off_commit,tile_off_reset
+ECO_BENCH_RUNS ?= $(BENCH_RUNS) tile_off_single tile_off_rate tile_off_change tile_off_all tile_off_commit tile_off_reset \
+  $(ECO_BENCH_GROUPS)
 
 # The ECO's RTL and bench are the release's files with the patches of eco/
 # applied, in a copy that is made again only when their content changes.
@@ -37,12 +42,16 @@ eco-bench: $(BENCH_BUILD)/ksf_eco_tb/Vksf_tb ## build the ECO's testbench on its
 # the ECO's RTL synthesized with the release's script and settings
 ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(call design_files,ksf_top))
 
-$(ECO_BUILD)/synth.inputs.sha256: FORCE
-	$(call content_stamp,$(wildcard rtl/*.v) $(ECO_PATCHES) flow/synth/ksf_top.tcl $(SYNTH_SCRIPTS) $(CELL_LIB) $(SRAM_LIB),abc $(ABC_DELAY_PS) $(SYNTH_TOOL))
+# The stamp covers the patched RTL by content, so a change of the bench's
+# patch alone synthesizes nothing, and an equal netlist keeps its date.
+$(ECO_BUILD)/synth.inputs.sha256: FORCE | $(ECO_SRC)/patched
+	$(call content_stamp,$(ECO_RTL) flow/synth/ksf_top.tcl $(SYNTH_SCRIPTS) $(CELL_LIB) $(SRAM_LIB),abc $(ABC_DELAY_PS) $(SYNTH_TOOL))
 
-$(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.inputs.sha256 $(ECO_SRC)/patched
+$(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.inputs.sha256
+	@if [ -f $@ ]; then cp -p $@ $@.previous; fi
 	LEVEL=ksf_top SYNTH_OUT=$(@D) ABC_DELAY_PS=$(ABC_DELAY_PS) RTL_FILES="$(ECO_RTL)" \
 	  yosys -q -l $(@D)/synth.log -c flow/synth/synth.tcl > /dev/null
+	@if [ -f $@.previous ] && cmp -s $@ $@.previous; then mv $@.previous $@; touch -r $@ $<; echo "$@ unchanged"; else rm -f $@.previous; fi
 	@tail -n 3 $(@D)/synth.stat
 
 eco-synth: $(ECO_BUILD)/synth.v ## synthesize the ECO's RTL with the release's script and settings
