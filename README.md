@@ -76,12 +76,13 @@ top at 4593.60 x 2029.86 um (9.324 mm2, sized in run T5).
 
 | Folder | Contents |
 |---|---|
-| rtl/ | the Verilog, one module per file |
+| rtl/ | the Verilog, one module per file, as released in 1.0 |
+| eco/ | the RTL and bench changes of release 1.1, as patches that make applies to a copy |
 | tb/ | the top-level testbench, the tile's own testbench at its ports, the reset-skew bench and the unit bench of the layer-update loop |
 | model/ | the bit-exact reference model and the case generators |
 | tests/cases/ | test inputs and expected results written by the model (generated, do not edit) |
 | constraints/ | SDC by level and mode |
-| flow/ | Yosys synthesis and the OpenROAD stages, one script per stage |
+| flow/ | Yosys synthesis, the OpenROAD stages, one script per stage, and the ECO's logic tool (`flow/eco/eco_logic.py`) |
 | signoff/ | sign-off configuration, locked limits and the pending list |
 | doc/ | specification, interface specification, arithmetic, design review |
 | runs/ | run records and the layout picture |
@@ -92,7 +93,9 @@ top at 4593.60 x 2029.86 um (9.324 mm2, sized in run T5).
 The project needs Yosys with `read_slang`, OpenROAD with `sta`, Verilator 5,
 Icarus Verilog, KLayout's Python module, Python 3 and the IHP SG13G2 kit
 with its SRAM macros in `$PDK_ROOT`, and the `signoff` command, which is the
-project's sign-off. Only `SIGNOFF PASS` counts as signed off.
+project's sign-off. Only `SIGNOFF PASS` counts as signed off. The ECO's
+logic tool imports the SAT solvers of the Python package `python-sat`,
+which make installs from the Python package index into `build/eco-venv`.
 
 ## Use
 
@@ -113,13 +116,19 @@ project's sign-off. Only `SIGNOFF PASS` counts as signed off.
 | `make ksf_top-final` | builds the top on the tile's views to GDS |
 | `make own-checks` | the project's own checks on the final databases (scan shift, unknown outputs, flat timing, clock tree, utilization, tile-to-tile nets, channels) |
 | `make check-floorplan` | holds both placed levels to the floorplan and scan targets |
-| `make signoff` | rebuilds every level to GDS, signs off the tile beside the top's flow, then the top, then runs the own checks; `RELEASE=1` applies the release bars and `RECORD=1` writes the figures to `runs/signoff.csv` |
+| `make eco-src eco-bench eco-synth` | the ECO's RTL and bench (the release's with the patches of `eco/`) in `build/ksf_top_eco/src`, its eighteen bench runs one by one and its two grouped sign-off entries, and its netlist from the release's synthesis script |
+| `make eco-patch` | compares the released top's final netlist with the ECO's netlist register by register, builds the patch, applies it to the released database (`flow/pnr/eco_patch.tcl`) and proves the patched netlist equal to the ECO's before anything is placed; the proof is also seen to refuse a patch with one cell changed |
+| `make eco-final` | places the ECO's new cells with every released cell locked (`eco_place.tcl`), routes the touched nets (`eco_route.tcl`), measures clock and timing on sign-off's extraction and repairs (`eco_repair.tcl`), fills and writes the GDS, in `build/ksf_top_eco` |
+| `make eco-handoff`, `make eco-own-checks` | the ECO top's hand-off views, each read back, and the own checks on the tile and the ECO top |
+| `make signoff` | rebuilds the tile, the released top and the ECO to GDS, signs off the tile beside the top's flow, then the ECO top, then runs the own checks; `RELEASE=1` applies the release bars and `RECORD=1` writes the figures to `runs/signoff.csv` |
 
 The test command for CI is `bash .ci/run`. It runs
-`signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile through
-placement, the top's synthesis, `signoff run --early` on both levels and the
-floorplan check, with the benches running beside the placements, and ends
-with a line of passed and failed steps. For the
+`signoff run --only lock,design,bench,coverage,mutants` on the tile and on
+the ECO top, `--only lock,design,bench` on the released top (whose RTL and
+bench no longer change), the tile through placement, the synthesis of the
+released top and of the ECO, `signoff run --early` on the tile, the released
+top and the ECO, and the floorplan check, with the benches running beside
+the placements, and ends with a line of passed and failed steps. For the
 floorplan check the top is placed on the tile's placement abstract with a
 single setup pass and no slew target (`flow/pnr/settings_ci_top.tcl`),
 since the full repair takes 20 minutes there.
