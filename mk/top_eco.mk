@@ -40,7 +40,7 @@ $(ECO_BUILD)/patch.json: $(PNR_BUILD)/ksf_top/final.odb $(ECO_BUILD)/synth.v $(E
 # stage, script, previous database, further inputs of its content stamp,
 # more environment, further prerequisites
 define eco_stage
-$(ECO_BUILD)/$(1).inputs.sha256: FORCE
+$(ECO_BUILD)/$(1).inputs.sha256: FORCE | $(4)
 	$$(call content_stamp,$(PNR_FLOW)/$(2).tcl $(PNR_FLOW)/eco_common.tcl $(PNR_FLOW)/load.tcl $(PNR_FLOW)/settings_ksf_top.tcl \
 	  $(PNR_FLOW)/settings_eco.tcl $(PNR_FLOW)/settings_top_route.tcl $(PNR_FLOW)/clock_pads.tcl $(PNR_FLOW)/eco.tcl $(PNR_FLOW)/eco_clock.tcl \
 	  $(PNR_CONSTRAINTS)/ksf_top.func.sdc $(4),$(ROUTE_CORNERS))

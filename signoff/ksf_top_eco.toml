@@ -18,8 +18,24 @@ gds = "build/ksf_top_eco/final.gds"
 [frozen]
 start = "build/ksf_top/final.odb"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
-except = []
-reason = "the register file's dead read-path gates and the TILE_OFF register's clock sinks, listed by name"
+except = [
+  # new clock sinks: TILE_OFF's four bits, and the read word's bit 3, which
+  # the release's synthesis removed as constant
+  "tile_off[0]$_DFFE_PN0P_", "tile_off[1]$_DFFE_PN0P_", "tile_off[2]$_DFFE_PN0P_",
+  "tile_off[3]$_DFFE_PN0P_", "u_apb_regs.u_file.read_word[3]$_DFFE_PN0P_",
+  # the old cone of the read error's input, dead once it reads the patch
+  "_66965_", "_66966_", "_66967_",
+  # the old tile choice of the feeder (best_tile, best_valid), dead once
+  # the choice reads the patch
+  "_40887_", "_40888_", "_40889_", "_40890_", "_40891_", "_40892_", "_40893_", "_40894_",
+  "_40895_", "_40896_", "_40897_", "_40898_", "_40899_", "_40900_", "_40901_", "_40902_",
+  "_40903_", "_40904_", "_40905_", "_40906_", "_40907_", "_40908_", "_40909_", "_40910_",
+  "_40911_", "_40912_", "_40913_", "_40914_", "_40915_", "_40916_", "_40917_", "_40918_",
+  "_40919_", "_40920_", "_40921_", "_40922_", "_40923_", "_40924_", "_40925_", "_40926_",
+  "_40927_", "_66403_", "_67536_", "_67537_", "rebuffer11805", "rebuffer11844", "rebuffer11981",
+  "rebuffer11982", "rebuffer11994", "wire285",
+]
+reason = "the ECO adds five registers on clock leaves and removes 53 cells that the patch leaves without load, each named above"
 
 [[mode]]
 name = "func"
