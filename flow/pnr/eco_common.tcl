@@ -23,6 +23,8 @@ proc find_inst {name} {
 proc new_cell {name master_name pins} {
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} { error "no master $master_name for $name" }
+  # the database keeps the backslashes of escaped names, as the extracted SPEF does
+  set name [string map {[ \\[ ] \\]} $name]
   if {[[ord::get_db_block] findInst $name] ne "NULL"} { error "instance $name exists in the released database" }
   set inst [odb::dbInst_create [ord::get_db_block] $master $name]
   dict for {pin net} $pins {
@@ -137,8 +139,9 @@ proc nearest_leaf {inst clock limit} {
     if {[$net getSigType] ne "CLOCK"} { continue }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [clock_input [$driver getInst]] eq "NULL"} { continue }
+    # the tree's dummy loads count against the fanout limit too
     set loads [clock_loads $net]
-    if {[llength $loads] == 0 || [llength $loads] >= $limit} { continue }
+    if {[llength $loads] == 0 || [load_count $net] >= $limit} { continue }
     set registers 1
     set xs {}
     set ys {}

@@ -36,9 +36,10 @@ foreach inst [$block getInsts] {
 }
 
 # the specification's clock span over both levels and the slack margins that
-# a round repairs to (ns)
+# a round repairs to (ns), and one round: a second stopped on EST-0104
+# (inconsistent parasitics state) after reading the first round's SPEF
 set eco_repair(span) 0.7
-set eco_repair(rounds) 2
+set eco_repair(rounds) 1
 set eco_repair(setup_margin) 0.05
 set eco_repair(hold_margin) 0.03
 
