@@ -264,6 +264,18 @@ later change of the constants follows the same sequence with ``CTRL`` =
 0x3, which keeps the block enabled. The register map and the commit rule
 are in the sections Registers and Commit of the interface specification.
 
+Release 1.1 is not signed off, and the views above are release 1.0's
+(run T10). From release 1.1, ``TILE_OFF`` (0x00C) takes tiles out of dispatch. It is
+written directly, with no commit, and holds 0 after a core reset, so every
+tile is in service. With n tiles in service the block follows one seed
+every 120 / (n ``SLOTS``) cycles. The chip's software may take a tile out of
+use for a failed production test of its update logic only where that
+tile's chain hops pass their own test, because the tile stays in both
+chains. A defective record path sends records that the top counts without
+checking their hop, and dispatch then stops at the next commit
+(*Pahang-KSF Specification*, section Dispatch). The block's testbench
+covers fault-free tiles only.
+
 Test
 ----
 

@@ -20,9 +20,23 @@ routed tile of runs R8 and R9, which are the same layout. The scripts of
 Release 1.0 is commit 8f24f86, built by `make signoff RELEASE=1` from a
 clean checkout (runs R9 and T10 in `runs/index.rst`). Both levels are
 signed off at the release bars: `signoff run --release` reads SIGNOFF PASS
-on the tile and on the top, and every own check passes. At the later
-commits, which change documents only, make finds nothing to rebuild in
-that build folder.
+on the tile and on the top, and every own check passes. Its RTL, bench and
+flow scripts are kept as they are, so `make ksf_top-final` still builds it
+(runs R10 and T11 rebuilt it with T10's figures at every stage).
+
+Release 1.1, in progress and not signed off, adds the register `TILE_OFF`
+(0x00C), which takes tiles out of dispatch, by a functional ECO on the
+routed release top: its RTL and bench changes are patches in `eco/`, the
+ECO's stages start from release 1.0's final database, and
+`signoff/ksf_top_eco.toml` judges the ECO top with a `[frozen]` table
+against it. The patch (117 cells, 53 removed) is proved equal to the
+ECO's netlist and keeps placement, clock tree, pins and outline, and the
+clock over both levels stays at 0.641 ns, but the copied logic of the
+feeder's tile choice lies on the top's critical path, so setup misses by
+2.8 ns at slow after the repair stage (run T12). The ECO's second run
+stopped in its repair stage on one antenna net, so the ECO top has no
+final database yet, sign-off has not judged it, and chip integration's
+views remain release 1.0's. `signoff/pending` lists what is open.
 
 - `ksf_tile` (R9): SIGNOFF PASS at the release bars. Setup +0.023 ns at
   slow and hold +0.041 ns at fast in both modes, DRC, LVS, antennas, IR
@@ -135,9 +149,26 @@ since the full repair takes 20 minutes there.
 
 ## Open items
 
-`signoff/pending` is empty: every item that `signoff` judges passes on R9
-and T10 at the release bars, and every own check passes. What is still
-weak:
+Release 1.1 is not signed off. `signoff/pending` lists the ECO top's
+misses with their figures (run T12). The ECO's flow, bench, proofs and
+frozen comparison are in place; what is open:
+
+- Setup of the feeder's choice. The patch copies the new netlist's cone
+  of `best_tile` and `best_valid`, 21 levels of unsized cells, onto the
+  release's critical path (+0.022 ns in T10), and the repair stage's
+  sizing leaves it 2.8 ns short at slow. Masking one net of the release's
+  cone per `TILE_OFF` bit, proved by SAT, finds such a net for tile 3
+  only; mapping the new cone again with ABC from the same cuts gives 15
+  levels (73 cells), which has not been placed. A clean `make signoff
+  RELEASE=1` of release 1.1 has therefore not been run.
+- Eight nets that the patch reads were already at the fanout limit on
+  every copy of their buffer tree, so the patch takes them over it; the
+  repair stage's buffering is left to mend them.
+- CI took 1,268 s with its ECO steps, against an aim of 20 minutes, on a
+  machine that also ran a place-and-route job.
+
+Release 1.0's items that `signoff` judges pass on R9 and T10 at the
+release bars, and every own check passes. What is still weak there:
 
 - Make state: the make target's shell of the release run was stopped by
   mistake while its top flow went on, so the top's sign-off runs were
