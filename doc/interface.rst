@@ -50,7 +50,7 @@ Pin order
 Every signal pin is a rectangle 0.2 um wide that reaches 1 um into the die
 from its edge. An offset is the distance along the edge from the die's
 south-west corner to the centre of the pin. The offsets below are those of
-the outline of 4593.60 x 2029.86 um (run T6 in *Pahang-KSF Run Records*).
+the outline of 4593.60 x 2029.86 um (run T10 in *Pahang-KSF Run Records*).
 ``make pin-tables`` writes every pin with its edge, layer and offset into
 ``doc/pins_ksf_top.csv`` from the final layout.
 

@@ -184,11 +184,13 @@ skew at most 0.7 ns over every register of both levels.
 The top's tree is balanced to the tiles' insertion, which their timing
 views give, on placement estimates. Routing moves arrivals by up to
 0.15 ns, so the routed top is extracted and its clock measured again
-before the post-route repair. The late end, which holds the SRAMs' read
-data registers, stays where the tree put it. Every branch whose registers
-start more than 0.62 ns before it gets delay cells: a leaf of the top's
-registers, a register on a clock net that also drives other cells, an
-SRAM's clock buffer, or a tile's pin behind its trunk's last buffer.
+before the post-route repair. The late end is the latest branch that
+carries no delay cell of that stage, and it stays where the tree put it.
+Every branch whose registers start more than 0.62 ns before it gets delay
+cells: a leaf of the top's registers, a register on a clock net that also
+drives other cells, an SRAM's clock buffer, or a tile's pin behind its
+trunk's last buffer. A branch with such cells that ends past the late end
+by more than a quarter of the finest cell's delay gives cells back.
 
 Each domain and each tile has its own reset synchronizer, so units leave
 reset up to a few cycles apart. ``test_mode`` bypasses the synchronizers
