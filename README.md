@@ -164,8 +164,9 @@ frozen comparison are in place; what is open:
 - Eight nets that the patch reads were already at the fanout limit on
   every copy of their buffer tree, so the patch takes them over it; the
   repair stage's buffering is left to mend them.
-- CI took 1,268 s with its ECO steps, against an aim of 20 minutes, on a
-  machine that also ran a place-and-route job.
+- CI with its ECO steps takes close to its aim of 20 minutes: 1,155 s on
+  a clean clone of commit 81eb48b, and 1,268 s beside a place-and-route
+  job.
 
 Release 1.0's items that `signoff` judges pass on R9 and T10 at the
 release bars, and every own check passes. What is still weak there:
