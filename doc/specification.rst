@@ -114,6 +114,17 @@ service with an exact count. Among the tiles that are seen, in service and
 have a free buffer, the feeder chooses the one with the most free buffers,
 the lowest index on ties.
 
+Release 1.0 forms that choice as a loop over the tiles that keeps the
+first largest count, a chain of compares and selects through the four
+counts behind the pop, and it is the top's slowest path (+0.022 ns at the
+slow corner in runs T10 and T11). From release 1.1 the feeder forms the
+choice twice, for a pop and for no pop, each tile's claim decided from all
+pairs of counts at once, and the pop selects between the two last.
+``TILE_OFF`` then enters each claim as one more term instead of lying on
+the chain. The new form is proved equal, register by register, to the loop
+with ``TILE_OFF`` added (``make eco-choice``), and that proof refuses a
+feeder with one of its comparisons changed.
+
 The choice is registered one cycle ahead of the pop. In every cycle the
 feeder forms it from the counts that the next cycle will hold and from
 ``TILE_OFF`` as it stands in that cycle, and a pop takes the choice

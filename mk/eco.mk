@@ -57,3 +57,37 @@ $(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.inputs.sha256
 eco-synth: $(ECO_BUILD)/synth.v ## synthesize the ECO's RTL with the release's script and settings
 
 .PHONY: eco-synth
+
+# The ECO's feeder decides its choice from all pairs of counts with the pop
+# selected last. It is proved equal, register by register, to the release's
+# feeder with the loop over the tiles skipping a tile out of service
+# (tests/cases/feeder_choice/loop.patch), and the proof is seen to refuse the
+# ECO's feeder with one comparison changed (a tie then goes to the higher
+# index).
+ECO_CHOICE := $(ECO_BUILD)/choice
+ECO_FEEDER_MODULES := $(addprefix $(ECO_SRC)/rtl/,ksf_clock_gate.v ksf_feeder_ygroup.v ksf_feeder_predict.v \
+  ksf_feeder_xread.v ksf_feeder_yread.v ksf_feeder_drift.v)
+choice_proof = SUBMODULES="$(ECO_FEEDER_MODULES)" REFERENCE=$(ECO_CHOICE)/loop/rtl/ksf_feeder.v CANDIDATE=$(1) \
+  yosys -c flow/eco/choice_equiv.tcl > $(2) 2>&1
+
+$(ECO_BUILD)/choice.proof: $(ECO_SRC)/patched tests/cases/feeder_choice/loop.patch flow/eco/choice_equiv.tcl
+	@rm -rf $(ECO_CHOICE) && mkdir -p $(ECO_CHOICE)/loop/rtl
+	@cp -p rtl/ksf_feeder.v $(ECO_CHOICE)/loop/rtl/
+	@patch -p1 --no-backup-if-mismatch -s -d $(ECO_CHOICE)/loop < tests/cases/feeder_choice/loop.patch
+	@sed 's/count\[4\*j +: 4\] >= count/count[4*j +: 4] > count/' $(ECO_SRC)/rtl/ksf_feeder.v > $(ECO_CHOICE)/mutant.v
+	@if cmp -s $(ECO_SRC)/rtl/ksf_feeder.v $(ECO_CHOICE)/mutant.v; then echo "the mutant changes no comparison"; exit 1; fi
+	@echo "yosys feeder choice proof"
+	@$(call choice_proof,$(ECO_SRC)/rtl/ksf_feeder.v,$(ECO_CHOICE)/proof.log) \
+	  || { tail -n 20 $(ECO_CHOICE)/proof.log; echo "the feeder choice proof failed, log in $(ECO_CHOICE)/proof.log"; exit 1; }
+	@grep -q '^ *Equivalence successfully proven' $(ECO_CHOICE)/proof.log \
+	  || { echo "no proof in $(ECO_CHOICE)/proof.log"; exit 1; }
+	@status=0; $(call choice_proof,$(ECO_CHOICE)/mutant.v,$(ECO_CHOICE)/mutant.log) || status=$$?; \
+	  if ((status == 0)) || ! grep -q 'unproven \$$equiv cells in' $(ECO_CHOICE)/mutant.log; then \
+	    echo "the changed comparison was not refused (exit $$status), log in $(ECO_CHOICE)/mutant.log"; exit 1; fi
+	@{ grep -A2 '^Found [0-9]* \$$equiv cells' $(ECO_CHOICE)/proof.log; echo "mutant:"; \
+	  grep 'unproven \$$equiv cells in' $(ECO_CHOICE)/mutant.log; } > $@
+	@cat $@
+
+eco-choice: $(ECO_BUILD)/choice.proof ## prove the ECO's feeder choice equal to the loop over the tiles, and see the proof refuse a changed comparison
+
+.PHONY: eco-choice
