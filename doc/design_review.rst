@@ -8,7 +8,7 @@ names the test or run that covers it. A second reading of the plan against
 the requirements gave the findings S1 to S6, and a third, of the changed
 tile floorplan after run R5, the findings F1 to F7. A reading of the
 release 1.1 change, tiles taken out of dispatch by an ECO on the routed
-top, gave the findings E1 to E5.
+top, gave the findings E1 to E5, and the first ECO runs the finding E6.
 
 Every bench run, unit bench and RTL assertion named below passes on the
 RTL of commit 52e4103 (``make bench``, ``make reset-skew``, ``make
@@ -300,3 +300,16 @@ databases.
        only if its chain hops pass their own test. The bench covers
        fault-free operation only.
      - The statement in the specification and the integration notes.
+   * - E6
+     - ``TILE_OFF`` masks the feeder's choice, whose loop over the tiles
+       is the top's slowest path in the release (+0.022 ns at slow). The
+       new netlist's cone of that choice, 21 levels of unsized cells, put
+       on the routed top missed setup by 4.2 ns after routing and by
+       2.8 ns after the repair round (run T12).
+     - high
+     - The ECO's feeder forms the choice for a pop and for no pop, each
+       tile's claim from all pairs of counts, and the pop selects last, so
+       the mask is one term of each claim. It is proved equal to the loop
+       with a tile out of service skipped.
+     - ``make eco-choice`` (the proof, and its refusal of a changed
+       comparison), the ECO bench, and the ECO top's timing in run T13.

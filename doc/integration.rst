@@ -265,7 +265,9 @@ later change of the constants follows the same sequence with ``CTRL`` =
 are in the sections Registers and Commit of the interface specification.
 
 Release 1.1 is not signed off, and the views above are release 1.0's
-(run T10). From release 1.1, ``TILE_OFF`` (0x00C) takes tiles out of dispatch. It is
+(run T10). Its ECO top (run T13) keeps release 1.0's placement, clock
+tree, pins, pin order and outline, and its hand-off pin table equals
+release 1.0's. From release 1.1, ``TILE_OFF`` (0x00C) takes tiles out of dispatch. It is
 written directly, with no commit, and holds 0 after a core reset, so every
 tile is in service. With n tiles in service the block follows one seed
 every 120 / (n ``SLOTS``) cycles. The chip's software may take a tile out of
@@ -289,7 +291,8 @@ ports are tied off inside the block.
 Chains              Clock      Flip-flops per chain  Source
 ==================  =========  ====================  ======================================================
 0 to 23             core_clk   1,210 or 1,211        tile k holds chains 6k to 6k + 5 (scan check, run R9)
-24 to 32            core_clk   1,460 or 1,461        the top's own (scan check, run T10)
+24 to 32            core_clk   1,460 or 1,461        the top's own (scan check, run T10); from release
+                                                         1.1 chain 29 holds 1,466 (run T13)
 33                  apb_clk    63                    the APB slave (scan check, run T10)
 ==================  =========  ====================  ======================================================
 

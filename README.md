@@ -24,19 +24,24 @@ on the tile and on the top, and every own check passes. Its RTL, bench and
 flow scripts are kept as they are, so `make ksf_top-final` still builds it
 (runs R10 and T11 rebuilt it with T10's figures at every stage).
 
-Release 1.1, in progress and not signed off, adds the register `TILE_OFF`
-(0x00C), which takes tiles out of dispatch, by a functional ECO on the
-routed release top: its RTL and bench changes are patches in `eco/`, the
-ECO's stages start from release 1.0's final database, and
+Release 1.1, not yet released, adds the register `TILE_OFF` (0x00C),
+which takes tiles out of dispatch, by a functional ECO on the routed
+release top: its RTL and bench changes are patches in `eco/`, the ECO's
+stages start from release 1.0's final database, and
 `signoff/ksf_top_eco.toml` judges the ECO top with a `[frozen]` table
-against it. The patch (117 cells, 53 removed) is proved equal to the
-ECO's netlist and keeps placement, clock tree, pins and outline, and the
-clock over both levels stays at 0.641 ns, but the copied logic of the
-feeder's tile choice lies on the top's critical path, so setup misses by
-2.8 ns at slow after the repair stage (run T12). The ECO's second run
-stopped in its repair stage on one antenna net, so the ECO top has no
-final database yet, sign-off has not judged it, and chip integration's
-views remain release 1.0's. `signoff/pending` lists what is open.
+against it. The ECO's feeder forms its tile choice from all pairs of
+counts with the pop selected last, proved equal to the release's loop with
+a tile out of service skipped (`make eco-choice`), so the mask stays off
+the release's slowest path. In run T13 the patch (282 cells of logic and
+5 scan flip-flops, 53 cells removed) is proved equal to the ECO's netlist,
+keeps placement, clock tree, pins and outline, and after one repair round
+(38 buffers, 1 hold buffer) the ECO top reads setup +0.163 ns and hold
++0.010 ns at sign-off, with the clock over both levels at 0.661 ns. Its
+recording sign-off run passed every check but the two pending rows that
+it made obsolete, and the own checks and the hand-off's read-back pass.
+The clean `make signoff RELEASE=1` of release 1.1 has not been run, so
+release 1.1 is not signed off at the release bars and chip integration's
+views remain release 1.0's.
 
 - `ksf_tile` (R9): SIGNOFF PASS at the release bars. Setup +0.023 ns at
   slow and hold +0.041 ns at fast in both modes, DRC, LVS, antennas, IR
@@ -131,6 +136,7 @@ which make installs from the Python package index into `build/eco-venv`.
 | `make own-checks` | the project's own checks on the final databases (scan shift, unknown outputs, flat timing, clock tree, utilization, tile-to-tile nets, channels) |
 | `make check-floorplan` | holds both placed levels to the floorplan and scan targets |
 | `make eco-src eco-bench eco-synth` | the ECO's RTL and bench (the release's with the patches of `eco/`) in `build/ksf_top_eco/src`, its eighteen bench runs one by one and its two grouped sign-off entries, and its netlist from the release's synthesis script |
+| `make eco-choice` | proves the ECO's feeder equal, register by register, to the release's with a tile out of service skipped in its loop (`tests/cases/feeder_choice/loop.patch`), and sees the proof refuse the feeder with one comparison changed |
 | `make eco-patch` | compares the released top's final netlist with the ECO's netlist register by register, builds the patch, applies it to the released database (`flow/pnr/eco_patch.tcl`) and proves the patched netlist equal to the ECO's before anything is placed; the proof is also seen to refuse a patch with one cell changed |
 | `make eco-final` | places the ECO's new cells with every released cell locked (`eco_place.tcl`), routes the touched nets (`eco_route.tcl`), measures clock and timing on sign-off's extraction and repairs (`eco_repair.tcl`), fills and writes the GDS, in `build/ksf_top_eco` |
 | `make eco-handoff`, `make eco-own-checks` | the ECO top's hand-off views, each read back, and the own checks on the tile and the ECO top |
@@ -140,8 +146,9 @@ The test command for CI is `bash .ci/run`. It runs
 `signoff run --only lock,design,bench,coverage,mutants` on the tile and on
 the ECO top, `--only lock,design,bench` on the released top (whose RTL and
 bench no longer change), the tile through placement, the synthesis of the
-released top and of the ECO, `signoff run --early` on the tile, the released
-top and the ECO, and the floorplan check, with the benches running beside
+released top and of the ECO, the proof of the ECO's feeder choice,
+`signoff run --early` on the tile, the released top and the ECO, and the
+floorplan check, with the benches running beside
 the placements, and ends with a line of passed and failed steps. For the
 floorplan check the top is placed on the tile's placement abstract with a
 single setup pass and no slew target (`flow/pnr/settings_ci_top.tcl`),
@@ -149,24 +156,25 @@ since the full repair takes 20 minutes there.
 
 ## Open items
 
-Release 1.1 is not signed off. `signoff/pending` lists the ECO top's
-misses with their figures (run T12). The ECO's flow, bench, proofs and
-frozen comparison are in place; what is open:
+Release 1.1 is not signed off: the clean, uninterrupted `make signoff
+RELEASE=1` that builds the tile, the base and the ECO and signs off both
+levels at the release bars has not been run. On this machine the tile and
+base take about 4 h (runs R10 and T11), the ECO about 50 min and the ECO
+top's sign-off 1 h 9 min (run T13), so it needs a session of its own.
+`signoff/pending` is empty. What else is open:
 
-- Setup of the feeder's choice. The patch copies the new netlist's cone
-  of `best_tile` and `best_valid`, 21 levels of unsized cells, onto the
-  release's critical path (+0.022 ns in T10), and the repair stage's
-  sizing leaves it 2.8 ns short at slow. Masking one net of the release's
-  cone per `TILE_OFF` bit, proved by SAT, finds such a net for tile 3
-  only; mapping the new cone again with ABC from the same cuts gives 15
-  levels (73 cells), which has not been placed. A clean `make signoff
-  RELEASE=1` of release 1.1 has therefore not been run.
-- Eight nets that the patch reads were already at the fanout limit on
-  every copy of their buffer tree, so the patch takes them over it; the
-  repair stage's buffering is left to mend them.
-- CI with its ECO steps takes close to its aim of 20 minutes: 1,155 s on
-  a clean clone of commit 81eb48b, and 1,268 s beside a place-and-route
-  job.
+- The ECO top's sign-off at the release bars (`--release`) has not been
+  run; its recording run (T13) passed every check that `--release`
+  applies except the two pending rows, which are gone.
+- The mutant draw on the ECO's RTL leaves survivors in the release's
+  logic (run T13): a tile's reset synchronizer stage, the illegal-beat
+  counter's saturation, the hit writer's merge, two conditions of a
+  tile's filter pipe, the register port's acknowledge reset and the APB
+  slave's return to idle. No test was written for them; the bars pass.
+- The ECO top's DRC took 4,124 s against 851 s for T10; the cause was
+  not looked into.
+- CI with its ECO steps takes close to its aim of 20 minutes: 1,059 s on
+  a clean clone of commit f175546.
 
 Release 1.0's items that `signoff` judges pass on R9 and T10 at the
 release bars, and every own check passes. What is still weak there:
