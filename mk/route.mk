@@ -60,7 +60,13 @@ ROUTE_LEFS_ksf_top := $(ROUTE_LEFS_ksf_tile) $(SRAM_DIR)/lef/$(SRAM_MASTER).lef 
 ROUTE_GDS_ksf_top := $(ROUTE_GDS_ksf_tile) $(SRAM_DIR)/gds/$(SRAM_MASTER).gds $(PNR_BUILD)/ksf_tile/ksf_tile.gds
 $(PNR_BUILD)/ksf_top/final.gds: $(PNR_BUILD)/ksf_tile/ksf_tile.gds
 
-$(PNR_BUILD)/%/final.gds: $(PNR_BUILD)/%/final.odb $(PNR_FLOW)/gds.py $(PLATFORM_DIR)/sg13g2.lyt
+# The layout script and the kit's layer files count by content, so that a new
+# checkout beside a kept build folder writes no GDS again, and with it no tile
+# views and no top.
+$(PNR_BUILD)/%/gds.inputs.sha256: FORCE
+	$(call content_stamp,$(PNR_FLOW)/gds.py $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map,gds)
+
+$(PNR_BUILD)/%/final.gds: $(PNR_BUILD)/%/final.odb $(PNR_BUILD)/%/gds.inputs.sha256
 	@echo "klayout $* gds" && start=$$(date +%s) && \
 	  $(KLAYOUT) -zz -r $(PNR_FLOW)/gds.py -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd map=$(PLATFORM_DIR)/sg13g2.map \
 	  -rd design=$(PNR_BUILD)/$*/final.def -rd top=$* -rd lefs="$(ROUTE_LEFS_$*)" -rd gds="$(ROUTE_GDS_$*)" \

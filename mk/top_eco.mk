@@ -75,7 +75,7 @@ $(eval $(call eco_stage,3_route,eco_route,$(ECO_BUILD)/2_place.odb))
 $(eval $(call eco_stage,4_repair,eco_repair,$(ECO_BUILD)/3_route.odb))
 $(eval $(call eco_stage,final,fill,$(ECO_BUILD)/4_repair.odb))
 
-$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb $(PNR_FLOW)/gds.py $(PLATFORM_DIR)/sg13g2.lyt $(PNR_BUILD)/ksf_tile/ksf_tile.gds
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb $(ECO_BUILD)/gds.inputs.sha256 $(PNR_BUILD)/ksf_tile/ksf_tile.gds
 	@echo "klayout ksf_top_eco gds" && start=$$(date +%s) && \
 	  $(KLAYOUT) -zz -r $(PNR_FLOW)/gds.py -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd map=$(PLATFORM_DIR)/sg13g2.map \
 	  -rd design=$(ECO_BUILD)/final.def -rd top=ksf_top -rd lefs="$(ROUTE_LEFS_ksf_top)" -rd gds="$(ROUTE_GDS_ksf_top)" \
