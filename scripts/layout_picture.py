@@ -17,6 +17,8 @@ colours = {
     "u_link": 0x17becf,
     "u_road_buffer": 0x8c564b,
     "u_kf_pipe": 0xe377c2,
+    "base": 0xd0d0d0,
+    "eco": 0xd62728,
 }
 
 layout = db.Layout()

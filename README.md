@@ -15,7 +15,9 @@ TopMetal mesh left out: the four tiles along the north edge under their
 Metal4 and Metal5 grid, the eight SRAMs in two rows ending at the east
 edge, and the top's logic around them. `runs/ksf_tile_routed.png` is the
 routed tile of runs R8 and R9, which are the same layout. The scripts of
-`make routed-picture` draw both.
+`make routed-picture` draw both, and `make eco-picture` draws
+`runs/ksf_top_eco_cells.png`, the ECO top of run T13 with its 327 new
+cells marked in red.
 
 Release 1.0 is commit 8f24f86, built by `make signoff RELEASE=1` from a
 clean checkout (runs R9 and T10 in `runs/index.rst`). Both levels are
@@ -35,7 +37,7 @@ a tile out of service skipped (`make eco-choice`), so the mask stays off
 the release's slowest path. In run T13 the patch (282 cells of logic and
 5 scan flip-flops, 53 cells removed) is proved equal to the ECO's netlist,
 keeps placement, clock tree, pins and outline, and after one repair round
-(38 buffers, 1 hold buffer) the ECO top reads setup +0.163 ns and hold
+(38 buffers, 2 hold cells) the ECO top reads setup +0.163 ns and hold
 +0.010 ns at sign-off, with the clock over both levels at 0.661 ns. Its
 recording sign-off run passed every check but the two pending rows that
 it made obsolete, and the own checks and the hand-off's read-back pass.
