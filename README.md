@@ -41,9 +41,13 @@ keeps placement, clock tree, pins and outline, and after one repair round
 +0.010 ns at sign-off, with the clock over both levels at 0.661 ns. Its
 recording sign-off run passed every check but the two pending rows that
 it made obsolete, and the own checks and the hand-off's read-back pass.
-The clean `make signoff RELEASE=1` of release 1.1 has not been run, so
-release 1.1 is not signed off at the release bars and chip integration's
-views remain release 1.0's.
+`make signoff RELEASE=1` on copies of the base's build folders, with
+the ECO built from an empty folder, reads SIGNOFF PASS at the release bars
+on the tile and on the ECO top, `[frozen]` among its checks, and every own
+check passes (run T14, 81 min). The clean `make signoff RELEASE=1` of
+release 1.1, which also rebuilds the tile and the base, has not been run,
+so release 1.1 is not yet released and chip integration's views remain
+release 1.0's.
 
 - `ksf_tile` (R9): SIGNOFF PASS at the release bars. Setup +0.023 ns at
   slow and hold +0.041 ns at fast in both modes, DRC, LVS, antennas, IR
@@ -165,16 +169,18 @@ base take about 4 h (runs R10 and T11), the ECO about 50 min and the ECO
 top's sign-off 1 h 9 min (run T13), so it needs a session of its own.
 `signoff/pending` is empty. What else is open:
 
-- The ECO top's sign-off at the release bars (`--release`) has not been
-  run; its recording run (T13) passed every check that `--release`
-  applies except the two pending rows, which are gone.
+- Run T14 signed off the tile and the ECO top at the release bars in a
+  clone outside the project's folder, where `lock` cannot be compared
+  and is not applicable; it passes in the project's folder (`signoff
+  lock`).
 - The mutant draw on the ECO's RTL leaves survivors in the release's
   logic (run T13): a tile's reset synchronizer stage, the illegal-beat
   counter's saturation, the hit writer's merge, two conditions of a
   tile's filter pipe, the register port's acknowledge reset and the APB
   slave's return to idle. No test was written for them; the bars pass.
-- The ECO top's DRC took 4,124 s against 851 s for T10; the cause was
-  not looked into.
+- The ECO top's DRC took 4,124 s in T13's recording run, beside CI and
+  the own checks, and 1,394 s in T14; the cause of the slow run was not
+  looked into.
 - CI with its ECO steps takes close to its aim of 20 minutes: 1,059 s on
   a clean clone of commit f175546.
 
