@@ -49,6 +49,8 @@ release 1.1, which also rebuilds the tile and the base, has not been run,
 so release 1.1 is not yet released and chip integration's views remain
 release 1.0's.
 
+The levels' figures, release 1.0's and the ECO top's:
+
 - `ksf_tile` (R9): SIGNOFF PASS at the release bars. Setup +0.023 ns at
   slow and hold +0.041 ns at fast in both modes, DRC, LVS, antennas, IR
   drop, electrical, clocks, gate-level simulation, the RTL comparison,
@@ -66,8 +68,20 @@ release 1.0's.
   (setup +0.022 ns, hold +0.011 ns), clock tree (0.660 ns of skew over
   every register of both levels at slow, insertion 3.996 ns), utilization,
   tile-to-tile nets and channels.
+- `ksf_top` with the `TILE_OFF` ECO (T13, T14): on T11's final database,
+  whose figures equal T10's at every stage. Setup +0.163 ns and hold
+  +0.010 ns in both modes at
+  every corner, `[frozen]` (placement, clock tree, pins, pin order,
+  outline; 53 removed cells and 5 new clock sinks named), equivalence
+  with the ECO's netlist and RTL, DRC, LVS, antennas, IR drop, bench,
+  coverage, mutants and the record pass: SIGNOFF PASS at the release bars
+  with 31 checks in run T14; 284.89 mW at typical, 327 cells added.
+  Own checks pass: flat setup +0.022 ns (the tile's own path), hold
+  +0.010 ns, clock skew 0.661 ns over both levels, insertion 3.996 ns,
+  scan shift, utilization, tile-to-tile nets and channels.
 
-`signoff/pending` lists each miss with its figure and run. The figures
+`signoff/pending` is empty: every check that sign-off applies passes on
+the tile (R9) and on the ECO top (T13, T14). The figures
 below come from the commits that the run records in `runs/index.rst` name.
 
 RTL freeze is declared at commit 6ce9c02. From there an RTL change needs a
