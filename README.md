@@ -195,8 +195,11 @@ top's sign-off 1 h 9 min (run T13), so it needs a session of its own.
 - The ECO top's DRC took 4,124 s in T13's recording run, beside CI and
   the own checks, and 1,394 s in T14; the cause of the slow run was not
   looked into.
-- CI with its ECO steps takes close to its aim of 20 minutes: 1,059 s on
-  a clean clone of commit f175546.
+- CI with its ECO steps takes about its aim of 20 minutes: 1,059 s on
+  a clean clone of commit f175546 and 1,421 s on one of commit 6550ef7,
+  where every step ran slower by half or more on an otherwise idle
+  machine; the ECO's bench, coverage and mutants (1,127 s there) are the
+  longest step.
 
 Release 1.0's items that `signoff` judges pass on R9 and T10 at the
 release bars, and every own check passes. What is still weak there:
