@@ -179,8 +179,9 @@ since the full repair takes 20 minutes there.
 Release 1.1 is not signed off: the clean, uninterrupted `make signoff
 RELEASE=1` that builds the tile, the base and the ECO and signs off both
 levels at the release bars has not been run. On this machine the tile and
-base take about 4 h (runs R10 and T11), the ECO about 50 min and the ECO
-top's sign-off 1 h 9 min (run T13), so it needs a session of its own.
+base take about 4 h (runs R10 and T11), the ECO about 45 min and the ECO
+top's sign-off 28 min (run T14; 1 h 9 min beside CI in T13), so it needs
+a session of its own, started at its beginning.
 `signoff/pending` is empty. What else is open:
 
 - Run T14 signed off the tile and the ECO top at the release bars in a
