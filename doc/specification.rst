@@ -178,7 +178,10 @@ clocks only the APB slave, which reaches the core register file through a
 four-phase request and acknowledge handshake with two-flop synchronizers in
 both directions and held address and data. A level handshake is used
 because a toggle pair would see a false request when only one side is
-reset. The two clocks are asynchronous.
+reset. The address, write data and direction stay as sent from the
+request's rise until the acknowledge is released, and the read data and
+error stay constant while the acknowledge is up, unless a reset of either
+domain cuts the transfer. The two clocks are asynchronous.
 
 ==========  ========  ========  =================================================
 Mode        core_clk  apb_clk   Held by case analysis
