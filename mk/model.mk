@@ -8,13 +8,13 @@ cases:
 	$(MODEL_PYTHON) $(MODEL_ROOT)/model/gen_cases.py --out $(MODEL_ROOT)/tests/cases
 
 # the committed cases must be exactly what the generator writes today;
-# tests/cases/kf comes from model/gen_kf_vectors.py and tests/cases/feeder_choice
-# is written by hand for make eco-choice, so both are left out
+# tests/cases/kf comes from model/gen_kf_vectors.py, and tests/cases/feeder_choice
+# and tests/cases/mutants are written by hand, so these are left out
 model-check:
 	rm -rf $(MODEL_SCRATCH)/cases
 	mkdir -p $(MODEL_SCRATCH)/cases
 	$(MODEL_PYTHON) $(MODEL_ROOT)/model/gen_cases.py --out $(MODEL_SCRATCH)/cases
-	diff -r -x README.rst -x kf -x feeder_choice $(MODEL_ROOT)/tests/cases $(MODEL_SCRATCH)/cases
+	diff -r -x README.rst -x kf -x feeder_choice -x mutants $(MODEL_ROOT)/tests/cases $(MODEL_SCRATCH)/cases
 
 model-selftest:
 	$(MODEL_PYTHON) $(MODEL_ROOT)/model/check_model.py
