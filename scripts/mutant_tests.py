@@ -84,7 +84,7 @@ def main():
             return 1
     cases_dir = pathlib.Path(args.cases)
     # only a folder that this script made is emptied
-    out = pathlib.Path(args.out)
+    out = pathlib.Path(args.out).resolve()
     marker = out / '.mutant_tests'
     if out.exists() and any(out.iterdir()) and not marker.exists():
         print(f'ERROR {out} holds files that this script did not write')
