@@ -117,7 +117,7 @@ top at 4593.60 x 2029.86 um (9.324 mm2, sized in run T5).
 |---|---|
 | rtl/ | the Verilog, one module per file, as released in 1.0 |
 | eco/ | the RTL and bench changes of release 1.1, as patches that make applies to a copy |
-| tb/ | the top-level testbench, the tile's own testbench at its ports, the reset-skew bench and the unit bench of the layer-update loop |
+| tb/ | the top-level testbench, the tile's own testbench at its ports, the reset-skew bench, the unit bench of the layer-update loop, and in tb/unit/ the directed benches of single modules for mutants that sign-off's draw leaves |
 | model/ | the bit-exact reference model and the case generators |
 | tests/cases/ | test inputs and expected results written by the model (generated, do not edit) |
 | constraints/ | SDC by level and mode |
@@ -146,6 +146,8 @@ which make installs from the Python package index into `build/eco-venv`.
 | `make reset-skew` | runs the bench with the reset synchronizers released apart |
 | `make kf-unit` | runs the layer-update loop against the model at 6, 8 and 10 multipliers |
 | `make model-selftest model-check` | checks the model and that the committed cases are current |
+| `make mutant-tests` | runs each directed bench of `tests/cases/mutants/` under Icarus, which must pass on the RTL and fail on each of its mutant patches |
+| `make mutant-proofs` | proves by k-induction that the filter pipe's remaining mutants change no port that the tile reads, and sees the proof refuse a patch that does |
 | `make synth` | synthesizes both levels into build/ |
 | `make pnr` | runs both levels through detailed placement |
 | `make ksf_tile-route` | the tile's clock tree, global and detailed routing and antenna repair |
@@ -167,8 +169,8 @@ The test command for CI is `bash .ci/run`. It runs
 the ECO top, `--only lock,design,bench` on the released top (whose RTL and
 bench no longer change), the tile through placement, the synthesis of the
 released top and of the ECO, the proof of the ECO's feeder choice,
-`signoff run --early` on the tile, the released top and the ECO, and the
-floorplan check, with the benches running beside
+`signoff run --early` on the tile, the released top and the ECO, the
+directed mutant benches and proofs, and the floorplan check, with the benches running beside
 the placements, and ends with a line of passed and failed steps. For the
 floorplan check the top is placed on the tile's placement abstract with a
 single setup pass and no slew target (`flow/pnr/settings_ci_top.tcl`),
@@ -188,11 +190,22 @@ a session of its own, started at its beginning.
   clone outside the project's folder, where `lock` cannot be compared
   and is not applicable; it passes in the project's folder (`signoff
   lock`).
-- The mutant draw on the ECO's RTL leaves survivors in the release's
-  logic (run T13): a tile's reset synchronizer stage, the illegal-beat
-  counter's saturation, the hit writer's merge, two conditions of a
-  tile's filter pipe, the register port's acknowledge reset and the APB
-  slave's return to idle. No test was written for them; the bars pass.
+- The mutant draws leave twelve survivors in the release's logic (runs
+  R9, T13 and T14): a tile's reset synchronizer stage, the illegal-beat
+  counter's saturation, the hit writer's merge, the register port's
+  acknowledge reset, the APB slave's return to idle and seven changes in
+  the filter pipe. Sign-off's benches still miss them, since the
+  release's bench is not changed after its record. The directed benches
+  of `tests/cases/mutants/` (`make mutant-tests`) catch eight of them at
+  the tile's `MULTS` of 6, and `continuing` stuck at 1 in slot 0.
+  `~rec_valid_q` in `record_free_next` is caught at `MULTS` = 10 and,
+  like the next-layer bit on a clear (every slot), `continuing` in slots
+  1 and 2 and layer 11 at the last stage, proved by `make mutant-proofs`
+  to change no port that the tile reads at `MULTS` = 6. The road buffer's
+  use of those ports was read in the RTL, not proved, and `MULTS` = 8 was
+  not run. The APB slave's bench catches its mutant through the crossing
+  rule that the held address and data stay until the acknowledge is
+  released, which the specification now states.
 - The ECO top's DRC took 4,124 s in T13's recording run, beside CI and
   the own checks, and 1,394 s in T14; the cause of the slow run was not
   looked into.
