@@ -213,7 +213,11 @@ a session of its own, started at its beginning.
   a clean clone of commit f175546 and 1,421 s on one of commit 6550ef7,
   where every step ran slower by half or more on an otherwise idle
   machine; the ECO's bench, coverage and mutants (1,127 s there) are the
-  longest step.
+  longest step. Until commit b002f3d the script required exactly 12
+  passed steps, so with the thirteenth step (eco-choice) it exited 1
+  although every step passed. It now counts its own steps: 15 of 15 in
+  1,472 s on a clean clone of commit b3ff6ae with an empty home folder,
+  beside the release run's tile sign-off and top flow.
 
 Release 1.0's items that `signoff` judges pass on R9 and T10 at the
 release bars, and every own check passes. What is still weak there:
