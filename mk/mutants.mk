@@ -23,6 +23,8 @@ mutant-proofs: ## proofs that the filter pipe's remaining survivors change no po
 	  if $(MUTANT_CASES)/kf_slots/proof/run_proof.sh $(MUTANT_CASES)/$$patch.patch $(abspath $(MUTANT_PROOFS_OUT)); then \
 	    echo "EQUIVALENT $$patch"; else echo "FAIL $$patch is not proved equivalent"; status=1; fi; \
 	done; \
+	if $(MUTANT_CASES)/kf_scale/proof/run_proof.sh $(abspath $(MUTANT_PROOFS_OUT))/kf_scale; then \
+	  echo "EQUIVALENT kf_scale/chi2_amount"; else echo "FAIL kf_scale/chi2_amount is not proved equivalent"; status=1; fi; \
 	for patch in $(MUTANT_REFUSED); do \
 	  if $(MUTANT_CASES)/kf_slots/proof/run_proof.sh $(MUTANT_CASES)/$$patch.patch $(abspath $(MUTANT_PROOFS_OUT)); then \
 	    echo "FAIL $$patch is proved equivalent, but it changes the pipe"; status=1; else echo "REFUSED $$patch"; fi; \

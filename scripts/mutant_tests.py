@@ -108,6 +108,9 @@ def main():
     caught = 0
     total = 0
     for folder in folders:
+        if not (folder / 'case.json').exists() and (folder / 'proof' / 'run_proof.sh').exists():
+            lines.append(f'PROOF {folder.name}: no bench, its mutant is proved by make mutant-proofs')
+            continue
         try:
             case = json.loads((folder / 'case.json').read_text())
         except (OSError, ValueError) as error:
