@@ -26,30 +26,30 @@ on the tile and on the top, and every own check passes. Its RTL, bench and
 flow scripts are kept as they are, so `make ksf_top-final` still builds it
 (runs R10 and T11 rebuilt it with T10's figures at every stage).
 
-Release 1.1, not yet released, adds the register `TILE_OFF` (0x00C),
-which takes tiles out of dispatch, by a functional ECO on the routed
-release top: its RTL and bench changes are patches in `eco/`, the ECO's
-stages start from release 1.0's final database, and
-`signoff/ksf_top_eco.toml` judges the ECO top with a `[frozen]` table
-against it. The ECO's feeder forms its tile choice from all pairs of
-counts with the pop selected last, proved equal to the release's loop with
-a tile out of service skipped (`make eco-choice`), so the mask stays off
-the release's slowest path. In run T13 the patch (282 cells of logic and
-5 scan flip-flops, 53 cells removed) is proved equal to the ECO's netlist,
-keeps placement, clock tree, pins and outline, and after one repair round
-(38 buffers, 2 hold cells) the ECO top reads setup +0.163 ns and hold
-+0.010 ns at sign-off, with the clock over both levels at 0.661 ns. Its
-recording sign-off run passed every check but the two pending rows that
-it made obsolete, and the own checks and the hand-off's read-back pass.
-`make signoff RELEASE=1` on copies of the base's build folders, with
-the ECO built from an empty folder, reads SIGNOFF PASS at the release bars
-on the tile and on the ECO top, `[frozen]` among its checks, and every own
-check passes (run T14, 81 min). The clean `make signoff RELEASE=1` of
-release 1.1, which also rebuilds the tile and the base, has not been run,
-so release 1.1 is not yet released and chip integration's views remain
-release 1.0's.
+Release 1.1 is commit b002f3d, built by one uninterrupted `make signoff
+RELEASE=1` from a clean checkout (run T15, 5 h 15 min at eight threads):
+the tile, release 1.0's top from its own files, and the ECO on it. It
+reads SIGNOFF PASS at the release bars on the tile (29 checks) and on the
+ECO top (32 checks, `lock` and `[frozen]` among them), and every own check
+passes. Later commits add tests and documents only. Release 1.1 adds the
+register `TILE_OFF` (0x00C), which takes tiles out of dispatch, by a
+functional ECO on the routed release top: its RTL and bench changes are
+patches in `eco/`, the ECO's stages start from release 1.0's final
+database, and `signoff/ksf_top_eco.toml` judges the ECO top with a
+`[frozen]` table against it. The ECO's feeder forms its tile choice from
+all pairs of counts with the pop selected last, proved equal to the
+release's loop with a tile out of service skipped (`make eco-choice`), so
+the mask stays off the release's slowest path. The patch (282 cells of
+logic and 5 scan flip-flops, 53 cells removed) is proved equal to the
+ECO's netlist, keeps placement, clock tree, pins and outline, and after
+one repair round (38 buffers, 2 hold cells) the ECO top reads setup
++0.163 ns and hold +0.010 ns at sign-off, with the clock over both levels
+at 0.661 ns. Every stage of T15 repeats its earlier run (R10, T11, T13),
+and the routed DEF and netlist of each level equal those runs' byte for
+byte. `make eco-handoff` in T15's folder writes and reads back every view
+of the ECO top, which chip integration takes in place of release 1.0's.
 
-The levels' figures, release 1.0's and the ECO top's:
+The levels' figures, release 1.0's and release 1.1's:
 
 - `ksf_tile` (R9): SIGNOFF PASS at the release bars. Setup +0.023 ns at
   slow and hold +0.041 ns at fast in both modes, DRC, LVS, antennas, IR
@@ -68,20 +68,21 @@ The levels' figures, release 1.0's and the ECO top's:
   (setup +0.022 ns, hold +0.011 ns), clock tree (0.660 ns of skew over
   every register of both levels at slow, insertion 3.996 ns), utilization,
   tile-to-tile nets and channels.
-- `ksf_top` with the `TILE_OFF` ECO (T13, T14): on T11's final database,
-  whose figures equal T10's at every stage. Setup +0.163 ns and hold
-  +0.010 ns in both modes at
-  every corner, `[frozen]` (placement, clock tree, pins, pin order,
-  outline; 53 removed cells and 5 new clock sinks named), equivalence
-  with the ECO's netlist and RTL, DRC, LVS, antennas, IR drop, bench,
-  coverage, mutants and the record pass: SIGNOFF PASS at the release bars
-  with 31 checks in run T14; 284.89 mW at typical, 327 cells added.
+- `ksf_top` with the `TILE_OFF` ECO, release 1.1 (T15, as T13 and T14):
+  on release 1.0's top rebuilt from its own files. Setup +0.163 ns and
+  hold +0.010 ns in both modes at every corner, `[frozen]` (placement,
+  clock tree, pins, pin order, outline; 53 removed cells and 5 new clock
+  sinks named), equivalence with the ECO's netlist and RTL, DRC, LVS,
+  antennas, IR drop (0.231%), bench, coverage, mutants (28 of 30, 14 of
+  20 in control logic), levels, lock and the record pass: SIGNOFF PASS at
+  the release bars with 32 checks; 284.89 mW at typical, 327 cells added.
+  The tile (T15) reads SIGNOFF PASS with 29 checks and R9's figures.
   Own checks pass: flat setup +0.022 ns (the tile's own path), hold
   +0.010 ns, clock skew 0.661 ns over both levels, insertion 3.996 ns,
   scan shift, utilization, tile-to-tile nets and channels.
 
 `signoff/pending` is empty: every check that sign-off applies passes on
-the tile (R9) and on the ECO top (T13, T14). The figures
+the tile and on the ECO top (T15). The figures
 below come from the commits that the run records in `runs/index.rst` name.
 
 RTL freeze is declared at commit 6ce9c02. From there an RTL change needs a
@@ -92,24 +93,28 @@ top at 4593.60 x 2029.86 um (9.324 mm2, sized in run T5).
 
 ## Targets and results
 
+Release 1.1, run T15 (commit b002f3d, `make signoff RELEASE=1` from a
+clean checkout), except where a row names another source.
+
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, setup | 7.5 ns, WNS >= 0 | tile +0.023 ns, top +0.022 ns, flat +0.022 ns | `signoff`, runs R9, T10; `make own-checks` |
-| Recovery | >= 0 | both pass | `signoff`, runs R9, T10 |
-| Hold, every corner and mode | >= 0 | tile +0.041 ns, top +0.011 ns, flat +0.011 ns | `signoff`, runs R9, T10; `make own-checks` |
-| Throughput | one seed every 10 cycles at `MULTS` = 6 | 9.993 cycles a seed sustained (9.997 before the read path's extra cycle) | bench run `workload`, commit 383cdb6 |
-| Tile size | about 17,500 cells | 49,261 cells, 42,205 without buffers and ties | synthesis, commit 7c957b2 |
-| Top size | at most 42,000 logic cells (1.5 times 28,000) | 53,931 cells, 41,564 without buffers and ties | synthesis, commit 383cdb6 |
-| Utilization | 60% tile, 52% top | 59.95% and 50.71% of the synthesized cells with scan flip-flops in the fixed outlines | `check-utilization` on R9 and T10 |
-| Outline | near 2.3:1, die at most 1,380,000 um2 (tile) and 9,330,000 um2 (top) | tile 1080.00 x 1277.64 um (1,379,851 um2); top 4593.60 x 2029.86 um, 2.263:1 (9,324,365 um2) | floorplan settings, runs R7, T7 |
-| Channels between tiles | at most 20 um, no cells | 14.40 um, no cells | `make own-checks`, run T10 |
-| Scan chains | at most 1,500 flops | tile 6 x 1,210 or 1,211, top 9 x 1,460 or 1,461 and 1 x 63; every chain shifts in the final netlists | `make own-checks`, runs R9 and T10 |
-| Global-route overflow | 0 | tile 0, top 0 | runs R9, T10 |
-| Insertion delay, skew | 4.6 ns, 0.7 ns | 3.996 ns and 0.660 ns across both levels at slow, 1.755 ns and 0.267 ns at fast | `make own-checks`, runs R9 and T10 |
-| Static IR drop | 2% tile, 1% top | tile 0.06%, top 0.23% | `signoff`, runs R9, T10 |
-| Tile-to-tile nets | under 30 um | longest 14.20 um of 1,098 | `make own-checks`, run T10 |
-| DRC, LVS, antennas | clean | all pass at both levels | `signoff`, runs R9, T10 |
-| Power at typical, workload | recorded | tile 58.07 mW (its own bench), top 284.8 mW | `signoff`, runs R9, T10 |
+| Core clock, slow corner, setup | 7.5 ns, WNS >= 0 | tile +0.023 ns, ECO top +0.163 ns, flat +0.022 ns (a path inside the tile) | `signoff`, own checks, T15 |
+| Recovery | >= 0 | both pass | `signoff`, T15 |
+| Hold, every corner and mode | >= 0 | tile +0.041 ns, ECO top +0.010 ns, flat +0.010 ns | `signoff`, own checks, T15 |
+| Throughput | one seed every 10 cycles at `MULTS` = 6 | 9.993 cycles a seed sustained; 10.007, 13.347, 20.032 and 40.017 with four to one tiles in service by `TILE_OFF` | ECO bench in `signoff`, T15 |
+| Tile size | about 17,500 cells | 49,261 cells, 42,205 without buffers and ties | synthesis, T15 |
+| Top size | at most 42,000 logic cells (1.5 times 28,000) | 54,262 cells with the ECO, 41,564 without buffers and ties in release 1.0's netlist | synthesis, T15; commit 383cdb6 |
+| ECO size | small | 282 logic cells and 5 scan flip-flops added, 53 removed, 38 buffers and 2 hold cells in repair | ECO stages, T15 |
+| Utilization | 60% tile, 52% top | 59.95% and 50.71% of the synthesized cells with scan flip-flops in the fixed outlines | own checks, T15 |
+| Outline | near 2.3:1, die at most 1,380,000 um2 (tile) and 9,330,000 um2 (top) | tile 1080.00 x 1277.64 um (1,379,851 um2); top 4593.60 x 2029.86 um, 2.263:1 (9,324,365 um2), kept by the ECO | floorplan settings, runs R7, T7; `[frozen]`, T15 |
+| Channels between tiles | at most 20 um, no cells | 14.40 um, no cells | own checks, T15 |
+| Scan chains | at most 1,500 flops | tile 6 x 1,210 or 1,211, top 9 x 1,460 to 1,466 and 1 x 63; every chain shifts in the final netlists | own checks, T15 |
+| Global-route overflow | 0 | tile 0, top 0 | T15 (as R9, T10) |
+| Insertion delay, skew | 4.6 ns, 0.7 ns | 3.996 ns and 0.661 ns across both levels at slow, 1.755 ns and 0.267 ns at fast | own checks, T15 |
+| Static IR drop | 2% tile, 1% top | tile 0.072%, top 0.231% | `signoff`, T15 |
+| Tile-to-tile nets | under 30 um | longest 14.20 um of 1,098 | own checks, T15 |
+| DRC, LVS, antennas | clean | all pass at both levels | `signoff`, T15 |
+| Power at typical, workload | recorded | tile 58.07 mW (its own bench), top 284.89 mW | `signoff`, T15 |
 
 ## Layout of the repository
 
@@ -178,37 +183,32 @@ since the full repair takes 20 minutes there.
 
 ## Open items
 
-Release 1.1 is not signed off: the clean, uninterrupted `make signoff
-RELEASE=1` that builds the tile, the base and the ECO and signs off both
-levels at the release bars has not been run. On this machine the tile and
-base take about 4 h (runs R10 and T11), the ECO about 45 min and the ECO
-top's sign-off 28 min (run T14; 1 h 9 min beside CI in T13), so it needs
-a session of its own, started at its beginning.
-`signoff/pending` is empty. What else is open:
+`signoff/pending` is empty, and release 1.1 is signed off at both levels
+(run T15). What is open:
 
-- Run T14 signed off the tile and the ECO top at the release bars in a
-  clone outside the project's folder, where `lock` cannot be compared
-  and is not applicable; it passes in the project's folder (`signoff
-  lock`).
-- The mutant draws leave twelve survivors in the release's logic (runs
-  R9, T13 and T14): a tile's reset synchronizer stage, the illegal-beat
-  counter's saturation, the hit writer's merge, the register port's
-  acknowledge reset, the APB slave's return to idle and seven changes in
-  the filter pipe. Sign-off's benches still miss them, since the
-  release's bench is not changed after its record. The directed benches
-  of `tests/cases/mutants/` (`make mutant-tests`) catch eight of them at
-  the tile's `MULTS` of 6, and `continuing` stuck at 1 in slot 0.
+- The mutant draws leave thirteen survivors in the release's logic (runs
+  R9, T13, T14 and T15): a tile's reset synchronizer stage, the
+  illegal-beat counter's saturation, the hit writer's merge, the register
+  port's acknowledge reset, the APB slave's return to idle and eight
+  changes in the filter pipe. Sign-off's benches still miss them, since
+  the release's bench is not changed after its record. The directed
+  benches of `tests/cases/mutants/` (`make mutant-tests`) catch eight of
+  them at the tile's `MULTS` of 6, and `continuing` stuck at 1 in slot 0.
   `~rec_valid_q` in `record_free_next` is caught at `MULTS` = 10 and,
   like the next-layer bit on a clear (every slot), `continuing` in slots
-  1 and 2 and layer 11 at the last stage, proved by `make mutant-proofs`
-  to change no port that the tile reads at `MULTS` = 6. The road buffer's
-  use of those ports was read in the RTL, not proved, and `MULTS` = 8 was
-  not run. The APB slave's bench catches its mutant through the crossing
+  1 and 2, layer 11 at the last stage and the chi-square shift's clamp,
+  proved by `make mutant-proofs` to change no port that the tile reads
+  at `MULTS` = 6 (the clamp also at 8 and 10). The road buffer's use of
+  those ports was read in the RTL, not proved, and the slot bench did not
+  run at `MULTS` = 8. The APB slave's bench catches its mutant through the crossing
   rule that the held address and data stay until the acknowledge is
   released, which the specification now states.
 - The ECO top's DRC took 4,124 s in T13's recording run, beside CI and
-  the own checks, and 1,394 s in T14; the cause of the slow run was not
-  looked into.
+  the own checks, 1,394 s in T14 and 1,464 s in T15; the cause of the
+  slow run was not looked into.
+- Sign-off's own equivalence proof of mutants ends on time, so the
+  tile's score moves with the machine: 27 of 30 in R9 and T14, 26 of 30
+  in T15 (bar 85%, so one more undecided mutant would fail it).
 - CI with its ECO steps takes about its aim of 20 minutes: 1,059 s on
   a clean clone of commit f175546 and 1,421 s on one of commit 6550ef7,
   where every step ran slower by half or more on an otherwise idle
