@@ -5,7 +5,13 @@ Pahang-KSF is delivered as the hardened block ``ksf_top``, which holds four
 instances of the hardened tile ``ksf_tile`` and eight SRAM macros. The chip
 sees only the ports of ``ksf_top``, which are specified with their pin
 order in *Pahang-KSF Interface Specification*. Release 1.0 is the clean
-rebuild of runs R9 (tile) and T10 (top) in *Pahang-KSF Run Records*. The
+rebuild of runs R9 (tile) and T10 (top) in *Pahang-KSF Run Records*.
+Release 1.1 adds the register ``TILE_OFF`` by a functional ECO on release
+1.0's routed top, and is the clean rebuild of runs R11 (tile) and T15
+(top with the ECO), whose views chip integration takes in place of
+release 1.0's. The ECO keeps release 1.0's placement, clock tree, pins,
+pin order and outline, so the figures below from R9 and T10 hold for it
+except where a run of release 1.1 is named. The
 open items stand in the repository's README, and the section Known
 limitations below repeats those that matter to the chip.
 
@@ -264,10 +270,9 @@ later change of the constants follows the same sequence with ``CTRL`` =
 0x3, which keeps the block enabled. The register map and the commit rule
 are in the sections Registers and Commit of the interface specification.
 
-Release 1.1 is not signed off, and the views above are release 1.0's
-(run T10). Its ECO top (run T13) keeps release 1.0's placement, clock
-tree, pins, pin order and outline, and its hand-off pin table equals
-release 1.0's. From release 1.1, ``TILE_OFF`` (0x00C) takes tiles out of dispatch. It is
+Release 1.1 is signed off at both levels (runs R11 and T15). Its ECO top
+keeps release 1.0's placement, clock tree, pins, pin order and outline,
+and its hand-off pin table equals release 1.0's. From release 1.1, ``TILE_OFF`` (0x00C) takes tiles out of dispatch. It is
 written directly, with no commit, and holds 0 after a core reset, so every
 tile is in service. With n tiles in service the block follows one seed
 every 120 / (n ``SLOTS``) cycles. The chip's software may take a tile out of
@@ -359,6 +364,12 @@ target's commands (run T10). A second clean ``make signoff`` has not been
 run. The same hand-off targets had run on R8 and T9 before, with the final
 databases and the tile's views held as made, since the stamps of that
 build did not match.
+
+Release 1.1 was one uninterrupted ``make signoff RELEASE=1`` from a clean
+checkout of commit b002f3d (runs R11 and T15), and ``make eco-handoff`` in
+that build folder wrote and read back every view of the ECO top in 2 min
+48 s, at slow on its views with setup 0.163 ns and hold 0.010 ns, and
+with a pin table equal to release 1.0's.
 
 Not run on these views: a chip-level read of the views in another tool,
 the chip's antenna check against the abstract's areas, and any comparison
