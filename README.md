@@ -206,6 +206,12 @@ since the full repair takes 20 minutes there.
 - The ECO top's DRC took 4,124 s in T13's recording run, beside CI and
   the own checks, 1,394 s in T14 and 1,464 s in T15; the cause of the
   slow run was not looked into.
+- Found while writing the directed benches, not changed: `ksf_apb_regs`
+  alone completes a read with pre-reset data after a core reset alone;
+  the interface specification's reset behaviour holds because `ksf_top`
+  resets the APB slave with the core. The filter pipe's datapath tags
+  have no reset, so its bank writes rely on the reset valid bits for
+  about 12 cycles after a short reset.
 - Sign-off's own equivalence proof of mutants ends on time, so the
   tile's score moves with the machine: 27 of 30 in R9 and T14, 26 of 30
   in T15 (bar 85%, so one more undecided mutant would fail it).
