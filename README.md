@@ -223,7 +223,8 @@ since the full repair takes 20 minutes there.
   passed steps, so with the thirteenth step (eco-choice) it exited 1
   although every step passed. It now counts its own steps: 15 of 15 in
   1,472 s on a clean clone of commit b3ff6ae with an empty home folder,
-  beside the release run's tile sign-off and top flow.
+  beside the release run's tile sign-off and top flow, and 15 of 15 in
+  1,180 s on one of commit a01cac6 on an idle machine.
 
 Release 1.0's items that `signoff` judges pass on R9 and T10 at the
 release bars, and every own check passes. What is still weak there:
