@@ -83,7 +83,7 @@ A layer of view v with at least one valid candidate works on the block
      y   = y0 - round(y0 err / 2^22)          (16384 to 32767)
 
    1/S is then y 2^-(29 + kS) in the wide unit. y is within one count of
-   2^29/s for every s. Because abs(s y0 - 2^29) stays below 2^21, the low
+   2^29/s for every s. Because abs(s y0 - 2^29) is at most 2^21, the low
    23 bits of the product s y0 hold the difference whole.
 
 4. Operands. c00' and c01' are normalized to 16-bit mantissas n00, n01 with

@@ -255,8 +255,9 @@ five core periods, which is one shift period.
 Programming
 -----------
 
-The APB3 slave takes about nine ``apb_clk`` cycles per transfer, because
-each transfer crosses to the core domain through a four-phase handshake.
+A transfer on the APB3 slave completes six to eight ``apb_clk`` cycles
+after its setup phase at the rated clocks, because each transfer crosses to
+the core domain through a four-phase handshake.
 ``apb_ready`` is high for one cycle at the end of a transfer and low
 otherwise, and ``apb_slverr`` comes with it for an address outside the map
 or not a multiple of 4.

@@ -44,6 +44,9 @@ scan_in           in    34     core/apb    west   scan chain inputs
 scan_out          out   34     core/apb    west   scan chain outputs
 ================  ====  =====  ==========  =====  ===========================================
 
+Each clock may run at any frequency up to its rated one, in any phase
+relation to the other. ``apb_clk`` may stop between transfers.
+
 Pin order
 ~~~~~~~~~
 
@@ -132,7 +135,8 @@ one crossing is open at a time. Each lane is handled as follows.
 Lane                                   Effect
 =====================================  =====================================================
 kind 0                                 none
-kind 3, or a layer of 12 to 15         counted in ``ILLEGAL``, no other effect
+kind 3, or kind 1 or 2 with a layer    counted in ``ILLEGAL``, no other effect
+of 12 to 15
 hit, no crossing open                  a slot is opened for its bx and the hit is stored
 hit, open crossing has the same bx     the hit is stored
 hit, open crossing has another bx      the open crossing is closed and counted in
@@ -213,7 +217,8 @@ Roads
 -----
 
 The feeder dispatches a seed when ``CTRL.ENABLE`` is 1, no commit is
-pending, fewer than 20 seeds are in flight, and a tile in service has
+pending, fewer than 20 dispatched seeds are in flight or wait as tracks in
+the collector, and a tile in service has
 signalled that it is out of reset and has a free road buffer. A tile is in
 service while its bit in ``TILE_OFF`` is 0. Among those tiles the feeder
 chooses the one with the most free road buffers, the lowest tile index on
@@ -267,7 +272,9 @@ Bits     Field
 A track is offered with ``trk_valid`` high and is taken on a rising edge of
 ``core_clk`` at which ``trk_ready`` is high. Once ``trk_valid`` is high, it
 stays high and ``trk_data`` stays constant until the track is taken.
-``trk_ready`` may change in any cycle. Tracks leave in the order in which
+``trk_ready`` may change in any cycle. The block holds at most 21 tracks
+that wait for ``trk_ready``: 20 in the collector and the one offered.
+Tracks leave in the order in which
 they are completed, so the order between tracks is free and depends on the
 tile that followed each one. Field [95:94] depends on the same choice and
 names a tile that was in service when the road was chosen. The set of
@@ -280,12 +287,12 @@ Registers
 
 The APB3 slave has no wait-free path to the core registers. Each transfer
 crosses to the core domain through a four-phase request and acknowledge
-handshake and completes with ``apb_ready`` high for one cycle, about nine
-``apb_clk`` cycles after its setup phase. ``apb_ready`` is low in every
-other cycle. ``apb_slverr`` is high with ``apb_ready`` for an address that
-is not in the map or not a multiple of 4. Such a write changes nothing and
-such a read returns 0. Writes to read-only registers are ignored without an
-error. Unused bits read 0.
+handshake and completes with ``apb_ready`` high for one cycle, six to
+eight ``apb_clk`` cycles after its setup phase at the rated clocks.
+``apb_ready`` is low in every other cycle. ``apb_slverr`` is high with
+``apb_ready`` for an address that is not in the map or not a multiple of 4.
+Such a write changes nothing and such a read returns 0. Writes to read-only
+registers are ignored without an error. Unused bits read 0.
 
 Registers marked staged keep two copies. A write changes the staged copy
 and a read returns it. The logic uses the active copy, which is loaded from
@@ -296,8 +303,8 @@ the core domain, except ``ID``.
 Address         Name                             Access  Bits
 ==============  ===============================  ======  =============================================================
 0x000           ID                               RO      0x4B534601
-0x004           CTRL                             RW      [0] ENABLE. [1] COMMIT: writing 1 requests a commit, reads
-                                                         1 while it is pending
+0x004           CTRL                             RW      [0] ENABLE. [1] COMMIT: writing 1 requests a commit and
+                                                         writing 0 leaves a pending one; reads 1 while it is pending
 0x008           STATUS                           RO      [0] commit pending. [1] nothing in flight. [5:2] tile
                                                          ready bits seen by the feeder
 0x00C           TILE_OFF                         RW      [3:0] bit k set takes tile k out of dispatch (from
@@ -329,16 +336,18 @@ Address         Name                             Access  Bits
 ==============  ===============================  ======  =============================================================
 
 The layer registers exist for k = 0 to 11. Of layers 0 and 11 only
-``OFFSET`` is used. Software must program ``DZ2_k`` consistently with
-``DZ_k``, since the hardware uses both as given.
+``OFFSET`` is used. Every wire position ``OFFSET_k + 128 n``, for n = 0 to
+63, must lie within the signed 18-bit range. Software must program
+``DZ2_k`` consistently with ``DZ_k``, since the hardware uses both as given.
 
 Commit
 ~~~~~~
 
 Writing 1 to ``CTRL.COMMIT`` sets the commit pending. While it is pending
 the feeder dispatches no seed. Once no seed is in flight, that is, every
-dispatched seed has returned its record and the feeder holds no road, the
-active copy is loaded from the staged copy in one cycle and the pending bit
+dispatched seed has returned its record to the collector, whether or not
+its track has left on ``trk_``, and the feeder holds no road, the active
+copy is loaded from the staged copy in one cycle and the pending bit
 clears. Every road is therefore followed with one set of constants, and a
 write during traffic never changes a track that is already in progress.
 Seeds that were queued before a commit keep the ``x0`` and ``tx`` that the
@@ -411,7 +420,8 @@ core reset alone           Every core register returns to its reset value, inclu
                            ``CTRL.ENABLE`` is set again. The APB slave is held in reset with
                            the core, so an APB transfer in progress or started during the
                            reset waits with ``apb_ready`` low and completes after the core
-                           leaves reset, on the reset register values.
+                           leaves reset, on the reset register values. A read then returns
+                           the reset value, and a write takes effect.
 apb reset alone            The APB slave returns to idle. The core domain, its registers and
                            the traffic are not affected. A transfer cut by the reset may or may
                            not have taken effect in the core. The slave raises no new request
@@ -530,7 +540,9 @@ Down lanes have a 2-bit hop count in bits [1:0] and an index in bits [5:2]:
 A tile takes a valid lane with hop count 0 and forwards every other valid
 lane with the hop count lowered by one. The feeder sends a road as six
 consecutive beats of two lanes: {seed, init}, then {layer 1, layer 2} up to
-{layer 9, layer 10}.
+{layer 9, layer 10}. At ``LANES`` = 3 the same order fills four beats of
+three lanes, {seed, init, layer 1} to {layer 8, layer 9, layer 10}. A tile
+takes each lane by its place in this order and does not use the index.
 
 ======  =================================================================================
 Lane    Fields
@@ -538,7 +550,7 @@ Lane    Fields
 seed    [23:6] x0, [39:24] tx, [47:40] bx, [63:48] c00, [79:64] c01, [95:80] c11
 init    [23:6] y0, [39:24] ty0, [55:40] c00, [71:56] c01, [87:72] c11, [99:88] chi-square
         limit, [103:100] minimum hits
-layer   [6] view (0 x, 1 y), [7] candidate 0 valid, [25:8] its wire position, [33:26] its
+layer   [6] view (0 x, 1 y; 0 on layer 10), [7] candidate 0 valid, [25:8] its wire position, [33:26] its
         drift distance, [34] candidate 1 valid, [52:35] its wire position, [60:53] its drift
         distance, [76:61] dz, [92:77] dz squared, [108:93] variance, [120:109] cut
 ======  =================================================================================
