@@ -76,14 +76,14 @@
       "+test=single_muon",
       "+test=stalls",
       "+test=ring_full",
-      "+test=core_reset",
-      "+test=apb_reset",
+      "+test=core_reset,apb_reset",
       "+test=empty_crossings",
       "+test=hit_groups",
       "+test=illegal",
       "+test=arith_limits",
       "+test=commit",
-      "+test=random"
+      "+test=random",
+      "+test=tile_off_single,tile_off_rate,tile_off_change,tile_off_all,tile_off_commit,tile_off_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3,6 +3,7 @@ module ksf_apb_regs (
   input  wire         core_rst_n,
   input  wire         apb_clk,
   input  wire         apb_rst_n,
+  input  wire         link_rst_n,
   input  wire         scan_en,
 
   input  wire         apb_sel,
@@ -25,6 +26,7 @@ module ksf_apb_regs (
 
   output wire         enable,
   output wire         commit_pending,
+  output wire [3:0]   tile_off,
   output wire [17:0]  window,
   output wire [15:0]  inv_lever,
   output wire [15:0]  vdrift,
@@ -65,6 +67,7 @@ module ksf_apb_regs (
   ksf_apb_slave u_slave (
     .clk        (apb_clk),
     .rst_n      (apb_rst_n),
+    .link_rst_n (link_rst_n),
     .scan_en    (scan_en),
     .apb_sel    (apb_sel),
     .apb_enable (apb_enable),
@@ -122,6 +125,7 @@ module ksf_apb_regs (
     .tiles_seen      (tiles_seen),
     .enable          (enable),
     .commit_pending  (commit_pending),
+    .tile_off        (tile_off),
     .window          (window),
     .inv_lever       (inv_lever),
     .vdrift          (vdrift),

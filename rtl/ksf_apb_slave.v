@@ -1,6 +1,7 @@
 module ksf_apb_slave (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        link_rst_n,
   input  wire        scan_en,
 
   input  wire        apb_sel,
@@ -29,6 +30,7 @@ module ksf_apb_slave (
   reg        sel_q;
   reg        enable_q;
   reg        armed;
+  reg        owned;
   wire       ack_n_seen;
   wire       hold_clk;
   wire       rdata_clk;
@@ -37,14 +39,14 @@ module ksf_apb_slave (
 
   ksf_sync #(.WIDTH(1)) u_ack_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (link_rst_n),
     .async_in (ack_n),
     .sync_out (ack_n_seen)
   );
 
   // pin registers
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always @(posedge clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
       sel_q <= 1'b0;
       enable_q <= 1'b0;
     end else begin
@@ -71,16 +73,33 @@ module ksf_apb_slave (
   assign start = (state == IDLE) && sel_q && enable_q && armed && ack_n_seen;
   assign finish = (state == WAIT_ACK) && !ack_n_seen;
 
+  // An APB reset alone resets only the bus side, so the handshake runs on and
+  // the held address and data stay until the core has released its
+  // acknowledge. A transfer cut by that reset completes in the core and is not
+  // answered on the bus, and the next transfer starts after it. No register
+  // of the handshake reads one that the APB reset clears.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= IDLE;
-      req <= 1'b0;
-      armed <= 1'b1;
+      owned <= 1'b0;
       apb_ready <= 1'b0;
       apb_slverr <= 1'b0;
     end else begin
-      apb_ready <= finish;
-      apb_slverr <= finish && read_err;
+      apb_ready <= finish && owned;
+      apb_slverr <= finish && owned && read_err;
+      if (start) begin
+        owned <= 1'b1;
+      end else if (finish) begin
+        owned <= 1'b0;
+      end
+    end
+  end
+
+  always @(posedge clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      state <= IDLE;
+      req <= 1'b0;
+      armed <= 1'b1;
+    end else begin
       if (start) begin
         armed <= 1'b0;
       end else if (!enable_q) begin
@@ -110,7 +129,7 @@ module ksf_apb_slave (
 
   ksf_clock_gate u_rdata_gate (
     .clk         (clk),
-    .enable      (finish),
+    .enable      (finish && owned),
     .test_enable (scan_en),
     .gated_clk   (rdata_clk)
   );

@@ -8,6 +8,7 @@ module ksf_feeder #(
 
   input  wire         enable,
   input  wire         commit_pending,
+  input  wire [3:0]   tile_off,
   output wire         dispatch_idle,
   output wire [3:0]   tiles_seen,
 
@@ -74,9 +75,8 @@ module ksf_feeder #(
   reg  [3:0] seen;
   reg        best_valid;
   reg  [1:0] best_tile;
-  reg        next_valid;
-  reg  [1:0] next_tile;
-  reg  [3:0] next_count;
+  wire       next_valid;
+  wire [1:0] next_tile;
   wire [3:0] seen_next;
   integer    k;
 
@@ -92,18 +92,50 @@ module ksf_feeder #(
     end
   end
 
+  // The choice takes, among the tiles in service that have a free road
+  // buffer, the one with the most, and of equal counts the lowest index.
+  // It is made for both values of the pop and selected by the pop last, and
+  // each tile's claim is decided from all pairs of counts at once, so that
+  // neither the pop nor the mask of tiles out of service (TILE_OFF) lies
+  // on a chain through the counts.
+  function [2:0] choose;
+    input [15:0] count;  // free count of tile k in [4k+3:4k]
+    input [3:0]  open;   // tiles that may be chosen
+    reg   [3:0]  claim;
+    integer      i;
+    integer      j;
+    begin
+      for (i = 0; i < 4; i = i + 1) begin
+        claim[i] = open[i] && count[4*i +: 4] != 4'd0;
+        for (j = 0; j < 4; j = j + 1) begin
+          if (j < i && open[j] && count[4*j +: 4] >= count[4*i +: 4]) claim[i] = 1'b0;
+          if (j > i && open[j] && count[4*j +: 4] > count[4*i +: 4]) claim[i] = 1'b0;
+        end
+      end
+      choose = {|claim, claim[3] | claim[2], claim[3] | claim[1]};
+    end
+  endfunction
+
+  reg  [15:0] count_hold;  // next cycle's free counts without a pop
+  reg  [15:0] count_pop;   // and with a pop to the registered choice
+
   always @(*) begin
-    next_valid = 1'b0;
-    next_tile = 2'd0;
-    next_count = 4'd0;
     for (k = 0; k < 4; k = k + 1) begin
-      if (seen_next[k] && free_next[k] != 4'd0 && (!next_valid || free_next[k] > next_count)) begin
-        next_valid = 1'b1;
-        next_tile = k[1:0];
-        next_count = free_next[k];
+      if (!seen[k]) begin
+        count_hold[4*k +: 4] = tile_ready[k] ? NBUF : 4'd0;
+        count_pop[4*k +: 4] = tile_ready[k] ? NBUF : 4'd0;
+      end else begin
+        count_hold[4*k +: 4] = free_count[k] + {3'd0, tile_free[k]};
+        count_pop[4*k +: 4] = free_count[k] + {3'd0, tile_free[k]} - {3'd0, best_tile == k[1:0]};
       end
     end
   end
+
+  wire [3:0] in_service = seen_next & ~tile_off;
+  wire [2:0] choice_hold = choose(count_hold, in_service);
+  wire [2:0] choice_pop = choose(count_pop, in_service);
+
+  assign {next_valid, next_tile} = pop ? choice_pop : choice_hold;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

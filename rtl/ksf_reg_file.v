@@ -21,6 +21,7 @@ module ksf_reg_file (
 
   output reg          enable,
   output reg          commit_pending,
+  output wire [3:0]   tile_off,
   output reg  [17:0]  window,
   output reg  [15:0]  inv_lever,
   output reg  [15:0]  vdrift,
@@ -69,7 +70,7 @@ module ksf_reg_file (
 
   always @(*) begin
     case (word)
-      10'd0, 10'd1, 10'd2,
+      10'd0, 10'd1, 10'd2, 10'd3,
       10'd4, 10'd5, 10'd6, 10'd7, 10'd8, 10'd9,
       10'd16, 10'd17, 10'd18, 10'd19, 10'd20, 10'd21, 10'd22,
       10'd23, 10'd24, 10'd25, 10'd26, 10'd27, 10'd28, 10'd29: global_hit = 1'b1;
@@ -328,6 +329,16 @@ module ksf_reg_file (
     end
   end
 
+  // tiles out of dispatch, written directly
+  ksf_reg_bank #(.WIDTH(4)) u_tile_off (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (write_access && word == 10'd3),
+    .d       (access_wdata[3:0]),
+    .q       (tile_off)
+  );
+
   // active copy, loaded from every staged register at once
   wire commit_clk;
 
@@ -532,7 +543,7 @@ module ksf_reg_file (
   assign global_values[0] = ID_VALUE;
   assign global_values[1] = {30'd0, commit_pending, enable};
   assign global_values[2] = {26'd0, tiles_seen, dispatch_idle, commit_pending};
-  assign global_values[3] = 32'd0;
+  assign global_values[3] = {28'd0, tile_off};
   assign global_values[4] = {16'd0, count_hit_drops};
   assign global_values[5] = {16'd0, count_missing_end};
   assign global_values[6] = {16'd0, count_illegal};

@@ -43,6 +43,43 @@ module ksf_seed_former (
     end
   endfunction
 
+  // The former works on its own copy of the seed constants and takes the
+  // active copy only between crossings, once no seed is in formation, so every
+  // seed is formed with one set. A commit stops the start of the next
+  // crossing until then.
+  reg  [17:0] set_offset_0;
+  reg  [17:0] set_offset_11;
+  reg  [17:0] set_window;
+  reg  [15:0] set_inv_lever;
+  reg         set_stale;
+  wire        set_load;
+  wire        forming;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      set_stale <= 1'b0;
+    end else begin
+      set_stale <= {set_offset_0, set_offset_11, set_window, set_inv_lever}
+                != {offset_0, offset_11, window, inv_lever};
+    end
+  end
+
+  assign set_load = set_stale & ~forming;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      set_offset_0 <= 18'd0;
+      set_offset_11 <= 18'd0;
+      set_window <= 18'd0;
+      set_inv_lever <= 16'd0;
+    end else if (set_load) begin
+      set_offset_0 <= offset_0;
+      set_offset_11 <= offset_11;
+      set_window <= window;
+      set_inv_lever <= inv_lever;
+    end
+  end
+
   // window constants in wire pitches: a layer-11 wire w pairs with the
   // layer-0 wire w0 when w0 + low_pitch <= w <= w0 + high_pitch
   reg signed [14:0] low_pitch;
@@ -67,21 +104,21 @@ module ksf_seed_former (
   wire [9:0]  step_high;
 
   always @(posedge clk) begin
-    step_low <= {1'b0, offset_11[10:0]} - {1'b0, offset_0[10:0]};
-    step_offset_11 <= offset_11[17:11];
-    step_offset_0 <= offset_0[17:11];
+    step_low <= {1'b0, set_offset_11[10:0]} - {1'b0, set_offset_0[10:0]};
+    step_offset_11 <= set_offset_11[17:11];
+    step_offset_0 <= set_offset_0[17:11];
   end
 
   assign step_high = {{3{step_offset_11[6]}}, step_offset_11} - {{3{step_offset_0[6]}}, step_offset_0}
                    - {9'd0, step_low[11]};
 
   assign low_sum = $signed({{3{window_low[18]}}, window_low}) - $signed({offset_step[20], offset_step});
-  assign high_sum = $signed({4'b0000, window}) - $signed({offset_step[20], offset_step});
+  assign high_sum = $signed({4'b0000, set_window}) - $signed({offset_step[20], offset_step});
 
   // positions are 18-bit and wrap: wire wrap_wire_k and above of layer k lie
   // 2^18 lower than the offset suggests (64 when no wire wraps)
-  assign wrap_distance_0 = 19'd131199 - {offset_0[17], offset_0};
-  assign wrap_distance_11 = 19'd131199 - {offset_11[17], offset_11};
+  assign wrap_distance_0 = 19'd131199 - {set_offset_0[17], set_offset_0};
+  assign wrap_distance_11 = 19'd131199 - {set_offset_11[17], set_offset_11};
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -97,7 +134,7 @@ module ksf_seed_former (
       low_pitch <= low_sum[21:7];
       high_pitch <= high_sum[21:7];
       offset_step <= {step_high, step_low[10:0]};
-      window_low <= 19'sd127 - $signed({1'b0, window});
+      window_low <= 19'sd127 - $signed({1'b0, set_window});
     end
   end
 
@@ -133,7 +170,7 @@ module ksf_seed_former (
   // the hit writer registers its map select and takes the slot that
   // front_slot holds from the next cycle on
   assign sf_slot = front_end ? front_slot + 4'd1 : front_slot;
-  assign sf_take = ~front_active & slot_closed[front_slot];
+  assign sf_take = ~front_active & slot_closed[front_slot] & ~set_stale;
   assign front_group = lowest(front_map0);
   assign front_inflight = {2'b00, front_tag_valid[1]} + {2'b00, front_tag_valid[2]} + {2'b00, front_tag_valid[3]};
   assign front_credit = (item_count + front_inflight) <= 3'd3;
@@ -387,13 +424,13 @@ module ksf_seed_former (
              - wrap_step(wire11_0, wrap_wire_11) + wrap_step(back_tag_wire[3], wrap_wire_0);
   assign dx1 = offset_step + $signed({7'd0, wire11_1, 7'd0}) - $signed({7'd0, back_tag_wire[3], 7'd0})
              - wrap_step(wire11_1, wrap_wire_11) + wrap_step(back_tag_wire[3], wrap_wire_0);
-  // local copies of the window bounds, settled a cycle after a commit
+  // window bounds, registered from the former's set
   reg signed [20:0] window_high;
   reg signed [20:0] window_low_bound;
 
   always @(posedge clk) begin
-    window_high <= $signed({3'b000, window});
-    window_low_bound <= -$signed({3'b000, window});
+    window_high <= $signed({3'b000, set_window});
+    window_low_bound <= -$signed({3'b000, set_window});
   end
 
   // the window test runs a cycle after the word, on registered differences
@@ -523,6 +560,12 @@ module ksf_seed_former (
     end
   end
 
+  // the constants are last read at the product stage
+  assign forming = front_active | front_tag_valid[1] | front_tag_valid[2] | front_tag_valid[3]
+                 | (item_count != 3'd0) | job_valid | back_tag_valid[1] | back_tag_valid[2]
+                 | back_tag_valid[3] | test_valid | (pair_count != 4'd0) | held_valid | emit_valid
+                 | mul_valid;
+
   // x0 and dx of the seed
   reg [3:0]         mul_slot;
   reg [17:0]        mul_x0;
@@ -530,7 +573,7 @@ module ksf_seed_former (
   wire signed [20:0] x0_full;
   wire signed [20:0] dx_full;
 
-  assign x0_full = $signed({{3{offset_0[17]}}, offset_0}) + $signed({8'd0, emit[11:6], 7'd0});
+  assign x0_full = $signed({{3{set_offset_0[17]}}, set_offset_0}) + $signed({8'd0, emit[11:6], 7'd0});
   assign dx_full = offset_step + $signed({8'd0, emit[5:0], 7'd0}) - $signed({8'd0, emit[11:6], 7'd0})
                  - wrap_step(emit[5:0], wrap_wire_11) + wrap_step(emit[11:6], wrap_wire_0);
 
@@ -569,7 +612,7 @@ module ksf_seed_former (
     for (n = 0; n < 4; n = n + 1) begin : g_product
       wire signed [4:0] nibble;
 
-      assign nibble = $signed({1'b0, inv_lever[4*n+3:4*n]});
+      assign nibble = $signed({1'b0, set_inv_lever[4*n+3:4*n]});
 
       always @(posedge clk) begin
         product[n] <= mul_dx * nibble;

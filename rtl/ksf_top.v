@@ -33,6 +33,7 @@ module ksf_top (
   // resets
   wire core_rst_sync_n;
   wire apb_rst_sync_n;
+  wire link_rst_sync_n;
 
   ksf_reset_sync u_core_reset (
     .clk       (core_clk),
@@ -49,6 +50,15 @@ module ksf_top (
     .rst_out_n (apb_rst_sync_n)
   );
 
+  // The slave's side of the register handshake is reset with the core alone,
+  // so that an APB reset never drops a request that the core may still take.
+  ksf_reset_sync u_link_reset (
+    .clk       (apb_clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (link_rst_sync_n)
+  );
+
   // registers
   wire [1:0]   cnt_hit_drop;
   wire [1:0]   cnt_missing_end;
@@ -60,6 +70,7 @@ module ksf_top (
   wire [3:0]   tiles_seen;
   wire         enable;
   wire         commit_pending;
+  wire [3:0]   tile_off;
   wire [17:0]  window;
   wire [15:0]  inv_lever;
   wire [15:0]  vdrift;
@@ -87,6 +98,7 @@ module ksf_top (
     .core_rst_n      (core_rst_sync_n),
     .apb_clk         (apb_clk),
     .apb_rst_n       (apb_rst_sync_n),
+    .link_rst_n      (link_rst_sync_n),
     .scan_en         (scan_en),
     .apb_sel         (apb_sel),
     .apb_enable      (apb_enable),
@@ -106,6 +118,7 @@ module ksf_top (
     .tiles_seen      (tiles_seen),
     .enable          (enable),
     .commit_pending  (commit_pending),
+    .tile_off        (tile_off),
     .window          (window),
     .inv_lever       (inv_lever),
     .vdrift          (vdrift),
@@ -321,6 +334,7 @@ module ksf_top (
     .scan_en         (scan_en),
     .enable          (enable),
     .commit_pending  (commit_pending),
+    .tile_off        (tile_off),
     .dispatch_idle   (dispatch_idle),
     .tiles_seen      (tiles_seen),
     .head_valid      (head_valid),

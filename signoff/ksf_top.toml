@@ -69,7 +69,7 @@ reason = "APB request into the core domain and acknowledge back, a four-phase le
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.held_write*", "u_apb_regs.held_addr*", "u_apb_regs.held_wdata*", "u_apb_regs.read_data*", "u_apb_regs.read_err*"]
-reason = "address, write data and read data are held while the request or acknowledge is up and are read only after the synchronized strobe"
+reason = "address, write data and direction are held from the request's rise until the acknowledge is released, read data and error while the acknowledge is up, and each is read only after the synchronized strobe; an APB reset alone leaves the handshake running"
 
 [[crossing]]
 scheme = "reset"

@@ -99,3 +99,15 @@ eco-handoff: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds | $(ECO_LEVELS)/ksf_t
 	$(MAKE) PNR_BUILD=$(ECO_LEVELS) $(addprefix -o ,$(ECO_TAKEN)) $(ECO_LEVELS)/ksf_top/handoff/SHA256SUMS
 
 .PHONY: eco-handoff
+
+# runs/ksf_top_eco_cells.png is written by this target from the ECO top: its
+# new and repair cells in red, grown by 8 um, over the released cells in grey
+runs/ksf_top_eco_cells.png: build/ksf_top_eco/final.odb build/ksf_top_eco/4_repair.eco scripts/eco_boxes.tcl scripts/layout_picture.py
+	PICTURE_DB=$< PICTURE_ECO=build/ksf_top_eco/4_repair.eco PICTURE_GROW=8 PICTURE_BOXES=build/ksf_top_eco/eco.boxes \
+	  openroad -exit -no_init scripts/eco_boxes.tcl > build/ksf_top_eco/picture.log 2>&1 \
+	  || { tail -n 5 build/ksf_top_eco/picture.log; exit 1; }
+	@tail -n 1 build/ksf_top_eco/picture.log
+	$(PYTHON_EXE) scripts/layout_picture.py build/ksf_top_eco/eco.boxes $@ $(PICTURE_WIDTH)
+
+eco-picture: runs/ksf_top_eco_cells.png ## picture of the ECO top with its new cells marked
+.PHONY: eco-picture
