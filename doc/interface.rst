@@ -352,7 +352,15 @@ clears. Every road is therefore followed with one set of constants, and a
 write during traffic never changes a track that is already in progress.
 Seeds that were queued before a commit keep the ``x0`` and ``tx`` that the
 seed former gave them. Their roads are read and followed with the
-constants active when they are dispatched. Programming at start-up is:
+constants active when they are dispatched.
+
+The seed former does not wait for a commit. It forms seeds from its own
+copy of ``OFFSET_0``, ``OFFSET_11``, ``WINDOW`` and ``INV_LEVER`` and takes
+the active values between crossings, once every seed of the crossings it
+has started is formed, and starts no crossing until then. Every seed of a
+crossing is therefore formed with one set, pairing test, ``x0`` and ``tx``
+together: the crossings started before the commit with the old set and
+every later crossing with the new one. Programming at start-up is:
 write the constants, write ``CTRL`` = 0x2, poll until ``CTRL.COMMIT`` reads
 0, then write ``CTRL`` = 0x1.
 
@@ -422,11 +430,14 @@ core reset alone           Every core register returns to its reset value, inclu
                            reset waits with ``apb_ready`` low and completes after the core
                            leaves reset, on the reset register values. A read then returns
                            the reset value, and a write takes effect.
-apb reset alone            The APB slave returns to idle. The core domain, its registers and
-                           the traffic are not affected. A transfer cut by the reset may or may
-                           not have taken effect in the core. The slave raises no new request
-                           until the core has dropped the acknowledge of the last one, so the
-                           next transfer is never merged with the cut one.
+apb reset alone            The bus side of the APB slave returns to idle. The core domain, its
+                           registers and the traffic are not affected. A transfer cut by the
+                           reset may or may not have taken effect in the core. A request
+                           already raised stays up with the address, direction and data of
+                           its own transfer, which completes in the core and is not answered
+                           on the bus. The next transfer waits with ``apb_ready`` low until
+                           the core has released that acknowledge, and then completes with
+                           its own address and data.
 first cycle after a reset  A transfer may start in the first cycle after either reset ends.
                            An APB transfer then completes normally. A hit beat offered then
                            waits for ``CTRL.ENABLE``.

@@ -180,8 +180,10 @@ both directions and held address and data. A level handshake is used
 because a toggle pair would see a false request when only one side is
 reset. The address, write data and direction stay as sent from the
 request's rise until the acknowledge is released, and the read data and
-error stay constant while the acknowledge is up, unless a reset of either
-domain cuts the transfer. The two clocks are asynchronous.
+error stay constant while the acknowledge is up. The slave's side of the
+handshake is reset with the core, so an APB reset alone clears only the bus
+side and the handshake runs to its end. The two clocks are asynchronous,
+and each may run at any frequency up to its rated one.
 
 ==========  ========  ========  =================================================
 Mode        core_clk  apb_clk   Held by case analysis

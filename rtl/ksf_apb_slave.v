@@ -55,10 +55,13 @@ module ksf_apb_slave (
     end
   end
 
-  // address and data pin registers hold while a request is out
+  // The address and data pins are taken at the same edges as the select and
+  // enable pins, so a request carries the bundle of the access phase that
+  // started it, even when an APB reset has since changed the pins. They hold
+  // while a request is out.
   ksf_clock_gate u_hold_gate (
     .clk         (clk),
-    .enable      (state == IDLE),
+    .enable      (((state == IDLE) && !start) || ((state == WAIT_RELEASE) && ack_n_seen)),
     .test_enable (scan_en),
     .gated_clk   (hold_clk)
   );
