@@ -76,12 +76,12 @@
       "+test=single_muon",
       "+test=stalls",
       "+test=ring_full",
-      "+test=core_reset,apb_reset",
+      "+test=core_reset,apb_reset,apb_cut,apb_cut+period_ns=30",
       "+test=empty_crossings",
       "+test=hit_groups",
       "+test=illegal",
       "+test=arith_limits",
-      "+test=commit",
+      "+test=commit,seed_commit",
       "+test=random",
       "+test=tile_off_single,tile_off_rate,tile_off_change,tile_off_all,tile_off_commit,tile_off_reset"
     ]

@@ -3,7 +3,8 @@ BENCH_BUILD ?= $(BENCH_ROOT)/build/bench
 BENCH_PERIOD ?= 7.5
 BENCH_ARGS ?=
 BENCH_RUNS ?= workload single_muon stalls ring_full core_reset apb_reset empty_crossings hit_groups illegal arith_limits commit random \
-  tile_off_single tile_off_rate tile_off_change tile_off_all tile_off_commit tile_off_reset
+  tile_off_single tile_off_rate tile_off_change tile_off_all tile_off_commit tile_off_reset \
+  apb_cut apb_cut+period_ns=30 apb_cut+apb_period_ns=100 seed_commit
 BENCH_TILE_RUNS ?= tile_stream tile_backpressure tile_core_reset tile_hit_groups tile_commit
 
 BENCH_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref

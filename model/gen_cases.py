@@ -1,4 +1,5 @@
 import argparse
+import itertools
 import os
 import random
 import sys
@@ -479,6 +480,120 @@ def case_tile_off_reset(rng):
     return traffic(rng, 2, 100, 0.5)
 
 
+# Seeds formed around a commit. Every commit changes the four constants of
+# the seed former, and every seed gives a track, so the tracks tell which
+# set formed each seed.
+SEED_COMMIT_CROSSINGS = 12
+SEED_COMMIT_FIXED = {'WINDOW': 0x3FFFF, 'CHI2_MAX': 4095, 'MIN_HITS': 0}
+SEED_FORMER_KEYS = (('OFFSET', 0), ('OFFSET', 11), 'WINDOW', 'INV_LEVER')
+
+
+def seed_former_set(rng, previous):
+    constants = dict(previous)
+    while any(constants[key] == previous[key] for key in SEED_FORMER_KEYS):
+        constants['OFFSET', 0] = muons.EVEN_OFFSET + rng.randrange(-320, 321)
+        constants['OFFSET', 11] = muons.ODD_OFFSET + rng.randrange(-320, 321)
+        constants['WINDOW'] = 0x3FFFF if rng.random() < 0.5 else rng.randrange(4096, 8192)
+        constants['INV_LEVER'] = rng.randrange(448, 768)
+    return constants
+
+
+def spread_wires(rng, count):
+    # at most two hits of a group, so that none is dropped
+    wires = []
+    while len(wires) < count:
+        wire = rng.randrange(64)
+        if wire not in wires and sum(1 for other in wires if other >> 3 == wire >> 3) < 2:
+            wires.append(wire)
+    return wires
+
+
+def seed_commit_hits(rng):
+    hits = muons.muon_hits(muons.random_muon(rng), rng, layers=range(1, 11))
+    for k, count in ((0, rng.randint(12, 16)), (11, rng.randint(10, 16))):
+        for wire in spread_wires(rng, count):
+            hits.append((k, wire, rng.randrange(muons.T0, muons.T0 + muons.HALF_CELL_TIME)))
+    return shuffled(rng, hits)
+
+
+def formation_pairs(crossing):
+    """Wires (layer 0, layer 11) of every pair in the seed former's order."""
+    pairs = []
+    for group0 in range(8):
+        for wire0, _ in crossing.entries(0, group0):
+            for group11 in range(8):
+                for wire11, _ in crossing.entries(11, group11):
+                    pairs.append((group0 * 8 + wire0, group11 * 8 + wire11))
+    return pairs
+
+
+def pair_seed(crossing, wires, x0_config, x11_config, dx0_config, lever_config, window_config=None):
+    # each part of the seed may come from another set, which only a fault does
+    x0 = x0_config.wire_position(0, wires[0])
+    dx = x11_config.wire_position(11, wires[1]) - dx0_config.wire_position(0, wires[0])
+    if window_config is not None and abs(dx) > window_config.get('WINDOW'):
+        return None
+    return {'x0': x0, 'tx': km.seed_tx(dx, lever_config.get('INV_LEVER')), 'bx': crossing.bx}
+
+
+def seed_track(seed, crossing, config):
+    kind, trk = ksf_arith.follow_road(*km.build_road(seed, crossing, config))
+    assert kind == 'track'
+    return trk
+
+
+def commit_table(crossing, old, new):
+    """Track of every pair under the old and the new set, None where the window excludes it."""
+    pairs = formation_pairs(crossing)
+    table = []
+    for config in (old, new):
+        seeds = [pair_seed(crossing, wires, config, config, config, config, config) for wires in pairs]
+        assert [seed for seed in seeds if seed] == km.form_seeds(crossing, config)
+        table.append([seed_track(seed, crossing, config) if seed else None for seed in seeds])
+    rows = list(zip(*table))
+    legal = [trk for row in rows for trk in row if trk is not None]
+    if len(set(legal)) != len(legal):
+        return None
+
+    # a seed that takes its parts from both sets must give a track of its own
+    for wires in pairs:
+        for choice in itertools.product((old, new), repeat=4):
+            if all(config is choice[0] for config in choice):
+                continue
+            if seed_track(pair_seed(crossing, wires, *choice), crossing, new) in legal:
+                return None
+    return rows
+
+
+def case_seed_commit(rng):
+    constants = muons.default_constants()
+    constants.update(SEED_COMMIT_FIXED)
+    writes, stream = base_case(constants)
+    commits = []
+    rows = []
+    for index in range(SEED_COMMIT_CROSSINGS):
+        old = km.Registers().apply(writes + commits).config()
+        while True:
+            other = seed_former_set(rng, constants)
+            step = muons.config_writes(other, constants)[:-1] + [(km.ADDR_CTRL, km.CTRL_ENABLE | km.CTRL_COMMIT)]
+            new = km.Registers().apply(writes + commits + step).config()
+            lanes = muons.crossing_lanes(stream.bx, seed_commit_hits(rng))
+            writer = km.HitWriter(km.Counters())
+            for lane in lanes:
+                writer.lane(lane)
+            crossing = writer.closed[0]
+            table = commit_table(crossing, old, new)
+            if table is not None and writer.counters.values['HIT_DROPS'] == 0:
+                break
+        stream.next_bx()
+        stream.add(lanes)
+        stream.align()
+        commits.extend(step)
+        constants = other
+        rows.extend((index, old_track, new_track) for old_track, new_track in table)
+    return {'writes': writes, 'beats': stream.beats(), 'commits': commits, 'pairs': rows}
+
+
 # SLOTS + 2 at MULTS = 6
 ROAD_BUFFERS = 5
 
@@ -528,6 +643,7 @@ CASES = {
     'tile_off_all': case_tile_off_all,
     'tile_off_commit': case_tile_off_commit,
     'tile_off_reset': case_tile_off_reset,
+    'seed_commit': case_seed_commit,
 }
 
 # cases of the runs that change TILE_OFF also give the beat that closes the
@@ -559,6 +675,29 @@ def write_result(folder, suffix, writes, result, closings):
         write_file(os.path.join(folder, f'closes{suffix}.hex'), beats, 8)
 
 
+def commit_result(case):
+    # the outcome with every commit after the seeds of its crossing
+    result = km.Result()
+    writer = km.HitWriter(result.counters)
+    writer.beats(case['beats'])
+    for _, old_track, _ in case['pairs']:
+        if old_track is not None:
+            result.counters.count('SEEDS')
+            result.counters.count('TRACKS')
+            result.records.append(('track', old_track))
+    return result
+
+
+def pair_words(rows):
+    # [207:200] crossing, [197] formed with the new set, [196] with the old,
+    # [191:96] the new set's track, [95:0] the old set's
+    words = []
+    for crossing, old_track, new_track in rows:
+        flags = (new_track is not None) << 1 | (old_track is not None)
+        words.append(crossing << 200 | flags << 196 | (new_track or 0) << 96 | (old_track or 0))
+    return words
+
+
 def generate(name, out):
     # every case has its own random stream, so one case can change alone
     rng = random.Random(f'ksf-{name}')
@@ -569,7 +708,12 @@ def generate(name, out):
     closings = name in CLOSING_CASES
     if closings:
         check_tile_off(case)
-    result = km.run(case['writes'], case['beats'])
+    if 'pairs' in case:
+        result = commit_result(case)
+        write_file(os.path.join(folder, 'commits.hex'), config_words(case['commits']), 11)
+        write_file(os.path.join(folder, 'pairs.hex'), pair_words(case['pairs']), 52)
+    else:
+        result = km.run(case['writes'], case['beats'])
     write_result(folder, '', case['writes'], result, closings)
     counts = dict(zip(km.COUNTER_NAMES, result.counts()))
     summary = f'{name}: {len(case["beats"])} beats, {counts["SEEDS"]} seeds, {counts["TRACKS"]} tracks, {counts["DROPS"]} drops'

@@ -3,7 +3,6 @@
 module ksf_tb;
 
   localparam [31:0] ID_VALUE = 32'h4B534601;
-  localparam real APB_PERIOD = 20.0;
   localparam integer CONFIG_DEPTH = 4096;
   localparam integer HIT_DEPTH = 65536;
   localparam integer TRACK_DEPTH = 16384;
@@ -37,6 +36,9 @@ module ksf_tb;
 
   // clocks and resets
   real core_period;
+  real apb_period;
+  real apb_stretch;
+  realtime apb_rise_time;
   reg core_clk;
   reg apb_clk;
   reg core_rst_n;
@@ -107,6 +109,8 @@ module ksf_tb;
   // scoreboard
   int unsigned expected_left [bit [95:0]];
   int unsigned expected_b_left [bit [95:0]];
+  bit sorting_by_set;
+  int unsigned received_by_set [bit [95:0]];
   bit [31:0] staged_shadow [bit [11:0]];
   integer track_phase;
   integer tracks_received;
@@ -172,6 +176,9 @@ module ksf_tb;
 
   // tests of the run in order, with the failures and cycles of those done
   string test_list [$];
+  string test_names [$];
+  real test_core_periods [$];
+  real test_apb_periods [$];
   integer test_index;
   bit test_open;
   string failed_tests;
@@ -198,10 +205,11 @@ module ksf_tb;
     test_open = 1'b0;
     run_cycles = run_cycles + cycle;
     if (errors > 0) begin
-      failed_tests = {failed_tests, (failed_tests == "") ? "" : ", ", $sformatf("%s (%0d errors)", test_name, errors)};
+      failed_tests = {failed_tests, (failed_tests == "") ? "" : ", ",
+                      $sformatf("%s (%0d errors)", test_list[test_index], errors)};
     end
     if (test_list.size() > 1) begin
-      $display("test %s: %0d errors in %0d cycles", test_name, errors, cycle);
+      $display("test %s: %0d errors in %0d cycles", test_list[test_index], errors, cycle);
     end
   endtask
 
@@ -236,9 +244,18 @@ module ksf_tb;
     #1;
   endtask
 
+  // A run that cannot go on ends in a process of its own. abort_run is
+  // inlined at every APB transfer, so it must stay small.
+  bit abort_requested;
+
+  always @(posedge abort_requested) begin
+    finish_run();
+  end
+
   task automatic abort_run(input string message);
     fail(message);
-    finish_run();
+    abort_requested = 1'b1;
+    #(1.0);
   endtask
 
   function automatic int unsigned random_below(input int unsigned limit);
@@ -248,26 +265,32 @@ module ksf_tb;
     return random_state % limit;
   endfunction
 
-  // clocks
-  initial begin
+  // clocks, started by each test with its own periods
+  task automatic run_core_clock;
     core_clk = 1'b0;
-    if (!$value$plusargs("period_ns=%f", core_period)) begin
-      core_period = 7.5;
-    end
     forever begin
       #(core_period / 2.0);
       core_clk = ~core_clk;
     end
-  end
+  endtask
 
-  initial begin
+  // A low phase stretched by apb_stretch moves the APB clock against the
+  // core clock, as free-running clocks drift apart.
+  task automatic run_apb_clock;
     apb_clk = 1'b0;
+    apb_stretch = 0.0;
     #(3.1);
     forever begin
-      #(APB_PERIOD / 2.0);
+      #(apb_period / 2.0);
       apb_clk = ~apb_clk;
+      if (apb_clk) begin
+        apb_rise_time = $realtime;
+      end else if (apb_stretch > 0.0) begin
+        #(apb_stretch);
+        apb_stretch = 0.0;
+      end
     end
-  end
+  endtask
 
   // case files
   function automatic integer count_entries(input string path);
@@ -587,6 +610,11 @@ module ksf_tb;
     last_track_cycle = cycle;
     last_progress_cycle = cycle;
     tiles_seen[data[95:94]] = 1'b1;
+    if (sorting_by_set) begin
+      received_by_set[key] = received_by_set.exists(key) ? received_by_set[key] + 1 : 1;
+      check_tile(key, data[95:94]);
+      return;
+    end
     taken = 1'b0;
     if (track_phase != 2) begin
       taken = take_expected(key, 1'b0);
@@ -1920,6 +1948,671 @@ module ksf_tb;
     end
   endtask
 
+  // APB reset alone cutting a transfer. The reset falls in a sweep of
+  // offsets around the edge at which the slave raises its request (three
+  // edges after the one that starts the setup phase) up to six core cycles
+  // and an APB cycle past it, which covers the cycles in which the core
+  // takes the request. Before each cut the APB clock moves against the core
+  // clock by a random part of a core cycle. The master, cleared by the same
+  // reset, drives another address, direction and data while the reset lasts
+  // and for a few edges after it, then starts the next transfer.
+  function automatic string cut_register_name(input [11:0] address);
+    case (address)
+      ADDR_ID: return "ID";
+      ADDR_CTRL: return "CTRL";
+      ADDR_STATUS: return "STATUS";
+      ADDR_TILE_OFF: return "TILE_OFF";
+      default: return register_name(address);
+    endcase
+  endfunction
+
+  function automatic string transfer_text(input bit write, input [11:0] address, input [31:0] data);
+    if (write) begin
+      return $sformatf("write of 0x%08h to %s", data, cut_register_name(address));
+    end
+    return $sformatf("read of %s", cut_register_name(address));
+  endfunction
+
+  // cut transfers: reads of STATUS and ID, and a read and a write of CTRL,
+  // TILE_OFF and VAR_1 (ADDR_CUT)
+  task automatic cut_kind(input integer kind, output bit write, output [11:0] address, output [31:0] data);
+    write = kind >= 2 && kind[0];
+    case (kind)
+      0: address = ADDR_STATUS;
+      1: address = ADDR_ID;
+      2, 3: address = ADDR_CTRL;
+      4, 5: address = ADDR_TILE_OFF;
+      default: address = ADDR_CUT;
+    endcase
+    case (kind)
+      3: data = 32'h0000_0003;
+      5: data = 32'hFFFF_FFF5;
+      7: data = (staged_shadow[ADDR_CUT] ^ 32'h0000_5A5A) & staged_mask(ADDR_CUT);
+      default: data = 32'd0;
+    endcase
+  endtask
+
+  // the value that a register must read when no transfer has changed it
+  function automatic [31:0] held_value(input [11:0] address);
+    case (address)
+      ADDR_ID: return ID_VALUE;
+      ADDR_CTRL: return 32'd1;
+      ADDR_TILE_OFF: return 32'd0;
+      default: return staged_shadow.exists(address) ? staged_shadow[address] : 32'd0;
+    endcase
+  endfunction
+
+  // the master's values while it is idle: a write of 0 to CTRL, of 0x8 to
+  // TILE_OFF or of another value to WINDOW, or a read there after a cut write
+  task automatic idle_bus(input integer kind, input integer step, input [11:0] cut_address, input bit cut_write,
+                          output bit write, output [11:0] address, output [31:0] data);
+    integer choice;
+    choice = (step + kind) % 3;
+    if (choice == 0 && cut_address == ADDR_CTRL || choice == 1 && cut_address == ADDR_TILE_OFF) begin
+      choice = 2;
+    end
+    case (choice)
+      0: address = ADDR_CTRL;
+      1: address = ADDR_TILE_OFF;
+      default: address = ADDR_WINDOW;
+    endcase
+    case (choice)
+      0: data = 32'd0;
+      1: data = 32'h0000_0008;
+      default: data = (held_value(ADDR_WINDOW) ^ 32'h0001_5555) & staged_mask(ADDR_WINDOW);
+    endcase
+    write = !cut_write || step[0];
+  endtask
+
+  // The next transfer reads TILE_OFF, ID or CUT_5 (ADDR_NEXT), or writes
+  // CUT_5. It never meets the cut register, and never writes a staged
+  // register while a cut commit may be pending.
+  task automatic next_transfer(input integer step, input [11:0] cut_address, input bit cut_write,
+                               output bit write, output [11:0] address, output [31:0] data);
+    write = 1'b0;
+    data = 32'd0;
+    case (step % 4)
+      0: address = ADDR_TILE_OFF;
+      1: address = ADDR_ID;
+      2: address = ADDR_NEXT;
+      default: begin
+        address = ADDR_NEXT;
+        write = !(cut_write && cut_address == ADDR_CTRL);
+      end
+    endcase
+    if (address == cut_address) begin
+      address = ADDR_NEXT;
+    end
+    if (write) begin
+      data = (held_value(ADDR_NEXT) ^ 32'h0000_0A5A) & staged_mask(ADDR_NEXT);
+    end
+  endtask
+
+  // an event time moved off the APB clock's rising edges, so that no edge races it
+  function automatic real off_apb_edge(input real at);
+    real phase;
+    phase = at - apb_rise_time;
+    phase = phase - apb_period * $floor(phase / apb_period);
+    if (phase < 0.05 || phase > apb_period - 0.05) begin
+      return at + 0.1;
+    end
+    return at;
+  endfunction
+
+  integer cut_writes_taken;
+  integer cut_completions;
+  bit cut_open;
+  bit cut_completed;
+
+  always @(negedge apb_clk) begin
+    if (cut_open && apb_ready === 1'b1) begin
+      cut_completed = 1'b1;
+    end
+  end
+
+  task automatic cut_once(input integer kind, input integer step, input real offset, input real width);
+    bit cut_write;
+    reg [11:0] cut_address;
+    reg [31:0] cut_data;
+    bit idle_write;
+    reg [11:0] idle_address;
+    reg [31:0] idle_data;
+    bit follow_write;
+    reg [11:0] follow_address;
+    reg [31:0] follow_data;
+    reg [31:0] value;
+    reg [31:0] first;
+    reg [31:0] second;
+    reg [11:0] address;
+    reg [11:0] check_address [0:4];
+    integer checks;
+    integer index;
+    real request_edge;
+    real fall;
+    string what;
+    integer gap;
+
+    cut_kind(kind, cut_write, cut_address, cut_data);
+    idle_bus(kind, step, cut_address, cut_write, idle_write, idle_address, idle_data);
+    next_transfer(step, cut_address, cut_write, follow_write, follow_address, follow_data);
+    gap = step % 3;
+    what = $sformatf("%s cut %0.2f ns after the request edge by a %0.2f ns APB reset, idle bus %s, %0d edges to a %s",
+                     transfer_text(cut_write, cut_address, cut_data), offset, width,
+                     transfer_text(idle_write, idle_address, idle_data), gap,
+                     transfer_text(follow_write, follow_address, follow_data));
+
+    // a new phase of the APB clock against the core clock, then the setup
+    // and access phases of the cut transfer
+    apb_stretch = core_period * real'(random_below(1000)) / 1000.0;
+    @(negedge apb_clk);
+    @(posedge apb_clk);
+    request_edge = $realtime + 3.0 * apb_period;
+    #(1.0);
+    apb_busy = 1'b1;
+    apb_sel = 1'b1;
+    apb_enable = 1'b0;
+    apb_write = cut_write;
+    apb_addr = cut_address;
+    apb_wdata = cut_data;
+    cut_completed = 1'b0;
+    cut_open = 1'b1;
+    @(posedge apb_clk);
+    #(1.0);
+    apb_enable = 1'b1;
+
+    // reset, with the master cleared by it
+    fall = off_apb_edge(request_edge + offset);
+    #(fall - $realtime);
+    apb_rst_n = 1'b0;
+    cut_open = 1'b0;
+    apb_sel = 1'b0;
+    apb_enable = 1'b0;
+    apb_write = idle_write;
+    apb_addr = idle_address;
+    apb_wdata = idle_data;
+    if (cut_completed) begin
+      cut_completions = cut_completions + 1;
+    end
+    #(off_apb_edge(fall + width) - $realtime);
+    apb_rst_n = 1'b1;
+    if (gap > 0) begin
+      repeat (gap) @(posedge apb_clk);
+      #(1.0);
+    end
+
+    // the next transfer completes with its own data
+    apb_transfer(follow_write, follow_address, follow_data, 1'b1);
+    if (apb_result_aborted || apb_result_error) begin
+      fail($sformatf("%s: the next transfer did not complete cleanly", what));
+    end else if (!follow_write && apb_result_data !== held_value(follow_address)) begin
+      fail($sformatf("%s: the next transfer read 0x%08h from %s, expected 0x%08h", what, apb_result_data,
+                     cut_register_name(follow_address), held_value(follow_address)));
+    end
+
+    // Only the cut transfer's register may differ. The next transfer's
+    // register must hold its data, and a cut write may have taken effect.
+    checks = 0;
+    if (follow_write) begin
+      check_address[checks] = follow_address;
+      checks = checks + 1;
+    end
+    check_address[checks] = ADDR_CTRL;
+    check_address[checks + 1] = ADDR_TILE_OFF;
+    checks = checks + 2;
+    if (cut_address == ADDR_ID || cut_address == ADDR_CUT) begin
+      check_address[checks] = cut_address;
+      checks = checks + 1;
+    end
+    if (idle_address == ADDR_WINDOW) begin
+      check_address[checks] = ADDR_WINDOW;
+      checks = checks + 1;
+    end
+    for (index = 0; index < checks; index++) begin
+      address = check_address[index];
+      first = (follow_write && index == 0) ? follow_data : held_value(address);
+      second = first;
+      if (cut_write && address == cut_address) begin
+        second = (address == ADDR_TILE_OFF) ? 32'd5 : cut_data;
+      end
+      apb_read_register(address, value);
+      if (value !== first && value !== second) begin
+        fail($sformatf("%s: %s reads 0x%08h, expected 0x%08h%s", what, cut_register_name(address), value, first,
+                       (second != first) ? $sformatf(" or 0x%08h", second) : ""));
+      end else if (value !== first) begin
+        cut_writes_taken = cut_writes_taken + 1;
+      end
+      if (cut_write && address == ADDR_CTRL && value === 32'd3) begin
+        wait_commit();
+      end else if (value !== held_value(address)) begin
+        apb_write_register(address, held_value(address));
+      end
+    end
+  endtask
+
+  // The case's traffic is offered in step with the sweep, so that hits
+  // arrive during every cut. After each kind every staged register is read
+  // back, and the traffic must match the model at the end.
+  localparam integer CUT_KINDS = 8;
+  localparam integer CUT_OFFSETS = 16;
+
+  task automatic run_apb_cut;
+    integer kind;
+    integer step;
+    integer cuts;
+    integer total;
+    integer writes;
+    integer lead;
+    bit write;
+    reg [11:0] address;
+    reg [31:0] data;
+    integer pulse;
+    real span;
+    real offset;
+    real width;
+
+    program_config();
+    enable_core();
+    total = CUT_KINDS * CUT_OFFSETS * 2;
+    lead = hit_total / 8;
+    hit_stop = lead;
+    start_hits(100);
+    wait_tracks(1);
+    $display("clocks: core %0.2f ns, APB %0.2f ns; %0d cuts", core_period, apb_period, total);
+    span = 6.0 * core_period + 1.5 * apb_period;
+    cuts = 0;
+    cut_writes_taken = 0;
+    cut_completions = 0;
+    for (kind = 0; kind < CUT_KINDS; kind++) begin
+      writes = cut_writes_taken;
+      for (step = 0; step < CUT_OFFSETS; step++) begin
+        offset = -0.5 * apb_period + span * (real'(step) + real'(random_below(1000)) / 1000.0) / real'(CUT_OFFSETS);
+        for (pulse = 0; pulse < 2; pulse++) begin
+          width = (pulse == 0) ? 0.45 * apb_period : step[0] ? 2.7 * apb_period : 1.3 * apb_period;
+          hit_stop = lead + (hit_total - lead) * (cuts + 1) / total;
+          cut_once(kind, step, offset, width);
+          cuts = cuts + 1;
+        end
+      end
+      read_back_staged("staged value after the cuts");
+      cut_kind(kind, write, address, data);
+      if (write) begin
+        $display("cut %s read back its value in %0d of %0d cuts", transfer_text(write, address, data),
+                 cut_writes_taken - writes, 2 * CUT_OFFSETS);
+      end
+    end
+    if (cut_completions > 0) begin
+      fail($sformatf("%0d cut transfers completed before their reset: the sweep reaches past the transfer", cut_completions));
+    end
+    $display("%0d cuts after %0d beats and %0d tracks", cuts, beats_accepted, tracks_received);
+    hit_stop = HIT_DEPTH + 1;
+    drain_and_check("", 0.0);
+  endtask
+
+  // Seeds formed around a commit. The case's crossings are sent one at a
+  // time with every tile out of dispatch, so that the seeds stay queued and
+  // a commit completes as soon as its write arrives. Each commit, of a set
+  // that changes OFFSET_0, OFFSET_11, WINDOW and INV_LEVER, is written a
+  // random number of cycles after the beat that closes its crossing, between
+  // two reads of SEEDS that show whether the seeds were being formed, and the
+  // next crossing is sent once SEEDS holds still. The queued seeds are then
+  // dispatched, and every crossing's tracks must be those of its pairs formed
+  // with the old set up to some pair and with the new set from there.
+  localparam integer PAIR_DEPTH = 4096;
+  localparam integer COMMIT_CROSSINGS = 64;
+  localparam integer SETTLE_CYCLES = 64;
+
+  reg [207:0] pair_mem [0:PAIR_DEPTH];
+  integer pair_total;
+  integer crossing_total;
+  integer crossing_first [0:COMMIT_CROSSINGS - 1];
+  integer crossing_pairs [0:COMMIT_CROSSINGS - 1];
+  integer crossing_close [0:COMMIT_CROSSINGS - 1];
+  reg [7:0] crossing_bx [0:COMMIT_CROSSINGS - 1];
+  integer commit_next;
+
+  task automatic load_commit_case;
+    string path;
+    integer entries;
+    integer index;
+    integer crossing;
+    integer beat;
+    reg [31:0] lane;
+    reg [95:0] track;
+    bit bx_known;
+
+    path = {case_dir, "/", case_name, "/commits.hex"};
+    entries = count_entries(path);
+    config_b_total = 0;
+    if (entries > 0) begin
+      $readmemh(path, config_b_mem);
+      config_b_total = integer'(config_b_mem[0][31:0]);
+    end
+    check_count(path, entries, config_b_total, CONFIG_DEPTH);
+    path = {case_dir, "/", case_name, "/pairs.hex"};
+    entries = count_entries(path);
+    pair_total = 0;
+    if (entries > 0) begin
+      $readmemh(path, pair_mem);
+      pair_total = integer'(pair_mem[0][31:0]);
+    end
+    check_count(path, entries, pair_total, PAIR_DEPTH);
+
+    // crossings of the pairs table, with the bx of their tracks
+    crossing_total = 0;
+    for (index = 1; index <= pair_total; index++) begin
+      crossing = integer'(pair_mem[index][207:200]);
+      if (crossing == crossing_total) begin
+        if (crossing >= COMMIT_CROSSINGS) begin
+          abort_run($sformatf("pairs.hex holds more than %0d crossings", COMMIT_CROSSINGS));
+        end
+        crossing_first[crossing] = index;
+        crossing_pairs[crossing] = 0;
+        crossing_bx[crossing] = 8'd0;
+        crossing_total = crossing_total + 1;
+        bx_known = 1'b0;
+      end else if (crossing != crossing_total - 1) begin
+        abort_run($sformatf("pairs.hex entry %0d names crossing %0d after crossing %0d", index, crossing,
+                            crossing_total - 1));
+      end
+      crossing_pairs[crossing] = crossing_pairs[crossing] + 1;
+      if (pair_mem[index][197:196] == 2'b00) begin
+        continue;
+      end
+      track = pair_mem[index][196] ? pair_mem[index][95:0] : pair_mem[index][191:96];
+      if (!bx_known) begin
+        crossing_bx[crossing] = track[93:86];
+        bx_known = 1'b1;
+      end
+      if ((pair_mem[index][196] && pair_mem[index][93:86] != crossing_bx[crossing])
+          || (pair_mem[index][197] && pair_mem[index][189:182] != crossing_bx[crossing])) begin
+        abort_run($sformatf("pairs.hex entry %0d has a track of another bx than crossing %0d", index, crossing));
+      end
+    end
+
+    // the beat that closes each crossing, from its end lane
+    crossing = 0;
+    for (beat = 1; beat <= hit_total; beat++) begin
+      for (index = 0; index < 2; index++) begin
+        lane = index == 0 ? hit_mem[beat][31:0] : hit_mem[beat][63:32];
+        if (lane[1:0] == 2'd2) begin
+          if (crossing >= crossing_total || lane[31:24] != crossing_bx[crossing]) begin
+            abort_run($sformatf("hits.hex beat %0d ends bx %0d, which is not crossing %0d of pairs.hex", beat,
+                                lane[31:24], crossing));
+          end
+          crossing_close[crossing] = beat;
+          crossing = crossing + 1;
+        end
+      end
+    end
+    if (crossing != crossing_total) begin
+      abort_run($sformatf("hits.hex ends %0d crossings, pairs.hex holds %0d", crossing, crossing_total));
+    end
+  endtask
+
+  // seeds of a crossing formed with the old set alone
+  function automatic integer crossing_seeds(input integer crossing);
+    integer index;
+    integer seeds;
+    seeds = 0;
+    for (index = crossing_first[crossing]; index < crossing_first[crossing] + crossing_pairs[crossing]; index++) begin
+      seeds = seeds + pair_mem[index][196];
+    end
+    return seeds;
+  endfunction
+
+  // staged writes of the next set, up to the CTRL write that commits it
+  task automatic stage_next_set(output reg [31:0] commit_data);
+    reg [11:0] address;
+    reg [31:0] data;
+    commit_data = 32'd0;
+    while (commit_next <= config_b_total) begin
+      address = config_b_mem[commit_next][43:32];
+      data = config_b_mem[commit_next][31:0];
+      commit_next = commit_next + 1;
+      if (address == ADDR_CTRL) begin
+        commit_data = data;
+        return;
+      end
+      apb_write_register(address, data);
+      if (staged_mask(address) != 32'd0) begin
+        staged_shadow[address] = data & staged_mask(address);
+      end
+    end
+    abort_run("commits.hex has fewer commits than crossings");
+  endtask
+
+  task automatic wait_seeds_settled(output reg [31:0] seeds);
+    reg [31:0] previous;
+    apb_read_register(ADDR_SEEDS, seeds);
+    do begin
+      previous = seeds;
+      wait_cycles(SETTLE_CYCLES);
+      apb_read_register(ADDR_SEEDS, seeds);
+    end while (seeds != previous);
+  endtask
+
+  // Tracks of a crossing against its pairs: old-set tracks below a
+  // threshold pair, new-set tracks from it on. Tracks in the table are
+  // distinct, and a seed that takes parts from both sets gives none of them.
+  task automatic check_crossing(input integer crossing, output integer seeds, output bit split_found);
+    integer first;
+    integer pairs;
+    integer index;
+    integer received;
+    integer split;
+    integer found_low;
+    integer found_high;
+    integer last_old;
+    integer first_new;
+    integer formed_old [$];
+    integer formed_new [$];
+    integer matched_old [$];
+    integer matched_new [$];
+    integer expected;
+    integer matched;
+    int unsigned owner [bit [95:0]];
+    reg [207:0] entry;
+    bit [95:0] key;
+
+    first = crossing_first[crossing];
+    pairs = crossing_pairs[crossing];
+    for (index = 0; index < pairs; index++) begin
+      entry = pair_mem[first + index];
+      formed_old.push_back(entry[196]);
+      formed_new.push_back(entry[197]);
+      if (entry[196]) begin
+        owner[{2'b00, entry[93:0]}] = 2 * index;
+      end
+      if (entry[197]) begin
+        owner[{2'b00, entry[189:96]}] = 2 * index + 1;
+      end
+      matched_old.push_back(entry[196] && received_by_set.exists({2'b00, entry[93:0]}));
+      matched_new.push_back(entry[197] && received_by_set.exists({2'b00, entry[189:96]}));
+    end
+
+    received = 0;
+    last_old = -1;
+    first_new = pairs;
+    foreach (received_by_set[track]) begin
+      if (track[93:86] != crossing_bx[crossing]) begin
+        continue;
+      end
+      received = received + received_by_set[track];
+      if (received_by_set[track] > 1) begin
+        fail($sformatf("crossing %0d (bx %0d): track %h arrived %0d times", crossing, crossing_bx[crossing], track,
+                       received_by_set[track]));
+      end
+      if (!owner.exists(track)) begin
+        fail($sformatf("crossing %0d (bx %0d): track %h (x %0d, tx %0d) is the track of no pair formed with the old or the new set alone, so its seed was formed with parts of both",
+                       crossing, crossing_bx[crossing], track, $signed(track[17:0]), $signed(track[33:18])));
+      end else if (owner[track] % 2 == 0) begin
+        last_old = owner[track] / 2 > last_old ? owner[track] / 2 : last_old;
+      end else begin
+        first_new = owner[track] / 2 < first_new ? owner[track] / 2 : first_new;
+      end
+    end
+
+    // every threshold from pair 0 (all new) to pair `pairs` (all old)
+    found_low = -1;
+    found_high = -1;
+    seeds = 0;
+    for (split = 0; split <= pairs; split++) begin
+      expected = 0;
+      matched = 0;
+      for (index = 0; index < pairs; index++) begin
+        expected = expected + (index < split ? formed_old[index] : formed_new[index]);
+        matched = matched + (index < split ? matched_old[index] : matched_new[index]);
+      end
+      if (expected == received && matched == received) begin
+        if (found_low < 0) begin
+          found_low = split;
+          seeds = expected;
+        end
+        found_high = split;
+      end
+    end
+
+    split_found = found_low >= 0;
+    if (found_low < 0) begin
+      if (last_old >= first_new) begin
+        fail($sformatf("crossing %0d (bx %0d): pair %0d gave the track of the old set after pair %0d gave that of the new set",
+                       crossing, crossing_bx[crossing], last_old, first_new));
+      end
+      fail($sformatf("crossing %0d (bx %0d): %0d tracks, which no split of its %0d pairs between the old and the new set gives",
+                     crossing, crossing_bx[crossing], received, pairs));
+    end else begin
+      $display("crossing %0d (bx %0d): %0d pairs, %0d seeds, old set before pair %0d to %0d, new set from there", crossing,
+               crossing_bx[crossing], pairs, seeds, found_low, found_high);
+    end
+  endtask
+
+  task automatic run_seed_commit;
+    integer crossing;
+    integer first;
+    integer last;
+    integer round_pairs;
+    integer index;
+    integer seeds;
+    integer expected_seeds;
+    integer during;
+    integer splits;
+    bit split_found;
+    bit commit_during [0:COMMIT_CROSSINGS - 1];
+    reg [31:0] commit_data;
+    reg [31:0] queued;
+    reg [31:0] seeds_before;
+    reg [31:0] seeds_after;
+    reg [31:0] start;
+    reg [31:0] value;
+    reg [11:0] address;
+    integer delay;
+    integer received;
+
+    load_commit_case();
+    program_config();
+    write_tile_off(4'hF);
+    enable_core();
+    sorting_by_set = 1'b1;
+    received_by_set.delete();
+    commit_next = 1;
+    expected_seeds = 0;
+    during = 0;
+    splits = 0;
+    queued = 32'd0;
+    hit_stop = 0;
+    start_hits(100);
+
+    // rounds of crossings whose pairs fit the seed queue
+    first = 0;
+    while (first < crossing_total) begin
+      last = first;
+      round_pairs = crossing_pairs[first];
+      while (last + 1 < crossing_total && round_pairs + crossing_pairs[last + 1] <= SEED_QUEUE_DEPTH && last - first < 14) begin
+        last = last + 1;
+        round_pairs = round_pairs + crossing_pairs[last];
+      end
+      if (first > 0) begin
+        write_tile_off(4'hF);
+      end
+      received = tracks_received;
+      for (crossing = first; crossing <= last; crossing++) begin
+        stage_next_set(commit_data);
+        start = queued;
+        hit_stop = crossing_close[crossing];
+        wait_beats(crossing_close[crossing]);
+        delay = random_below(crossing_seeds(crossing));
+        wait_cycles(delay);
+        apb_read_register(ADDR_SEEDS, seeds_before);
+        apb_write_register(ADDR_CTRL, commit_data);
+        apb_read_register(ADDR_SEEDS, seeds_after);
+        wait_commit();
+        wait_seeds_settled(queued);
+        commit_during[crossing] = seeds_before != start && seeds_after != queued;
+        $display("crossing %0d: commit written %0d cycles after its closing beat, between %0d and %0d of its %0d seeds",
+                 crossing, delay, seeds_before - start, seeds_after - start, queued - start);
+      end
+      if (tracks_received != received) begin
+        fail($sformatf("%0d tracks left while every tile was out of dispatch", tracks_received - received));
+      end
+
+      // dispatch the round's seeds
+      write_tile_off(4'h0);
+      index = 0;
+      do begin
+        apb_read_register(ADDR_SEEDS, queued);
+        apb_read_register(ADDR_STATUS, value);
+        index = index + 1;
+        if (index > 5000) begin
+          abort_run($sformatf("the seeds of crossings %0d to %0d never left: SEEDS %0d, %0d tracks", first, last, queued,
+                              tracks_received));
+        end
+      end while (!value[1] || tracks_received < queued);
+      for (crossing = first; crossing <= last; crossing++) begin
+        check_crossing(crossing, seeds, split_found);
+        expected_seeds = expected_seeds + seeds;
+        if (split_found) begin
+          splits = splits + 1;
+          during = during + commit_during[crossing];
+        end
+      end
+      first = last + 1;
+    end
+
+    // STATUS, CTRL and the counters, and how many commits met the formation
+    // of their crossing
+    wait_cycles(QUIET_CYCLES);
+    for (index = 0; index < 8; index++) begin
+      case (index)
+        0: begin
+          address = ADDR_STATUS;
+          value = 32'h0000_003E;
+        end
+        1: begin
+          address = ADDR_CTRL;
+          value = 32'd1;
+        end
+        default: begin
+          address = ADDR_HIT_DROPS + 12'(4 * (index - 2));
+          value = (index == 5 || index == 6) ? expected_seeds : (index == 7) ? 32'd0 : count_mem[index - 1];
+        end
+      endcase
+      apb_expect(address, value, "at the end");
+    end
+    if (tracks_received != expected_seeds) begin
+      fail($sformatf("%0d tracks received, %0d seeds formed", tracks_received, expected_seeds));
+    end
+    if (commit_next <= config_b_total) begin
+      fail("commits.hex holds more commits than crossings");
+    end
+    read_back_staged("staged value after the commits");
+    $display("%0d of %0d crossings split between the old and the new set, %0d of them with the commit written while their seeds were formed",
+             splits, crossing_total, during);
+    if (3 * during < crossing_total) begin
+      fail($sformatf("only %0d of %0d commits were written while their crossing's seeds were formed and gave a split",
+                     during, crossing_total));
+    end
+  endtask
+
   task automatic watchdog;
     #(1.0);
     #(real'(watchdog_cycles) * core_period);
@@ -1963,6 +2656,7 @@ module ksf_tb;
     track_phase = 0;
     tracks_lost = 1'b0;
     hit_stop = HIT_DEPTH + 1;
+    sorting_by_set = 1'b0;
     epoch_total = 0;
     void'(open_epoch(4'h0, 0));
     tracks_strict = 0;
@@ -1973,38 +2667,16 @@ module ksf_tb;
     staged_shadow.delete();
   endtask
 
-  // A later test of the run starts at a time at which both clocks have the
-  // phase of time 0, so that it meets the same edges as it does alone.
-  task automatic align_clocks;
-    longint core_step;
-    longint apb_step;
-    longint divisor;
-    longint remainder;
-    longint common;
-    longint now;
-    core_step = 2 * longint'(core_period * 500.0);
-    apb_step = longint'(APB_PERIOD * 1000.0);
-    divisor = core_step;
-    remainder = apb_step;
-    while (remainder != 0) begin
-      now = divisor % remainder;
-      divisor = remainder;
-      remainder = now;
-    end
-    common = core_step / divisor * apb_step;
-    now = longint'($realtime * 1000.0);
-    #(real'((common - now % common) % common) / 1000.0);
-  endtask
-
   task automatic run_test;
     real limit;
     longint cycles;
 
     reset_bench_state();
 
-    // the rate run replays the workload, and the other TILE_OFF runs give
-    // the beat that closes the crossing of each track
-    case_name = (test_name == "tile_off_rate") ? "workload" : test_name;
+    // the rate run replays the workload and the cut run the APB reset's
+    // case, and the other TILE_OFF runs give the beat that closes the
+    // crossing of each track
+    case_name = (test_name == "tile_off_rate") ? "workload" : (test_name == "apb_cut") ? "apb_reset" : test_name;
     closes_loaded = test_name.len() > 9 && test_name.substr(0, 8) == "tile_off_" && test_name != "tile_off_rate";
     random_state = 32'h9E37_79B9 ^ random_seed;
     if (random_state == 0) begin
@@ -2017,6 +2689,8 @@ module ksf_tb;
       watchdog_cycles = cycles;
     end else if (test_name.len() > 9 && test_name.substr(0, 8) == "tile_off_") begin
       watchdog_cycles = 60000 + 80 * hit_total + 200 * count_mem[4];
+    end else if (test_name == "apb_cut") begin
+      watchdog_cycles = 60000 + 20 * hit_total + 40 * count_mem[4] + longint'(real'(CUT_KINDS * CUT_OFFSETS * 2 * 400) * apb_period / core_period);
     end else begin
       watchdog_cycles = 60000 + 20 * hit_total + 40 * count_mem[4];
     end
@@ -2068,6 +2742,8 @@ module ksf_tb;
       "ring_full": run_ring_full();
       "core_reset": run_core_reset();
       "apb_reset": run_apb_reset();
+      "apb_cut": run_apb_cut();
+      "seed_commit": run_seed_commit();
       "commit": run_commit();
       "tile_off_single": begin
         trk_ready_percent = 70;
@@ -2102,14 +2778,68 @@ module ksf_tb;
     end
   endtask
 
+  // A test may carry clock periods of its own, as in
+  // apb_cut+period_ns=30+apb_period_ns=100, which replace those of the
+  // command line for that test alone.
+  function automatic bit parse_test(input string token, output string name, inout real core, inout real apb);
+    integer start;
+    integer position;
+    integer equals;
+    string setting;
+    real value;
+    start = -1;
+    for (position = 0; position <= token.len(); position++) begin
+      if (position < token.len() && token[position] != "+") begin
+        continue;
+      end
+      if (start < 0) begin
+        name = token.substr(0, position - 1);
+      end else begin
+        setting = token.substr(start, position - 1);
+        equals = -1;
+        for (integer index = 0; index < setting.len(); index++) begin
+          if (setting[index] == "=" && equals < 0) begin
+            equals = index;
+          end
+        end
+        if (equals <= 0) begin
+          return 0;
+        end
+        value = setting.substr(equals + 1, setting.len() - 1).atoreal();
+        if (value <= 0.0) begin
+          return 0;
+        end
+        case (setting.substr(0, equals - 1))
+          "period_ns": core = value;
+          "apb_period_ns": apb = value;
+          default: return 0;
+        endcase
+      end
+      start = position + 1;
+    end
+    return name != "";
+  endfunction
+
   // main sequence, +test= naming one test or several separated by commas
   initial begin
     string tests;
+    string name;
     integer start;
     integer position;
+    real core;
+    real apb;
+    real default_core;
+    real default_apb;
 
+    abort_requested = 1'b0;
     if (!$value$plusargs("test=%s", tests)) begin
       tests = "workload";
+    end
+    if (!$value$plusargs("period_ns=%f", default_core)) begin
+      default_core = 7.5;
+    end
+    if (!$value$plusargs("apb_period_ns=%f", default_apb)) begin
+      default_apb = 20.0;
     end
     start = 0;
     for (position = 0; position <= tests.len(); position++) begin
@@ -2119,10 +2849,15 @@ module ksf_tb;
       end
     end
     foreach (test_list[index]) begin
-      if (test_list[index] == "") begin
-        $display("BENCH FAIL: +test=%s names an empty test", tests);
+      core = default_core;
+      apb = default_apb;
+      if (test_list[index] == "" || !parse_test(test_list[index], name, core, apb)) begin
+        $display("BENCH FAIL: +test=%s names an empty test or a setting other than period_ns and apb_period_ns", tests);
         $finish;
       end
+      test_names.push_back(name);
+      test_core_periods.push_back(core);
+      test_apb_periods.push_back(apb);
     end
     if (!$value$plusargs("cases=%s", case_dir)) begin
       case_dir = "tests/cases";
@@ -2131,16 +2866,20 @@ module ksf_tb;
       random_seed = 1;
     end
 
-    // Each test starts from both resets with the bench state of time 0, and
-    // its own processes end with it. Storage that the design does not reset
-    // keeps what the test before left.
+    // Each test starts both clocks and both resets with the bench state of
+    // time 0, so that it meets the same edges as it does alone, and its own
+    // processes end with it. Storage that the design does not reset keeps
+    // what the test before left.
     run_cycles = 0;
     failed_tests = "";
     for (test_index = 0; test_index < test_list.size(); test_index++) begin
-      if (test_index > 0) begin
-        align_clocks();
-      end
-      test_name = test_list[test_index];
+      test_name = test_names[test_index];
+      core_period = test_core_periods[test_index];
+      apb_period = test_apb_periods[test_index];
+      fork
+        run_core_clock();
+        run_apb_clock();
+      join_none
       test_open = 1'b1;
       run_test();
       disable fork;
