@@ -4,16 +4,17 @@ Pahang-KSF Integration Notes
 Pahang-KSF is delivered as the hardened block ``ksf_top``, which holds four
 instances of the hardened tile ``ksf_tile`` and eight SRAM macros. The chip
 sees only the ports of ``ksf_top``, which are specified with their pin
-order in *Pahang-KSF Interface Specification*. Release 1.0 is the clean
-rebuild of runs R9 (tile) and T10 (top) in *Pahang-KSF Run Records*.
-Release 1.1 adds the register ``TILE_OFF`` by a functional ECO on release
-1.0's routed top, and is the clean rebuild of runs R11 (tile) and T15
-(top with the ECO), whose views chip integration takes in place of
-release 1.0's. The ECO keeps release 1.0's placement, clock tree, pins,
-pin order and outline, so the figures below from R9 and T10 hold for it
-except where a run of release 1.1 is named. The
-open items stand in the repository's README, and the section Known
-limitations below repeats those that matter to the chip.
+order in *Pahang-KSF Interface Specification*. Release 1.2 is the
+rebuild of runs R12 (tile) and T16 (top) in *Pahang-KSF Run Records*, whose
+views chip integration takes in place of release 1.1's. Its top is a new
+run from the sources, which hold the register ``TILE_OFF`` and the mends of
+the APB reset and of the seed former, on release 1.0's floorplan, outline
+and pin order. Release 1.0 (runs R9 and T10) and release 1.1 (runs R11
+and T15, an ECO on release 1.0's routed top) came before it. A figure
+below is that of the run it names, and figures of T10 and T13 were
+measured on those tops and not again on T16. The open items stand in the
+repository's README, and the section Known limitations below repeats those
+that matter to the chip.
 
 Instantiation
 -------------
@@ -213,8 +214,10 @@ until the logic behind them is out of reset, and ``hit_ready`` stays low
 until ``CTRL.ENABLE`` is set again, so software must program the block
 again after every core reset. An APB transfer during a core reset waits
 with ``apb_ready`` low and completes after it. A reset of the APB domain
-alone returns the APB slave to idle and leaves the core and its traffic
-running. A transfer that the reset cut may or may not have taken effect.
+alone returns the bus side of the APB slave to idle and leaves the core
+and its traffic running. A transfer that the reset cut may or may not have
+taken effect, and is not answered on the bus. The next transfer waits until
+the core has finished with the cut one and completes with its own data.
 The section Resets of the interface specification gives the full rules,
 among them the transfers in the first cycle after each reset.
 
@@ -271,9 +274,7 @@ later change of the constants follows the same sequence with ``CTRL`` =
 0x3, which keeps the block enabled. The register map and the commit rule
 are in the sections Registers and Commit of the interface specification.
 
-Release 1.1 is signed off at both levels (runs R11 and T15). Its ECO top
-keeps release 1.0's placement, clock tree, pins, pin order and outline,
-and its hand-off pin table equals release 1.0's. From release 1.1, ``TILE_OFF`` (0x00C) takes tiles out of dispatch. It is
+``TILE_OFF`` (0x00C), from release 1.1, takes tiles out of dispatch. It is
 written directly, with no commit, and holds 0 after a core reset, so every
 tile is in service. With n tiles in service the block follows one seed
 every 120 / (n ``SLOTS``) cycles. The chip's software may take a tile out of
@@ -296,10 +297,9 @@ ports are tied off inside the block.
 ==================  =========  ====================  ======================================================
 Chains              Clock      Flip-flops per chain  Source
 ==================  =========  ====================  ======================================================
-0 to 23             core_clk   1,210 or 1,211        tile k holds chains 6k to 6k + 5 (scan check, run R9)
-24 to 32            core_clk   1,460 or 1,461        the top's own (scan check, run T10); from release
-                                                         1.1 chain 29 holds 1,466 (run T13)
-33                  apb_clk    63                    the APB slave (scan check, run T10)
+0 to 23             core_clk   1,210 or 1,211        tile k holds chains 6k to 6k + 5 (scan check, run R12)
+24 to 32            core_clk   1,468 or 1,469        the top's own (scan check, run T16)
+33                  apb_clk    66                    the APB slave (scan check, run T16)
 ==================  =========  ====================  ======================================================
 
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. No chain mixes clocks,
@@ -372,6 +372,13 @@ that build folder wrote and read back every view of the ECO top in 2 min
 48 s, at slow on its views with setup 0.163 ns and hold 0.010 ns, and
 with a pin table equal to release 1.0's.
 
+For release 1.2, ``make handoff`` ran on the final databases of runs R12
+and T16 (commit f99b867, 416 s for both levels) and wrote and read back
+every view. The top's read-back gives setup 0.043 ns and hold 0.108 ns at
+slow in the functional mode on its views, all 321 pins labelled in the
+GDS, and its pin table and the tile's equal ``doc/pins_ksf_top.csv`` and
+``doc/pins_ksf_tile.csv`` byte for byte.
+
 Not run on these views: a chip-level read of the views in another tool,
 the chip's antenna check against the abstract's areas, and any comparison
 of the Liberty views with flat timing of the block. No run record shows a
@@ -380,11 +387,11 @@ read-back rejecting a damaged view.
 Known limitations
 -----------------
 
-- Setup margin is thin at the top: +0.022 ns at slow over the block, and
-  +0.081 ns on ``trk_ready`` (run T10). Flat timing of both levels passes
-  setup (+0.022 ns) and hold (+0.011 ns), and the core clock spans
-  0.660 ns over every register of both levels at slow against 0.7 (runs
-  R9 and T10).
+- Setup margin is thin: +0.043 ns at slow at the top's sign-off and
+  +0.022 ns over both levels flat, on a path inside the tile (runs R12
+  and T16), and +0.081 ns on ``trk_ready`` in run T10, which was not read
+  again. Flat hold is +0.032 ns, and the core clock spans 0.659 ns over
+  every register of both levels at slow against 0.7 (run T16).
 - The SRAMs' clock pins lead their port registers by less than the
   planned 0.45 ns (0.00 to 0.49 ns at slow, run T10), and their input hold
   rests on hold buffers.
