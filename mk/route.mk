@@ -48,7 +48,15 @@ $(eval $(call route_stage,ksf_top,12_detail_route,11_global_route,detail_route,1
 $(eval $(call route_stage,ksf_top,12_clock,12_detail_route,eco_clock,12_clock,$(PNR_FLOW)/settings_top_route.tcl $(PNR_FLOW)/clock_pads.tcl $(PNR_FLOW)/extract.tcl))
 # the top's ties that stand far from their loads, moved and routed again
 $(eval $(call route_stage,ksf_top,12_ties,12_eco,eco_ties,12_ties))
-$(eval $(call route_stage,ksf_top,13_fill,12_ties,fill,final))
+# the top's register clock pins over the slew goal at typical, each group given
+# a buffer; measured at typ alone, so the stage has its own rule
+$(PNR_BUILD)/ksf_top/12_slew.inputs.sha256: FORCE
+	$(call content_stamp,$(PNR_FLOW)/clock_slew.tcl $(PNR_FLOW)/load.tcl $(PNR_FLOW)/settings_ksf_top.tcl $(PNR_FLOW)/settings_top_route.tcl \
+	  $(PNR_FLOW)/clock_pads.tcl $(PNR_FLOW)/eco_common.tcl $(PNR_FLOW)/extract.tcl $(PNR_CONSTRAINTS)/ksf_top.$(PNR_MODE).sdc $(PNR_SETTINGS_OVERRIDE),typ)
+
+$(PNR_BUILD)/ksf_top/12_slew.odb: $(PNR_BUILD)/ksf_top/12_ties.odb $(PNR_BUILD)/ksf_top/12_slew.inputs.sha256 $(PNR_BUILD)/ksf_tile/ksf_tile_typ.lib
+	@$(call route_run,ksf_top,12_slew,typ,clock_slew,$(PNR_BUILD)/ksf_top/12_ties.odb,$(PNR_BUILD)/ksf_top/12_slew.odb)
+$(eval $(call route_stage,ksf_top,13_fill,12_slew,fill,final))
 
 # the top's clock tree and hold repair read the tile's fast view as well
 $(PNR_BUILD)/ksf_top/10_cts.odb: $(PNR_BUILD)/ksf_tile/ksf_tile_fast.lib
