@@ -93,8 +93,8 @@ proc report_state {file title pins} {
 
 set report [open $report_dir/12_slew.rpt w]
 read_extraction 12_slew_before
-set pins [slew_pins]
-set over [report_state $report "routed" $pins]
+set reg_pins [slew_pins]
+set over [report_state $report "routed" $reg_pins]
 
 # pins over the goal, by clock net, grouped by distance
 set groups [dict create]
