@@ -5,14 +5,14 @@ Pahang-KSF is delivered as the hardened block ``ksf_top``, which holds four
 instances of the hardened tile ``ksf_tile`` and eight SRAM macros. The chip
 sees only the ports of ``ksf_top``, which are specified with their pin
 order in *Pahang-KSF Interface Specification*. Release 1.2 is the
-rebuild of runs R12 (tile) and T16 (top) in *Pahang-KSF Run Records*, whose
+rebuild of runs R12 (tile) and T17 (top) in *Pahang-KSF Run Records*, whose
 views chip integration takes in place of release 1.1's. Its top is a new
 run from the sources, which hold the register ``TILE_OFF`` and the mends of
 the APB reset and of the seed former, on release 1.0's floorplan, outline
 and pin order. Release 1.0 (runs R9 and T10) and release 1.1 (runs R11
 and T15, an ECO on release 1.0's routed top) came before it. A figure
 below is that of the run it names, and figures of T10 and T13 were
-measured on those tops and not again on T16. The open items stand in the
+measured on those tops and not again on T17. The open items stand in the
 repository's README, and the section Known limitations below repeats those
 that matter to the chip.
 
@@ -298,8 +298,8 @@ ports are tied off inside the block.
 Chains              Clock      Flip-flops per chain  Source
 ==================  =========  ====================  ======================================================
 0 to 23             core_clk   1,210 or 1,211        tile k holds chains 6k to 6k + 5 (scan check, run R12)
-24 to 32            core_clk   1,468 or 1,469        the top's own (scan check, run T16)
-33                  apb_clk    66                    the APB slave (scan check, run T16)
+24 to 32            core_clk   1,468 or 1,469        the top's own (scan check, run T17)
+33                  apb_clk    66                    the APB slave (scan check, run T17)
 ==================  =========  ====================  ======================================================
 
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. No chain mixes clocks,
@@ -374,10 +374,12 @@ with a pin table equal to release 1.0's.
 
 For release 1.2, ``make handoff`` ran on the final databases of runs R12
 and T16 (commit f99b867, 416 s for both levels) and wrote and read back
-every view. The top's read-back gives setup 0.043 ns and hold 0.108 ns at
-slow in the functional mode on its views, all 321 pins labelled in the
-GDS, and its pin table and the tile's equal ``doc/pins_ksf_top.csv`` and
-``doc/pins_ksf_tile.csv`` byte for byte.
+every view, and ran again on T17's top (commit 19d6a08), whose views
+chip integration takes. T17's read-back gives setup 0.043 ns and hold
+0.108 ns at slow in the functional mode on its views and hold 0.032 ns
+at fast, all 321 pins labelled in the GDS, and its pin table and the
+tile's equal ``doc/pins_ksf_top.csv`` and ``doc/pins_ksf_tile.csv`` byte
+for byte.
 
 Not run on these views: a chip-level read of the views in another tool,
 the chip's antenna check against the abstract's areas, and any comparison
@@ -389,9 +391,9 @@ Known limitations
 
 - Setup margin is thin: +0.043 ns at slow at the top's sign-off and
   +0.022 ns over both levels flat, on a path inside the tile (runs R12
-  and T16), and +0.081 ns on ``trk_ready`` in run T10, which was not read
+  and T17), and +0.081 ns on ``trk_ready`` in run T10, which was not read
   again. Flat hold is +0.032 ns, and the core clock spans 0.659 ns over
-  every register of both levels at slow against 0.7 (run T16).
+  every register of both levels at slow against 0.7 (run T17).
 - The SRAMs' clock pins lead their port registers by less than the
   planned 0.45 ns (0.00 to 0.49 ns at slow, run T10), and their input hold
   rests on hold buffers.

@@ -10,7 +10,7 @@ placed four times, and the top `ksf_top` with eight SRAM macros.
 
 ![ksf_top after routing](runs/ksf_top_routed.png)
 
-The picture shows the routed top of run T16 (release 1.2), drawn from its
+The picture shows the routed top of run T17 (release 1.2), drawn from its
 GDS by `make routed-picture` with the TopMetal mesh left out: the four
 tiles along the north edge under their Metal4 and Metal5 grid, the eight
 SRAMs in two rows ending at the east edge, and the top's logic around
@@ -36,20 +36,32 @@ seed former's four tx multipliers (about 2,100 cells). Release 1.1's ECO
 patches, make files and sign-off configuration stay in `eco/`, outside the
 build and CI, and run as they are at commit 61a1812.
 
-Release 1.2 is runs R12 (tile) and T16 (top) in `runs/index.rst`, built
+Release 1.2 is runs R12 (tile) and T17 (top) in `runs/index.rst`, built
 at eight threads from an empty build folder in a clone of the project, by
-three make invocations that each found the stages before them up to date by
-content: the tile at commit dead8f8, the top at commit 50612ab, and the
-sign-off runs and own checks at commit 5a24a27 and f99b867 (the record),
-started with the commands of `make signoff` side by side to fit the
-session's time. So it is not one uninterrupted `make signoff RELEASE=1`.
+four make invocations that each found the stages before them up to date by
+content: the tile at commit dead8f8, the top to run T16 at commit 50612ab,
+and at commit 19d6a08 the top's new clock slew stage and the stages after
+it (run T17). The sign-off runs and own checks were started with the
+commands of `make signoff`, side by side to fit the session's time: the
+tile's at commit 5a24a27, a recording run of the top's figures on T16 at
+f99b867, and the top's release run and own checks on T17 at 19d6a08. So
+it is not one uninterrupted `make signoff RELEASE=1`.
 
 - `ksf_tile` (R12, R11's inputs): SIGNOFF PASS at the release bars with 29
   checks, `lock` among them. Setup +0.0225 ns, hold +0.0410 ns, 58.07 mW,
   IR drop 0.072%, coverage, and mutants 26 of 30 (18 of 20 in control
   logic), the figures of R9 and R11.
-- `ksf_top` (T16): SIGNOFF FAIL at the release bars: 30 checks pass and `clocks` fails on one clock pin. The pin of `h_a_wdata[118]` sees a slew of 172.36 ps against 150 ps at the typical corner, in both modes, because it lies about 200 um from the other sinks of its gated leaf net (`clknet_3_2_0_u_hit_writer.g_queue[3].u_queue.port_clk`, six sinks, one sg13g2_buf_16). The flow checks slew against Liberty's limit only, so the repair stage did not see it. Setup +0.043 ns and hold +0.032 ns in both modes at every corner, recovery, electrical, DRC, LVS, antennas, IR drop (0.234%), equivalence, the RTL comparison, gate-level simulation, bench, coverage, mutants (28 of 30, 14 of 20 in control logic), crossings, levels, lock and the record pass; 284.70 mW at typical. The top is not signed off.
-- Own checks on R12 and T16: all pass. Scan shift through every chain, no unknown control output after reset, flat timing (setup +0.022 ns in the tile, hold +0.032 ns), the clock over every register of both levels (skew 0.659 ns, insertion 3.926 ns at slow), utilization 59.95% and 51.10%, tile-to-tile nets (14.20 um) and channels (14.40 um).
+- `ksf_top` (T17): SIGNOFF PASS at the release bars with 31 checks, `lock`
+  among them. Setup +0.0428 ns, hold +0.0317 ns over both modes and every
+  corner, 63,439 timed endpoints, clock slew at registers at most 100.98 ps
+  against 150 ps at typical, 284.70 mW at typical, IR drop 0.234%,
+  coverage, and mutants 28 of 30 (14 of 20 in control logic). T16, the same
+  layout without the clock slew stage, failed `clocks` on one clock pin
+  (172.36 ps at `h_a_wdata[118]`). The stage mends it with a buffer for
+  that pin and a new route of its leaf net, whose first route had 1,450 um
+  of wire for six sinks; a run-time copy that left the pin on the leaf
+  showed the new route alone at 61 ps (run records, T17).
+- Own checks on R12 and T17: all pass. Scan shift through every chain, no unknown control output after reset, flat timing (setup +0.022 ns in the tile, hold +0.032 ns), the clock over every register of both levels (skew 0.659 ns, insertion 3.926 ns at slow), utilization 59.95% and 51.10%, tile-to-tile nets (14.20 um) and channels (14.40 um).
 
 Release 1.0 (commit 8f24f86, runs R9 and T10) and release 1.1 (commit
 b002f3d, runs R11 and T15, the `TILE_OFF` ECO on release 1.0's routed
@@ -67,26 +79,27 @@ top at 4593.60 x 2029.86 um (9.324 mm2, sized in run T5).
 
 ## Targets and results
 
-Release 1.2, runs R12 and T16, except where a row names another source.
+Release 1.2, runs R12 and T17, except where a row names another source.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, setup | 7.5 ns, WNS >= 0 | tile +0.023 ns, top +0.043 ns, flat +0.022 ns (a path inside the tile) | `signoff`, own checks, R12, T16 |
-| Recovery | >= 0 | both pass | `signoff`, R12, T16 |
-| Hold, every corner and mode | >= 0 | tile +0.041 ns, top +0.032 ns, flat +0.032 ns | `signoff`, own checks, R12, T16 |
-| Throughput | one seed every 10 cycles at `MULTS` = 6 | 9.993 cycles a seed sustained; 10.007, 13.347, 20.032 and 40.017 with four to one tiles in service by `TILE_OFF` | bench in `signoff`, T16 |
+| Core clock, slow corner, setup | 7.5 ns, WNS >= 0 | tile +0.023 ns, top +0.043 ns, flat +0.022 ns (a path inside the tile) | `signoff`, own checks, R12, T17 |
+| Recovery | >= 0 | both pass | `signoff`, R12, T17 |
+| Hold, every corner and mode | >= 0 | tile +0.041 ns, top +0.0317 ns, flat +0.032 ns | `signoff`, own checks, R12, T17 |
+| Throughput | one seed every 10 cycles at `MULTS` = 6 | 9.993 cycles a seed sustained; 10.007, 13.347, 20.032 and 40.017 with four to one tiles in service by `TILE_OFF` | bench in `signoff`, T17 |
 | Tile size | about 17,500 cells | 49,261 cells, 42,205 without buffers and ties | synthesis, R12 |
-| Top size | at most 42,000 logic cells (1.5 times 28,000) | 54,529 cells, 42,129 without buffers and ties: missed by 129 cells (0.3%), which the mends of release 1.2 add | synthesis, T16 |
-| Utilization | 60% tile, 52% top | 59.95% and 51.10% of the synthesized cells with scan flip-flops in the fixed outlines | own checks, R12, T16 |
-| Outline | near 2.3:1, die at most 1,380,000 um2 (tile) and 9,330,000 um2 (top) | tile 1080.00 x 1277.64 um (1,379,851 um2); top 4593.60 x 2029.86 um, 2.263:1 (9,324,365 um2) | floorplan settings, runs R7, T7; T16 |
-| Channels between tiles | at most 20 um, no cells | 14.40 um, no cells | own checks, T16 |
-| Scan chains | at most 1,500 flops | tile 6 x 1,210 or 1,211, top 9 x 1,468 or 1,469 and 1 x 66; every chain shifts in the final netlists | own checks, R12, T16 |
-| Global-route overflow | 0 | tile 0, top 0 | R12, T16 |
-| Insertion delay, skew | 4.6 ns, 0.7 ns | 3.926 ns and 0.659 ns across both levels at slow (42,283 clock pins), 1.836 ns and 0.390 ns at fast | own checks, T16 |
-| Static IR drop | 2% tile, 1% top | tile 0.072%, top 0.234% | `signoff`, R12, T16 |
-| Tile-to-tile nets | under 30 um | longest 14.20 um of 1,098 | own checks, T16 |
-| DRC, LVS, antennas | clean | all pass at both levels | `signoff`, R12, T16 |
-| Power at typical, workload | recorded | tile 58.07 mW (its own bench), top 284.70 mW | `signoff`, R12, T16 |
+| Top size | at most 42,000 logic cells (1.5 times 28,000) | 54,529 cells, 42,129 without buffers and ties: missed by 129 cells (0.3%), which the mends of release 1.2 add | synthesis, T17 |
+| Utilization | 60% tile, 52% top | 59.95% and 51.10% of the synthesized cells with scan flip-flops in the fixed outlines | own checks, R12, T17 |
+| Outline | near 2.3:1, die at most 1,380,000 um2 (tile) and 9,330,000 um2 (top) | tile 1080.00 x 1277.64 um (1,379,851 um2); top 4593.60 x 2029.86 um, 2.263:1 (9,324,365 um2) | floorplan settings, runs R7, T7; T17 |
+| Channels between tiles | at most 20 um, no cells | 14.40 um, no cells | own checks, T17 |
+| Scan chains | at most 1,500 flops | tile 6 x 1,210 or 1,211, top 9 x 1,468 or 1,469 and 1 x 66; every chain shifts in the final netlists | own checks, R12, T17 |
+| Global-route overflow | 0 | tile 0, top 0 | R12, T17 |
+| Clock slew at registers, typical | at most 150 ps | 100.98 ps, 0 of 13,285 pins over (T16 before the clock slew stage: 172.36 ps on one pin) | `signoff`, T17 |
+| Insertion delay, skew | 4.6 ns, 0.7 ns | 3.926 ns and 0.659 ns across both levels at slow (42,283 clock pins), 1.836 ns and 0.390 ns at fast | own checks, T17 |
+| Static IR drop | 2% tile, 1% top | tile 0.072%, top 0.234% | `signoff`, R12, T17 |
+| Tile-to-tile nets | under 30 um | longest 14.20 um of 1,098 | own checks, T17 |
+| DRC, LVS, antennas | clean | all pass at both levels | `signoff`, R12, T17 |
+| Power at typical, workload | recorded | tile 58.07 mW (its own bench), top 284.70 mW | `signoff`, R12, T17 |
 
 ## Layout of the repository
 
@@ -127,7 +140,7 @@ project's sign-off. Only `SIGNOFF PASS` counts as signed off.
 | `make pnr` | runs both levels through detailed placement |
 | `make ksf_tile-route` | the tile's clock tree, global and detailed routing and antenna repair |
 | `make ksf_top-eco` (first) | at the top, a clock stage (`flow/pnr/eco_clock.tcl`) after detailed routing extracts as sign-off does, measures the clock over every register of both levels, and puts delay cells ahead of each branch that starts more than 0.62 ns before the late end, then routes the touched nets again, for up to three rounds |
-| `make ksf_tile-eco`, `make ksf_top-eco` | the post-route repair stage between detailed routing (the top's clock stage) and fill: extracts as sign-off does and reports, then runs repair rounds (`eco(rounds)`) until it is clean and routes the changed nets again. At the tile a round upsizes the slow stages of the paths under 0.3 ns and puts delay cells ahead of early outputs; at the top a round repairs slew, capacitance, setup (scan enable held low, as signed off) and hold (scan enable free). The round with the best worst slack is kept. The top then moves ties that stand far from their loads (`flow/pnr/eco_ties.tcl`) |
+| `make ksf_tile-eco`, `make ksf_top-eco` | the post-route repair stage between detailed routing (the top's clock stage) and fill: extracts as sign-off does and reports, then runs repair rounds (`eco(rounds)`) until it is clean and routes the changed nets again. At the tile a round upsizes the slow stages of the paths under 0.3 ns and puts delay cells ahead of early outputs; at the top a round repairs slew, capacitance, setup (scan enable held low, as signed off) and hold (scan enable free). The round with the best worst slack is kept. The top then moves ties that stand far from their loads (`flow/pnr/eco_ties.tcl`), and its clock slew stage (`flow/pnr/clock_slew.tcl`) measures every register clock pin at typical on sign-off's extraction and gives the pins over 0.135 ns a buffer beside them that drives them alone, routes the split nets again, and fails if a pin stays over |
 | `make ksf_tile-final ksf_tile-views` | fills the tile, writes its GDS, netlist, SPEF, LEF and Liberty per corner |
 | `make ksf_top-final` | builds the top on the tile's views to GDS |
 | `make own-checks` | the project's own checks on the final databases (scan shift, unknown outputs, flat timing, clock tree, utilization, tile-to-tile nets, channels) |
@@ -149,14 +162,26 @@ since the full repair takes 20 minutes there.
 
 ## Open items
 
-`signoff/pending` is empty. Release 1.2 is not signed off: the tile reads SIGNOFF PASS and the top SIGNOFF FAIL on one clock pin's slew (run T16). The locked pending list takes only rows of faults in `signoff` itself, so the miss stands here instead, with its figure. The next step is a scripted ECO stage on T16's routed database that buffers that pin's branch of the leaf, and a new release run of the top. What is open:
+`signoff/pending` is empty. Release 1.2 is signed off at the release bars
+at both levels (runs R12 and T17). What is open:
 
-- Release 1.2 was built in three make invocations, and its sign-off runs
+- Release 1.2 was built in four make invocations, and its sign-off runs
   and own checks were started by hand with the commands of `make signoff`,
-  side by side (runs R12, T16). One uninterrupted `make signoff
+  side by side (runs R12, T16, T17). One uninterrupted `make signoff
   RELEASE=1` of it has not been run. `signoff` refuses `--release` with
   `--record`, so the top's figures were first written by a recording run
-  of the figure checks and then compared by the release run.
+  of the figure checks on T16 and then compared by the release run on T17,
+  whose figures lie within the record's bounds of T16's.
+- The clock layers named for routing (Metal4, Metal5) do not keep the
+  top's leaf nets there: the leaf of T16's slew miss ran 949 of its 1,450
+  um on Metal3, and 628 of 915 um after the clock slew stage routed it
+  again. No route of the other leaves was read.
+- The clock slew stage measures register clock pins only. The clock gates'
+  own clock pins see up to 0.302 ns at typical, read with the flow's
+  extraction on T16's final database
+  (`u_hit_writer.g_queue[2].u_queue.u_port_gate`), under Liberty's limit,
+  which the tree and repair stages hold; the specification's bar names
+  registers' clock pins.
 - The top has 42,129 logic cells against its target of 42,000; the seed
   former's own copy of the constants and its compare add most of the 247
   cells over release 1.1.
@@ -170,7 +195,7 @@ since the full repair takes 20 minutes there.
   unit bench catches its mutant in every clock ratio run but 7.5 ns with
   100 ns on `apb_clk`.
 - The mutant draws leave survivors in the release's logic (runs R9, T13,
-  T15, R12, T16): a tile's reset synchronizer stage, the illegal-beat
+  T15, R12, T16, T17): a tile's reset synchronizer stage, the illegal-beat
   counter's saturation, the hit writer's merge, the register port's
   acknowledge reset, the APB slave's return to idle and changes in the
   filter pipe. The directed benches of `tests/cases/mutants/` (`make
@@ -192,10 +217,10 @@ since the full repair takes 20 minutes there.
   commit can complete while a road is still in a tile, before the count
   wraps (*Pahang-KSF Specification*, section Dispatch, names the wrap
   only).
-- CI passed its 11 steps in 1,824 s on a clean clone of commit 5a24a27
-  with an empty home folder, beside the top's clock and repair stages,
-  over its aim of 20 minutes; the top's bench, coverage and mutants (1,354
-  s) are the longest step.
+- CI passed its 11 steps in 1,789 s on a clean clone of commit 19d6a08
+  with an empty home folder, beside a run of the clock slew stage, over
+  its aim of 20 minutes; the top's bench, coverage and mutants (1,329 s)
+  are the longest step.
 
 Release 1.0's items that `signoff` judges pass on R9 and T10 at the
 release bars, and every own check passes. What is still weak there:
@@ -220,11 +245,12 @@ release bars, and every own check passes. What is still weak there:
 - The repair stage's setup repair crashed (SIGSEGV in the global router's
   callbacks) on the routed tile whenever `repair_design` had nothing to
   change before it; the cause is not known. The tile sizes instead.
-- `flow/pnr/eco_clock.tcl` and `flow/pnr/eco.tcl` each extract in a
-  session of their own with nearly the same code.
+- `flow/pnr/eco_clock.tcl`, `flow/pnr/eco.tcl` and
+  `flow/pnr/clock_slew.tcl` each extract in a session of their own with
+  nearly the same code.
 
 Coverage and mutants run in CI. At the top the bench catches 28 of 30
-mutants over all modules and 14 of 20 in control logic (run T16's
+mutants over all modules and 14 of 20 in control logic (run T17's
 sign-off), which meets both bars, the second exactly. The tile is signed off on its own
 testbench alone, `tb/ksf_tile_tb.sv`, which drives the model's tile cases
 at the tile's ports: a road stream, a record held behind a full up-chain
