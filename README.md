@@ -44,8 +44,13 @@ and at commit 19d6a08 the top's new clock slew stage and the stages after
 it (run T17). The sign-off runs and own checks were started with the
 commands of `make signoff`, side by side to fit the session's time: the
 tile's at commit 5a24a27, a recording run of the top's figures on T16 at
-f99b867, and the top's release run and own checks on T17 at 19d6a08. So
-it is not one uninterrupted `make signoff RELEASE=1`.
+f99b867, and the top's release run and own checks on T17 at 19d6a08.
+Then one `make PNR_THREADS=8 RELEASE=1 signoff` at commit 0596f1c in that
+build folder found both levels' stages up to date by content and signed
+off the tile and the top again at the release bars, with the same
+figures, and ran the own checks: all passed. So the release is signed off
+by the target in one invocation, but its layout was not built by one
+uninterrupted `make signoff RELEASE=1` from an empty folder.
 
 - `ksf_tile` (R12, R11's inputs): SIGNOFF PASS at the release bars with 29
   checks, `lock` among them. Setup +0.0225 ns, hold +0.0410 ns, 58.07 mW,
@@ -165,10 +170,10 @@ since the full repair takes 20 minutes there.
 `signoff/pending` is empty. Release 1.2 is signed off at the release bars
 at both levels (runs R12 and T17). What is open:
 
-- Release 1.2 was built in four make invocations, and its sign-off runs
-  and own checks were started by hand with the commands of `make signoff`,
-  side by side (runs R12, T16, T17). One uninterrupted `make signoff
-  RELEASE=1` of it has not been run. `signoff` refuses `--release` with
+- Release 1.2 was built in four make invocations (runs R12, T16, T17),
+  and `make signoff RELEASE=1` then signed off both levels in its build
+  folder. One uninterrupted `make signoff RELEASE=1` from an empty folder
+  has not been run for it. `signoff` refuses `--release` with
   `--record`, so the top's figures were first written by a recording run
   of the figure checks on T16 and then compared by the release run on T17,
   whose figures lie within the record's bounds of T16's.
