@@ -63,9 +63,48 @@ foreach tie $moved {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 
+# Each SRAM input's diode (global_route_top.tcl) must stay on the pin's net, and
+# a repair after global routing can put a buffer between them, leaving the
+# diode on the driver's side. Such a diode, which still stands beside its pin,
+# is joined to the pin's net again, and both nets are routed again.
+set rejoined 0
+set rerouted {}
+if {[info exists route(sram_diodes)]} {
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $route(sram_diodes) [[$inst getMaster] getName]] < 0} { continue }
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} { continue }
+      if {[lsearch -exact $route(sram_diode_skip) [$mterm getName]] >= 0} { continue }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+      set name antenna_sram_[regsub -all {[^A-Za-z0-9]} [$inst getName]/[$mterm getName] _]
+      set diode [$block findInst $name]
+      if {$diode eq "NULL"} {
+        error "ties: the diode $name of [$inst getName]/[$mterm getName] is missing"
+      }
+      set pin [$diode findITerm A]
+      set old [$pin getNet]
+      if {$old eq $net} { continue }
+      puts "ties: $name rejoined from [expr {$old eq "NULL" ? "no net" : [$old getName]}] to [$net getName]"
+      if {$old ne "NULL"} {
+        $pin disconnect
+        lappend rerouted $old
+      }
+      $pin connect $net
+      lappend rerouted $net
+      incr rejoined
+    }
+  }
+}
+foreach net [lsort -unique $rerouted] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+
 # Global routing takes the nets with wires as routed and routes the others,
 # among finished wires, with no layer adjustment (as the repair stage does).
-if {[llength $moved] > 0} {
+if {[llength $moved] > 0 || $rejoined > 0} {
   set_routing_layers -signal [join $route(signal_layers) -]
   foreach {layer adjustment} $route(adjustment) {
     set_global_routing_layer_adjustment $layer 0.0
@@ -88,5 +127,6 @@ if {[llength $moved] > 0} {
 
 set file [open $report_dir/12_ties.rpt w]
 puts $file "ties moved [llength $moved]"
+puts $file "SRAM diodes rejoined to their pins' nets $rejoined"
 close $file
 write_db $::env(OUTPUT)

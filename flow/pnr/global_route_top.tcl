@@ -130,6 +130,92 @@ global_route -start_incremental
 detailed_placement -max_displacement $place(legal_reach)
 global_route -end_incremental -congestion_report_file $report_dir/11_congestion_timing.rpt
 
+# An SRAM's LEF gives each input its gate area and its Metal2 stub, but not the
+# rest of the macro's own wire to the gates, which takes up to 41% of the antenna
+# limit, so check_antennas passes nets that break the rule in the GDS. Each SRAM
+# input gets a diode beside its pin, once the repairs have placed their buffers,
+# so that none comes between diode and pin, and a short wire joins the diode to
+# the pin before the net climbs. The clock pins are left out: the two of each
+# SRAM hang on a clock buffer of their own (cts_top.tcl), placed 12 um off the
+# macro's edge at their midpoint, whose output diffusion guards the net. Only
+# the new diodes move in legalization, every other cell held where it stands.
+proc add_macro_input_diodes {masters skip diode_name reach} {
+  set block [ord::get_db_block]
+  set diode [[ord::get_db] findMaster $diode_name]
+  set half [expr {[$diode getWidth] / 2}]
+  set created {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $masters [[$inst getMaster] getName]] < 0} { continue }
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} { continue }
+      if {[lsearch -exact $skip [$mterm getName]] >= 0} { continue }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        error "SRAM diodes: no pin shape for [$inst getName]/[$mterm getName]"
+      }
+      # named after its pin, so that a later stage finds it again (eco_ties.tcl)
+      set cell [odb::dbInst_create $block $diode antenna_sram_[regsub -all {[^A-Za-z0-9]} [$inst getName]/[$mterm getName] _]]
+      [$cell findITerm A] connect $net
+      $cell setLocation [expr {$x - $half}] $y
+      $cell setPlacementStatus PLACED
+      lappend created $cell
+    }
+  }
+  if {[llength $created] == 0} {
+    error "SRAM diodes: no SRAM input found on the masters $masters"
+  }
+  global_connect
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  foreach cell $created {
+    $cell setPlacementStatus PLACED
+  }
+  detailed_placement -max_displacement $reach
+  foreach inst $held {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  # how far each diode stands from its pin, and that each still shares its net
+  set microns [expr {double([$block getDbUnitsPerMicron])}]
+  set farthest 0.0
+  set total 0.0
+  foreach cell $created {
+    set net [[$cell findITerm A] getNet]
+    set distance ""
+    lassign [$cell getLocation] cx cy
+    foreach iterm [$net getITerms] {
+      if {[lsearch -exact $masters [[[$iterm getInst] getMaster] getName]] < 0} { continue }
+      lassign [$iterm getAvgXY] found x y
+      set d [expr {(abs($cx + $half - $x) + abs($cy - $y)) / $microns}]
+      if {$distance eq "" || $d < $distance} { set distance $d }
+    }
+    if {$distance eq ""} {
+      error "SRAM diodes: [$cell getName] lost its SRAM pin"
+    }
+    set total [expr {$total + $distance}]
+    set farthest [expr {max($farthest, $distance)}]
+  }
+  puts [format "SRAM diodes: %d inserted, %.1f um from their pins on average, %.1f um at most" \
+    [llength $created] [expr {$total / [llength $created]}] $farthest]
+  return [list [llength $created] [expr {$total / [llength $created]}] $farthest]
+}
+
+set sram_diodes {0 0.0 0.0}
+if {[info exists route(sram_diodes)]} {
+  global_route -start_incremental
+  set sram_diodes [add_macro_input_diodes $route(sram_diodes) $route(sram_diode_skip) $route(diode) $place(legal_reach)]
+  global_route -end_incremental -congestion_report_file $report_dir/11_congestion_diodes.rpt
+}
+
 repair_antennas $route(diode) -iterations $route(antenna_iterations) -ratio_margin $route(antenna_margin)
 global_connect
 check_placement -verbose -report_file_name $report_dir/11_global_route_check.rpt
@@ -140,6 +226,7 @@ set report [open $report_dir/11_global_route.rpt w]
 report_corner_slack $report
 puts $report "usage $usage %, overflow $overflow"
 puts $report "tile input pins given a gate area $gate_area_pins, diodes at gates driven by tiles $diodes"
+puts $report [format "SRAM input diodes %d, %.1f um from their pins on average, %.1f um at most" {*}$sram_diodes]
 puts $report "instances [llength [$block getInsts]]"
 close $report
 report_checks -path_delay max -group_path_count 5 > $report_dir/11_global_route_timing.rpt

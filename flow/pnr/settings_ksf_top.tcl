@@ -96,6 +96,9 @@ set route(antenna_iterations) 5
 set route(antenna_margin) 30
 set route(antenna_rounds) 3
 set route(block_diodes) {ksf_tile}
+# SRAM inputs given a diode beside the pin (global_route_top.tcl), the clocks left out
+set route(sram_diodes) {RM_IHPSG13_2P_256x32_c2_bm_bist}
+set route(sram_diode_skip) {A_CLK B_CLK}
 
 # fill
 set fill(cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
