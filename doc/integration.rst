@@ -333,6 +333,17 @@ routed tile from run R7 on carries these diodes (375 in R7), R9 among them,
 and the top of run T10, routed on R9's views, passes the antenna check of
 its release sign-off.
 
+The SRAMs' LEF gives each input its gate area and its Metal2 stub, not the
+rest of the macro's own wire, so an antenna check that reads the LEF
+passes SRAM input nets that break the rule in the GDS. The top therefore
+puts an antenna diode beside every SRAM input but the clocks (2,448 in
+all), and ``make check-antennas`` reads the antenna rule on the GDS of
+both levels, with the metal and gates inside the SRAMs and the tile, by a
+copy of the kit's antenna deck that counts a diode or a driver only from
+the metal layer that joins it to the gate. A chip-level check that reads
+the hand-off LEF sees the block's pins only; inside the block the GDS is
+the reference.
+
 The tile inside
 ---------------
 

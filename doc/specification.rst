@@ -333,6 +333,22 @@ gates inside the tile against the top's long wires to the pin. The tile's
 abstract gives each pin the gate and diffusion areas that it reaches, so
 the top's antenna check and repair see the diode.
 
+Every SRAM input at the top, the two clocks excepted, likewise has an
+antenna diode (sg13g2_antennanp) beside its pin: 306 on each macro, 2,448
+in all, the tied inputs among them. The SRAM's LEF gives each input its
+gate area and its Metal2 stub but not the rest of the macro's own wire to
+the gates, which takes up to 41% of the antenna limit, so the top's
+antenna check and repair, which read the LEF, pass nets that break the
+rule in the GDS. The diodes go in after the repairs of global routing,
+so that no buffer comes between a diode and its pin, and the stage that
+moves far ties joins a diode that a later repair has left on the
+driver's side to its pin's net again. Each SRAM's two clock pins hang on
+a clock buffer of their own beside them. The antenna rule is checked on
+the GDS of both levels, with the metal and gates inside the macros and
+the tile, by the kit's antenna deck in a stricter copy that counts a
+diode, or a driver's diffusion, only from the metal layer that joins it
+to the gate (``make check-antennas``).
+
 Synthesis gives every flip-flop without a reset its own tie cell on the
 reset pin (7,034 in the tile). After global placement the flow lets each
 run of up to eight such pins within a bin of 30 um share one tie cell, the

@@ -10,6 +10,7 @@ CHECK_TILE_SPEF ?= $(BUILD)/ksf_tile/final_CORNER.spef
 CHECK_TOP_SPEF ?= $(BUILD)/ksf_top/final_CORNER.spef
 OPENROAD ?= openroad
 STA ?= sta
+KLAYOUT ?= klayout
 
 check-scan: ## shift a pattern through every scan chain of both final netlists
 	$(PYTHON) scripts/check_scan.py --netlist $(CHECK_TILE_NETLIST) --top ksf_tile --chains 0-5 \
