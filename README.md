@@ -68,6 +68,23 @@ uninterrupted `make signoff RELEASE=1` from an empty folder.
   showed the new route alone at 61 ps (run records, T17).
 - Own checks on R12 and T17: all pass. Scan shift through every chain, no unknown control output after reset, flat timing (setup +0.022 ns in the tile, hold +0.032 ns), the clock over every register of both levels (skew 0.659 ns, insertion 3.926 ns at slow), utilization 59.95% and 51.10%, tile-to-tile nets (14.20 um) and channels (14.40 um).
 
+Release 1.2's top (T17) breaks the antenna rule in its GDS on five SRAM
+input nets once the metal and gates inside the macros are counted (ratios
+of 222 to 265 against 200), which neither the flow's antenna check nor
+sign-off's sees: the SRAM's LEF leaves out the macro's own wire. The flow
+now puts a diode beside every SRAM input but the clocks (2,448 in all),
+and `make check-antennas` reads the rule on the GDS of both levels with a
+copy of the kit's deck that counts a diode only from the metal that joins
+it. One `make PNR_THREADS=8 RELEASE=1 signoff` from an empty folder, with
+the diodes, has built and signed off the tile again (R13, SIGNOFF PASS,
+R12's figures; its GDS passes `make check-antennas` with one input at
+202.8, under the 220 that the check lets stand) and had taken the top
+(T18) through detailed routing (0 router violations, 0 antenna nets) when
+it was stopped. T18 is not signed off,
+and `make check-antennas` has not run on a top with the diodes, so the
+antenna faults of T17 are not yet shown mended on a layout (run records,
+R13 and T18).
+
 Release 1.0 (commit 8f24f86, runs R9 and T10) and release 1.1 (commit
 b002f3d, runs R11 and T15, the `TILE_OFF` ECO on release 1.0's routed
 top) were each signed off at the release bars at both levels; their
@@ -103,7 +120,7 @@ Release 1.2, runs R12 and T17, except where a row names another source.
 | Insertion delay, skew | 4.6 ns, 0.7 ns | 3.926 ns and 0.659 ns across both levels at slow (42,283 clock pins), 1.836 ns and 0.390 ns at fast | own checks, T17 |
 | Static IR drop | 2% tile, 1% top | tile 0.072%, top 0.234% | `signoff`, R12, T17 |
 | Tile-to-tile nets | under 30 um | longest 14.20 um of 1,098 | own checks, T17 |
-| DRC, LVS, antennas | clean | all pass at both levels | `signoff`, R12, T17 |
+| DRC, LVS, antennas | clean | all pass at both levels in `signoff`. Read on the GDS with the macros' own metal and gates counted, T17 breaks the antenna rule on five SRAM input nets (ratios 222 to 265 against 200); the flow now puts a diode beside every SRAM input, and the tile of R13 passes `make check-antennas` (one input at 202.8, under the 220 that the check lets stand), which has not run on a top with the diodes | `signoff`, R12, T17; `make check-antennas`, R13 |
 | Power at typical, workload | recorded | tile 58.07 mW (its own bench), top 284.70 mW | `signoff`, R12, T17 |
 
 ## Layout of the repository
@@ -114,7 +131,7 @@ Release 1.2, runs R12 and T17, except where a row names another source.
 | eco/ | release 1.1's ECO: its RTL and bench patches, make files, design file and sign-off configuration, outside the build and CI (they run as they are at commit 61a1812) |
 | tb/ | the top-level testbench, the tile's own testbench at its ports, the reset-skew bench, the unit bench of the layer-update loop, and in tb/unit/ the directed benches of single modules for mutants that sign-off's draw leaves |
 | model/ | the bit-exact reference model and the case generators |
-| tests/cases/ | test inputs and expected results written by the model (generated, do not edit) |
+| tests/cases/ | test inputs and expected results written by the model (generated, do not edit), and in tests/cases/antenna/ the generator of the antenna check's test layouts, which `make check-antenna-cases` writes to the build folder |
 | constraints/ | SDC by level and mode |
 | flow/ | Yosys synthesis, the OpenROAD stages, one script per stage, and release 1.1's ECO tool and stages (`flow/eco/eco_logic.py`, `flow/pnr/eco_*.tcl`), which the build no longer runs |
 | signoff/ | sign-off configuration, locked limits and the pending list |
@@ -149,6 +166,8 @@ project's sign-off. Only `SIGNOFF PASS` counts as signed off.
 | `make ksf_tile-final ksf_tile-views` | fills the tile, writes its GDS, netlist, SPEF, LEF and Liberty per corner |
 | `make ksf_top-final` | builds the top on the tile's views to GDS |
 | `make own-checks` | the project's own checks on the final databases (scan shift, unknown outputs, flat timing, clock tree, utilization, tile-to-tile nets, channels) |
+| `make check-antennas` | the antenna rule on the GDS of both levels, with the metal and gates inside the SRAMs and the tile: the kit's antenna deck in a run-time copy that counts a diode, or a driver's diffusion, only from the metal layer that joins it to the gate (`scripts/check_antennas.py` lists each gate over 200 with the instance that holds it, and fails on one over 220 or on any other antenna marker); over half an hour on the top, so it stands outside `make signoff` and the own checks |
+| `make check-antenna-cases` | runs that check on four generated layouts (`tests/cases/antenna/make_cases.py`): a short and a long wire on an inverter's input, and the long wire with a diode joined on Metal2 or only through Metal3; the long wire and the Metal3 diode must fail |
 | `make check-floorplan` | holds both placed levels to the floorplan and scan targets |
 | `make feeder-choice` | proves the feeder's tile choice equal, register by register, to a loop over the tiles that skips a tile out of service (`tests/cases/feeder_choice/loop.patch`), and sees the proof refuse the feeder with one comparison changed |
 | `make handoff` | the GDS, LEF, Liberty, netlist, SPEF, SDC and pin table of both levels in `build/LEVEL/handoff`, each read back |
@@ -158,7 +177,8 @@ The test command for CI is `bash .ci/run`. It runs the synthesis of both
 levels, the feeder's choice proof, `signoff run --only
 lock,design,bench,coverage,mutants` on the tile and on the top, the tile
 through placement, `signoff run --early` on the tile and the top, the
-directed mutant benches and proofs, and the floorplan check, with the
+directed mutant benches and proofs, the strict antenna check on its four
+test layouts, and the floorplan check, with the
 benches running beside the placements, and ends with a line of passed and
 failed steps. For the
 floorplan check the top is placed on the tile's placement abstract with a
@@ -169,6 +189,21 @@ since the full repair takes 20 minutes there.
 
 `signoff/pending` is empty. Release 1.2 is signed off at the release bars
 at both levels (runs R12 and T17). What is open:
+
+- T17's GDS breaks the antenna rule on five SRAM input nets (222 to 265
+  against 200) in a reading that counts the macros' own metal and a
+  diode only from the layer that joins it. The top with a diode beside
+  every SRAM input (T18) was built through detailed routing; its later
+  stages, its sign-off, `make check-antennas` on its GDS and its hand-off
+  are still to run. The build folder holds every stage that finished, so
+  `make signoff RELEASE=1` there goes on from the next one.
+- The tile's GDS (R13) holds one gate over 200 in that reading, a hold
+  delay cell on an internal net whose driver joins it only above Metal3
+  (202.8, under the check's 220): the flow's antenna repair counts a
+  driver on every layer and does not see such a net.
+- `make check-antennas` takes over half an hour on the top and stands
+  outside `make signoff` and the own checks. The SRAMs' clock pins get no
+  diode; the check has not yet read them on a top.
 
 - Release 1.2 was built in four make invocations (runs R12, T16, T17),
   and `make signoff RELEASE=1` then signed off both levels in its build
@@ -225,7 +260,10 @@ at both levels (runs R12 and T17). What is open:
 - CI passed its 11 steps in 1,789 s on a clean clone of commit 19d6a08
   with an empty home folder, beside a run of the clock slew stage, over
   its aim of 20 minutes; the top's bench, coverage and mutants (1,329 s)
-  are the longest step.
+  are the longest step. Its twelfth step, the strict antenna check on its
+  test layouts (about 20 s, beside the benches), was run alone on a clean
+  clone with an empty home folder; the whole of CI with it has not been
+  run here.
 
 Release 1.0's items that `signoff` judges pass on R9 and T10 at the
 release bars, and every own check passes. What is still weak there:
