@@ -56,7 +56,15 @@ $(PNR_BUILD)/ksf_top/12_slew.inputs.sha256: FORCE
 
 $(PNR_BUILD)/ksf_top/12_slew.odb: $(PNR_BUILD)/ksf_top/12_ties.odb $(PNR_BUILD)/ksf_top/12_slew.inputs.sha256 $(PNR_BUILD)/ksf_tile/ksf_tile_typ.lib
 	@$(call route_run,ksf_top,12_slew,typ,clock_slew,$(PNR_BUILD)/ksf_top/12_ties.odb,$(PNR_BUILD)/ksf_top/12_slew.odb)
-$(eval $(call route_stage,ksf_top,13_fill,12_slew,fill,final))
+# the top's pins over their Liberty slew limit at slow, each net's given a buffer
+# beside them; measured at slow alone, so the stage has its own rule
+$(PNR_BUILD)/ksf_top/12_pin_slew.inputs.sha256: FORCE
+	$(call content_stamp,$(PNR_FLOW)/pin_slew.tcl $(PNR_FLOW)/load.tcl $(PNR_FLOW)/settings_ksf_top.tcl $(PNR_FLOW)/settings_top_route.tcl \
+	  $(PNR_FLOW)/extract.tcl $(PNR_CONSTRAINTS)/ksf_top.$(PNR_MODE).sdc $(PNR_SETTINGS_OVERRIDE),slow)
+
+$(PNR_BUILD)/ksf_top/12_pin_slew.odb: $(PNR_BUILD)/ksf_top/12_slew.odb $(PNR_BUILD)/ksf_top/12_pin_slew.inputs.sha256 $(PNR_BUILD)/ksf_tile/ksf_tile_slow.lib
+	@$(call route_run,ksf_top,12_pin_slew,slow,pin_slew,$(PNR_BUILD)/ksf_top/12_slew.odb,$(PNR_BUILD)/ksf_top/12_pin_slew.odb)
+$(eval $(call route_stage,ksf_top,13_fill,12_pin_slew,fill,final))
 
 # the top's clock tree and hold repair read the tile's fast view as well
 $(PNR_BUILD)/ksf_top/10_cts.odb: $(PNR_BUILD)/ksf_tile/ksf_tile_fast.lib

@@ -162,7 +162,7 @@ project's sign-off. Only `SIGNOFF PASS` counts as signed off.
 | `make pnr` | runs both levels through detailed placement |
 | `make ksf_tile-route` | the tile's clock tree, global and detailed routing and antenna repair |
 | `make ksf_top-eco` (first) | at the top, a clock stage (`flow/pnr/eco_clock.tcl`) after detailed routing extracts as sign-off does, measures the clock over every register of both levels, and puts delay cells ahead of each branch that starts more than 0.62 ns before the late end, then routes the touched nets again, for up to three rounds |
-| `make ksf_tile-eco`, `make ksf_top-eco` | the post-route repair stage between detailed routing (the top's clock stage) and fill: extracts as sign-off does and reports, then runs repair rounds (`eco(rounds)`) until it is clean and routes the changed nets again. At the tile a round upsizes the slow stages of the paths under 0.3 ns and puts delay cells ahead of early outputs; at the top a round repairs slew, capacitance, setup (scan enable held low, as signed off) and hold (scan enable free). The round with the best worst slack is kept. The top then moves ties that stand far from their loads (`flow/pnr/eco_ties.tcl`), and its clock slew stage (`flow/pnr/clock_slew.tcl`) measures every register clock pin at typical on sign-off's extraction and gives the pins over 0.135 ns a buffer beside them that drives them alone, routes the split nets again, and fails if a pin stays over |
+| `make ksf_tile-eco`, `make ksf_top-eco` | the post-route repair stage between detailed routing (the top's clock stage) and fill: extracts as sign-off does and reports, then runs repair rounds (`eco(rounds)`) until it is clean and routes the changed nets again. At the tile a round upsizes the slow stages of the paths under 0.3 ns and puts delay cells ahead of early outputs; at the top a round repairs slew, capacitance, setup (scan enable held low, as signed off) and hold (scan enable free). The round with the best worst slack is kept. The top then moves ties that stand far from their loads (`flow/pnr/eco_ties.tcl`), and its clock slew stage (`flow/pnr/clock_slew.tcl`) measures every register clock pin at typical on sign-off's extraction and gives the pins over 0.135 ns a buffer beside them that drives them alone, routes the split nets again, and fails if a pin stays over. Last, its pin slew stage (`flow/pnr/pin_slew.tcl`) reads every pin over its Liberty slew limit at slow on sign-off's extraction, with the capacitance scaled by 1.12 as sign-off scales it, gives the pins over it on one net a buffer at their centre that drives them with their SRAM diodes, routes the split nets again, and fails if a pin stays over |
 | `make ksf_tile-final ksf_tile-views` | fills the tile, writes its GDS, netlist, SPEF, LEF and Liberty per corner |
 | `make ksf_top-final` | builds the top on the tile's views to GDS |
 | `make own-checks` | the project's own checks on the final databases (scan shift, unknown outputs, flat timing, clock tree, utilization, tile-to-tile nets, channels) |
