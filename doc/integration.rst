@@ -340,8 +340,11 @@ puts an antenna diode beside every SRAM input but the clocks (2,448 in
 all), and ``make check-antennas`` reads the antenna rule on the GDS of
 both levels, with the metal and gates inside the SRAMs and the tile, by a
 copy of the kit's antenna deck that counts a diode or a driver only from
-the metal layer that joins it to the gate. A chip-level check that reads
-the hand-off LEF sees the block's pins only; inside the block the GDS is
+the metal layer that joins it to the gate. On the release's GDS (runs R13
+and T19 in *Pahang-KSF Run Records*) no SRAM input is over the limit of
+200, and two cell inputs are over it by up to 2.8 (one inside the tile, one
+at a top buffer), under the 220 that the check lets stand. A chip-level
+check that reads the hand-off LEF sees the block's pins only; inside the block the GDS is
 the reference.
 
 The tile inside

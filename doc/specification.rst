@@ -342,7 +342,10 @@ antenna check and repair, which read the LEF, pass nets that break the
 rule in the GDS. The diodes go in after the repairs of global routing,
 so that no buffer comes between a diode and its pin, and the stage that
 moves far ties joins a diode that a later repair has left on the
-driver's side to its pin's net again. Each SRAM's two clock pins hang on
+driver's side to its pin's net again. The top's last stage before fill
+gives the pins over their Liberty slew limit at slow on one net a buffer
+beside them, which drives them together with their diodes, so that each
+diode stays on its pin's net. Each SRAM's two clock pins hang on
 a clock buffer of their own beside them. The antenna rule is checked on
 the GDS of both levels, with the metal and gates inside the macros and
 the tile, by the kit's antenna deck in a stricter copy that counts a

@@ -10,12 +10,12 @@ placed four times, and the top `ksf_top` with eight SRAM macros.
 
 ![ksf_top after routing](runs/ksf_top_routed.png)
 
-The picture shows the routed top of run T17 (release 1.2), drawn from its
+The picture shows the routed top of run T19 (release 1.2), drawn from its
 GDS by `make routed-picture` with the TopMetal mesh left out: the four
 tiles along the north edge under their Metal4 and Metal5 grid, the eight
 SRAMs in two rows ending at the east edge, and the top's logic around
 them. `runs/ksf_tile_routed.png` is the routed tile of runs R8 and R9,
-whose layout R12 builds again.
+whose layout R12 and R13 build again.
 
 Release 1.2 is built from the sources in `rtl/` at both levels. It holds
 release 1.1's register `TILE_OFF` (0x00C), which takes tiles out of
@@ -36,54 +36,45 @@ seed former's four tx multipliers (about 2,100 cells). Release 1.1's ECO
 patches, make files and sign-off configuration stay in `eco/`, outside the
 build and CI, and run as they are at commit 61a1812.
 
-Release 1.2 is runs R12 (tile) and T17 (top) in `runs/index.rst`, built
-at eight threads from an empty build folder in a clone of the project, by
-four make invocations that each found the stages before them up to date by
-content: the tile at commit dead8f8, the top to run T16 at commit 50612ab,
-and at commit 19d6a08 the top's new clock slew stage and the stages after
-it (run T17). The sign-off runs and own checks were started with the
-commands of `make signoff`, side by side to fit the session's time: the
-tile's at commit 5a24a27, a recording run of the top's figures on T16 at
-f99b867, and the top's release run and own checks on T17 at 19d6a08.
-Then one `make PNR_THREADS=8 RELEASE=1 signoff` at commit 0596f1c in that
-build folder found both levels' stages up to date by content and signed
-off the tile and the top again at the release bars, with the same
-figures, and ran the own checks: all passed. So the release is signed off
-by the target in one invocation, but its layout was not built by one
-uninterrupted `make signoff RELEASE=1` from an empty folder.
+Release 1.2 is runs R13 (tile) and T19 (top) in `runs/index.rst`, built
+at eight threads from an empty build folder in a clone of the project by
+`make PNR_THREADS=8 RELEASE=1 signoff`, which made the layout of both
+levels, signed them off and ran the own checks. The first invocation, at
+commits e649b07 to a5da02a, built and signed off the tile and took the top
+through detailed routing before the session ended; the second, at commit
+9d7522a in the same folder, went on from the top's clock stage to the GDS
+(run T18), whose sign-off failed on seven SRAM input slews at slow; the
+third, at commit ae40842 with the new pin slew stage, went on from that
+stage. Each found the stages before it up to date by content. So the
+release is built and signed off by the target, but not by one
+uninterrupted invocation.
 
-- `ksf_tile` (R12, R11's inputs): SIGNOFF PASS at the release bars with 29
+- `ksf_tile` (R13, R12's inputs): SIGNOFF PASS at the release bars with 29
   checks, `lock` among them. Setup +0.0225 ns, hold +0.0410 ns, 58.07 mW,
   IR drop 0.072%, coverage, and mutants 26 of 30 (18 of 20 in control
-  logic), the figures of R9 and R11.
-- `ksf_top` (T17): SIGNOFF PASS at the release bars with 31 checks, `lock`
-  among them. Setup +0.0428 ns, hold +0.0317 ns over both modes and every
-  corner, 63,439 timed endpoints, clock slew at registers at most 100.98 ps
-  against 150 ps at typical, 284.70 mW at typical, IR drop 0.234%,
-  coverage, and mutants 28 of 30 (14 of 20 in control logic). T16, the same
-  layout without the clock slew stage, failed `clocks` on one clock pin
-  (172.36 ps at `h_a_wdata[118]`). The stage mends it with a buffer for
-  that pin and a new route of its leaf net, whose first route had 1,450 um
-  of wire for six sinks; a run-time copy that left the pin on the leaf
-  showed the new route alone at 61 ps (run records, T17).
-- Own checks on R12 and T17: all pass. Scan shift through every chain, no unknown control output after reset, flat timing (setup +0.022 ns in the tile, hold +0.032 ns), the clock over every register of both levels (skew 0.659 ns, insertion 3.926 ns at slow), utilization 59.95% and 51.10%, tile-to-tile nets (14.20 um) and channels (14.40 um).
+  logic), the figures of R9, R11 and R12.
+- `ksf_top` (T19): SIGNOFF PASS at the release bars with 31 checks, `lock`
+  among them. Setup +0.0236 ns, hold +0.0268 ns over both modes and every
+  corner, 63,439 timed endpoints, clock slew at registers at most 108.7 ps
+  against 150 ps at typical, 284.76 mW at typical, IR drop 0.234%,
+  coverage, and mutants 28 of 30 (14 of 20 in control logic). T18, the same
+  layout without the pin slew stage, failed `electrical` on seven SRAM
+  inputs (0.7043 ns at `u_seed_queue.u_q1.u_macro/A_ADDR[4]` against
+  0.5952); the stage gives them two buffers (run records, T19).
+- Own checks on R13 and T19: all pass. Scan shift through every chain, no unknown control output after reset, flat timing (setup +0.022 ns in the tile, hold +0.027 ns), the clock over every register of both levels (skew 0.680 ns, insertion 3.979 ns at slow), utilization 59.95% and 51.10%, tile-to-tile nets (14.20 um) and channels (14.40 um).
+- Antennas on the GDS, with the macros' metal and gates counted
+  (`make check-antennas`): the tile of R13 and the top of T18 pass, with
+  no SRAM input over 200 and two cell inputs over it that may stand (202.8
+  in the tile, 200.3 at a top buffer), and so does the top of T19, with
+  the same gates.
 
-Release 1.2's top (T17) breaks the antenna rule in its GDS on five SRAM
-input nets once the metal and gates inside the macros are counted (ratios
-of 222 to 265 against 200), which neither the flow's antenna check nor
-sign-off's sees: the SRAM's LEF leaves out the macro's own wire. The flow
-now puts a diode beside every SRAM input but the clocks (2,448 in all),
-and `make check-antennas` reads the rule on the GDS of both levels with a
-copy of the kit's deck that counts a diode only from the metal that joins
-it. One `make PNR_THREADS=8 RELEASE=1 signoff` from an empty folder, with
-the diodes, has built and signed off the tile again (R13, SIGNOFF PASS,
-R12's figures; its GDS passes `make check-antennas` with one input at
-202.8, under the 220 that the check lets stand) and had taken the top
-(T18) through detailed routing (0 router violations, 0 antenna nets) when
-it was stopped. T18 is not signed off,
-and `make check-antennas` has not run on a top with the diodes, so the
-antenna faults of T17 are not yet shown mended on a layout (run records,
-R13 and T18).
+Release 1.2's first top, T17 (signed off at commit 19d6a08 on R12's
+views), breaks the antenna rule in its GDS on five SRAM input nets once
+the metal and gates inside the macros are counted (ratios of 222 to 265
+against 200), which neither the flow's antenna check nor sign-off's sees:
+the SRAM's LEF leaves out the macro's own wire. The flow now puts a diode
+beside every SRAM input but the clocks (2,448 in all), and T19 is the top
+built with them. T17's records stay in `runs/index.rst`.
 
 Release 1.0 (commit 8f24f86, runs R9 and T10) and release 1.1 (commit
 b002f3d, runs R11 and T15, the `TILE_OFF` ECO on release 1.0's routed
@@ -101,27 +92,27 @@ top at 4593.60 x 2029.86 um (9.324 mm2, sized in run T5).
 
 ## Targets and results
 
-Release 1.2, runs R12 and T17, except where a row names another source.
+Release 1.2, runs R13 and T19, except where a row names another source.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, setup | 7.5 ns, WNS >= 0 | tile +0.023 ns, top +0.043 ns, flat +0.022 ns (a path inside the tile) | `signoff`, own checks, R12, T17 |
-| Recovery | >= 0 | both pass | `signoff`, R12, T17 |
-| Hold, every corner and mode | >= 0 | tile +0.041 ns, top +0.0317 ns, flat +0.032 ns | `signoff`, own checks, R12, T17 |
-| Throughput | one seed every 10 cycles at `MULTS` = 6 | 9.993 cycles a seed sustained; 10.007, 13.347, 20.032 and 40.017 with four to one tiles in service by `TILE_OFF` | bench in `signoff`, T17 |
-| Tile size | about 17,500 cells | 49,261 cells, 42,205 without buffers and ties | synthesis, R12 |
-| Top size | at most 42,000 logic cells (1.5 times 28,000) | 54,529 cells, 42,129 without buffers and ties: missed by 129 cells (0.3%), which the mends of release 1.2 add | synthesis, T17 |
-| Utilization | 60% tile, 52% top | 59.95% and 51.10% of the synthesized cells with scan flip-flops in the fixed outlines | own checks, R12, T17 |
-| Outline | near 2.3:1, die at most 1,380,000 um2 (tile) and 9,330,000 um2 (top) | tile 1080.00 x 1277.64 um (1,379,851 um2); top 4593.60 x 2029.86 um, 2.263:1 (9,324,365 um2) | floorplan settings, runs R7, T7; T17 |
-| Channels between tiles | at most 20 um, no cells | 14.40 um, no cells | own checks, T17 |
-| Scan chains | at most 1,500 flops | tile 6 x 1,210 or 1,211, top 9 x 1,468 or 1,469 and 1 x 66; every chain shifts in the final netlists | own checks, R12, T17 |
-| Global-route overflow | 0 | tile 0, top 0 | R12, T17 |
-| Clock slew at registers, typical | at most 150 ps | 100.98 ps, 0 of 13,285 pins over (T16 before the clock slew stage: 172.36 ps on one pin) | `signoff`, T17 |
-| Insertion delay, skew | 4.6 ns, 0.7 ns | 3.926 ns and 0.659 ns across both levels at slow (42,283 clock pins), 1.836 ns and 0.390 ns at fast | own checks, T17 |
-| Static IR drop | 2% tile, 1% top | tile 0.072%, top 0.234% | `signoff`, R12, T17 |
-| Tile-to-tile nets | under 30 um | longest 14.20 um of 1,098 | own checks, T17 |
-| DRC, LVS, antennas | clean | all pass at both levels in `signoff`. Read on the GDS with the macros' own metal and gates counted, T17 breaks the antenna rule on five SRAM input nets (ratios 222 to 265 against 200); the flow now puts a diode beside every SRAM input, and the tile of R13 passes `make check-antennas` (one input at 202.8, under the 220 that the check lets stand), which has not run on a top with the diodes | `signoff`, R12, T17; `make check-antennas`, R13 |
-| Power at typical, workload | recorded | tile 58.07 mW (its own bench), top 284.70 mW | `signoff`, R12, T17 |
+| Core clock, slow corner, setup | 7.5 ns, WNS >= 0 | tile +0.023 ns, top +0.024 ns, flat +0.022 ns (a path inside the tile) | `signoff`, own checks, R13, T19 |
+| Recovery | >= 0 | both pass | `signoff`, R13, T19 |
+| Hold, every corner and mode | >= 0 | tile +0.041 ns, top +0.0268 ns, flat +0.027 ns | `signoff`, own checks, R13, T19 |
+| Throughput | one seed every 10 cycles at `MULTS` = 6 | 9.993 cycles a seed sustained; 10.007, 13.347, 20.032 and 40.017 with four to one tiles in service by `TILE_OFF` | bench in `signoff`, T19 |
+| Tile size | about 17,500 cells | 49,261 cells, 42,205 without buffers and ties | synthesis, R12, R13 |
+| Top size | at most 42,000 logic cells (1.5 times 28,000) | 54,529 cells, 42,129 without buffers and ties: missed by 129 cells (0.3%), which the mends of release 1.2 add | synthesis, T17, T19 |
+| Utilization | 60% tile, 52% top | 59.95% and 51.10% of the synthesized cells with scan flip-flops in the fixed outlines | own checks, R13, T19 |
+| Outline | near 2.3:1, die at most 1,380,000 um2 (tile) and 9,330,000 um2 (top) | tile 1080.00 x 1277.64 um (1,379,851 um2); top 4593.60 x 2029.86 um, 2.263:1 (9,324,365 um2) | floorplan settings, runs R7, T7; T19 |
+| Channels between tiles | at most 20 um, no cells | 14.40 um, no cells | own checks, T19 |
+| Scan chains | at most 1,500 flops | tile 6 x 1,210 or 1,211, top 9 x 1,468 or 1,469 and 1 x 66; every chain shifts in the final netlists | own checks, R13, T19 |
+| Global-route overflow | 0 | tile 0, top 0 | R13, T19 |
+| Clock slew at registers, typical | at most 150 ps | 108.70 ps (T17: 100.98 ps; T16, before the clock slew stage: 172.36 ps on one pin) | `signoff`, T19 |
+| Insertion delay, skew | 4.6 ns, 0.7 ns | 3.979 ns and 0.680 ns across both levels at slow (42,283 clock pins), 1.841 ns and 0.390 ns at fast | own checks, T19 |
+| Static IR drop | 2% tile, 1% top | tile 0.072%, top 0.234% | `signoff`, R13, T19 |
+| Tile-to-tile nets | under 30 um | longest 14.20 um of 1,098 | own checks, T19 |
+| DRC, LVS, antennas | clean | all pass at both levels in `signoff`. On the GDS with the macros' own metal and gates counted (`make check-antennas`), both levels pass: no SRAM input over 200 (T17, before the SRAM diodes: five nets at 222 to 265), two cell inputs over 200 that may stand (202.8 at a hold delay cell in the tile, 200.3 at a top buffer, against 220) | `signoff`, R13, T19; `make check-antennas`, R13, T18, T19 |
+| Power at typical, workload | recorded | tile 58.07 mW (its own bench), top 284.76 mW | `signoff`, R13, T19 |
 
 ## Layout of the repository
 
@@ -188,30 +179,31 @@ since the full repair takes 20 minutes there.
 ## Open items
 
 `signoff/pending` is empty. Release 1.2 is signed off at the release bars
-at both levels (runs R12 and T17). What is open:
+at both levels (runs R13 and T19). What is open:
 
-- T17's GDS breaks the antenna rule on five SRAM input nets (222 to 265
-  against 200) in a reading that counts the macros' own metal and a
-  diode only from the layer that joins it. The top with a diode beside
-  every SRAM input (T18) was built through detailed routing; its later
-  stages, its sign-off, `make check-antennas` on its GDS and its hand-off
-  are still to run. The build folder holds every stage that finished, so
-  `make signoff RELEASE=1` there goes on from the next one.
-- The tile's GDS (R13) holds one gate over 200 in that reading, a hold
-  delay cell on an internal net whose driver joins it only above Metal3
-  (202.8, under the check's 220): the flow's antenna repair counts a
-  driver on every layer and does not see such a net.
-- `make check-antennas` takes over half an hour on the top and stands
-  outside `make signoff` and the own checks. The SRAMs' clock pins get no
-  diode; the check has not yet read them on a top.
-
-- Release 1.2 was built in four make invocations (runs R12, T16, T17),
-  and `make signoff RELEASE=1` then signed off both levels in its build
-  folder. One uninterrupted `make signoff RELEASE=1` from an empty folder
-  has not been run for it. `signoff` refuses `--release` with
-  `--record`, so the top's figures were first written by a recording run
-  of the figure checks on T16 and then compared by the release run on T17,
-  whose figures lie within the record's bounds of T16's.
+- Two cell inputs stand over the antenna rule's 200 in the reading of `make
+  check-antennas`, under the 220 that may stand, and the flow's antenna
+  repair, which counts a driver on every layer, does not see them: in the
+  tile a hold delay cell on an internal net whose driver joins it only
+  above Metal3 (202.8, R13 and inside every tile of T18 and T19), and at
+  the top the repair buffer `wire8188` (200.3 from Metal3, T18 and
+  T19).
+- `scripts/check_antennas.py` names the instance of a gate from the top's
+  DEF, but the deck gives a marker inside the tile in the tile's own
+  coordinates, so at the top such a gate is listed with no instance; its
+  ratio is judged all the same.
+- `make check-antennas` takes 50 minutes on the top (4 threads) and stands
+  outside `make signoff` and the own checks.
+- The top's repair stage repairs slew before it adds hold cells, and its
+  legalization can set a hold cell far from its load (133 um in T18); the
+  pin slew stage mends what is then over the SRAMs' limit at slow, and
+  reads neither the fast nor the typical corner, which sign-off passed.
+- Release 1.2 was built and signed off by `make signoff RELEASE=1` from an
+  empty folder in three invocations, as stated above; one uninterrupted
+  invocation has not been run for it. `signoff` refuses `--release` with
+  `--record`, so the top's figures were written by a recording run on T16
+  and compared by the release runs on T17 and T19, whose figures lie
+  within the record's bounds.
 - The clock layers named for routing (Metal4, Metal5) do not keep the
   top's leaf nets there: the leaf of T16's slew miss ran 949 of its 1,450
   um on Metal3, and 628 of 915 um after the clock slew stage routed it
@@ -235,7 +227,7 @@ at both levels (runs R12 and T17). What is open:
   unit bench catches its mutant in every clock ratio run but 7.5 ns with
   100 ns on `apb_clk`.
 - The mutant draws leave survivors in the release's logic (runs R9, T13,
-  T15, R12, T16, T17): a tile's reset synchronizer stage, the illegal-beat
+  T15, R12, T16, T17, R13, T18, T19): a tile's reset synchronizer stage, the illegal-beat
   counter's saturation, the hit writer's merge, the register port's
   acknowledge reset, the APB slave's return to idle and changes in the
   filter pipe. The directed benches of `tests/cases/mutants/` (`make
@@ -257,13 +249,10 @@ at both levels (runs R12 and T17). What is open:
   commit can complete while a road is still in a tile, before the count
   wraps (*Pahang-KSF Specification*, section Dispatch, names the wrap
   only).
-- CI passed its 11 steps in 1,789 s on a clean clone of commit 19d6a08
-  with an empty home folder, beside a run of the clock slew stage, over
-  its aim of 20 minutes; the top's bench, coverage and mutants (1,329 s)
-  are the longest step. Its twelfth step, the strict antenna check on its
-  test layouts (about 20 s, beside the benches), was run alone on a clean
-  clone with an empty home folder; the whole of CI with it has not been
-  run here.
+- CI's twelve steps passed in 1,695 s on the landing of commit 9d7522a,
+  over its aim of 20 minutes; the top's bench, coverage and mutants are
+  the longest step (1,329 s on a clean clone of commit 19d6a08, the last
+  time the steps were timed here).
 
 Release 1.0's items that `signoff` judges pass on R9 and T10 at the
 release bars, and every own check passes. What is still weak there:
@@ -288,13 +277,15 @@ release bars, and every own check passes. What is still weak there:
 - The repair stage's setup repair crashed (SIGSEGV in the global router's
   callbacks) on the routed tile whenever `repair_design` had nothing to
   change before it; the cause is not known. The tile sizes instead.
-- `flow/pnr/eco_clock.tcl`, `flow/pnr/eco.tcl` and
-  `flow/pnr/clock_slew.tcl` each extract in a session of their own with
-  nearly the same code.
+- `flow/pnr/eco_clock.tcl`, `flow/pnr/eco.tcl`, `flow/pnr/clock_slew.tcl`
+  and `flow/pnr/pin_slew.tcl` each extract in a session of their own with
+  nearly the same code, and the last three and `flow/pnr/eco_ties.tcl`
+  and `flow/pnr/global_route_top.tcl` each lock, legalize and unlock the
+  cells with their own copy of the loop.
 
 Coverage and mutants run in CI. At the top the bench catches 28 of 30
-mutants over all modules and 14 of 20 in control logic (run T17's
-sign-off), which meets both bars, the second exactly. The tile is signed off on its own
+mutants over all modules and 14 of 20 in control logic (runs T17's and
+T19's sign-off), which meets both bars, the second exactly. The tile is signed off on its own
 testbench alone, `tb/ksf_tile_tb.sv`, which drives the model's tile cases
 at the tile's ports: a road stream, a record held behind a full up-chain
 link queue with `done_q` set, two core resets in mid-traffic with an
