@@ -250,9 +250,9 @@ at both levels (runs R13 and T19). What is open:
   wraps (*Pahang-KSF Specification*, section Dispatch, names the wrap
   only).
 - CI's twelve steps passed in 1,695 s on the landing of commit 9d7522a,
-  over its aim of 20 minutes; the top's bench, coverage and mutants are
-  the longest step (1,329 s on a clean clone of commit 19d6a08, the last
-  time the steps were timed here).
+  and in 1,839 s on a clean clone of commit b0e5fe1 with an empty home
+  folder, over its aim of 20 minutes; the top's bench, coverage and
+  mutants (1,348 s in that run) are the longest step.
 
 Release 1.0's items that `signoff` judges pass on R9 and T10 at the
 release bars, and every own check passes. What is still weak there:
